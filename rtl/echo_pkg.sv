@@ -1,0 +1,75 @@
+// Echo tracker shared constants and types
+package echo_pkg;
+
+  // sizing
+  localparam int NOISE_GROUPS = 32;
+  localparam int GROUP_BITS = 6;
+  localparam int ACTIVE_BINS = 1920;
+  localparam int SLOTS = 2048;
+  localparam int BANKS = 8;
+
+  // port widths
+  localparam int INDEX_BITS = 11;
+  localparam int RX_BITS = 16;
+  localparam int REF_BITS = 12;
+  localparam int STAT_BITS = 40;
+  localparam int CHANNEL_CHAINS = 5;
+  localparam int CHANNELS = 6;
+  localparam int TOP_CHAINS = 3;
+  localparam int SCAN_CHAINS = CHANNELS * CHANNEL_CHAINS + TOP_CHAINS;
+
+  // initial state word after a core reset
+  localparam logic [15:0] P11_INIT = 16'd16384;
+  localparam logic [15:0] P22_INIT = 16'd256;
+
+  // group scale limits, 1.0 = 4096
+  localparam logic [15:0] SCALE_ONE = 16'd4096;
+  localparam logic [15:0] SCALE_MIN = 16'd64;
+  localparam logic [15:0] SCALE_MAX = 16'd65535;
+
+  // configuration registers as the core takes them
+  typedef struct packed {
+    logic        cancel_enable;
+    logic [15:0] r_noise;
+    logic [15:0] r_min;
+    logic [15:0] ref_thresh;
+    logic [15:0] q_level;
+    logic [3:0]  q_drift_shift;
+    logic [15:0] nis_target;
+    logic [3:0]  nis_shift;
+    logic [3:0]  pinn_shift;
+    logic [14:0] p_cap;
+  } config_t;
+
+  localparam config_t CONFIG_DEFAULT = '{
+    cancel_enable: 1'b1,
+    r_noise: 16'd256,
+    r_min: 16'd16,
+    ref_thresh: 16'd16,
+    q_level: 16'd4,
+    q_drift_shift: 4'd4,
+    nis_target: 16'd256,
+    nis_shift: 4'd6,
+    pinn_shift: 4'd4,
+    p_cap: 15'd32767
+  };
+
+  // partition status counters, core domain
+  typedef struct packed {
+    logic        initializing;
+    logic [15:0] close_drops;
+    logic [15:0] init_drops;
+    logic [15:0] missing_starts;
+    logic [15:0] early_starts;
+    logic [15:0] symbols;
+  } status_t;
+
+  // per-channel statistics, top core domain
+  typedef struct packed {
+    logic [15:0] erl;
+    logic [15:0] cancel;
+    logic [15:0] drift;
+    logic [15:0] symbols;
+  } channel_stats_t;
+
+endpackage

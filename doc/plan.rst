@@ -536,3 +536,9 @@ partition has four ``core_clk`` chains and one ``ring_clk`` chain on
 ``scan_in[32:0]`` and ``scan_out[32:0]`` carry chains 5c to 5c+4 of channel c,
 then two top ``core_clk`` chains (30, 31) and one top ``ring_clk`` chain (32).
 Shift runs at 100 MHz on both clocks.
+
+.. include:: floorplan.rst
+
+.. include:: floorplan_top.rst
+
+.. include:: constraints.rst

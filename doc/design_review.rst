@@ -39,7 +39,7 @@ Bench runs are named by their ``+test=`` argument.
        and 39).
      - medium
      - ``group = (index * NOISE_GROUPS) / 1920``, formed as
-       ``(index * NOISE_GROUPS * 8739) >> 24``, exact for index 0 to 1919 and
+       ``(index * NOISE_GROUPS * 139811) >> 28``, exact for index 0 to 1919 and
        16 to 40 groups. Indices 1920 to 2047 update no group.
      - Model test over every index and every group count. Bench compares the
        RTL's groups through the noise loop and the group records.

@@ -166,7 +166,7 @@ Group and process noise
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 For ``index < 1920`` the group is ``g = (index * NOISE_GROUPS) / 1920``
-(integer division). The RTL forms it as ``(index * NOISE_GROUPS * 8739) >> 24``,
+(integer division). The RTL forms it as ``(index * NOISE_GROUPS * 139811) >> 28``,
 which is exact for every index up to 1919 and every NOISE_GROUPS from 16 to 40.
 With 32 groups each group holds 60 subcarriers; with N groups each holds
 1920/N rounded down or up. Bins at indices 1920 to 2047 are cancelled and

@@ -1,0 +1,674 @@
+"""Writes the bench's case files into tests/cases/."""
+
+import argparse
+import cmath
+import math
+import random
+import re
+import sys
+from pathlib import Path
+
+if __package__ in (None, ""):
+    sys.path.insert(0, str(Path(__file__).resolve().parent.parent))
+    __package__ = "model"
+
+from .echo_model import (  # noqa: E402
+    CHANNELS, CLOSE_DROPS, CONFIG_BY_NAME, DEFAULT_CONFIG, EARLY_STARTS, INIT_DROPS, MISSING_STARTS,
+    STATUS, SYMBOLS, Config,
+)
+from .scenario import INIT_QUIET, RING, Scenario, ScenarioError, group_first  # noqa: E402
+
+ROOT = Path(__file__).resolve().parent.parent
+GENERATOR = "model/gen_cases.py"
+ALL_INDICES = list(range(1920))
+
+CTRL = CONFIG_BY_NAME["cancel_enable"]
+R_NOISE = CONFIG_BY_NAME["r_noise"]
+R_MIN = CONFIG_BY_NAME["r_min"]
+REF_THRESH = CONFIG_BY_NAME["ref_thresh"]
+Q_LEVEL = CONFIG_BY_NAME["q_level"]
+Q_DRIFT_SHIFT = CONFIG_BY_NAME["q_drift_shift"]
+NIS_TARGET = CONFIG_BY_NAME["nis_target"]
+NIS_SHIFT = CONFIG_BY_NAME["nis_shift"]
+PINN_SHIFT = CONFIG_BY_NAME["pinn_shift"]
+P_CAP = CONFIG_BY_NAME["p_cap"]
+COUNTERS = (STATUS, CLOSE_DROPS, INIT_DROPS, MISSING_STARTS, EARLY_STARTS, SYMBOLS)
+
+
+def package_groups():
+    text = (ROOT / "rtl" / "echo_pkg.sv").read_text()
+    return int(re.search(r"NOISE_GROUPS\s*=\s*(\d+)", text).group(1))
+
+
+class EchoPath:
+    """A multipath echo: a few delayed taps, seen per subcarrier."""
+
+    def __init__(self, generator, level_db=-20.0, taps=3):
+        amplitude = 10 ** (level_db / 20)
+        self.taps = []
+        for k in range(taps):
+            gain = amplitude * (0.8 if k == 0 else 0.35 / k) * cmath.exp(1j * generator.uniform(0, 2 * math.pi))
+            self.taps.append((gain, generator.uniform(0, 24)))
+        self.factor = 1.0
+
+    def at(self, index):
+        value = sum(gain * cmath.exp(-2j * math.pi * index * delay / 2048) for gain, delay in self.taps)
+        return value * self.factor
+
+    def step(self, gain_db, phase):
+        self.factor *= 10 ** (gain_db / 20) * cmath.exp(1j * phase)
+
+
+class Source:
+    """Reference and receive values of one channel."""
+
+    def __init__(self, seed, level_db=-20.0, upstream=0.03, noise=0.002, reference=1400):
+        self.random = random.Random(seed)
+        self.path = EchoPath(self.random, level_db)
+        self.upstream = upstream
+        self.noise = noise
+        self.reference = reference
+        self.zero = set()
+
+    def ref(self, index):
+        if index in self.zero:
+            return (0, 0)
+        scale = self.reference
+        return (self.random.randint(-scale, scale), self.random.randint(-scale, scale))
+
+    def bin(self, index):
+        ref = self.ref(index)
+        echo = self.path.at(index) * complex(ref[0], ref[1]) / 2048
+        upstream = self.upstream * cmath.exp(1j * self.random.uniform(0, 2 * math.pi))
+        noise = complex(self.random.gauss(0, self.noise), self.random.gauss(0, self.noise))
+        value = (echo + upstream + noise) * 32768
+        return (round(value.real), round(value.imag)), ref
+
+
+def symbol(case, channel, source, start, indices, spacing=4, sym_start=True):
+    """One run of bins; returns the cycle after the last."""
+    cycle = start
+    for position, index in enumerate(indices):
+        rx, ref = source.bin(index)
+        case.send(channel, cycle, sym_start and position == 0, index, rx, ref)
+        cycle += spacing(position) if callable(spacing) else spacing
+    return cycle
+
+
+def preamble(case, configs=None):
+    """Ring reset ends first, configuration is written while the core is still in reset."""
+    case.wait_ring(6)
+    case.ring_reset(1)
+    case.wait_ring(4)
+    # the core is still in reset, so these writes need no quiet window
+    for channel, config in (configs or {}).items():
+        case.configure(channel, config, race=True)
+    case.drain()
+    release = int(case.now) + 20
+    case.wait_core_until(release)
+    case.core_reset(1)
+    return release + INIT_QUIET[1] + 10
+
+
+def read_counters(case, channels=range(CHANNELS)):
+    for channel in channels:
+        for address in COUNTERS:
+            case.read(channel + 1, address)
+    case.wait_ring(12)
+
+
+def read_stats(case, channels=range(CHANNELS)):
+    for channel in channels:
+        for offset in range(4):
+            case.read(0, 0x10 + 4 * channel + offset)
+    case.wait_ring(12)
+
+
+def settle(case, cycle):
+    """Waits until the last bins have left and the status snapshots are fresh."""
+    case.wait_core_until(max(int(case.now), cycle) + 30)
+    case.wait_ring(26)
+
+
+# runs
+
+def workload(groups):
+    case = Scenario("workload", groups, figures=True)
+    start = preamble(case)
+    sources = [Source(100 + channel, level_db=-14 - 2 * channel) for channel in range(CHANNELS)]
+    end = start
+    for number in range(4):
+        for channel, source in enumerate(sources):
+            first = start + channel + number * 1920 * 4
+            if number == 2:
+                half = symbol(case, channel, source, first, ALL_INDICES[:960])
+                source.path.step(0.8, 0.06)
+                end = symbol(case, channel, source, half, ALL_INDICES[960:], sym_start=False)
+            else:
+                end = symbol(case, channel, source, first, ALL_INDICES)
+    settle(case, end)
+    read_stats(case)
+    read_counters(case)
+    case.read(0, 0x00)
+    case.end()
+    return case
+
+
+def noise_loop(groups):
+    case = Scenario("noise_loop", groups)
+    loop = Config(q_level=4096, r_noise=16000, nis_target=64, nis_shift=2)
+    configs = {channel: loop.changed(nis_shift=1 + channel % 3) for channel in range(4)}
+    start = preamble(case, configs)
+    sources = [Source(200 + channel, level_db=-12, upstream=0.3, reference=300) for channel in range(CHANNELS)]
+
+    # bursts of one group, then the same indices again to show each bin's update
+    cycle = start
+    for channel in range(4):
+        source = sources[channel]
+        group = 3 + 5 * channel
+        first = group_first(group, groups)
+        burst = list(range(first, first + (4 if channel % 2 == 0 else 8)))
+        cycle_channel = start + 2 * channel
+        for repeat in range(4):
+            cycle_channel = symbol(case, channel, source, cycle_channel, burst)
+            cycle_channel = symbol(case, channel, source, cycle_channel + 16, list(range(first + 8, first + 16)))
+            cycle_channel += 20
+        # spacings that put bins of one group 14, 15 and 16 cycles apart
+        uneven = group_first(group + 2, groups)
+        for repeat in range(3):
+            cycle_channel = symbol(case, channel, source, cycle_channel, list(range(uneven, uneven + 8)),
+                                   spacing=lambda position: (5, 5, 4, 4, 6, 5, 4, 4)[position])
+            cycle_channel += 20
+        other = group_first(group + 1, groups)
+        cycle_channel = symbol(case, channel, source, cycle_channel, burst + list(range(other, other + 8)))
+        cycle_channel = symbol(case, channel, source, cycle_channel + 24, burst + list(range(first + 8, first + 16)))
+        cycle = max(cycle, cycle_channel)
+
+    # reuse of one state word at spacings 4, 16, 17 and 18
+    for channel in (4, 5):
+        source = sources[channel]
+        index = 700 + 300 * (channel - 4)
+        cycle_channel = start + channel
+        for spacing in (4, 16, 17, 18, 4, 4, 18, 17, 16, 4):
+            rx, ref = source.bin(index)
+            case.send(channel, cycle_channel, 0, index, rx, ref)
+            cycle_channel += spacing
+        for repeat in range(3):
+            cycle_channel = symbol(case, channel, source, cycle_channel + 20, [index - 1, index, index + 1],
+                                   spacing=lambda position: (4, 13, 4)[position])
+        cycle = max(cycle, cycle_channel)
+
+    settle(case, cycle)
+    read_counters(case)
+    case.end()
+    return case
+
+
+def resets_core(groups):
+    case = Scenario("resets_core", groups)
+    generator = random.Random(33)
+    bypass = DEFAULT_CONFIG.changed(cancel_enable=0)
+    tuned = DEFAULT_CONFIG.changed(r_noise=900, q_level=40, pinn_shift=2)
+    start = preamble(case, {0: bypass, 1: tuned, 3: bypass})
+    sources = [Source(300 + channel) for channel in range(CHANNELS)]
+    indices = list(range(0, 1920, 7))
+
+    def traffic(first, last, step=4):
+        """Symbols on every channel from first up to last."""
+        for channel, source in enumerate(sources):
+            cycle = first + channel
+            position = 0
+            while cycle <= last:
+                index = indices[position % len(indices)]
+                rx, ref = source.bin(index)
+                case.send(channel, cycle, position % len(indices) == 0, index, rx, ref)
+                position += 1
+                cycle += step + (position * (channel + 1)) % 3
+
+    # core reset alone in mid-traffic, with a bin in the first cycle after it
+    pulse = start + 1200
+    traffic(start, pulse + 30)
+    case.core_reset_pulse(pulse, 40)
+    release = pulse + 40
+    for channel, source in enumerate(sources):
+        for offset in (0, 30, 120, 200):
+            rx, ref = source.bin(5)
+            case.send(channel, release + offset + channel % 2, 1, 5, rx, ref)
+    resume = release + INIT_QUIET[1] + 10
+    traffic(resume, resume + 1200)
+    settle(case, resume + 1200)
+    read_counters(case)
+    read_stats(case, [0, 1])
+
+    # long core reset: status, and a ring write that waits for the core
+    hold = int(case.now) + 10
+    case.wait_core_until(hold)
+    case.core_reset(0)
+    case.wait_ring(30)
+    case.read(1, STATUS, mask=0x5)
+    case.read(0, 0x00)
+    case.write(3, CTRL, 1)
+    case.write(3, R_NOISE, 700)
+    case.wait_ring(30)
+    case.read(3, STATUS, mask=0x5)
+    case.wait_ring(16)
+    release = int(case.now) + 5
+    case.wait_core_until(release)
+    case.core_reset(1)
+    resume = release + INIT_QUIET[1] + 10
+    traffic(resume, resume + 1000)
+    settle(case, resume + 1000)
+    read_counters(case, [0, 3])
+    case.read(3, R_NOISE)
+
+    # minimum-length resets from random points: core alone, during a transfer, both together
+    for trial in range(6):
+        first = int(case.now) + 40
+        point = first + 400 + generator.randint(0, 40)
+        # with a ring reset the core edges are only known after a wait, so no bins then
+        traffic(first, point + 30 if trial < 3 else point - 1)
+        if trial == 1:
+            case.wait_core_until(first + 300)
+            case.write(2, Q_LEVEL, 77)
+            case.wait_ring(generator.randint(0, 3))
+        if trial < 3:
+            case.core_reset_pulse(point, 16)
+        else:
+            case.wait_core_until(point)
+            order = trial - 3
+            if order == 0:
+                case.ring_reset(0)
+                case.core_reset(0)
+                case.wait_core(16)
+                case.core_reset(1)
+                case.wait_ring(3)
+                case.ring_reset(1)
+            elif order == 1:
+                case.core_reset(0)
+                case.ring_reset(0)
+                case.wait_ring(4)
+                case.ring_reset(1)
+                case.core_reset(1)
+            else:
+                case.ring_reset(0)
+                case.core_reset(0)
+                case.wait_ring(4)
+                case.ring_reset(1)
+                case.wait_core(16)
+                case.core_reset(1)
+        release = int(round(case.now))
+        resume = release + INIT_QUIET[1] + 10
+        traffic(resume, resume + 800)
+        settle(case, resume + 800)
+        read_counters(case, [trial % CHANNELS])
+        if trial == 2:
+            case.configure(0, bypass)
+            case.configure(5, tuned)
+            case.wait_ring(30)
+
+    # core reset alone after configuration: ring values must come back into force
+    first = int(case.now) + 40
+    traffic(first, first + 600)
+    pulse = first + 700
+    case.core_reset_pulse(pulse, 16)
+    resume = pulse + 16 + INIT_QUIET[1] + 10
+    traffic(resume, resume + 1000)
+    settle(case, resume + 1000)
+    read_counters(case)
+    read_stats(case)
+    case.end()
+    return case
+
+
+def resets_ring(groups):
+    case = Scenario("resets_ring", groups)
+    bypass = DEFAULT_CONFIG.changed(cancel_enable=0)
+    start = preamble(case, {channel: bypass.changed(r_noise=300 + channel) for channel in range(CHANNELS)})
+    sources = [Source(400 + channel) for channel in range(CHANNELS)]
+    generator = random.Random(44)
+
+    def long_symbol(first, count, spacing=6):
+        ends = []
+        for channel, source in enumerate(sources):
+            indices = sorted(generator.sample(range(1920), count))
+            ends.append(symbol(case, channel, source, first + channel, indices, spacing))
+        return max(ends)
+
+    # ring reset alone in mid-traffic; frames in the first cycle after it ends
+    end = long_symbol(start, 300)
+    case.wait_core_until(start + 600)
+    case.ring_reset(0)
+    case.wait_ring(6)
+    case.partial_ok(True)
+    case.ring_reset(1)
+    case.write(4, CTRL, 0, lost=True)
+    case.wait_ring(12)
+    case.partial_ok(False)
+    case.read(4, CTRL)
+    case.read(2, R_NOISE)
+    case.wait_ring(4)
+    case.ring_reset(0)
+    case.wait_ring(4)
+    case.ring_reset(1)
+    case.wait_ring(4)
+    case.read(1, CTRL)
+    case.read(0, 0x00)
+    settle(case, end)
+    end = long_symbol(int(case.now) + 40, 150)
+    settle(case, end)
+    read_counters(case)
+
+    # a ring reset in each cycle of a transfer between the clocks
+    for offset in range(14):
+        channel = offset % CHANNELS
+        case.configure(channel, bypass.changed(r_noise=500 + offset))
+        case.wait_ring(30)
+        first = int(case.now) + 20
+        end = long_symbol(first, 150)
+        case.wait_core_until(first + 100)
+        case.write(channel + 1, CTRL, 1)
+        case.write(channel + 1, Q_LEVEL, 300 + offset)
+        case.wait_ring(offset)
+        case.ring_reset(0)
+        case.wait_ring(4)
+        case.ring_reset(1)
+        case.wait_ring(32)
+        case.read(channel + 1, Q_LEVEL)
+        case.wait_ring(12)
+        case.read(channel + 1, STATUS)
+        settle(case, end)
+        end = long_symbol(int(case.now) + 20, 60)
+        settle(case, end)
+    read_counters(case)
+    case.end()
+    return case
+
+
+def config(groups):
+    case = Scenario("config", groups)
+    start = preamble(case)
+    sources = [Source(500 + channel, level_db=-16) for channel in range(CHANNELS)]
+    generator = random.Random(55)
+
+    def long_symbol(first, count, spacing=5):
+        ends = []
+        for channel, source in enumerate(sources):
+            indices = sorted(generator.sample(range(1920), count))
+            ends.append(symbol(case, channel, source, first + channel, indices, spacing))
+        return max(ends)
+
+    # write B lands while write A's transfer is still crossing
+    pairs = [(R_NOISE, 1200, Q_LEVEL, 64), (R_MIN, 200, NIS_TARGET, 400), (Q_DRIFT_SHIFT, 2, P_CAP, 9000),
+             (NIS_SHIFT, 3, PINN_SHIFT, 1), (REF_THRESH, 300, R_NOISE, 100), (Q_LEVEL, 1000, NIS_SHIFT, 8)]
+    end = long_symbol(start, 120)
+    case.wait_core_until(end + 40)
+    for gap, (first_address, first_value, second_address, second_value) in enumerate(pairs):
+        case.write(gap + 1, first_address, first_value)
+        case.wait_ring(gap % 5)
+        case.write(gap + 1, second_address, second_value)
+        case.wait_ring(3)
+    case.wait_ring(30)
+    for channel in range(CHANNELS):
+        for address in range(10):
+            case.read(channel + 1, address)
+    end = long_symbol(int(case.now) + 20, 200)
+    settle(case, end)
+    end = long_symbol(int(case.now) + 20, 200)
+    settle(case, end)
+
+    # register widths: bits above a register's width read 0
+    for address, value in ((Q_DRIFT_SHIFT, 0xFFF3), (NIS_SHIFT, 0x1235), (PINN_SHIFT, 0x00F2), (P_CAP, 0xFFFF)):
+        case.write(6, address, value)
+        case.read(6, address)
+    case.write(6, CTRL, 0)
+    case.read(6, CTRL)
+    case.read(6, 0x0A)
+    case.wait_ring(30)
+
+    # a change of the cancel setting against a symbol close, at several offsets
+    for trial in range(10):
+        channel = trial % CHANNELS
+        first = int(case.now) + 20
+        end = long_symbol(first, 40, spacing=7)
+        close = first + 400 + channel
+        write_start = close - int((trial - 4) * RING) - int(8 * RING)
+        case.wait_core_until(max(int(case.now), write_start))
+        value = 1 - case.ring_shadow[channel].cancel_enable
+        case.write(channel + 1, CTRL, value, race=True)
+        for other, source in enumerate(sources):
+            indices = sorted(generator.sample(range(1920), 30))
+            end = max(end, symbol(case, other, source, close + other - channel if other != channel else close,
+                                  indices, spacing=7))
+        case.race(channel, close)
+        settle(case, end)
+        end = long_symbol(int(case.now) + 20, 40, spacing=7)
+        settle(case, end)
+    read_counters(case)
+    case.end()
+    return case
+
+
+def zero_ref(groups):
+    case = Scenario("zero_ref", groups)
+    configs = {
+        1: DEFAULT_CONFIG.changed(ref_thresh=0),
+        2: DEFAULT_CONFIG.changed(q_level=2000, p_cap=20000, q_drift_shift=1),
+        3: DEFAULT_CONFIG.changed(ref_thresh=1000),
+        4: DEFAULT_CONFIG.changed(ref_thresh=0, q_level=500, p_cap=30000),
+    }
+    start = preamble(case, configs)
+    sources = [Source(600 + channel, level_db=-15, reference=2047) for channel in range(CHANNELS)]
+    indices = list(range(0, 1920, 64)) + [1919]
+    zero = set(indices[1::2])
+    # channel 3 sits near its raised threshold, so some bins fall on either side
+    sources[3].reference = 260
+    cycle = [start + channel for channel in range(CHANNELS)]
+    for number in range(126):
+        for channel, source in enumerate(sources):
+            source.zero = zero if 6 <= number < 116 else set()
+            if channel == 5:
+                source.zero = set(indices) if 6 <= number < 116 else set()
+            cycle[channel] = symbol(case, channel, source, cycle[channel], indices,
+                                    spacing=lambda position: 4 + position % 3)
+    settle(case, max(cycle))
+    read_counters(case)
+    read_stats(case)
+    case.end()
+    return case
+
+
+def symbols(groups):
+    case = Scenario("symbols", groups)
+    start = preamble(case)
+    sources = [Source(700 + channel) for channel in range(CHANNELS)]
+    sparse = list(range(0, 1920, 40)) + [1919]
+    every_group = [group_first(group, groups) for group in range(groups)]
+
+    cycle = [start + 3 * channel for channel in range(CHANNELS)]
+
+    def run(channel, indices, sym_start=True, spacing=4):
+        cycle[channel] = symbol(case, channel, sources[channel], cycle[channel], indices, spacing, sym_start)
+
+    for channel in range(CHANNELS):
+        run(channel, sparse)
+        run(channel, sparse)
+        run(channel, sparse, sym_start=False)
+        run(channel, sparse[:20])
+        run(channel, sparse[:10], sym_start=False)
+        run(channel, sparse[5:])
+        run(channel, every_group + [1919])
+        run(channel, every_group[::-1][:1] + [1919, 1925, 2000])
+        run(channel, [1930, 1940] + sparse[:3], sym_start=False)
+    settle(case, max(cycle))
+    read_counters(case)
+    read_stats(case)
+
+    # traffic stopping mid-symbol, then after index 1919 with nothing following
+    first = int(case.now) + 20
+    for channel in range(CHANNELS):
+        cycle[channel] = first + channel
+        run(channel, sparse[: 10 + 5 * channel])
+    settle(case, max(cycle))
+    read_stats(case)
+    read_counters(case)
+    for channel in range(CHANNELS):
+        cycle[channel] = int(case.now) + 20 + channel
+        run(channel, sparse[-8:-1] + [1919] if channel % 2 else sparse[:3] + [1919])
+    settle(case, max(cycle))
+    read_stats(case)
+
+    # configuration applied at a close made by a missing start
+    for channel in range(CHANNELS):
+        case.write(channel + 1, CTRL, channel % 2)
+    case.wait_ring(30)
+    for channel in range(CHANNELS):
+        cycle[channel] = int(case.now) + 20 + channel
+        run(channel, sparse[:12], sym_start=False)
+        run(channel, sparse[:12], sym_start=False)
+    settle(case, max(cycle))
+    read_counters(case)
+    read_stats(case)
+    case.end()
+    return case
+
+
+def errors(groups):
+    case = Scenario("errors", groups)
+    start = preamble(case)
+    sources = [Source(800 + channel) for channel in range(CHANNELS)]
+    patterns = [(1, 3, 4, 2, 2, 4), (2, 2, 4, 3, 1, 4, 4), (3, 1, 4, 1, 1, 1, 4), (1, 1, 1, 1, 4, 3, 4),
+                (4, 4, 2, 5, 3, 4), (3, 2, 4, 6, 1, 3, 4)]
+
+    # bins closer than 4 cycles
+    ends = []
+    for channel, source in enumerate(sources):
+        pattern = patterns[channel]
+        ends.append(symbol(case, channel, source, start + channel, list(range(0, 1920, 9)),
+                           spacing=lambda position, pattern=pattern: pattern[position % len(pattern)]))
+    settle(case, max(ends))
+    read_counters(case)
+
+    # indices 1920 to 2047 and a repeated index in flight
+    first = int(case.now) + 20
+    ends = []
+    for channel, source in enumerate(sources):
+        high = list(range(1900, 2048, 3))
+        cycle = symbol(case, channel, source, first + channel, high)
+        cycle = symbol(case, channel, source, cycle, high, spacing=5)
+        index = 1990 + channel
+        for spacing in (4, 4, 8, 12, 20, 4):
+            rx, ref = source.bin(index)
+            case.send(channel, cycle, 0, index, rx, ref)
+            cycle += spacing
+        repeat = 100 + 50 * channel
+        for spacing in (4, 5, 4, 6):
+            rx, ref = source.bin(repeat)
+            case.send(channel, cycle, 0, repeat, rx, ref)
+            cycle += spacing
+        ends.append(symbol(case, channel, source, cycle + 4, [repeat, repeat + 1, 1919, 2000, 2047]))
+    settle(case, max(ends))
+    read_counters(case)
+    read_stats(case)
+
+    # bins during initialization after a core reset
+    pulse = int(case.now) + 20
+    case.core_reset_pulse(pulse, 24)
+    release = pulse + 24
+    for channel, source in enumerate(sources):
+        for offset in range(10, 230, 13 + channel):
+            rx, ref = source.bin(offset)
+            case.send(channel, release + offset, offset % 2, offset, rx, ref)
+    resume = release + INIT_QUIET[1] + 10
+    ends = [symbol(case, channel, source, resume + channel, list(range(3, 1920, 50)))
+            for channel, source in enumerate(sources)]
+    settle(case, max(ends))
+    read_counters(case)
+
+    # frames that find no node, addresses that decode nothing, frames cut short
+    case.frame(7, 0x00)
+    case.write(7, 0x01, 0x1234)
+    case.read(1, 0x0A)
+    case.read(6, 0x30)
+    case.read(0, 0x01)
+    case.read(0, 0x28)
+    case.write(2, 0x0B, 0x5555)
+    case.read(2, 0x0B)
+    case.write(3, CLOSE_DROPS, 0x7777)
+    case.write(0, 0x10, 0x7777)
+    case.partial_ok(True)
+    case.frame(1, CTRL, write=True, data=0, length=3)
+    case.wait_ring(2)
+    case.frame(5, R_NOISE, write=True, data=7, length=2)
+    case.wait_ring(2)
+    case.frame(0, 0x00, length=1)
+    case.wait_ring(12)
+    case.partial_ok(False)
+    case.read(1, CTRL)
+    case.read(5, R_NOISE)
+    case.wait_ring(10)
+    read_counters(case, [2])
+    read_stats(case, [0])
+    case.end()
+    return case
+
+
+def stats(groups):
+    case = Scenario("stats", groups)
+    start = preamble(case)
+    levels = (-20, -10, -30, -20, -6, -25)
+    sources = []
+    for channel, level in enumerate(levels):
+        source = Source(900 + channel, level_db=level, upstream=0.01 * (channel + 1), noise=0.0005)
+        source.path.taps = [(10 ** (level / 20), 0.0)]
+        sources.append(source)
+    first = start
+    for number in range(3):
+        for channel, source in enumerate(sources):
+            end = symbol(case, channel, source, first + channel, ALL_INDICES)
+        settle(case, end)
+        read_stats(case)
+        first = int(case.now) + 20
+    read_counters(case)
+    case.end()
+    return case
+
+
+RUNS = {
+    "workload": workload,
+    "noise_loop": noise_loop,
+    "resets_core": resets_core,
+    "resets_ring": resets_ring,
+    "config": config,
+    "zero_ref": zero_ref,
+    "symbols": symbols,
+    "errors": errors,
+    "stats": stats,
+}
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--out", default=str(ROOT / "tests" / "cases"))
+    parser.add_argument("--groups", type=int, default=None)
+    parser.add_argument("runs", nargs="*", default=list(RUNS))
+    arguments = parser.parse_args()
+    groups = arguments.groups or package_groups()
+    out = Path(arguments.out)
+    out.mkdir(parents=True, exist_ok=True)
+    for name in arguments.runs:
+        case = RUNS[name](groups)
+        try:
+            files = case.files(GENERATOR)
+        except ScenarioError as error:
+            sys.exit(f"{name}: {error}")
+        for suffix, text in files.items():
+            (out / f"{name}_{suffix}.hex").write_text(text)
+        print(case.summary())
+        if name == "stats":
+            erl = case.model.stats[0]["erl"]
+            if abs(erl - 1701) > 40:
+                sys.exit(f"stats: ERL of the -20 dB path is {erl}, not about 1701")
+
+
+if __name__ == "__main__":
+    main()

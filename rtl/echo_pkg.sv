@@ -64,6 +64,54 @@ package echo_pkg;
     logic [15:0] symbols;
   } status_t;
 
+  // pipeline, state bank and group records
+  localparam int LAST_ACTIVE = ACTIVE_BINS - 1;
+  localparam int GROUP_FACTOR = NOISE_GROUPS * 139811;
+  localparam int GROUP_SHIFT = 28;
+  localparam int LAST_STAGE = 18;
+  localparam int BANK_BITS = 3;
+  localparam int WORD_BITS = 128;
+  localparam int CONFIG_BANKS = 3;
+  localparam int RECORD_BITS = 160;
+  localparam int SUM_BITS = 28;
+  localparam int COUNT_BITS = 12;
+
+  // state word, bit 127 first
+  typedef struct packed {
+    logic signed [15:0] h_i;
+    logic signed [15:0] h_q;
+    logic signed [15:0] d_i;
+    logic signed [15:0] d_q;
+    logic [15:0]        p11;
+    logic signed [15:0] p12;
+    logic [15:0]        p22;
+    logic [15:0]        pinn;
+  } state_word_t;
+
+  localparam state_word_t STATE_WORD_INIT = '{
+    h_i: 16'sd0,
+    h_q: 16'sd0,
+    d_i: 16'sd0,
+    d_q: 16'sd0,
+    p11: P11_INIT,
+    p12: 16'sd0,
+    p22: P22_INIT,
+    pinn: 16'd0
+  };
+
+  // one group record on the statistics port
+  typedef struct packed {
+    logic                 close;
+    logic                 zero;
+    logic [5:0]           group;
+    logic [COUNT_BITS-1:0] bin_count;
+    logic [SUM_BITS-1:0]  sum_pref;
+    logic [SUM_BITS-1:0]  sum_pecho;
+    logic [SUM_BITS-1:0]  sum_prx;
+    logic [SUM_BITS-1:0]  sum_pres;
+    logic [SUM_BITS-1:0]  sum_pdrift;
+  } group_record_t;
+
   // per-channel statistics, top core domain
   typedef struct packed {
     logic [15:0] erl;

@@ -1,0 +1,215 @@
+Floorplan and clocking
+----------------------
+
+The partition is a rectangle with its state bank along the north edge and its
+logic in one band to the south. Bins enter on the west edge near the south
+corner, and cancelled bins leave on the south edge near the same corner, so
+the cancel path stays short and the Kalman update and noise estimator fill the
+band to the east. The eight SRAMs sit in one row of four face-to-face pairs,
+each pair sharing a pin channel. Six partitions make the die, in three columns
+of two, with the south row mirrored so that every partition's south edge faces
+the middle channel.
+
+Partition outline
+~~~~~~~~~~~~~~~~~
+
+The starting utilization is the area of the synthesized standard cells plus
+the SRAMs, over the core area, as OpenROAD's ``report_design_area`` counts it
+(before taps and scan flip-flops). It is 53%. The first synthesis of the
+partition gave 20,539 um\ :sup:`2` (9,303 of cells and 11,236 of SRAM), so the
+core needs about 38,750 um\ :sup:`2`.
+
+The SRAM row sets the width. Each pair is two SRAMs of 16.72 um and a pin
+channel of 16.0 um, 49.44 um in all, and four pairs give 197.76 um. We chose
+the channel so that the die comes out near the required 1.6 : 1 (see Die
+floorplan below). A square partition of the same area would make the die
+1.2 : 1. The height is the core area over the width, rounded up to the
+2.16 um grid on which rows (0.27 um) and M4 tracks (0.048 um) coincide.
+
+========================================  ==========================
+item                                      size (um)
+========================================  ==========================
+core width, 3,663 sites of 0.054          197.802
+core height, 720 rows of 0.27             194.400
+margin from core to die, each side        1.080 (20 sites, 4 rows)
+partition outline                         199.962 x 196.560
+SRAM row, north edge of the core          84.0 high
+halo under the SRAM row                   2.16
+logic band                                108.2 high
+starting utilization                      53.4%
+========================================  ==========================
+
+State bank
+~~~~~~~~~~
+
+The SRAMs are ``fakeram_256x128`` (16.72 x 84.0 um) with all 267 signal
+pins on their west edge on M4, read data at the south end, write data above it,
+and address, enables and clock at the north end. Bank b is the b-th SRAM from
+the west. In each pair the even bank is mirrored (MY) and the odd bank is not
+(R0), so both pin edges face the channel between them, and the backs of
+neighbouring pairs touch.
+
+======  ========  ===========  ==================
+bank    orient    x (um)       pin edge faces
+======  ========  ===========  ==================
+0, 1    MY, R0    1.08, 33.80  channel 17.80 to 33.80
+2, 3    MY, R0    50.52, 83.24 channel 67.24 to 83.24
+4, 5    MY, R0    99.96, 132.68 channel 116.68 to 132.68
+6, 7    MY, R0    149.40, 182.12 channel 166.12 to 182.12
+======  ========  ===========  ==================
+
+All eight stand at y = 111.456 um, on the 0.048 um M4 grid so that their pins
+lie on tracks, and end 0.024 um below the top of the core. A channel carries
+534 pins. It has 333 M5 and 444 M3 tracks, and the SRAMs block only M1 to M4,
+so signals can also leave on M5 over the macros. Rows are cut 2.16 um around
+every SRAM, and the short rows left in the channels (11.7 um wide) are removed
+too, so no cell stands beside an SRAM and every remaining row is full width.
+Hold buffers for the SRAM inputs are placed in the band below.
+
+Logic placement
+~~~~~~~~~~~~~~~
+
+Placement is timing-driven and needs no fences: the pins and the SRAM row
+already pull each unit where the data flow puts it. The sequencer and the
+8:1 read mux settle under the SRAM row, between the pin channels. The cancel
+path lies between the west receive pins and the cancelled-bin pins at the west
+end of the south edge. The Kalman update, the reciprocal and the noise
+estimator fill the band to the east, next to the statistics pins. The ring
+node sits on the line between its west and east pins.
+
+Pins
+~~~~
+
+Side pins are on M4 and south pins on M5, 0.24 um deep, six tracks apart
+(0.288 um). Positions are the first pin's centre, from the south end of a side
+edge or the west end of the south edge.
+
+====================================================  =====  ==============
+ports, in order                                       edge   from (um)
+====================================================  =====  ==============
+``rx_valid``, ``rx_sym_start``, ``rx_index``,         west   6.0
+``rx_i``, ``rx_q``, ``ref_i``, ``ref_q``
+``ring_rst_n``, ``ring_in_valid``, ``ring_in_data``,  west   55.2
+``scan_in[4]``
+``ring_out_valid``, ``ring_out_data``, ``scan_out[4]`` east   55.2
+``out_valid``, ``out_sym_start``, ``out_index``,      south  4.0
+``out_i``, ``out_q``
+``scan_in[k]``, ``scan_out[k]`` (k = 0 to 3)          south  1.08 + 49.45 (k + 0.5) -/+ 1.5
+``core_rst_n``, ``core_clk``, ``ring_clk``            south  96.0, 100.0, 103.0
+``scan_en``, ``test_mode``                            south  106.0
+``stat_valid``, ``stat_last``, ``stat_data``          south  177.1
+====================================================  =====  ==============
+
+The ring pins are at mid height of the logic band, about 141 um from the
+north end of the partition, against the specification's minimum of 45 um. On
+``u_channel4`` the north end of the east edge abuts the keep-out, and the
+ring still enters and leaves well south of it. Supply pins are the M6 straps.
+
+Power grid
+~~~~~~~~~~
+
+=======  =====================================  =========  ========
+layer    use                                    width      pitch
+=======  =====================================  =========  ========
+M1, M2   rails under every row                  0.018      0.27
+M5       vertical straps over the whole core    0.12       5.4
+M6       horizontal straps, the supply pins     0.288      5.4
+=======  =====================================  =========  ========
+
+Each net has one strap per pitch on M5 and M6 (VDD and VSS are 0.072 um and
+0.096 um apart). The SRAMs' own supply is a set of horizontal M4 bars every
+0.768 um across the whole macro, and every M5 strap that crosses an SRAM is
+joined to its bars by vias, which gives each SRAM three straps per net. The top
+level reaches the partition from M7 straps over the M6 pins.
+
+Each SRAM is counted at 3.5 mW (5 mA at 0.7 V), which its three straps per net
+carry to the M6 crossings 5.4 um apart. The drop along such a strap segment is
+about 0.3 mV, well inside the partition's share of 0.5% (3.5 mV).
+
+Taps and rows
+~~~~~~~~~~~~~
+
+``TAPCELL_ASAP7_75t_R`` is placed every 25 um along each row, staggered
+between rows, with one at each row end, so no cell is more than 12.5 um from
+a tap in its own row, against the kit's 30 um.
+
+Scan chains
+~~~~~~~~~~~
+
+All flip-flops are ``SDFH`` scan flops, swapped in after the floorplan. The
+chains are stitched after global placement, by location:
+
+=====  ==========  =============================================
+chain  clock       flops
+=====  ==========  =============================================
+0-3    core_clk    one quarter of the width each, west to east
+4      ring_clk    the ring node, from the west pins to the east
+=====  ==========  =============================================
+
+Each core chain starts at its ``scan_in`` pin at the middle of its quarter,
+runs north through the west half of the quarter and comes back south through
+the east half to its ``scan_out`` pin, in bands of 2.16 um that alternate
+direction. The flops are shared out evenly by x, so the four core chains
+differ in length by one flop at most. No chain ends on the first stage of a
+synchronizer. ``SDFH`` has only an inverting output, so every stage of a
+chain inverts.
+
+Routing layers
+~~~~~~~~~~~~~~
+
+Signals route on M2 to M6, clocks on M4 to M6, and M1 carries only the cells'
+own pins and the rails. Nothing of the partition uses M7 and above, which are
+the top level's.
+
+Partition clocking
+~~~~~~~~~~~~~~~~~~
+
+``core_clk`` and ``ring_clk`` enter at the middle of the south edge, which
+faces the middle channel of the die. Each pipeline stage has its own clock gate
+(``clock_gate``, an ``ICGx1``), opened by the stage's valid bit or by
+``test_mode`` and ``scan_en``. The SRAM clock pins are at the north end of
+each pin edge, 83.6 um above the row's south edge, and are reached up the pin
+channels.
+
+Die floorplan
+~~~~~~~~~~~~~
+
+The die holds the partitions in three columns and two rows. Column k holds
+channel 2k in the north row and channel 2k+1 in the south row, so each
+column's cancelled-bin pins lie below it. The south row is mirrored about the
+x axis, so all six logic bands, output edges and clock pins face the middle
+channel.
+
+================================================  ==================
+part                                              size (um)
+================================================  ==================
+west strip (input registers)                      10
+three partitions                                  3 x 199.962
+two channels between columns                      2 x 12
+east strip (keep-out, statistics, ring control)   40
+die width                                         673.9
+south strip (output registers)                    10
+two partitions                                    2 x 196.56
+middle channel                                    12
+north strip (ring and test pins)                  8
+die height                                        423.1 (1.59 : 1)
+================================================  ==================
+
+The channels stay at the required 12 um. The keep-out (40 x 40 um, no cells,
+routing blocked on M1 to M7) fills the north end of the east strip, beside
+the north end of ``u_channel4``.
+
+For a given core area A, the width w and height h of the partition's core
+follow from the die's ratio. With 2.16 um of margin per partition,
+80.5 + 3w = 1.6 (34.3 + 2h) and wh = A, which for A = 38,750 um\ :sup:`2`
+gives h = 194.6 and w = 199.1. The SRAM row rounds w to the nearest pair
+width, 197.76, and h follows from the utilization.
+
+Die clocking
+~~~~~~~~~~~~
+
+``core_clk`` enters the die on the west edge at the middle channel and runs
+east along it, where it passes every partition's clock pin, three in the north
+row and three in the south row. The top's own registers at the partition edges
+and at the pins are clocked from the same trunk. ``ring_clk`` comes from the
+north strip and reaches the same pins through the channels between columns.

@@ -1,0 +1,45 @@
+# echo_channel settings by flow stage
+
+# floorplan, um
+# Four SRAM pairs of 16.72 + 16.0 + 16.72 um set the width, which keeps the die near 1.6 : 1. The height gives
+# 53% starting utilization for the area of the first synthesis, rounded up to the 2.16 um grid of rows and
+# M4 tracks.
+set core_width 197.76
+set core_height 194.4
+set core_margin_sites 20
+set core_margin_rows 4
+set tap_distance 25
+set row_min_width 20.0
+
+# state bank
+set sram_master fakeram_256x128
+set sram_pin_channel 16.0
+set sram_halo 2.16
+
+# pins, in tracks of the pin layer
+set pin_layer_side M4
+set pin_layer_south M5
+set pin_pitch_tracks 6
+
+# power grid
+set rail_width 0.018
+set strap_m5_width 0.12
+set strap_m5_spacing 0.072
+set strap_m5_pitch 5.4
+set strap_m5_offset 0.3
+set strap_m6_width 0.288
+set strap_m6_spacing 0.096
+set strap_m6_pitch 5.4
+set strap_m6_offset 0.513
+
+# placement
+set place_density 0.58
+set min_routing_layer M2
+set max_routing_layer M6
+set scan_chains {
+  0 core_clk
+  1 core_clk
+  2 core_clk
+  3 core_clk
+  4 ring_clk
+}

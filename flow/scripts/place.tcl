@@ -1,0 +1,111 @@
+# Placement with timing repair, for either level
+
+source flow/scripts/common.tcl
+set level $::env(LEVEL)
+set build $::env(BUILD)
+source flow/$level/settings.tcl
+
+read_db $build/3_pdn.odb
+design_settings
+read_sdc constraints/$level.func.sdc
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+
+# Flops and clock gates stay RVT when repair resizes them.
+set_dont_use [get_lib_cells {*/SDF*_L */ICG*_L}]
+
+# global placement
+global_placement -timing_driven -routability_driven -density $place_density
+source flow/scripts/scan_stitch.tcl
+
+# electrical and timing repair
+estimate_parasitics -placement
+buffer_ports -inputs -outputs
+repair_tie_fanout -separation 1.0 [join $tie_low /]
+repair_tie_fanout -separation 1.0 [join $tie_high /]
+repair_design
+repair_timing -setup -repair_tns 100
+
+# legal placement
+detailed_placement
+optimize_mirroring
+check_placement
+estimate_parasitics -placement
+
+write_db $build/4_place.odb
+
+# area and Vt
+set reports $build/reports
+report_design_area > $reports/4_place_area.rpt
+set counts [dict create logic 0 rvt 0 lvt 0]
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+    continue
+  }
+  dict incr counts logic
+  if {[string match *_ASAP7_75t_R [$master getName]]} {
+    dict incr counts rvt
+  } elseif {[string match *_ASAP7_75t_L [$master getName]]} {
+    dict incr counts lvt
+  }
+}
+set stream [open $reports/4_place_area.rpt a]
+dict with counts {
+  puts $stream [format "cells %d, RVT %d (%.1f%%), LVT %d" $logic $rvt [expr {100.0 * $rvt / $logic}] $lvt]
+}
+close $stream
+
+# Slack by corner, and by unit: a unit is the first part of an endpoint's hierarchical name, so that the
+# worst paths show where logic is too deep.
+proc unit_of {pin} {
+  set name [get_full_name $pin]
+  set slash [string last / $name]
+  if {$slash < 0} {
+    return "(ports)"
+  }
+  set dot [string first . [string range $name 0 $slash]]
+  return [expr {$dot < 0 ? "(top)" : [string range $name 0 [expr {$dot - 1}]]}]
+}
+
+set stream [open $reports/4_place_timing.rpt w]
+puts $stream "setup slack after placement, ideal clocks"
+foreach corner {slow fast} {
+  set scene [sta::find_scene $corner]
+  puts $stream [format "%-5s WNS %8.1f ps  TNS %10.1f ps" $corner \
+    [expr {[sta::worst_slack_scene $scene max] * 1e12}] \
+    [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e12}]]
+}
+
+set worst_by_unit [dict create]
+foreach path_end [find_timing_paths -path_delay max -scenes slow -group_path_count 100000 -endpoint_path_count 1 \
+    -sort_by_slack] {
+  set endpoint [get_property $path_end endpoint]
+  set unit [unit_of $endpoint]
+  dict lappend worst_by_unit $unit [list [expr {[get_property $path_end slack] * 1e12}] \
+    [get_full_name [get_property $path_end startpoint]] [get_full_name $endpoint]]
+}
+puts $stream "\nworst setup slack by unit of the endpoint, slow corner"
+puts $stream [format "%-24s %9s %9s %8s  %s" unit "WNS ps" "TNS ps" failing "worst endpoint"]
+dict for {unit ends} $worst_by_unit {
+  set ends [lsort -real -index 0 $ends]
+  set tns 0.0
+  set failing 0
+  foreach end $ends {
+    if {[lindex $end 0] < 0} {
+      set tns [expr {$tns + [lindex $end 0]}]
+      incr failing
+    }
+  }
+  lassign [lindex $ends 0] slack start finish
+  puts $stream [format "%-24s %9.1f %9.1f %8d  %s" $unit $slack $tns $failing $finish]
+}
+close $stream
+
+set stream [open $reports/4_place_timing.rpt a]
+puts $stream "\nworst path of each unit, slow corner"
+close $stream
+dict for {unit ends} $worst_by_unit {
+  lassign [lindex [lsort -real -index 0 $ends] 0] slack start finish
+  report_checks -path_delay max -scenes slow -to $finish -fields {fanout capacitance slew} -digits 1 \
+    >> $reports/4_place_timing.rpt
+}

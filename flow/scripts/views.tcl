@@ -1,0 +1,37 @@
+# Views of a hardened level for the level above: its abstract LEF, or its timing model at one corner
+
+set level $::env(LEVEL)
+set build $::env(BUILD)
+set view $::env(VIEW)
+set source_db [expr {[info exists ::env(VIEW_DB)] ? $::env(VIEW_DB) : "$build/4_place.odb"}]
+source $::env(PLATFORM)/platform.tcl
+file mkdir $build/views
+
+read_db $source_db
+
+if {$view eq "lef"} {
+  write_abstract_lef -bloat_occupied_layers $build/views/$level.lef
+  exit
+}
+
+# One corner per session: with both loaded, write_timing_model gives every view the slow clock-to-output.
+# That is why this session reads its own Liberty and RC instead of the shared set-up.
+if {$view ni {slow fast}} {
+  error "VIEW must be lef, slow or fast, not $view"
+}
+foreach lib [set libs_$view] {
+  read_liberty $lib
+}
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+set_wire_rc -clock -layer M5
+
+# The SDC leaves out its driving cell here, which would otherwise be counted into every arc of the model.
+set ::env(WRITE_VIEWS) 1
+read_sdc constraints/$level.func.sdc
+
+if {[info exists ::env(VIEW_SPEF)]} {
+  read_spef $::env(VIEW_SPEF)
+} else {
+  estimate_parasitics -placement
+}
+write_timing_model -library_name ${level}_$view -cell_name $level $build/views/${level}_$view.lib

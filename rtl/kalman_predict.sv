@@ -1,0 +1,162 @@
+// Covariance prediction and innovation variance, c1 to S in c6.
+// a = |ref|^2 and the low-reference flag are ready in c3, where P' = F P F^T + Q
+// is formed and bounded. A bin with a weak reference keeps its stored h, p12
+// and p22, and carries min(p11 + q11, cap) in place of p11', so the update
+// stages can write these through unchanged. S = a p11' / 4 + R is floored in c5.
+module kalman_predict (
+  input  logic [6:2]         stage_clock,
+  input  logic signed [11:0] ref_i_c1,
+  input  logic signed [11:0] ref_q_c1,
+  input  logic [15:0]        ref_thresh_c2,
+  input  echo_pkg::state_word_t word_c3,
+  input  logic signed [15:0] hp_i_c3,
+  input  logic signed [15:0] hp_q_c3,
+  input  logic [15:0]        q11_c3,
+  input  logic [14:0]        p_cap_c3,
+  input  logic [3:0]         q_drift_shift_c3,
+  input  logic [15:0]        r_noise_c5,
+  input  logic [15:0]        r_min_c5,
+  output logic [15:0]        a_c5,
+  output logic               low_c5,
+  output logic [14:0]        p11p_c5,
+  output logic signed [15:0] p12p_c5,
+  output logic [14:0]        p22p_c5,
+  output logic signed [15:0] h_i_c5,
+  output logic signed [15:0] h_q_c5,
+  output logic signed [15:0] d_i_c5,
+  output logic signed [15:0] d_q_c5,
+  output logic [15:0]        pinn_c5,
+  output logic [29:0]        s_c6
+);
+
+  // c1: reference power, squares
+  logic [22:0] square_i_c2;
+  logic [22:0] square_q_c2;
+
+  always_ff @(posedge stage_clock[2]) begin
+    square_i_c2 <= 23'(24'(ref_i_c1) * 24'(ref_i_c1));
+    square_q_c2 <= 23'(24'(ref_q_c1) * 24'(ref_q_c1));
+  end
+
+  // c2: a and the low-reference flag; the sum never exceeds 2^23, so a needs no limit
+  logic [23:0] square_sum;
+  logic [15:0] a;
+
+  assign square_sum = 24'(square_i_c2) + 24'(square_q_c2);
+  assign a = 16'(square_sum >> 8);
+
+  logic [15:0] a_c3;
+  logic        low_c3;
+
+  always_ff @(posedge stage_clock[3]) begin
+    a_c3 <= a;
+    low_c3 <= a < ref_thresh_c2;
+  end
+
+  // c3: covariance prediction
+  logic signed [19:0] p11_sum;
+  logic [14:0]        p11p;
+  logic [16:0]        p11_low_sum;
+  logic [14:0]        p11_low;
+  logic [15:0]        q22;
+  logic [16:0]        p22_sum;
+  logic [14:0]        p22p;
+
+  assign p11_sum = 20'(word_c3.p11) + (20'(word_c3.p12) <<< 1) + 20'(word_c3.p22) + 20'(q11_c3);
+
+  always_comb begin
+    if (p11_sum < 20'sd0) begin
+      p11p = 15'd0;
+    end else if (p11_sum > $signed(20'(p_cap_c3))) begin
+      p11p = p_cap_c3;
+    end else begin
+      p11p = p11_sum[14:0];
+    end
+  end
+
+  assign p11_low_sum = 17'(word_c3.p11) + 17'(q11_c3);
+  assign p11_low = (p11_low_sum > 17'(p_cap_c3)) ? p_cap_c3 : p11_low_sum[14:0];
+
+  assign q22 = q11_c3 >> q_drift_shift_c3;
+  assign p22_sum = 17'(word_c3.p22) + 17'(q22);
+  assign p22p = (p22_sum > 17'(p_cap_c3)) ? p_cap_c3 : p22_sum[14:0];
+
+  logic [15:0]        a_c4;
+  logic               low_c4;
+  logic [14:0]        p11p_c4;
+  logic [14:0]        p22p_c4;
+  logic signed [16:0] p12_sum_c4;
+  logic signed [15:0] p12_c4;
+  logic signed [15:0] h_i_c4;
+  logic signed [15:0] h_q_c4;
+  logic signed [15:0] d_i_c4;
+  logic signed [15:0] d_q_c4;
+  logic [15:0]        pinn_c4;
+
+  always_ff @(posedge stage_clock[4]) begin
+    a_c4 <= a_c3;
+    low_c4 <= low_c3;
+    p11p_c4 <= low_c3 ? p11_low : p11p;
+    p22p_c4 <= low_c3 ? word_c3.p22[14:0] : p22p;
+    p12_sum_c4 <= 17'(word_c3.p12) + 17'(word_c3.p22);
+    p12_c4 <= word_c3.p12;
+    h_i_c4 <= low_c3 ? word_c3.h_i : hp_i_c3;
+    h_q_c4 <= low_c3 ? word_c3.h_q : hp_q_c3;
+    d_i_c4 <= word_c3.d_i;
+    d_q_c4 <= word_c3.d_q;
+    pinn_c4 <= word_c3.pinn;
+  end
+
+  // c4: covariance bound, |p12'| <= min(p11', p22')
+  logic [14:0]        p12_bound;
+  logic signed [16:0] p12_limit;
+  logic signed [15:0] p12p;
+
+  assign p12_bound = (p11p_c4 < p22p_c4) ? p11p_c4 : p22p_c4;
+  assign p12_limit = $signed({2'b00, p12_bound});
+
+  always_comb begin
+    if (p12_sum_c4 > p12_limit) begin
+      p12p = p12_limit[15:0];
+    end else if (p12_sum_c4 < -p12_limit) begin
+      p12p = -p12_limit[15:0];
+    end else begin
+      p12p = p12_sum_c4[15:0];
+    end
+  end
+
+  // c4: a * p11', half products
+  logic [23:0] ap_low_c5;
+  logic [22:0] ap_high_c5;
+
+  always_ff @(posedge stage_clock[5]) begin
+    ap_low_c5 <= 24'(a_c4) * 24'(p11p_c4[7:0]);
+    ap_high_c5 <= 23'(a_c4) * 23'(p11p_c4[14:8]);
+    a_c5 <= a_c4;
+    low_c5 <= low_c4;
+    p11p_c5 <= p11p_c4;
+    p22p_c5 <= p22p_c4;
+    p12p_c5 <= low_c4 ? p12_c4 : p12p;
+    h_i_c5 <= h_i_c4;
+    h_q_c5 <= h_q_c4;
+    d_i_c5 <= d_i_c4;
+    d_q_c5 <= d_q_c4;
+    pinn_c5 <= pinn_c4;
+  end
+
+  // c5: S = max((a p11' >> 2) + (R << 10), max(R_min, 1) << 10)
+  // We compare before the shift by 2, against the floor times 4, so that the
+  // comparison runs beside the sum instead of after it.
+  logic [31:0] s_scaled;
+  logic [31:0] floor_scaled;
+  logic [15:0] r_floor;
+
+  assign s_scaled = (32'(ap_high_c5) << 8) + 32'(ap_low_c5) + (32'(r_noise_c5) << 12);
+  assign r_floor = (r_min_c5 == 16'd0) ? 16'd1 : r_min_c5;
+  assign floor_scaled = 32'(r_floor) << 12;
+
+  always_ff @(posedge stage_clock[6]) begin
+    s_c6 <= (s_scaled < floor_scaled) ? floor_scaled[31:2] : s_scaled[31:2];
+  end
+
+endmodule

@@ -1,0 +1,134 @@
+// Process-noise scales per subcarrier group, read in c1 and updated in c15.
+// The read in c1 feeds q11 = s q_level >> 12 for the prediction. The update is a
+// read-modify-write of the group's current scale with an increment formed from
+// the bin's own NIS, so no increment is lost while bins of one group overlap.
+// The current scale is read in c14: no bin can write in that cycle, because a
+// writer would have entered one cycle after this bin.
+module noise_estimator
+  import echo_pkg::*;
+(
+  input  logic                  core_clk,
+  input  logic                  core_reset,
+  input  logic                  test_enable,
+  input  logic [3:2]            predict_clock,
+  input  logic [15:12]          update_clock,
+  input  logic [INDEX_BITS-1:0] index_c1,
+  input  logic [GROUP_BITS-1:0] group_c1,
+  input  logic [15:0]           q_level_c1,
+  input  logic [31:0]           ee_c11,
+  input  logic [15:0]           y1_c11,
+  input  logic [4:0]            n_c13,
+  input  logic [15:0]           nis_target_c14,
+  input  logic [3:0]            nis_shift_c14,
+  input  logic [GROUP_BITS-1:0] group_c14,
+  input  logic [GROUP_BITS-1:0] group_c15,
+  input  logic                  update_c15,
+  output logic [15:0]           q11_c3
+);
+
+  logic [NOISE_GROUPS-1:0][15:0] scale;
+
+  function automatic logic [15:0] scale_of(input logic [GROUP_BITS-1:0] group);
+    logic [15:0] selected;
+    selected = '0;
+    for (int entry = 0; entry < NOISE_GROUPS; entry++) begin
+      if (group == GROUP_BITS'(entry)) begin
+        selected = scale[entry];
+      end
+    end
+    return selected;
+  endfunction
+
+  // c1: group scale, 1.0 outside the active subcarriers, times q_level by nibbles
+  logic [15:0] scale_read;
+
+  assign scale_read = (index_c1 < INDEX_BITS'(ACTIVE_BINS)) ? scale_of(group_c1) : SCALE_ONE;
+
+  logic [3:0][19:0] q_part_c2;
+
+  always_ff @(posedge predict_clock[2]) begin
+    for (int part = 0; part < 4; part++) begin
+      q_part_c2[part] <= 20'(scale_read) * 20'(q_level_c1[4*part +: 4]);
+    end
+  end
+
+  // c2: q11 = min(s q_level >> 12, 65535)
+  logic [31:0] q_product;
+
+  assign q_product = 32'(q_part_c2[0]) + (32'(q_part_c2[1]) << 4) + (32'(q_part_c2[2]) << 8) + (32'(q_part_c2[3]) << 12);
+
+  always_ff @(posedge predict_clock[3]) begin
+    q11_c3 <= (q_product > 32'h0fff_ffff) ? 16'hffff : 16'(q_product >> 12);
+  end
+
+  // c11: ee Y1 by nibbles of Y1
+  logic [3:0][35:0] nis_part_c12;
+
+  always_ff @(posedge update_clock[12]) begin
+    for (int part = 0; part < 4; part++) begin
+      nis_part_c12[part] <= 36'(ee_c11) * 36'(y1_c11[4*part +: 4]);
+    end
+  end
+
+  // c12: full product
+  logic [47:0] nis_product_c13;
+
+  always_ff @(posedge update_clock[13]) begin
+    nis_product_c13 <= 48'(nis_part_c12[0]) + (48'(nis_part_c12[1]) << 4) + (48'(nis_part_c12[2]) << 8) + (48'(nis_part_c12[3]) << 12);
+  end
+
+  // c13: NIS = min(ee Y1 >> (8 + n), 65535)
+  logic [47:0] nis_shifted;
+  logic [15:0] nis_c14;
+
+  assign nis_shifted = nis_product_c13 >> (6'd8 + 6'(n_c13));
+
+  always_ff @(posedge update_clock[14]) begin
+    nis_c14 <= (nis_shifted[47:16] != 32'd0) ? 16'hffff : nis_shifted[15:0];
+  end
+
+  // c14: increment and the group's current scale
+  logic signed [16:0] increment_c15;
+  logic [15:0]        scale_c15;
+
+  always_ff @(posedge update_clock[15]) begin
+    increment_c15 <= $signed(17'(nis_c14) - 17'(nis_target_c14)) >>> nis_shift_c14;
+    scale_c15 <= scale_of(group_c14);
+  end
+
+  // c15: read-modify-write, limited to 64..65535
+  logic signed [17:0] scale_sum;
+  logic [15:0]        scale_new;
+
+  assign scale_sum = 18'(scale_c15) + 18'(increment_c15);
+
+  always_comb begin
+    if (scale_sum < 18'sd64) begin
+      scale_new = SCALE_MIN;
+    end else if (scale_sum > 18'sd65535) begin
+      scale_new = SCALE_MAX;
+    end else begin
+      scale_new = scale_sum[15:0];
+    end
+  end
+
+  logic scale_clock;
+
+  clock_gate u_scale_gate (
+    .clk         (core_clk),
+    .enable      (update_c15 | core_reset),
+    .test_enable (test_enable),
+    .gated_clk   (scale_clock)
+  );
+
+  always_ff @(posedge scale_clock) begin
+    for (int entry = 0; entry < NOISE_GROUPS; entry++) begin
+      if (core_reset) begin
+        scale[entry] <= SCALE_ONE;
+      end else if (group_c15 == GROUP_BITS'(entry)) begin
+        scale[entry] <= scale_new;
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,205 @@
+// Group run sums and the 160-bit group records on the statistics port.
+// The sequencer decides in c0 where runs end; here, in c8, each bin of a run
+// adds its five powers, and a run that ends is copied into the record register
+// and shifted out in four 40-bit beats. A bin at index 1919 also flushes its own
+// run, one cycle later or, when it has just ended the run before, right after
+// that record's last beat. The next bin can not end a run before then.
+module noise_statistics
+  import echo_pkg::*;
+(
+  input  logic                  core_clk,
+  input  logic                  core_reset,
+  input  logic                  test_enable,
+  input  logic [8:2]            stage_clock,
+  input  logic                  valid_c8,
+  input  logic [INDEX_BITS-1:0] index_c8,
+  input  logic [GROUP_BITS-1:0] group_c8,
+  input  logic                  ends_run_c1,
+  input  logic                  close_c1,
+  input  logic                  restart_c1,
+  input  logic                  flush_c1,
+  input  logic signed [15:0]    rx_i_c5,
+  input  logic signed [15:0]    rx_q_c5,
+  input  logic signed [15:0]    echo_i_c5,
+  input  logic signed [15:0]    echo_q_c5,
+  input  logic signed [15:0]    d_i_c5,
+  input  logic signed [15:0]    d_q_c5,
+  input  logic [15:0]           a_c8,
+  input  logic [31:0]           ee_c8,
+  output logic                  stat_valid,
+  output logic                  stat_last,
+  output logic [STAT_BITS-1:0]  stat_data
+);
+
+  // run flags from the sequencer
+  logic [8:1] ends_run;
+  logic [8:1] close;
+  logic [8:1] restart;
+  logic [8:1] flush;
+
+  assign ends_run[1] = ends_run_c1;
+  assign close[1] = close_c1;
+  assign restart[1] = restart_c1;
+  assign flush[1] = flush_c1;
+
+  for (genvar stage = 2; stage <= 8; stage++) begin : g_carry
+    always_ff @(posedge stage_clock[stage]) begin
+      ends_run[stage] <= ends_run[stage-1];
+      close[stage] <= close[stage-1];
+      restart[stage] <= restart[stage-1];
+      flush[stage] <= flush[stage-1];
+    end
+  end
+
+  // c5: squares of rx, echo and d, half products over the lower and upper byte
+  function automatic logic signed [25:0] square_low(input logic signed [15:0] x, input logic signed [15:0] y);
+    return 26'(x) * 26'($signed({1'b0, x[7:0]})) + 26'(y) * 26'($signed({1'b0, y[7:0]}));
+  endfunction
+
+  function automatic logic signed [25:0] square_high(input logic signed [15:0] x, input logic signed [15:0] y);
+    return 26'(x) * 26'($signed(x[15:8])) + 26'(y) * 26'($signed(y[15:8]));
+  endfunction
+
+  logic signed [25:0] rx_low_c6;
+  logic signed [25:0] rx_high_c6;
+  logic signed [25:0] echo_low_c6;
+  logic signed [25:0] echo_high_c6;
+  logic signed [25:0] drift_low_c6;
+  logic signed [25:0] drift_high_c6;
+
+  always_ff @(posedge stage_clock[6]) begin
+    rx_low_c6 <= square_low(rx_i_c5, rx_q_c5);
+    rx_high_c6 <= square_high(rx_i_c5, rx_q_c5);
+    echo_low_c6 <= square_low(echo_i_c5, echo_q_c5);
+    echo_high_c6 <= square_high(echo_i_c5, echo_q_c5);
+    drift_low_c6 <= square_low(d_i_c5, d_q_c5);
+    drift_high_c6 <= square_high(d_i_c5, d_q_c5);
+  end
+
+  // c6: powers; a sum of two squares of s16 is at most 2^31, so >> 16 needs no limit
+  function automatic logic [15:0] power(input logic signed [25:0] low, input logic signed [25:0] high);
+    return 16'(((34'(high) <<< 8) + 34'(low)) >> 16);
+  endfunction
+
+  logic [8:6][15:0] prx;
+  logic [8:6][15:0] pecho;
+  logic [8:6][15:0] pdrift;
+
+  assign prx[6] = power(rx_low_c6, rx_high_c6);
+  assign pecho[6] = power(echo_low_c6, echo_high_c6);
+  assign pdrift[6] = power(drift_low_c6, drift_high_c6);
+
+  for (genvar stage = 7; stage <= 8; stage++) begin : g_carry_power
+    always_ff @(posedge stage_clock[stage]) begin
+      prx[stage] <= prx[stage-1];
+      pecho[stage] <= pecho[stage-1];
+      pdrift[stage] <= pdrift[stage-1];
+    end
+  end
+
+  // c8: run sums
+  logic                  joins;
+  logic                  run_clock;
+  logic [GROUP_BITS-1:0] run_group;
+  logic [COUNT_BITS-1:0] run_bins;
+  logic [SUM_BITS-1:0]   sum_pref;
+  logic [SUM_BITS-1:0]   sum_pecho;
+  logic [SUM_BITS-1:0]   sum_prx;
+  logic [SUM_BITS-1:0]   sum_pres;
+  logic [SUM_BITS-1:0]   sum_pdrift;
+
+  assign joins = valid_c8 & (index_c8 < INDEX_BITS'(ACTIVE_BINS));
+
+  clock_gate u_run_gate (
+    .clk         (core_clk),
+    .enable      (joins),
+    .test_enable (test_enable),
+    .gated_clk   (run_clock)
+  );
+
+  always_ff @(posedge run_clock) begin
+    if (restart[8]) begin
+      run_group <= group_c8;
+      run_bins <= COUNT_BITS'(1);
+      sum_pref <= SUM_BITS'(a_c8);
+      sum_pecho <= SUM_BITS'(pecho[8]);
+      sum_prx <= SUM_BITS'(prx[8]);
+      sum_pres <= SUM_BITS'(ee_c8 >> 16);
+      sum_pdrift <= SUM_BITS'(pdrift[8]);
+    end else begin
+      run_bins <= run_bins + COUNT_BITS'(1);
+      sum_pref <= sum_pref + SUM_BITS'(a_c8);
+      sum_pecho <= sum_pecho + SUM_BITS'(pecho[8]);
+      sum_prx <= sum_prx + SUM_BITS'(prx[8]);
+      sum_pres <= sum_pres + SUM_BITS'(ee_c8 >> 16);
+      sum_pdrift <= sum_pdrift + SUM_BITS'(pdrift[8]);
+    end
+  end
+
+  // record register and beats
+  logic          flush_pending;
+  logic          active;
+  logic [1:0]    beat;
+  logic          free;
+  logic          load_run;
+  logic          load_flush;
+  logic          load;
+  group_record_t record;
+  logic [RECORD_BITS-1:0] record_shift;
+  logic          record_clock;
+
+  assign free = ~active | (beat == 2'd3);
+  assign load_run = valid_c8 & ends_run[8];
+  assign load_flush = flush_pending & free & ~load_run;
+  assign load = load_run | load_flush;
+
+  assign record = '{
+    close: load_flush | close[8],
+    zero: 1'b0,
+    group: run_group,
+    bin_count: run_bins,
+    sum_pref: sum_pref,
+    sum_pecho: sum_pecho,
+    sum_prx: sum_prx,
+    sum_pres: sum_pres,
+    sum_pdrift: sum_pdrift
+  };
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      flush_pending <= 1'b0;
+      active <= 1'b0;
+      beat <= 2'd0;
+      stat_last <= 1'b0;
+    end else begin
+      flush_pending <= (flush_pending & ~load_flush) | (valid_c8 & flush[8]);
+      if (load) begin
+        active <= 1'b1;
+        beat <= 2'd0;
+      end else if (active) begin
+        active <= beat != 2'd3;
+        beat <= beat + 2'd1;
+      end
+      stat_last <= ~load & active & (beat == 2'd2);
+    end
+  end
+
+  clock_gate u_record_gate (
+    .clk         (core_clk),
+    .enable      (load | active),
+    .test_enable (test_enable),
+    .gated_clk   (record_clock)
+  );
+
+  always_ff @(posedge record_clock) begin
+    if (load) begin
+      record_shift <= record;
+    end else begin
+      record_shift <= record_shift << STAT_BITS;
+    end
+  end
+
+  assign stat_valid = active;
+  assign stat_data = record_shift[RECORD_BITS-1 -: STAT_BITS];
+
+endmodule

@@ -5,6 +5,7 @@
     "rtl/cancel_path.sv",
     "rtl/channel_control.sv",
     "rtl/channel_pipeline.sv",
+    "rtl/channel_product.sv",
     "rtl/channel_sequencer.sv",
     "rtl/clock_gate.sv",
     "rtl/config_crossing.sv",

@@ -1,8 +1,7 @@
 // Echo prediction and cancellation, c2 to the output register in c6.
 // The predicted coefficient h' = h + d is formed straight from the read mux in
 // c2, so that the complex multiply h' * ref gets c3 and c4 and the subtraction
-// e = rx - echo has c5 to itself. The multiply splits ref into a signed upper
-// and an unsigned lower 6-bit half; c3 forms the two half sums of each part.
+// e = rx - echo has c5 to itself.
 module cancel_path (
   input  logic               core_clk,
   input  logic               core_reset,
@@ -80,49 +79,56 @@ module cancel_path (
     hp_q_c3 <= sat16(24'(h_q_c2) + 24'(d_q_c2));
   end
 
-  // c3: complex multiply, half products
-  logic signed [6:0]  ref_i_low;
-  logic signed [6:0]  ref_q_low;
-  logic signed [5:0]  ref_i_high;
-  logic signed [5:0]  ref_q_high;
-  logic signed [23:0] real_low;
-  logic signed [23:0] real_high;
-  logic signed [23:0] imag_low;
-  logic signed [23:0] imag_high;
-
+  // c3: complex multiply with the rounding term, carry-save
   logic signed [11:0] ref_i_c3;
   logic signed [11:0] ref_q_c3;
+  logic [29:0]        real_sum_c4;
+  logic [29:0]        real_carry_c4;
+  logic [29:0]        imag_sum_c4;
+  logic [29:0]        imag_carry_c4;
 
   assign ref_i_c3 = ref_i[3];
   assign ref_q_c3 = ref_q[3];
-  assign ref_i_low = {1'b0, ref_i_c3[5:0]};
-  assign ref_q_low = {1'b0, ref_q_c3[5:0]};
-  assign ref_i_high = ref_i_c3[11:6];
-  assign ref_q_high = ref_q_c3[11:6];
 
-  assign real_low = 24'(hp_i_c3) * 24'(ref_i_low) - 24'(hp_q_c3) * 24'(ref_q_low);
-  assign real_high = 24'(hp_i_c3) * 24'(ref_i_high) - 24'(hp_q_c3) * 24'(ref_q_high);
-  assign imag_low = 24'(hp_i_c3) * 24'(ref_q_low) + 24'(hp_q_c3) * 24'(ref_i_low);
-  assign imag_high = 24'(hp_i_c3) * 24'(ref_q_high) + 24'(hp_q_c3) * 24'(ref_i_high);
+  channel_product #(
+    .A_WIDTH  (16),
+    .B_WIDTH  (12),
+    .A_SIGNED (1'b1),
+    .B_SIGNED (1'b1),
+    .TERMS    (2),
+    .NEGATE   (2'b10),
+    .WIDTH    (30)
+  ) u_real (
+    .clock  (stage_clock[4]),
+    .a      ({hp_q_c3, hp_i_c3}),
+    .b      ({ref_q_c3, ref_i_c3}),
+    .addend (30'd512),
+    .sum    (real_sum_c4),
+    .carry  (real_carry_c4)
+  );
 
-  logic signed [23:0] real_low_c4;
-  logic signed [23:0] real_high_c4;
-  logic signed [23:0] imag_low_c4;
-  logic signed [23:0] imag_high_c4;
-
-  always_ff @(posedge stage_clock[4]) begin
-    real_low_c4 <= real_low;
-    real_high_c4 <= real_high;
-    imag_low_c4 <= imag_low;
-    imag_high_c4 <= imag_high;
-  end
+  channel_product #(
+    .A_WIDTH  (16),
+    .B_WIDTH  (12),
+    .A_SIGNED (1'b1),
+    .B_SIGNED (1'b1),
+    .TERMS    (2),
+    .WIDTH    (30)
+  ) u_imag (
+    .clock  (stage_clock[4]),
+    .a      ({hp_q_c3, hp_i_c3}),
+    .b      ({ref_i_c3, ref_q_c3}),
+    .addend (30'd512),
+    .sum    (imag_sum_c4),
+    .carry  (imag_carry_c4)
+  );
 
   // c4: echo = sat16(rnd(h' * ref, 10))
   logic signed [29:0] echo_real;
   logic signed [29:0] echo_imag;
 
-  assign echo_real = (30'(real_high_c4) <<< 6) + 30'(real_low_c4) + 30'sd512;
-  assign echo_imag = (30'(imag_high_c4) <<< 6) + 30'(imag_low_c4) + 30'sd512;
+  assign echo_real = real_sum_c4 + real_carry_c4;
+  assign echo_imag = imag_sum_c4 + imag_carry_c4;
 
   always_ff @(posedge stage_clock[5]) begin
     echo_i_c5 <= sat16(24'(echo_real >>> 10));

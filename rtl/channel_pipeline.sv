@@ -31,7 +31,7 @@ module channel_pipeline
   output logic [14:0]           p_cap_c3,
   output logic [3:0]            q_drift_shift_c3,
   output logic                  cancel_enable_c5,
-  output logic [15:0]           r_noise_c5,
+  output logic [15:0]           r_noise_c4,
   output logic [15:0]           r_min_c5,
   output logic [3:0]            pinn_shift_c9,
   output logic [15:0]           nis_target_c14,
@@ -114,7 +114,7 @@ module channel_pipeline
   assign p_cap_c3 = config_bank[tag[3]].p_cap;
   assign q_drift_shift_c3 = config_bank[tag[3]].q_drift_shift;
   assign cancel_enable_c5 = config_bank[tag[5]].cancel_enable;
-  assign r_noise_c5 = config_bank[tag[5]].r_noise;
+  assign r_noise_c4 = config_bank[tag[4]].r_noise;
   assign r_min_c5 = config_bank[tag[5]].r_min;
   assign pinn_shift_c9 = config_bank[tag[9]].pinn_shift;
   assign nis_target_c14 = config_bank[tag[14]].nis_target;

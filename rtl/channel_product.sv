@@ -1,8 +1,9 @@
 // First stage of a multiply: partial products reduced to a registered sum and carry.
 // The product (or the sum of two products, and an addend) equals sum + carry
-// modulo 2^WIDTH, so the next stage needs a single carry-propagate add. Signed
-// rows use the inverted-sign form, whose constant corrections are folded into
-// one row, so that no row is sign-extended across the full width.
+// modulo 2^WIDTH, so the next stage needs a single carry-propagate add. b is
+// recoded in radix-4 digits, and the rows use the inverted-sign form, whose
+// constant corrections are folded into one row, so that no row is
+// sign-extended across the full width.
 module channel_product #(
   parameter int               A_WIDTH = 16,
   parameter int               B_WIDTH = 16,
@@ -23,15 +24,16 @@ module channel_product #(
   // Unsigned operands get a zero sign bit, so every term is signed inside.
   localparam int A_BITS = A_SIGNED ? A_WIDTH : A_WIDTH + 1;
   localparam int B_BITS = B_SIGNED ? B_WIDTH : B_WIDTH + 1;
-  localparam int TERM_ROWS = B_BITS + 2;
+  localparam int DIGITS = (B_BITS + 1) / 2;
+  localparam int TERM_ROWS = DIGITS + 2;
   localparam int ROWS = TERMS * TERM_ROWS + 2;
 
   function automatic logic [WIDTH-1:0] corrections();
     logic [WIDTH-1:0] total;
     total = '0;
     for (int term = 0; term < TERMS; term++) begin
-      for (int row = 0; row < B_BITS; row++) begin
-        total = total - (WIDTH'(1) << (A_BITS - 1 + row));
+      for (int digit = 0; digit < DIGITS; digit++) begin
+        total = total - (WIDTH'(1) << (A_BITS + 2 * digit));
       end
       if (NEGATE[term]) begin
         total = total - (WIDTH'(1) << (B_BITS - 1));
@@ -42,50 +44,71 @@ module channel_product #(
 
   localparam logic [WIDTH-1:0] CORRECTION = corrections();
 
-  // partial product rows
+  // partial product rows, one per radix-4 digit of b
   logic [ROWS-1:0][WIDTH-1:0] rows;
 
   assign rows[ROWS-1] = CORRECTION;
   assign rows[ROWS-2] = addend;
 
   for (genvar term = 0; term < TERMS; term++) begin : g_term
-    logic [A_BITS-1:0] multiplicand;
-    logic [B_BITS-1:0] multiplier;
-    logic              multiplier_sign;
+    logic [A_BITS:0]        multiplicand;
+    logic [2*DIGITS:0]      multiplier;
+    logic [WIDTH-1:0]       negative_bits;
 
     // -a b is formed as (~a) b + b
     if (A_SIGNED) begin : g_a_signed
-      assign multiplicand = NEGATE[term] ? ~a[term] : a[term];
+      assign multiplicand = NEGATE[term] ? ~{a[term][A_WIDTH-1], a[term]} : {a[term][A_WIDTH-1], a[term]};
     end else begin : g_a_unsigned
-      assign multiplicand = NEGATE[term] ? ~{1'b0, a[term]} : {1'b0, a[term]};
+      assign multiplicand = NEGATE[term] ? ~{2'b00, a[term]} : {2'b00, a[term]};
     end
 
     if (B_SIGNED) begin : g_b_signed
-      assign multiplier = b[term];
+      assign multiplier = {{(2 * DIGITS + 1 - B_WIDTH){b[term][B_WIDTH-1]}}, b[term]} << 1;
     end else begin : g_b_unsigned
-      assign multiplier = {1'b0, b[term]};
+      assign multiplier = (2 * DIGITS + 1)'(b[term]) << 1;
     end
 
-    assign multiplier_sign = multiplier[B_BITS-1];
+    // Each digit row is the signed (A_BITS + 1)-bit value 0, a or 2a, inverted
+    // for a negative digit. The missing +1 of that negation goes into one
+    // shared row, and the row's sign bit is inverted against the correction.
+    for (genvar digit = 0; digit < DIGITS; digit++) begin : g_digit
+      logic             one;
+      logic             two;
+      logic             negative;
+      logic [A_BITS:0]  selected;
+      logic [A_BITS:0]  signed_row;
 
-    for (genvar row = 0; row < B_BITS - 1; row++) begin : g_row
-      logic [A_BITS-1:0] bits;
-
-      assign bits = {~(multiplicand[A_BITS-1] & multiplier[row]), multiplicand[A_BITS-2:0] & {(A_BITS - 1){multiplier[row]}}};
-      assign rows[term * TERM_ROWS + row] = WIDTH'(bits) << row;
+      assign one = multiplier[2*digit+1] ^ multiplier[2*digit];
+      assign two = (multiplier[2*digit+2] & ~multiplier[2*digit+1] & ~multiplier[2*digit])
+                 | (~multiplier[2*digit+2] & multiplier[2*digit+1] & multiplier[2*digit]);
+      assign negative = multiplier[2*digit+2];
+      assign selected = ({(A_BITS + 1){one}} & multiplicand) | ({(A_BITS + 1){two}} & (multiplicand << 1));
+      assign signed_row = negative ? ~selected : selected;
+      assign rows[term * TERM_ROWS + digit] = WIDTH'({~signed_row[A_BITS], signed_row[A_BITS-1:0]}) << (2 * digit);
+      assign negative_bits[2*digit] = negative;
+      if (2 * digit + 1 < WIDTH) begin : g_gap
+        assign negative_bits[2*digit+1] = 1'b0;
+      end
     end
 
-    // The sign row of the multiplier weighs -2^(B_BITS-1): -s a = s (~a) + s.
-    logic [A_BITS-1:0] sign_bits;
+    if (2 * DIGITS < WIDTH) begin : g_top
+      assign negative_bits[WIDTH-1:2*DIGITS] = '0;
+    end
 
-    assign sign_bits = {~(~multiplicand[A_BITS-1] & multiplier_sign), ~multiplicand[A_BITS-2:0] & {(A_BITS - 1){multiplier_sign}}};
-    assign rows[term * TERM_ROWS + B_BITS - 1] = WIDTH'(sign_bits) << (B_BITS - 1);
-    assign rows[term * TERM_ROWS + B_BITS] = WIDTH'(multiplier_sign) << (B_BITS - 1);
+    assign rows[term * TERM_ROWS + DIGITS] = negative_bits;
 
     if (NEGATE[term]) begin : g_negate
-      assign rows[term * TERM_ROWS + B_BITS + 1] = WIDTH'({~multiplier[B_BITS-1], multiplier[B_BITS-2:0]});
+      logic [B_BITS-1:0] addend_b;
+
+      if (B_SIGNED) begin : g_signed
+        assign addend_b = b[term];
+      end else begin : g_unsigned
+        assign addend_b = {1'b0, b[term]};
+      end
+
+      assign rows[term * TERM_ROWS + DIGITS + 1] = WIDTH'({~addend_b[B_BITS-1], addend_b[B_BITS-2:0]});
     end else begin : g_plain
-      assign rows[term * TERM_ROWS + B_BITS + 1] = '0;
+      assign rows[term * TERM_ROWS + DIGITS + 1] = '0;
     end
   end
 

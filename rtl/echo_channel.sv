@@ -158,7 +158,7 @@ module echo_channel
   logic [14:0]           p_cap_c3;
   logic [3:0]            q_drift_shift_c3;
   logic                  cancel_enable_c5;
-  logic [15:0]           r_noise_c5;
+  logic [15:0]           r_noise_c4;
   logic [15:0]           r_min_c5;
   logic [3:0]            pinn_shift_c9;
   logic [15:0]           nis_target_c14;
@@ -194,7 +194,7 @@ module echo_channel
     .p_cap_c3         (p_cap_c3),
     .q_drift_shift_c3 (q_drift_shift_c3),
     .cancel_enable_c5 (cancel_enable_c5),
-    .r_noise_c5       (r_noise_c5),
+    .r_noise_c4       (r_noise_c4),
     .r_min_c5         (r_min_c5),
     .pinn_shift_c9    (pinn_shift_c9),
     .nis_target_c14   (nis_target_c14),
@@ -297,7 +297,7 @@ module echo_channel
     .q11_c3           (q11_c3),
     .p_cap_c3         (p_cap_c3),
     .q_drift_shift_c3 (q_drift_shift_c3),
-    .r_noise_c5       (r_noise_c5),
+    .r_noise_c4       (r_noise_c4),
     .r_min_c5         (r_min_c5),
     .a_c5             (a_c5),
     .low_c5           (low_c5),
@@ -351,6 +351,7 @@ module echo_channel
     .pinn_c5        (pinn_c5),
     .pinn_shift_c9  (pinn_shift_c9),
     .y1_c11         (y1_c11),
+    .n_c13          (n_c13),
     .n_c14          (n_c14),
     .n_c15          (n_c15),
     .ee_c8          (ee_c8),

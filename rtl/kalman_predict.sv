@@ -14,7 +14,7 @@ module kalman_predict (
   input  logic [15:0]        q11_c3,
   input  logic [14:0]        p_cap_c3,
   input  logic [3:0]         q_drift_shift_c3,
-  input  logic [15:0]        r_noise_c5,
+  input  logic [15:0]        r_noise_c4,
   input  logic [15:0]        r_min_c5,
   output logic [15:0]        a_c5,
   output logic               low_c5,
@@ -29,20 +29,31 @@ module kalman_predict (
   output logic [29:0]        s_c6
 );
 
-  // c1: reference power, squares
-  logic [22:0] square_i_c2;
-  logic [22:0] square_q_c2;
+  // c1: reference power, carry-save
+  logic [23:0] power_sum_c2;
+  logic [23:0] power_carry_c2;
 
-  always_ff @(posedge stage_clock[2]) begin
-    square_i_c2 <= 23'(24'(ref_i_c1) * 24'(ref_i_c1));
-    square_q_c2 <= 23'(24'(ref_q_c1) * 24'(ref_q_c1));
-  end
+  channel_product #(
+    .A_WIDTH  (12),
+    .B_WIDTH  (12),
+    .A_SIGNED (1'b1),
+    .B_SIGNED (1'b1),
+    .TERMS    (2),
+    .WIDTH    (24)
+  ) u_reference_power (
+    .clock  (stage_clock[2]),
+    .a      ({ref_q_c1, ref_i_c1}),
+    .b      ({ref_q_c1, ref_i_c1}),
+    .addend ('0),
+    .sum    (power_sum_c2),
+    .carry  (power_carry_c2)
+  );
 
   // c2: a and the low-reference flag; the sum never exceeds 2^23, so a needs no limit
   logic [23:0] square_sum;
   logic [15:0] a;
 
-  assign square_sum = 24'(square_i_c2) + 24'(square_q_c2);
+  assign square_sum = power_sum_c2 + power_carry_c2;
   assign a = 16'(square_sum >> 8);
 
   logic [15:0] a_c3;
@@ -125,13 +136,24 @@ module kalman_predict (
     end
   end
 
-  // c4: a * p11', half products
-  logic [23:0] ap_low_c5;
-  logic [22:0] ap_high_c5;
+  // c4: a p11' + (R << 12), carry-save
+  logic [31:0] s_sum_c5;
+  logic [31:0] s_carry_c5;
+
+  channel_product #(
+    .A_WIDTH (16),
+    .B_WIDTH (15),
+    .WIDTH   (32)
+  ) u_variance (
+    .clock  (stage_clock[5]),
+    .a      (a_c4),
+    .b      (p11p_c4),
+    .addend (32'(r_noise_c4) << 12),
+    .sum    (s_sum_c5),
+    .carry  (s_carry_c5)
+  );
 
   always_ff @(posedge stage_clock[5]) begin
-    ap_low_c5 <= 24'(a_c4) * 24'(p11p_c4[7:0]);
-    ap_high_c5 <= 23'(a_c4) * 23'(p11p_c4[14:8]);
     a_c5 <= a_c4;
     low_c5 <= low_c4;
     p11p_c5 <= p11p_c4;
@@ -145,18 +167,21 @@ module kalman_predict (
   end
 
   // c5: S = max((a p11' >> 2) + (R << 10), max(R_min, 1) << 10)
-  // We compare before the shift by 2, against the floor times 4, so that the
-  // comparison runs beside the sum instead of after it.
+  // We compare before the shift by 2, against the floor times 4, and form the
+  // difference beside the sum instead of after it. The sum stays below 2^31,
+  // so the sign of the 32-bit difference is the comparison.
   logic [31:0] s_scaled;
-  logic [31:0] floor_scaled;
+  logic [31:0] s_margin;
   logic [15:0] r_floor;
+  logic [31:0] floor_scaled;
 
-  assign s_scaled = (32'(ap_high_c5) << 8) + 32'(ap_low_c5) + (32'(r_noise_c5) << 12);
   assign r_floor = (r_min_c5 == 16'd0) ? 16'd1 : r_min_c5;
   assign floor_scaled = 32'(r_floor) << 12;
+  assign s_scaled = s_sum_c5 + s_carry_c5;
+  assign s_margin = s_sum_c5 + s_carry_c5 - floor_scaled;
 
   always_ff @(posedge stage_clock[6]) begin
-    s_c6 <= (s_scaled < floor_scaled) ? floor_scaled[31:2] : s_scaled[31:2];
+    s_c6 <= s_margin[31] ? floor_scaled[31:2] : s_scaled[31:2];
   end
 
 endmodule

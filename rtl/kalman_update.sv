@@ -1,9 +1,9 @@
 // Measurement update, from the innovation in c6 to the written-back word in c18.
 // conj(ref) e and |e|^2 are formed in c6 and c7, the gains k1 = p11'/S and
 // k2 = p12'/S in c11 and c12, and from them the coefficient, drift and
-// covariance updates in c13 to c17. Each multiply splits one operand into an
-// upper and a lower 8-bit half, forms the half products in its first stage and
-// adds them in its second. A bin with a weak reference writes its word through.
+// covariance updates in c13 to c17. Each multiply reduces its partial products
+// to carry-save form in its first stage and adds them in its second. A bin with
+// a weak reference writes its word through.
 module kalman_update (
   input  logic [18:6]        stage_clock,
   input  logic signed [15:0] e_i_c6,
@@ -22,6 +22,7 @@ module kalman_update (
   input  logic [15:0]        pinn_c5,
   input  logic [3:0]         pinn_shift_c9,
   input  logic [15:0]        y1_c11,
+  input  logic [4:0]         n_c13,
   input  logic [4:0]         n_c14,
   input  logic [4:0]         n_c15,
   output logic [31:0]        ee_c8,
@@ -97,41 +98,71 @@ module kalman_update (
   assign a_c8 = a[8];
   assign low_c15 = low[15];
 
-  // c6: conj(ref) e and |e|^2, half products over the lower and upper byte of e
-  logic signed [8:0]  e_i_low;
-  logic signed [8:0]  e_q_low;
-  logic signed [7:0]  e_i_high;
-  logic signed [7:0]  e_q_high;
+  // c6: conj(ref) e and |e|^2, carry-save
+  logic [28:0] gain_i_sum_c7;
+  logic [28:0] gain_i_carry_c7;
+  logic [28:0] gain_q_sum_c7;
+  logic [28:0] gain_q_carry_c7;
+  logic [31:0] power_sum_c7;
+  logic [31:0] power_carry_c7;
 
-  assign e_i_low = {1'b0, e_i_c6[7:0]};
-  assign e_q_low = {1'b0, e_q_c6[7:0]};
-  assign e_i_high = e_i_c6[15:8];
-  assign e_q_high = e_q_c6[15:8];
+  channel_product #(
+    .A_WIDTH  (16),
+    .B_WIDTH  (12),
+    .A_SIGNED (1'b1),
+    .B_SIGNED (1'b1),
+    .TERMS    (2),
+    .WIDTH    (29)
+  ) u_gain_i (
+    .clock  (stage_clock[7]),
+    .a      ({e_q_c6, e_i_c6}),
+    .b      ({ref_q_c6, ref_i_c6}),
+    .addend ('0),
+    .sum    (gain_i_sum_c7),
+    .carry  (gain_i_carry_c7)
+  );
 
-  logic signed [22:0] gain_i_low_c7;
-  logic signed [22:0] gain_i_high_c7;
-  logic signed [22:0] gain_q_low_c7;
-  logic signed [22:0] gain_q_high_c7;
-  logic signed [25:0] power_low_c7;
-  logic signed [25:0] power_high_c7;
+  channel_product #(
+    .A_WIDTH  (16),
+    .B_WIDTH  (12),
+    .A_SIGNED (1'b1),
+    .B_SIGNED (1'b1),
+    .TERMS    (2),
+    .NEGATE   (2'b10),
+    .WIDTH    (29)
+  ) u_gain_q (
+    .clock  (stage_clock[7]),
+    .a      ({e_i_c6, e_q_c6}),
+    .b      ({ref_q_c6, ref_i_c6}),
+    .addend ('0),
+    .sum    (gain_q_sum_c7),
+    .carry  (gain_q_carry_c7)
+  );
 
-  always_ff @(posedge stage_clock[7]) begin
-    gain_i_low_c7 <= 23'(ref_i_c6) * 23'(e_i_low) + 23'(ref_q_c6) * 23'(e_q_low);
-    gain_i_high_c7 <= 23'(ref_i_c6) * 23'(e_i_high) + 23'(ref_q_c6) * 23'(e_q_high);
-    gain_q_low_c7 <= 23'(ref_i_c6) * 23'(e_q_low) - 23'(ref_q_c6) * 23'(e_i_low);
-    gain_q_high_c7 <= 23'(ref_i_c6) * 23'(e_q_high) - 23'(ref_q_c6) * 23'(e_i_high);
-    power_low_c7 <= 26'(e_i_c6) * 26'(e_i_low) + 26'(e_q_c6) * 26'(e_q_low);
-    power_high_c7 <= 26'(e_i_c6) * 26'(e_i_high) + 26'(e_q_c6) * 26'(e_q_high);
-  end
+  channel_product #(
+    .A_WIDTH  (16),
+    .B_WIDTH  (16),
+    .A_SIGNED (1'b1),
+    .B_SIGNED (1'b1),
+    .TERMS    (2),
+    .WIDTH    (32)
+  ) u_power (
+    .clock  (stage_clock[7]),
+    .a      ({e_q_c6, e_i_c6}),
+    .b      ({e_q_c6, e_i_c6}),
+    .addend ('0),
+    .sum    (power_sum_c7),
+    .carry  (power_carry_c7)
+  );
 
   // c7: G = conj(ref) e, ee = |e|^2 (at most 2^31)
-  logic signed [28:0] gain_i;
-  logic signed [28:0] gain_q;
-  logic [31:0]        power;
+  logic [28:0] gain_i;
+  logic [28:0] gain_q;
+  logic [31:0] power;
 
-  assign gain_i = (29'(gain_i_high_c7) <<< 8) + 29'(gain_i_low_c7);
-  assign gain_q = (29'(gain_q_high_c7) <<< 8) + 29'(gain_q_low_c7);
-  assign power = (32'(power_high_c7) << 8) + 32'(power_low_c7);
+  assign gain_i = gain_i_sum_c7 + gain_i_carry_c7;
+  assign gain_q = gain_q_sum_c7 + gain_q_carry_c7;
+  assign power = power_sum_c7 + power_carry_c7;
 
   logic [13:7][28:0] g_i;
   logic [13:7][28:0] g_q;
@@ -176,38 +207,51 @@ module kalman_update (
     end
   end
 
-  // c11: gains, half products over the bytes of Y1
-  logic signed [8:0]  y1_low;
-  logic signed [8:0]  y1_high;
-
-  assign y1_low = {1'b0, y1_c11[7:0]};
-  assign y1_high = {1'b0, y1_c11[15:8]};
-
+  // c11: gains, carry-save
   logic [14:0]        p11p_c11;
   logic signed [15:0] p12p_c11;
+  logic [30:0]        k1_sum_c12;
+  logic [30:0]        k1_carry_c12;
+  logic [32:0]        k2_sum_c12;
+  logic [32:0]        k2_carry_c12;
 
   assign p11p_c11 = p11p[11];
   assign p12p_c11 = p12p[11];
 
-  logic [22:0]        k1_low_c12;
-  logic [22:0]        k1_high_c12;
-  logic signed [24:0] k2_low_c12;
-  logic signed [24:0] k2_high_c12;
+  channel_product #(
+    .A_WIDTH (16),
+    .B_WIDTH (15),
+    .WIDTH   (31)
+  ) u_k1 (
+    .clock  (stage_clock[12]),
+    .a      (y1_c11),
+    .b      (p11p_c11),
+    .addend ('0),
+    .sum    (k1_sum_c12),
+    .carry  (k1_carry_c12)
+  );
 
-  always_ff @(posedge stage_clock[12]) begin
-    k1_low_c12 <= 23'(p11p_c11) * 23'(y1_c11[7:0]);
-    k1_high_c12 <= 23'(p11p_c11) * 23'(y1_c11[15:8]);
-    k2_low_c12 <= 25'(p12p_c11) * 25'(y1_low);
-    k2_high_c12 <= 25'(p12p_c11) * 25'(y1_high);
-  end
+  channel_product #(
+    .A_WIDTH  (16),
+    .B_WIDTH  (16),
+    .B_SIGNED (1'b1),
+    .WIDTH    (33)
+  ) u_k2 (
+    .clock  (stage_clock[12]),
+    .a      (y1_c11),
+    .b      (p12p_c11),
+    .addend ('0),
+    .sum    (k2_sum_c12),
+    .carry  (k2_carry_c12)
+  );
 
   // c12: k1 = min(p11' Y1 >> 15, 65535), which never needs the limit; k2 = p12' Y1 >>> 15, limited
   logic [30:0]        k1_product;
   logic signed [32:0] k2_product;
   logic signed [17:0] k2_wide;
 
-  assign k1_product = (31'(k1_high_c12) << 8) + 31'(k1_low_c12);
-  assign k2_product = (33'(k2_high_c12) <<< 8) + 33'(k2_low_c12);
+  assign k1_product = k1_sum_c12 + k1_carry_c12;
+  assign k2_product = k2_sum_c12 + k2_carry_c12;
   assign k2_wide = 18'(k2_product >>> 15);
 
   logic [15:0]        k1_c13;
@@ -218,48 +262,73 @@ module kalman_update (
     k2_c13 <= sat16(48'(k2_wide));
   end
 
-  // c13: a k1, a k2 and k G, half products over the bytes of k1 and k2
-  logic signed [8:0]  k1_low;
-  logic signed [8:0]  k1_high;
-  logic signed [8:0]  k2_low;
-  logic signed [7:0]  k2_high;
-  logic signed [16:0] a_signed;
+  // c13: a k1, a k2, and k G with the rounding term 2^n of rnd(k G, n + 1), carry-save
+  logic [15:0] a_c13;
+  logic [28:0] g_i_c13;
+  logic [28:0] g_q_c13;
+  logic [45:0] round_term;
 
-  assign k1_low = {1'b0, k1_c13[7:0]};
-  assign k1_high = {1'b0, k1_c13[15:8]};
-  assign k2_low = {1'b0, k2_c13[7:0]};
-  assign k2_high = k2_c13[15:8];
-  assign a_signed = {1'b0, a[13]};
+  assign a_c13 = a[13];
+  assign g_i_c13 = g_i[13];
+  assign g_q_c13 = g_q[13];
+  assign round_term = 46'd1 << n_c13;
 
-  logic [23:0]        ak1_low_c14;
-  logic [23:0]        ak1_high_c14;
-  logic signed [25:0] ak2_low_c14;
-  logic signed [25:0] ak2_high_c14;
-  logic signed [37:0] kg1_i_low_c14;
-  logic signed [37:0] kg1_i_high_c14;
-  logic signed [37:0] kg1_q_low_c14;
-  logic signed [37:0] kg1_q_high_c14;
-  logic signed [37:0] kg2_i_low_c14;
-  logic signed [37:0] kg2_i_high_c14;
-  logic signed [37:0] kg2_q_low_c14;
-  logic signed [37:0] kg2_q_high_c14;
+  logic [31:0] ak1_sum_c14;
+  logic [31:0] ak1_carry_c14;
+  logic [32:0] ak2_sum_c14;
+  logic [32:0] ak2_carry_c14;
 
-  always_ff @(posedge stage_clock[14]) begin
-    ak1_low_c14 <= 24'(a[13]) * 24'(k1_c13[7:0]);
-    ak1_high_c14 <= 24'(a[13]) * 24'(k1_c13[15:8]);
-    ak2_low_c14 <= 26'(a_signed) * 26'(k2_low);
-    ak2_high_c14 <= 26'(a_signed) * 26'(k2_high);
-    kg1_i_low_c14 <= 38'($signed(g_i[13])) * 38'(k1_low);
-    kg1_i_high_c14 <= 38'($signed(g_i[13])) * 38'(k1_high);
-    kg1_q_low_c14 <= 38'($signed(g_q[13])) * 38'(k1_low);
-    kg1_q_high_c14 <= 38'($signed(g_q[13])) * 38'(k1_high);
-    kg2_i_low_c14 <= 38'($signed(g_i[13])) * 38'(k2_low);
-    kg2_i_high_c14 <= 38'($signed(g_i[13])) * 38'(k2_high);
-    kg2_q_low_c14 <= 38'($signed(g_q[13])) * 38'(k2_low);
-    kg2_q_high_c14 <= 38'($signed(g_q[13])) * 38'(k2_high);
+  channel_product #(
+    .A_WIDTH (16),
+    .B_WIDTH (16),
+    .WIDTH   (32)
+  ) u_ak1 (
+    .clock  (stage_clock[14]),
+    .a      (a_c13),
+    .b      (k1_c13),
+    .addend ('0),
+    .sum    (ak1_sum_c14),
+    .carry  (ak1_carry_c14)
+  );
+
+  channel_product #(
+    .A_WIDTH  (16),
+    .B_WIDTH  (16),
+    .B_SIGNED (1'b1),
+    .WIDTH    (33)
+  ) u_ak2 (
+    .clock  (stage_clock[14]),
+    .a      (a_c13),
+    .b      (k2_c13),
+    .addend ('0),
+    .sum    (ak2_sum_c14),
+    .carry  (ak2_carry_c14)
+  );
+
+  logic [3:0][45:0] kg_sum_c14;
+  logic [3:0][45:0] kg_carry_c14;
+
+  for (genvar product = 0; product < 4; product++) begin : g_kg
+    // products: k1 G_i, k1 G_q, k2 G_i, k2 G_q
+    channel_product #(
+      .A_WIDTH  (29),
+      .B_WIDTH  (16),
+      .A_SIGNED (1'b1),
+      .B_SIGNED (product >= 2),
+      .WIDTH    (46)
+    ) u_kg (
+      .clock  (stage_clock[14]),
+      .a      ((product % 2 == 0) ? g_i_c13 : g_q_c13),
+      .b      ((product < 2) ? k1_c13 : k2_c13),
+      .addend (round_term),
+      .sum    (kg_sum_c14[product]),
+      .carry  (kg_carry_c14[product])
+    );
   end
 
   // c14: ak1 = min(shl(a k1, 13 - n), 65536), ak2 = clamp(shl(a k2, 13 - n), -65536, 65536)
+  logic [31:0]        ak1_sum;
+  logic [32:0]        ak2_sum;
   logic [34:0]        ak1_product;
   logic signed [35:0] ak2_product;
   logic [34:0]        ak1_shifted;
@@ -267,8 +336,10 @@ module kalman_update (
   logic [16:0]        ak1;
   logic signed [17:0] ak2;
 
-  assign ak1_product = (35'(ak1_high_c14) << 8) + 35'(ak1_low_c14);
-  assign ak2_product = (36'(ak2_high_c14) <<< 8) + 36'(ak2_low_c14);
+  assign ak1_sum = ak1_sum_c14 + ak1_carry_c14;
+  assign ak2_sum = ak2_sum_c14 + ak2_carry_c14;
+  assign ak1_product = 35'(ak1_sum);
+  assign ak2_product = 36'($signed(ak2_sum));
 
   always_comb begin
     if (n_c14 <= 5'd13) begin
@@ -292,19 +363,7 @@ module kalman_update (
     end
   end
 
-  // c14: k G + 2^n, the rounding term of rnd(k G, n + 1)
-  logic signed [45:0] round_term;
-  logic signed [45:0] kg1_i;
-  logic signed [45:0] kg1_q;
-  logic signed [45:0] kg2_i;
-  logic signed [45:0] kg2_q;
-
-  assign round_term = 46'sd1 <<< n_c14;
-  assign kg1_i = (46'(kg1_i_high_c14) <<< 8) + 46'(kg1_i_low_c14) + round_term;
-  assign kg1_q = (46'(kg1_q_high_c14) <<< 8) + 46'(kg1_q_low_c14) + round_term;
-  assign kg2_i = (46'(kg2_i_high_c14) <<< 8) + 46'(kg2_i_low_c14) + round_term;
-  assign kg2_q = (46'(kg2_q_high_c14) <<< 8) + 46'(kg2_q_low_c14) + round_term;
-
+  // c14: k G + 2^n
   logic [16:0]        ak1_c15;
   logic signed [17:0] ak2_c15;
   logic signed [45:0] kg1_i_c15;
@@ -315,10 +374,10 @@ module kalman_update (
   always_ff @(posedge stage_clock[15]) begin
     ak1_c15 <= ak1;
     ak2_c15 <= ak2;
-    kg1_i_c15 <= kg1_i;
-    kg1_q_c15 <= kg1_q;
-    kg2_i_c15 <= kg2_i;
-    kg2_q_c15 <= kg2_q;
+    kg1_i_c15 <= kg_sum_c14[0] + kg_carry_c14[0];
+    kg1_q_c15 <= kg_sum_c14[1] + kg_carry_c14[1];
+    kg2_i_c15 <= kg_sum_c14[2] + kg_carry_c14[2];
+    kg2_q_c15 <= kg_sum_c14[3] + kg_carry_c14[3];
   end
 
   // c15: h = sat16(h' + sat16(rnd(k1 G, n + 1))), d = sat16(d + sat16(rnd(k2 G, n + 1)))
@@ -353,37 +412,69 @@ module kalman_update (
     end
   end
 
-  // c15: ak1 p11', ak2 p12', ak1 p12', half products over the bytes of p11' and p12'
+  // c15: covariance update. x - (P >>> 16) is formed in one sum as
+  // (x 2^16 + 2^16 - 1 - P) >>> 16, which equals it for every integer P, so
+  // each product enters its tree negated, with x 2^16 + 2^16 - 1 as the addend.
   logic [14:0]        p11p_c15;
   logic signed [15:0] p12p_c15;
-  logic signed [8:0]  p12p_low;
-  logic signed [7:0]  p12p_high;
-  logic signed [17:0] ak1_signed;
+  logic [14:0]        p22p_c15;
+  logic [34:0]        p11_sum_c16;
+  logic [34:0]        p11_carry_c16;
+  logic [34:0]        p22_sum_c16;
+  logic [34:0]        p22_carry_c16;
+  logic [34:0]        p12_sum_c16;
+  logic [34:0]        p12_carry_c16;
 
   assign p11p_c15 = p11p[15];
   assign p12p_c15 = p12p[15];
-  assign p12p_low = {1'b0, p12p_c15[7:0]};
-  assign p12p_high = p12p_c15[15:8];
-  assign ak1_signed = {1'b0, ak1_c15};
+  assign p22p_c15 = p22p[15];
 
-  logic [24:0]        p11_low_c16;
-  logic [24:0]        p11_high_c16;
-  logic signed [26:0] p22_low_c16;
-  logic signed [26:0] p22_high_c16;
-  logic signed [26:0] p12_low_c16;
-  logic signed [26:0] p12_high_c16;
+  channel_product #(
+    .A_WIDTH (17),
+    .B_WIDTH (15),
+    .NEGATE  (1'b1),
+    .WIDTH   (35)
+  ) u_p11 (
+    .clock  (stage_clock[16]),
+    .a      (ak1_c15),
+    .b      (p11p_c15),
+    .addend ((35'(p11p_c15) << 16) + 35'd65535),
+    .sum    (p11_sum_c16),
+    .carry  (p11_carry_c16)
+  );
 
-  always_ff @(posedge stage_clock[16]) begin
-    p11_low_c16 <= 25'(ak1_c15) * 25'(p11p_c15[7:0]);
-    p11_high_c16 <= 25'(ak1_c15) * 25'(p11p_c15[14:8]);
-    p22_low_c16 <= 27'(ak2_c15) * 27'(p12p_low);
-    p22_high_c16 <= 27'(ak2_c15) * 27'(p12p_high);
-    p12_low_c16 <= 27'(ak1_signed) * 27'(p12p_low);
-    p12_high_c16 <= 27'(ak1_signed) * 27'(p12p_high);
-  end
+  channel_product #(
+    .A_WIDTH  (18),
+    .B_WIDTH  (16),
+    .A_SIGNED (1'b1),
+    .B_SIGNED (1'b1),
+    .NEGATE   (1'b1),
+    .WIDTH    (35)
+  ) u_p22 (
+    .clock  (stage_clock[16]),
+    .a      (ak2_c15),
+    .b      (p12p_c15),
+    .addend ((35'(p22p_c15) << 16) + 35'd65535),
+    .sum    (p22_sum_c16),
+    .carry  (p22_carry_c16)
+  );
 
-  // c16: covariance update. x - (P >>> 16) is formed in one sum as
-  // (x 2^16 + 2^16 - 1 - P) >>> 16, which equals it for every integer P.
+  channel_product #(
+    .A_WIDTH  (17),
+    .B_WIDTH  (16),
+    .B_SIGNED (1'b1),
+    .NEGATE   (1'b1),
+    .WIDTH    (35)
+  ) u_p12 (
+    .clock  (stage_clock[16]),
+    .a      (ak1_c15),
+    .b      (p12p_c15),
+    .addend ((35'(p12p_c15) <<< 16) + 35'd65535),
+    .sum    (p12_sum_c16),
+    .carry  (p12_carry_c16)
+  );
+
+  // c16: new diagonal, never negative, and the unbounded p12
   logic signed [34:0] p11_sum;
   logic signed [34:0] p22_sum;
   logic signed [34:0] p12_sum;
@@ -391,9 +482,9 @@ module kalman_update (
   logic [15:0]        p22_new;
   logic signed [17:0] p12_new;
 
-  assign p11_sum = (35'(p11p[16]) <<< 16) + 35'sd65535 - (35'(p11_high_c16) <<< 8) - 35'(p11_low_c16);
-  assign p22_sum = (35'(p22p[16]) <<< 16) + 35'sd65535 - (35'(p22_high_c16) <<< 8) - 35'(p22_low_c16);
-  assign p12_sum = (35'($signed(p12p[16])) <<< 16) + 35'sd65535 - (35'(p12_high_c16) <<< 8) - 35'(p12_low_c16);
+  assign p11_sum = p11_sum_c16 + p11_carry_c16;
+  assign p22_sum = p22_sum_c16 + p22_carry_c16;
+  assign p12_sum = p12_sum_c16 + p12_carry_c16;
   assign p11_new = (p11_sum < 35'sd0) ? 16'd0 : 16'(p11_sum >>> 16);
   assign p22_new = (p22_sum < 35'sd0) ? 16'd0 : 16'(p22_sum >>> 16);
   assign p12_new = 18'(p12_sum >>> 16);

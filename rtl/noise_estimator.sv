@@ -39,42 +39,57 @@ module noise_estimator
     return selected;
   endfunction
 
-  // c1: group scale, 1.0 outside the active subcarriers, times q_level by nibbles
+  // c1: group scale, 1.0 outside the active subcarriers, times q_level in carry-save form
   logic [15:0] scale_read;
+  logic [31:0] q_sum_c2;
+  logic [31:0] q_carry_c2;
 
   assign scale_read = (index_c1 < INDEX_BITS'(ACTIVE_BINS)) ? scale_of(group_c1) : SCALE_ONE;
 
-  logic [3:0][19:0] q_part_c2;
-
-  always_ff @(posedge predict_clock[2]) begin
-    for (int part = 0; part < 4; part++) begin
-      q_part_c2[part] <= 20'(scale_read) * 20'(q_level_c1[4*part +: 4]);
-    end
-  end
+  channel_product #(
+    .A_WIDTH (16),
+    .B_WIDTH (16),
+    .WIDTH   (32)
+  ) u_process_noise (
+    .clock  (predict_clock[2]),
+    .a      (scale_read),
+    .b      (q_level_c1),
+    .addend ('0),
+    .sum    (q_sum_c2),
+    .carry  (q_carry_c2)
+  );
 
   // c2: q11 = min(s q_level >> 12, 65535)
   logic [31:0] q_product;
 
-  assign q_product = 32'(q_part_c2[0]) + (32'(q_part_c2[1]) << 4) + (32'(q_part_c2[2]) << 8) + (32'(q_part_c2[3]) << 12);
+  assign q_product = q_sum_c2 + q_carry_c2;
 
   always_ff @(posedge predict_clock[3]) begin
     q11_c3 <= (q_product > 32'h0fff_ffff) ? 16'hffff : 16'(q_product >> 12);
   end
 
-  // c11: ee Y1 by nibbles of Y1
-  logic [3:0][35:0] nis_part_c12;
+  // c11: ee Y1, carry-save
+  logic [47:0] nis_sum_c12;
+  logic [47:0] nis_carry_c12;
 
-  always_ff @(posedge update_clock[12]) begin
-    for (int part = 0; part < 4; part++) begin
-      nis_part_c12[part] <= 36'(ee_c11) * 36'(y1_c11[4*part +: 4]);
-    end
-  end
+  channel_product #(
+    .A_WIDTH (32),
+    .B_WIDTH (16),
+    .WIDTH   (48)
+  ) u_nis (
+    .clock  (update_clock[12]),
+    .a      (ee_c11),
+    .b      (y1_c11),
+    .addend ('0),
+    .sum    (nis_sum_c12),
+    .carry  (nis_carry_c12)
+  );
 
   // c12: full product
   logic [47:0] nis_product_c13;
 
   always_ff @(posedge update_clock[13]) begin
-    nis_product_c13 <= 48'(nis_part_c12[0]) + (48'(nis_part_c12[1]) << 4) + (48'(nis_part_c12[2]) << 8) + (48'(nis_part_c12[3]) << 12);
+    nis_product_c13 <= nis_sum_c12 + nis_carry_c12;
   end
 
   // c13: NIS = min(ee Y1 >> (8 + n), 65535)

@@ -51,43 +51,47 @@ module noise_statistics
     end
   end
 
-  // c5: squares of rx, echo and d, half products over the lower and upper byte
-  function automatic logic signed [25:0] square_low(input logic signed [15:0] x, input logic signed [15:0] y);
-    return 26'(x) * 26'($signed({1'b0, x[7:0]})) + 26'(y) * 26'($signed({1'b0, y[7:0]}));
-  endfunction
+  // c5: powers of rx, echo and d, carry-save
+  logic [2:0][31:0] power_sum_c6;
+  logic [2:0][31:0] power_carry_c6;
 
-  function automatic logic signed [25:0] square_high(input logic signed [15:0] x, input logic signed [15:0] y);
-    return 26'(x) * 26'($signed(x[15:8])) + 26'(y) * 26'($signed(y[15:8]));
-  endfunction
+  for (genvar power = 0; power < 3; power++) begin : g_power
+    // powers: rx, echo, d
+    logic signed [15:0] value_i;
+    logic signed [15:0] value_q;
 
-  logic signed [25:0] rx_low_c6;
-  logic signed [25:0] rx_high_c6;
-  logic signed [25:0] echo_low_c6;
-  logic signed [25:0] echo_high_c6;
-  logic signed [25:0] drift_low_c6;
-  logic signed [25:0] drift_high_c6;
+    assign value_i = (power == 0) ? rx_i_c5 : (power == 1) ? echo_i_c5 : d_i_c5;
+    assign value_q = (power == 0) ? rx_q_c5 : (power == 1) ? echo_q_c5 : d_q_c5;
 
-  always_ff @(posedge stage_clock[6]) begin
-    rx_low_c6 <= square_low(rx_i_c5, rx_q_c5);
-    rx_high_c6 <= square_high(rx_i_c5, rx_q_c5);
-    echo_low_c6 <= square_low(echo_i_c5, echo_q_c5);
-    echo_high_c6 <= square_high(echo_i_c5, echo_q_c5);
-    drift_low_c6 <= square_low(d_i_c5, d_q_c5);
-    drift_high_c6 <= square_high(d_i_c5, d_q_c5);
+    channel_product #(
+      .A_WIDTH  (16),
+      .B_WIDTH  (16),
+      .A_SIGNED (1'b1),
+      .B_SIGNED (1'b1),
+      .TERMS    (2),
+      .WIDTH    (32)
+    ) u_square (
+      .clock  (stage_clock[6]),
+      .a      ({value_q, value_i}),
+      .b      ({value_q, value_i}),
+      .addend ('0),
+      .sum    (power_sum_c6[power]),
+      .carry  (power_carry_c6[power])
+    );
   end
 
-  // c6: powers; a sum of two squares of s16 is at most 2^31, so >> 16 needs no limit
-  function automatic logic [15:0] power(input logic signed [25:0] low, input logic signed [25:0] high);
-    return 16'(((34'(high) <<< 8) + 34'(low)) >> 16);
+  // c6: a sum of two squares of s16 is at most 2^31, so >> 16 needs no limit
+  function automatic logic [15:0] power_of(input logic [31:0] sum, input logic [31:0] carry);
+    return 16'((sum + carry) >> 16);
   endfunction
 
   logic [8:6][15:0] prx;
   logic [8:6][15:0] pecho;
   logic [8:6][15:0] pdrift;
 
-  assign prx[6] = power(rx_low_c6, rx_high_c6);
-  assign pecho[6] = power(echo_low_c6, echo_high_c6);
-  assign pdrift[6] = power(drift_low_c6, drift_high_c6);
+  assign prx[6] = power_of(power_sum_c6[0], power_carry_c6[0]);
+  assign pecho[6] = power_of(power_sum_c6[1], power_carry_c6[1]);
+  assign pdrift[6] = power_of(power_sum_c6[2], power_carry_c6[2]);
 
   for (genvar stage = 7; stage <= 8; stage++) begin : g_carry_power
     always_ff @(posedge stage_clock[stage]) begin

@@ -49,22 +49,34 @@ module reciprocal (
     seed_c7 <= SEED_TABLE[mantissa[14:8]];
   end
 
-  // c7: M * Y0, half products
-  logic [23:0] my_low_c8;
-  logic [23:0] my_high_c8;
+  // c7: 2^32 + 2^15 - 1 - M Y0, carry-save
+  logic [32:0] correction_sum_c8;
+  logic [32:0] correction_carry_c8;
   logic [15:0] seed_c8;
 
+  channel_product #(
+    .A_WIDTH (16),
+    .B_WIDTH (16),
+    .NEGATE  (1'b1),
+    .WIDTH   (33)
+  ) u_newton_first (
+    .clock  (stage_clock[8]),
+    .a      (mantissa_c7),
+    .b      (seed_c7),
+    .addend (33'h1_0000_7fff),
+    .sum    (correction_sum_c8),
+    .carry  (correction_carry_c8)
+  );
+
   always_ff @(posedge stage_clock[8]) begin
-    my_low_c8 <= 24'(mantissa_c7) * 24'(seed_c7[7:0]);
-    my_high_c8 <= 24'(mantissa_c7) * 24'(seed_c7[15:8]);
     seed_c8 <= seed_c7;
   end
 
-  // c8: u = 2^17 - (M Y0 >> 15), written as one sum:
-  // 2^17 - floor(P / 2^15) = floor((2^32 + 2^15 - 1 - P) / 2^15) for P < 2^32
+  // c8: u = 2^17 - (M Y0 >> 15), since for P < 2^32
+  // 2^17 - floor(P / 2^15) = floor((2^32 + 2^15 - 1 - P) / 2^15)
   logic [32:0] correction;
 
-  assign correction = 33'h1_0000_7fff - (33'(my_high_c8) << 8) - 33'(my_low_c8);
+  assign correction = correction_sum_c8 + correction_carry_c8;
 
   logic [17:0] u_c9;
   logic [15:0] seed_c9;
@@ -74,19 +86,27 @@ module reciprocal (
     seed_c9 <= seed_c8;
   end
 
-  // c9: Y0 * u, half products
-  logic [24:0] yu_low_c10;
-  logic [24:0] yu_high_c10;
+  // c9: Y0 u, carry-save
+  logic [33:0] yu_sum_c10;
+  logic [33:0] yu_carry_c10;
 
-  always_ff @(posedge stage_clock[10]) begin
-    yu_low_c10 <= 25'(seed_c9) * 25'(u_c9[8:0]);
-    yu_high_c10 <= 25'(seed_c9) * 25'(u_c9[17:9]);
-  end
+  channel_product #(
+    .A_WIDTH (18),
+    .B_WIDTH (16),
+    .WIDTH   (34)
+  ) u_newton_second (
+    .clock  (stage_clock[10]),
+    .a      (u_c9),
+    .b      (seed_c9),
+    .addend ('0),
+    .sum    (yu_sum_c10),
+    .carry  (yu_carry_c10)
+  );
 
   // c10: Y1 = min(Y0 u >> 16, 65535)
   logic [33:0] yu;
 
-  assign yu = (34'(yu_high_c10) << 9) + 34'(yu_low_c10);
+  assign yu = yu_sum_c10 + yu_carry_c10;
 
   always_ff @(posedge stage_clock[11]) begin
     y1_c11 <= (yu > 34'hffff_ffff) ? 16'hffff : 16'(yu >> 16);

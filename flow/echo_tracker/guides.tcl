@@ -126,16 +126,32 @@ proc pin_key {inst axis} {
   return [expr {$count ? $sum / $count : -1}]
 }
 
+# the widest master that repair could swap a cell to: same function and flavour, any drive
+proc widest_sibling {master} {
+  set width [$master getWidth]
+  if {![regexp {^(\w+?)x[0-9p]+[A-Z]*(_ASAP7_75t_\w+)$} [$master getName] -> function flavour]} {
+    return $width
+  }
+  foreach candidate [[$master getLib] getMasters] {
+    if {[regexp "^${function}x\[0-9p\]+(_ASAP7_75t_\\w+)\$" [$candidate getName] -> other] && $other eq $flavour} {
+      set width [expr {max($width, [$candidate getWidth])}]
+    }
+  }
+  return $width
+}
+
 # Places the cells on free slots of a box in the order of their keys along the axis, spread over the box.
-# Slots are one widest cell plus two sites apart, which leaves room for resizing.
+# A slot holds the widest drive of any cell in the box and one site more, so that repair can resize
+# the cells in place. Clock gates are left to the placer, which puts each among its registers.
 proc place_in_box {name cells box axis} {
+  set cells [lmap inst $cells {expr {[string match ICG* [[$inst getMaster] getName]] ? [continue] : $inst}}]
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   lassign [lmap value $box {expr {round($value * $dbu)}}] x0 y0 x1 y1
 
   set width 0
   foreach inst $cells {
-    set width [expr {max($width, [[$inst getMaster] getWidth])}]
+    set width [expr {max($width, [widest_sibling [$inst getMaster]])}]
   }
   set obstacles {}
   foreach inst [$block getInsts] {
@@ -154,7 +170,7 @@ proc place_in_box {name cells box axis} {
       continue
     }
     set site_width [[$row getSite] getWidth]
-    set pitch [expr {(($width + $site_width - 1) / $site_width + 2) * $site_width}]
+    set pitch [expr {(($width + $site_width - 1) / $site_width + 1) * $site_width}]
     set start [expr {max([$b xMin], $x0)}]
     set x [expr {[$b xMin] + (($start - [$b xMin] + $site_width - 1) / $site_width) * $site_width}]
     while {$x + $width <= min([$b xMax], $x1)} {

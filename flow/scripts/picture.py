@@ -23,6 +23,11 @@ COLOURS = {
 }
 
 
+# one colour a unit, in the order of the units' names
+PALETTE = [0x1f77b4, 0xff7f0e, 0x2ca02c, 0xd62728, 0x9467bd, 0x8c564b, 0xe377c2, 0x17becf, 0xbcbd22, 0x7f7f7f,
+           0x393b79, 0xad494a]
+
+
 def platform_files(platform):
     text = open(os.path.join(platform, "platform.tcl")).read()
     platform_dir = os.path.abspath(platform)
@@ -36,11 +41,37 @@ def platform_files(platform):
     return values["tech_lef"] + values["cell_lefs"] + values["macro_lefs"]
 
 
-def write_def(odb_path, def_path):
+def export(odb_path, def_path, boxes_path):
+    script_text = f"""read_db {odb_path}
+write_def {def_path}
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set stream [open {boxes_path} w]
+foreach inst [[ord::get_db_block] getInsts] {{
+  set box [$inst getBBox]
+  puts $stream "[$inst getName] [[$inst getMaster] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+}}
+close $stream
+"""
     with tempfile.NamedTemporaryFile("w", suffix=".tcl", delete=False) as script:
-        script.write(f"read_db {odb_path}\nwrite_def {def_path}\n")
+        script.write(script_text)
     subprocess.run(["openroad", "-no_init", "-exit", script.name], check=True, stdout=subprocess.DEVNULL)
     os.unlink(script.name)
+
+
+def add_units(layout, boxes_path):
+    """Draws each standard cell on a layer of its unit (the first part of its name) and returns the layers."""
+    top = layout.top_cell()
+    layers = {}
+    for line in open(boxes_path):
+        name, master, *corners = line.split()
+        if master.startswith(("TAPCELL", "FILLER", "DECAP")) or "." not in name:
+            continue
+        unit = name.split(".")[0]
+        if unit not in layers:
+            layers[unit] = layout.layer(kdb.LayerInfo(300 + len(layers), 0, unit))
+        x0, y0, x1, y1 = (int(value) for value in corners)
+        top.shapes(layers[unit]).insert(kdb.Box(x0, y0, x1, y1))
+    return layers
 
 
 def main():
@@ -49,7 +80,8 @@ def main():
     odb_path, png_path = sys.argv[1:]
     platform = os.environ.get("PLATFORM", "build/platform")
     def_path = os.path.splitext(png_path)[0] + ".def"
-    write_def(odb_path, def_path)
+    boxes_path = os.path.splitext(png_path)[0] + ".boxes"
+    export(odb_path, def_path, boxes_path)
 
     options = kdb.LoadLayoutOptions()
     config = options.lefdef_config
@@ -64,6 +96,11 @@ def main():
     layout = kdb.Layout()
     layout.read(def_path, options)
     os.unlink(def_path)
+    units = add_units(layout, boxes_path)
+    os.unlink(boxes_path)
+    unit_colours = {}
+    for number, unit in enumerate(sorted(units)):
+        unit_colours[units[unit]] = PALETTE[number % len(PALETTE)]
 
     view = lay.LayoutView()
     view.set_config("background-color", "#ffffff")
@@ -78,11 +115,11 @@ def main():
         name = "OUTLINE" if info.layer == 200 else info.name or ""
         properties = lay.LayerPropertiesNode()
         properties.source = f"{info.layer}/{info.datatype}@{index + 1}"
-        colour = COLOURS.get(name, 0)
+        colour = unit_colours.get(layer_index, COLOURS.get(name, 0))
         properties.fill_color = colour
         properties.frame_color = colour
         properties.dither_pattern = 1 if name == "OUTLINE" else 0
-        properties.visible = name in COLOURS
+        properties.visible = name in COLOURS or layer_index in unit_colours
         view.insert_layer(view.end_layers(), properties)
 
     view.max_hier()

@@ -81,7 +81,7 @@ foreach path_end [find_timing_paths -path_delay max -scenes slow -group_path_cou
     -sort_by_slack] {
   set endpoint [get_property $path_end endpoint]
   set unit [unit_of $endpoint]
-  dict lappend worst_by_unit $unit [list [expr {[get_property $path_end slack] * 1e12}] \
+  dict lappend worst_by_unit $unit [list [get_property $path_end slack] \
     [get_full_name [get_property $path_end startpoint]] [get_full_name $endpoint]]
 }
 puts $stream "\nworst setup slack by unit of the endpoint, slow corner"

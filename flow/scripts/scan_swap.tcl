@@ -1,7 +1,5 @@
 # Scan flops: every DFFHQN becomes the SDFH of the same drive and Vt, with SE on scan_en
 
-# The instance is made again under its own name, because swapMaster refuses a master with more pins.
-
 set scan_block [ord::get_db_block]
 set scan_enable [[$scan_block findBTerm scan_en] getNet]
 if {$scan_enable eq "NULL"} {
@@ -21,6 +19,7 @@ foreach inst [$scan_block getInsts] {
   if {$scan_master eq "NULL"} {
     error "SDFHx${drive}_ASAP7_75t_$flavour is not loaded"
   }
+  # The flop is made again under its own name, because swapMaster refuses a master with more pins.
   set name [$inst getName]
   set connections {}
   foreach iterm [$inst getITerms] {

@@ -69,13 +69,15 @@ Hold buffers for the SRAM inputs are placed in the band below.
 Logic placement
 ~~~~~~~~~~~~~~~
 
-Placement is timing-driven and needs no fences: the pins and the SRAM row
-already pull each unit where the data flow puts it. The sequencer and the
-8:1 read mux settle under the SRAM row, between the pin channels. The cancel
-path lies between the west receive pins and the cancelled-bin pins at the west
-end of the south edge. The Kalman update, the reciprocal and the noise
-estimator fill the band to the east, next to the statistics pins. The ring
-node sits on the line between its west and east pins.
+Placement is timing-driven and uses no fences, because the pins and the SRAM
+row already set where each unit goes. In a placed run the input registers and
+the sequencer sit at the west pins, and the cancel path runs from there to
+the cancelled-bin pins at the west end of the south edge. The state bank's
+read and write registers sit under the SRAM row. The Kalman prediction and
+update and the reciprocal fill the middle and east of the band, the noise
+estimator lies along the south edge in the middle, and the group statistics
+and the ring node's configuration sit at the east end of the south edge, next
+to the statistics pins.
 
 Pins
 ~~~~
@@ -100,7 +102,7 @@ ports, in order                                       edge   from (um)
 ``stat_valid``, ``stat_last``, ``stat_data``          south  177.1
 ====================================================  =====  ==============
 
-The ring pins are at mid height of the logic band, about 141 um from the
+The ring pins are at mid height of the logic band, about 138 um from the
 north end of the partition, against the specification's minimum of 45 um. On
 ``u_channel4`` the north end of the east edge abuts the keep-out, and the
 ring still enters and leaves well south of it. Supply pins are the M6 straps.

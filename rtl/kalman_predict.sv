@@ -181,7 +181,7 @@ module kalman_predict (
   assign s_margin = s_sum_c5 + s_carry_c5 - floor_scaled;
 
   always_ff @(posedge stage_clock[6]) begin
-    s_c6 <= s_margin[31] ? floor_scaled[31:2] : s_scaled[31:2];
+    s_c6 <= ($signed(s_margin) < 0) ? 30'(floor_scaled >> 2) : 30'(s_scaled >> 2);
   end
 
 endmodule

@@ -47,11 +47,11 @@ module kalman_update (
   logic [16:5][14:0] p11p;
   logic [16:5][15:0] p12p;
   logic [16:5][14:0] p22p;
-  logic [15:5][15:0] h_i;
-  logic [15:5][15:0] h_q;
-  logic [15:5][15:0] d_i;
-  logic [15:5][15:0] d_q;
-  logic [9:5][15:0]  pinn;
+  logic [16:5][15:0] h_i;
+  logic [16:5][15:0] h_q;
+  logic [16:5][15:0] d_i;
+  logic [16:5][15:0] d_q;
+  logic [10:5][15:0] pinn;
 
   assign low[5] = low_c5;
   assign a[5] = a_c5;
@@ -78,17 +78,13 @@ module kalman_update (
         p11p[stage] <= p11p[stage-1];
         p12p[stage] <= p12p[stage-1];
         p22p[stage] <= p22p[stage-1];
-      end
-    end
-    if (stage <= 15) begin : g_state
-      always_ff @(posedge stage_clock[stage]) begin
         h_i[stage] <= h_i[stage-1];
         h_q[stage] <= h_q[stage-1];
         d_i[stage] <= d_i[stage-1];
         d_q[stage] <= d_q[stage-1];
       end
     end
-    if (stage <= 9) begin : g_pinn
+    if (stage <= 10) begin : g_pinn
       always_ff @(posedge stage_clock[stage]) begin
         pinn[stage] <= pinn[stage-1];
       end

@@ -158,7 +158,8 @@ proc place_in_box {name cells box axis} {
     if {[$inst isPlaced] && ![$inst isBlock]} {
       set b [$inst getBBox]
       if {[$b xMax] > $x0 && [$b xMin] < $x1 && [$b yMax] > $y0 && [$b yMin] < $y1} {
-        lappend obstacles [list [$b xMin] [$b yMin] [$b xMax] [$b yMax]]
+        set reach [expr {max([$b xMax], [$b xMin] + [widest_sibling [$inst getMaster]])}]
+        lappend obstacles [list [$b xMin] [$b yMin] $reach [$b yMax]]
       }
     }
   }

@@ -109,3 +109,16 @@ dict for {unit ends} $worst_by_unit {
   report_checks -path_delay max -scenes slow -to $finish -fields {fanout capacitance slew} -digits 1 \
     >> $reports/4_place_timing.rpt
 }
+
+# Shift mode is only checked here: the func constraints above are what placement repaired against.
+read_sdc -mode shift constraints/$level.shift.sdc
+define_scene shift_slow -mode shift -liberty $libs_slow
+define_scene shift_fast -mode shift -liberty $libs_fast
+set stream [open $reports/4_place_timing.rpt a]
+puts $stream "\nshift mode, ideal clocks"
+foreach corner {shift_slow shift_fast} {
+  set scene [sta::find_scene $corner]
+  puts $stream [format "%-10s setup WNS %8.1f ps  hold WNS %8.1f ps" $corner \
+    [expr {[sta::worst_slack_scene $scene max] * 1e12}] [expr {[sta::worst_slack_scene $scene min] * 1e12}]]
+}
+close $stream

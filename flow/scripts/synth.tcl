@@ -49,7 +49,16 @@ if {$level eq "echo_tracker"} {
 }
 
 # generic synthesis, flat within the level
-synth -top $level -flatten -booth -noabc
+synth -top $level -flatten -booth -noabc -run :fine
+
+# Carry chains become Han-Carlson prefix trees. The default chain left the
+# final adders of the multipliers as long MAJ ripples, 300 ps over a stage.
+opt -fast -full
+memory_map
+opt -full
+techmap -map +/techmap.v -map +/choices/han-carlson.v
+opt -fast
+synth -top $level -run check:
 opt_clean -purge
 select -assert-none {t:$mem* t:$mem_v2}
 

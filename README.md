@@ -19,11 +19,11 @@ not signed off.
 | setup, `ring_clk` | 20 ns at SS | met | synthesized partition, ideal clocks, no wires |
 | hold, SS and FF | met | not measured | |
 | SLVT cells | 0 at every level | 0 | synthesized netlists, `scripts/check_slvt.py` |
-| RVT share of cells | at least 30% per level | 87.0% partition, 94.4% top | synthesized netlists, `scripts/vt_census.py` |
+| RVT share of cells | at least 30% per level | 91.4% partition, 94.4% top | placed partition and synthesized top, `scripts/vt_census.py` |
 | static IR drop | 2.5% per rail | not measured | |
 | cancel latency | 12 cycles | 11 | bench on RTL |
 | throughput | 1 bin per 4 cycles | 4 cycles | bench on RTL |
-| cells | about 26,000 per partition, 12,000 top | 71,777 and 19,239 | first synthesis |
+| cells | about 26,000 per partition, 12,000 top | 71,451 and 19,239 | synthesis |
 
 ## Building
 

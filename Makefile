@@ -93,10 +93,12 @@ else
 	signoff run signoff/echo_tracker.toml --early $(BUILD)/1_synth.v --out build/signoff/echo_tracker.early -j $(THREADS)
 endif
 
-# design description and bench on the RTL
+# design description, bench and mutants on the RTL; mutants repeat the bench
+# many times, so they get more cores than a flow stage
+SIGNOFF_JOBS ?= 12
 function:
-	signoff run signoff/echo_tracker.toml --only lock,design,bench --out build/signoff/echo_tracker.function -j $(THREADS)
-	signoff run signoff/echo_channel.toml --only lock,design,bench --out build/signoff/echo_channel.function -j $(THREADS)
+	signoff run signoff/echo_tracker.toml --only lock,design,bench,mutants --out build/signoff/echo_tracker.function -j $(SIGNOFF_JOBS)
+	signoff run signoff/echo_channel.toml --only lock,design,bench,mutants --out build/signoff/echo_channel.function -j $(SIGNOFF_JOBS)
 
 test:
 	$(PYTHON) -m pytest -q tests

@@ -48,11 +48,11 @@ module cancel_path (
   logic [6:1][11:0] ref_i;
   logic [6:1][11:0] ref_q;
 
-  assign sym_start[1] = sym_start_c1;
-  assign rx_i[1] = rx_i_c1;
-  assign rx_q[1] = rx_q_c1;
-  assign ref_i[1] = ref_i_c1;
-  assign ref_q[1] = ref_q_c1;
+  always_comb sym_start[1] = sym_start_c1;
+  always_comb rx_i[1] = rx_i_c1;
+  always_comb rx_q[1] = rx_q_c1;
+  always_comb ref_i[1] = ref_i_c1;
+  always_comb ref_q[1] = ref_q_c1;
 
   for (genvar stage = 2; stage <= 6; stage++) begin : g_carry
     if (stage <= 5) begin : g_receive

@@ -29,7 +29,7 @@ module channel_pipeline
   output logic [15:0]           q_level_c1,
   output logic [15:0]           ref_thresh_c2,
   output logic [14:0]           p_cap_c3,
-  output logic [3:0]            q_drift_shift_c3,
+  output logic [3:0]            q_drift_shift_c2,
   output logic                  cancel_enable_c5,
   output logic [15:0]           r_noise_c4,
   output logic [15:0]           r_min_c5,
@@ -70,9 +70,9 @@ module channel_pipeline
 
   logic [INDEX_BITS-1:0] index_c2;
 
-  assign index[1] = index_c1;
-  assign group[1] = group_c1;
-  assign tag[1] = tag_c1;
+  always_comb index[1] = index_c1;
+  always_comb group[1] = group_c1;
+  always_comb tag[1] = tag_c1;
 
   for (genvar stage = 2; stage <= LAST_STAGE; stage++) begin : g_index
     always_ff @(posedge stage_clock[stage]) begin
@@ -112,7 +112,7 @@ module channel_pipeline
   assign q_level_c1 = config_bank[tag[1]].q_level;
   assign ref_thresh_c2 = config_bank[tag[2]].ref_thresh;
   assign p_cap_c3 = config_bank[tag[3]].p_cap;
-  assign q_drift_shift_c3 = config_bank[tag[3]].q_drift_shift;
+  assign q_drift_shift_c2 = config_bank[tag[2]].q_drift_shift;
   assign cancel_enable_c5 = config_bank[tag[5]].cancel_enable;
   assign r_noise_c4 = config_bank[tag[4]].r_noise;
   assign r_min_c5 = config_bank[tag[5]].r_min;

@@ -1,6 +1,6 @@
 // Bin sequencer: input register c0, acceptance, symbols, runs and configuration in force.
 // A bin in c0 is accepted when initialization is over and the last accepted bin
-// is at least 4 cycles back; otherwise it is only counted. Accepted bins close
+// is at least 4 cycles back, and is otherwise only counted. Accepted bins close
 // symbols, start and end group runs, and take the configuration bank in force.
 // Configuration copies are staged and switched in at the next symbol close.
 module channel_sequencer
@@ -271,14 +271,7 @@ module channel_sequencer
     end
   end
 
-  assign status = '{
-    initializing: initializing,
-    close_drops: close_drops,
-    init_drops: init_drops,
-    missing_starts: missing_starts,
-    early_starts: early_starts,
-    symbols: symbols
-  };
+  assign status = {initializing, close_drops, init_drops, missing_starts, early_starts, symbols};
 
   // stage c1 registers
   always_ff @(posedge accept_clock) begin

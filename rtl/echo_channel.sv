@@ -10,15 +10,15 @@ module echo_channel
   input  logic                  rx_valid,
   input  logic                  rx_sym_start,
   input  logic [INDEX_BITS-1:0] rx_index,
-  input  logic [RX_BITS-1:0]   rx_i,
-  input  logic [RX_BITS-1:0]   rx_q,
-  input  logic [REF_BITS-1:0]  ref_i,
-  input  logic [REF_BITS-1:0]  ref_q,
+  input  logic [RX_BITS-1:0]    rx_i,
+  input  logic [RX_BITS-1:0]    rx_q,
+  input  logic [REF_BITS-1:0]   ref_i,
+  input  logic [REF_BITS-1:0]   ref_q,
   output logic                  out_valid,
   output logic                  out_sym_start,
   output logic [INDEX_BITS-1:0] out_index,
-  output logic [RX_BITS-1:0]   out_i,
-  output logic [RX_BITS-1:0]   out_q,
+  output logic [RX_BITS-1:0]    out_i,
+  output logic [RX_BITS-1:0]    out_q,
   output logic                  stat_valid,
   output logic                  stat_last,
   output logic [STAT_BITS-1:0]  stat_data,
@@ -104,39 +104,39 @@ module echo_channel
   logic [LAST_STAGE:0]   stage_clock;
 
   channel_sequencer u_sequencer (
-    .core_clk      (core_clk),
-    .core_reset    (core_reset),
-    .test_enable   (test_enable),
-    .input_clock   (stage_clock[0]),
-    .accept_clock  (stage_clock[1]),
-    .rx_valid      (rx_valid),
-    .rx_sym_start  (rx_sym_start),
-    .rx_index      (rx_index),
-    .rx_i          (rx_i),
-    .rx_q          (rx_q),
-    .ref_i         (ref_i),
-    .ref_q         (ref_q),
-    .config_load   (config_load),
-    .config_data   (config_data),
-    .ring_held     (ring_held),
-    .accept        (accept),
-    .sym_start_c1  (sym_start_c1),
-    .index_c1      (index_c1),
-    .group_c1      (group_c1),
-    .tag_c1        (tag_c1),
-    .rx_i_c1       (rx_i_c1),
-    .rx_q_c1       (rx_q_c1),
-    .ref_i_c1      (ref_i_c1),
-    .ref_q_c1      (ref_q_c1),
-    .ends_run_c1   (ends_run_c1),
-    .close_c1      (close_c1),
-    .restart_c1    (restart_c1),
-    .flush_c1      (flush_c1),
-    .config_bank   (config_bank),
-    .init_write    (init_write),
-    .init_row      (init_row),
-    .config_want   (config_want),
-    .status        (status)
+    .core_clk     (core_clk),
+    .core_reset   (core_reset),
+    .test_enable  (test_enable),
+    .input_clock  (stage_clock[0]),
+    .accept_clock (stage_clock[1]),
+    .rx_valid     (rx_valid),
+    .rx_sym_start (rx_sym_start),
+    .rx_index     (rx_index),
+    .rx_i         (rx_i),
+    .rx_q         (rx_q),
+    .ref_i        (ref_i),
+    .ref_q        (ref_q),
+    .config_load  (config_load),
+    .config_data  (config_data),
+    .ring_held    (ring_held),
+    .accept       (accept),
+    .sym_start_c1 (sym_start_c1),
+    .index_c1     (index_c1),
+    .group_c1     (group_c1),
+    .tag_c1       (tag_c1),
+    .rx_i_c1      (rx_i_c1),
+    .rx_q_c1      (rx_q_c1),
+    .ref_i_c1     (ref_i_c1),
+    .ref_q_c1     (ref_q_c1),
+    .ends_run_c1  (ends_run_c1),
+    .close_c1     (close_c1),
+    .restart_c1   (restart_c1),
+    .flush_c1     (flush_c1),
+    .config_bank  (config_bank),
+    .init_write   (init_write),
+    .init_row     (init_row),
+    .config_want  (config_want),
+    .status       (status)
   );
 
   // stage valids, clocks and shared fields
@@ -156,7 +156,7 @@ module echo_channel
   logic [15:0]           q_level_c1;
   logic [15:0]           ref_thresh_c2;
   logic [14:0]           p_cap_c3;
-  logic [3:0]            q_drift_shift_c3;
+  logic [3:0]            q_drift_shift_c2;
   logic                  cancel_enable_c5;
   logic [15:0]           r_noise_c4;
   logic [15:0]           r_min_c5;
@@ -192,7 +192,7 @@ module echo_channel
     .q_level_c1       (q_level_c1),
     .ref_thresh_c2    (ref_thresh_c2),
     .p_cap_c3         (p_cap_c3),
-    .q_drift_shift_c3 (q_drift_shift_c3),
+    .q_drift_shift_c2 (q_drift_shift_c2),
     .cancel_enable_c5 (cancel_enable_c5),
     .r_noise_c4       (r_noise_c4),
     .r_min_c5         (r_min_c5),
@@ -274,6 +274,7 @@ module echo_channel
 
   // Kalman prediction and S
   logic [15:0]        q11_c3;
+  logic [15:0]        q22_c3;
   logic [15:0]        a_c5;
   logic               low_c5;
   logic [14:0]        p11p_c5;
@@ -287,29 +288,29 @@ module echo_channel
   logic [29:0]        s_c6;
 
   kalman_predict u_predict (
-    .stage_clock      (stage_clock[6:2]),
-    .ref_i_c1         (ref_i_c1),
-    .ref_q_c1         (ref_q_c1),
-    .ref_thresh_c2    (ref_thresh_c2),
-    .word_c3          (word_c3),
-    .hp_i_c3          (hp_i_c3),
-    .hp_q_c3          (hp_q_c3),
-    .q11_c3           (q11_c3),
-    .p_cap_c3         (p_cap_c3),
-    .q_drift_shift_c3 (q_drift_shift_c3),
-    .r_noise_c4       (r_noise_c4),
-    .r_min_c5         (r_min_c5),
-    .a_c5             (a_c5),
-    .low_c5           (low_c5),
-    .p11p_c5          (p11p_c5),
-    .p12p_c5          (p12p_c5),
-    .p22p_c5          (p22p_c5),
-    .h_i_c5           (h_i_c5),
-    .h_q_c5           (h_q_c5),
-    .d_i_c5           (d_i_c5),
-    .d_q_c5           (d_q_c5),
-    .pinn_c5          (pinn_c5),
-    .s_c6             (s_c6)
+    .stage_clock   (stage_clock[6:2]),
+    .ref_i_c1      (ref_i_c1),
+    .ref_q_c1      (ref_q_c1),
+    .ref_thresh_c2 (ref_thresh_c2),
+    .word_c3       (word_c3),
+    .hp_i_c3       (hp_i_c3),
+    .hp_q_c3       (hp_q_c3),
+    .q11_c3        (q11_c3),
+    .p_cap_c3      (p_cap_c3),
+    .q22_c3        (q22_c3),
+    .r_noise_c4    (r_noise_c4),
+    .r_min_c5      (r_min_c5),
+    .a_c5          (a_c5),
+    .low_c5        (low_c5),
+    .p11p_c5       (p11p_c5),
+    .p12p_c5       (p12p_c5),
+    .p22p_c5       (p22p_c5),
+    .h_i_c5        (h_i_c5),
+    .h_q_c5        (h_q_c5),
+    .d_i_c5        (d_i_c5),
+    .d_q_c5        (d_q_c5),
+    .pinn_c5       (pinn_c5),
+    .s_c6          (s_c6)
   );
 
   // reciprocal of S
@@ -367,23 +368,25 @@ module echo_channel
   assign update_c15 = valid_c15 & ~low_c15 & (index_c15 < INDEX_BITS'(ACTIVE_BINS));
 
   noise_estimator u_noise (
-    .core_clk       (core_clk),
-    .core_reset     (core_reset),
-    .test_enable    (test_enable),
-    .predict_clock  (stage_clock[3:2]),
-    .update_clock   (stage_clock[15:12]),
-    .index_c1       (index_c1),
-    .group_c1       (group_c1),
-    .q_level_c1     (q_level_c1),
-    .ee_c11         (ee_c11),
-    .y1_c11         (y1_c11),
-    .n_c13          (n_c13),
-    .nis_target_c14 (nis_target_c14),
-    .nis_shift_c14  (nis_shift_c14),
-    .group_c14      (group_c14),
-    .group_c15      (group_c15),
-    .update_c15     (update_c15),
-    .q11_c3         (q11_c3)
+    .core_clk         (core_clk),
+    .core_reset       (core_reset),
+    .test_enable      (test_enable),
+    .predict_clock    (stage_clock[3:2]),
+    .update_clock     (stage_clock[15:12]),
+    .index_c1         (index_c1),
+    .group_c1         (group_c1),
+    .q_level_c1       (q_level_c1),
+    .q_drift_shift_c2 (q_drift_shift_c2),
+    .ee_c11           (ee_c11),
+    .y1_c11           (y1_c11),
+    .n_c13            (n_c13),
+    .nis_target_c14   (nis_target_c14),
+    .nis_shift_c14    (nis_shift_c14),
+    .group_c14        (group_c14),
+    .group_c15        (group_c15),
+    .update_c15       (update_c15),
+    .q11_c3           (q11_c3),
+    .q22_c3           (q22_c3)
   );
 
   // group statistics

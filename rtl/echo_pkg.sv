@@ -88,16 +88,8 @@ package echo_pkg;
     logic [15:0]        pinn;
   } state_word_t;
 
-  localparam state_word_t STATE_WORD_INIT = '{
-    h_i: 16'sd0,
-    h_q: 16'sd0,
-    d_i: 16'sd0,
-    d_q: 16'sd0,
-    p11: P11_INIT,
-    p12: 16'sd0,
-    p22: P22_INIT,
-    pinn: 16'd0
-  };
+  // h_i, h_q, d_i, d_q, p11, p12, p22, pinn
+  localparam state_word_t STATE_WORD_INIT = {16'd0, 16'd0, 16'd0, 16'd0, P11_INIT, 16'd0, P22_INIT, 16'd0};
 
   // one group record on the statistics port
   typedef struct packed {

@@ -13,7 +13,7 @@ module kalman_predict (
   input  logic signed [15:0] hp_q_c3,
   input  logic [15:0]        q11_c3,
   input  logic [14:0]        p_cap_c3,
-  input  logic [3:0]         q_drift_shift_c3,
+  input  logic [15:0]        q22_c3,
   input  logic [15:0]        r_noise_c4,
   input  logic [15:0]        r_min_c5,
   output logic [15:0]        a_c5,
@@ -49,7 +49,8 @@ module kalman_predict (
     .carry  (power_carry_c2)
   );
 
-  // c2: a and the low-reference flag; the sum never exceeds 2^23, so a needs no limit
+  // c2: a and the low-reference flag
+  // The sum of squares never exceeds 2^23, so a needs no limit.
   logic [23:0] square_sum;
   logic [15:0] a;
 
@@ -69,7 +70,6 @@ module kalman_predict (
   logic [14:0]        p11p;
   logic [16:0]        p11_low_sum;
   logic [14:0]        p11_low;
-  logic [15:0]        q22;
   logic [16:0]        p22_sum;
   logic [14:0]        p22p;
 
@@ -88,8 +88,7 @@ module kalman_predict (
   assign p11_low_sum = 17'(word_c3.p11) + 17'(q11_c3);
   assign p11_low = (p11_low_sum > 17'(p_cap_c3)) ? p_cap_c3 : p11_low_sum[14:0];
 
-  assign q22 = q11_c3 >> q_drift_shift_c3;
-  assign p22_sum = 17'(word_c3.p22) + 17'(q22);
+  assign p22_sum = 17'(word_c3.p22) + 17'(q22_c3);
   assign p22p = (p22_sum > 17'(p_cap_c3)) ? p_cap_c3 : p22_sum[14:0];
 
   logic [15:0]        a_c4;

@@ -53,16 +53,16 @@ module kalman_update (
   logic [16:5][15:0] d_q;
   logic [10:5][15:0] pinn;
 
-  assign low[5] = low_c5;
-  assign a[5] = a_c5;
-  assign p11p[5] = p11p_c5;
-  assign p12p[5] = p12p_c5;
-  assign p22p[5] = p22p_c5;
-  assign h_i[5] = h_i_c5;
-  assign h_q[5] = h_q_c5;
-  assign d_i[5] = d_i_c5;
-  assign d_q[5] = d_q_c5;
-  assign pinn[5] = pinn_c5;
+  always_comb low[5] = low_c5;
+  always_comb a[5] = a_c5;
+  always_comb p11p[5] = p11p_c5;
+  always_comb p12p[5] = p12p_c5;
+  always_comb p22p[5] = p22p_c5;
+  always_comb h_i[5] = h_i_c5;
+  always_comb h_q[5] = h_q_c5;
+  always_comb d_i[5] = d_i_c5;
+  always_comb d_q[5] = d_q_c5;
+  always_comb pinn[5] = pinn_c5;
 
   for (genvar stage = 6; stage <= 17; stage++) begin : g_carry
     always_ff @(posedge stage_clock[stage]) begin
@@ -73,7 +73,7 @@ module kalman_update (
         a[stage] <= a[stage-1];
       end
     end
-    if (stage <= 16) begin : g_covariance
+    if (stage <= 16) begin : g_state
       always_ff @(posedge stage_clock[stage]) begin
         p11p[stage] <= p11p[stage-1];
         p12p[stage] <= p12p[stage-1];
@@ -164,9 +164,9 @@ module kalman_update (
   logic [13:7][28:0] g_q;
   logic [11:7][31:0] ee;
 
-  assign g_i[7] = gain_i;
-  assign g_q[7] = gain_q;
-  assign ee[7] = power;
+  always_comb g_i[7] = gain_i;
+  always_comb g_q[7] = gain_q;
+  always_comb ee[7] = power;
 
   for (genvar stage = 8; stage <= 13; stage++) begin : g_carry_innovation
     always_ff @(posedge stage_clock[stage]) begin
@@ -183,21 +183,24 @@ module kalman_update (
   assign ee_c8 = ee[8];
   assign ee_c11 = ee[11];
 
-  // c9: smoothed innovation power; ee >> 16 never exceeds 32768, so it needs no limit
-  logic signed [16:0] pinn_step;
-  logic [15:0]        pinn_new;
-
-  logic [31:0] ee_c9;
+  // c9 and c10: smoothed innovation power
+  // ee >> 16 never exceeds 32768, so it needs no limit.
+  logic [31:0]        ee_c9;
+  logic signed [16:0] pinn_step_c10;
 
   assign ee_c9 = ee[9];
-  assign pinn_step = $signed(17'(ee_c9 >> 16) - 17'(pinn[9])) >>> pinn_shift_c9;
-  assign pinn_new = 16'(17'(pinn[9]) + pinn_step);
 
-  logic [17:9][15:0] pinn_next;
+  always_ff @(posedge stage_clock[10]) begin
+    pinn_step_c10 <= $signed(17'(ee_c9 >> 16) - 17'(pinn[9])) >>> pinn_shift_c9;
+  end
 
-  assign pinn_next[9] = low[9] ? pinn[9] : pinn_new;
+  logic [15:0]        pinn_new;
+  logic [17:10][15:0] pinn_next;
 
-  for (genvar stage = 10; stage <= 17; stage++) begin : g_carry_pinn
+  assign pinn_new = 16'(17'(pinn[10]) + pinn_step_c10);
+  always_comb pinn_next[10] = low[10] ? pinn[10] : pinn_new;
+
+  for (genvar stage = 11; stage <= 17; stage++) begin : g_carry_pinn
     always_ff @(posedge stage_clock[stage]) begin
       pinn_next[stage] <= pinn_next[stage-1];
     end
@@ -241,7 +244,8 @@ module kalman_update (
     .carry  (k2_carry_c12)
   );
 
-  // c12: k1 = min(p11' Y1 >> 15, 65535), which never needs the limit; k2 = p12' Y1 >>> 15, limited
+  // c12: k1 = p11' Y1 >> 15 and k2 = p12' Y1 >>> 15, limited
+  // p11' Y1 is below 2^31, so k1 never reaches its limit of 65535.
   logic [30:0]        k1_product;
   logic signed [32:0] k2_product;
   logic signed [17:0] k2_wide;
@@ -301,11 +305,25 @@ module kalman_update (
     .carry  (ak2_carry_c14)
   );
 
-  logic [3:0][45:0] kg_sum_c14;
-  logic [3:0][45:0] kg_carry_c14;
-
   for (genvar product = 0; product < 4; product++) begin : g_kg
     // products: k1 G_i, k1 G_q, k2 G_i, k2 G_q
+    logic [28:0] gain;
+    logic [15:0] factor;
+    logic [45:0] sum_c14;
+    logic [45:0] carry_c14;
+
+    if (product % 2 == 0) begin : g_in_phase
+      assign gain = g_i_c13;
+    end else begin : g_quadrature
+      assign gain = g_q_c13;
+    end
+
+    if (product < 2) begin : g_first_gain
+      assign factor = k1_c13;
+    end else begin : g_second_gain
+      assign factor = k2_c13;
+    end
+
     channel_product #(
       .A_WIDTH  (29),
       .B_WIDTH  (16),
@@ -314,11 +332,11 @@ module kalman_update (
       .WIDTH    (46)
     ) u_kg (
       .clock  (stage_clock[14]),
-      .a      ((product % 2 == 0) ? g_i_c13 : g_q_c13),
-      .b      ((product < 2) ? k1_c13 : k2_c13),
+      .a      (gain),
+      .b      (factor),
       .addend (round_term),
-      .sum    (kg_sum_c14[product]),
-      .carry  (kg_carry_c14[product])
+      .sum    (sum_c14),
+      .carry  (carry_c14)
     );
   end
 
@@ -370,42 +388,44 @@ module kalman_update (
   always_ff @(posedge stage_clock[15]) begin
     ak1_c15 <= ak1;
     ak2_c15 <= ak2;
-    kg1_i_c15 <= kg_sum_c14[0] + kg_carry_c14[0];
-    kg1_q_c15 <= kg_sum_c14[1] + kg_carry_c14[1];
-    kg2_i_c15 <= kg_sum_c14[2] + kg_carry_c14[2];
-    kg2_q_c15 <= kg_sum_c14[3] + kg_carry_c14[3];
+    kg1_i_c15 <= g_kg[0].sum_c14 + g_kg[0].carry_c14;
+    kg1_q_c15 <= g_kg[1].sum_c14 + g_kg[1].carry_c14;
+    kg2_i_c15 <= g_kg[2].sum_c14 + g_kg[2].carry_c14;
+    kg2_q_c15 <= g_kg[3].sum_c14 + g_kg[3].carry_c14;
   end
 
-  // c15: h = sat16(h' + sat16(rnd(k1 G, n + 1))), d = sat16(d + sat16(rnd(k2 G, n + 1)))
+  // c15: the rounded and limited increments sat16(rnd(k G, n + 1))
   logic [4:0]         round_shift;
-  logic signed [15:0] h_i_new;
-  logic signed [15:0] h_q_new;
-  logic signed [15:0] d_i_new;
-  logic signed [15:0] d_q_new;
+  logic signed [15:0] h_i_step_c16;
+  logic signed [15:0] h_q_step_c16;
+  logic signed [15:0] d_i_step_c16;
+  logic signed [15:0] d_q_step_c16;
 
   assign round_shift = n_c15 + 5'd1;
-  assign h_i_new = sat16(48'($signed(h_i[15])) + 48'(sat16(48'(kg1_i_c15 >>> round_shift))));
-  assign h_q_new = sat16(48'($signed(h_q[15])) + 48'(sat16(48'(kg1_q_c15 >>> round_shift))));
-  assign d_i_new = sat16(48'($signed(d_i[15])) + 48'(sat16(48'(kg2_i_c15 >>> round_shift))));
-  assign d_q_new = sat16(48'($signed(d_q[15])) + 48'(sat16(48'(kg2_q_c15 >>> round_shift))));
 
-  logic [17:15][15:0] h_i_next;
-  logic [17:15][15:0] h_q_next;
-  logic [17:15][15:0] d_i_next;
-  logic [17:15][15:0] d_q_next;
+  always_ff @(posedge stage_clock[16]) begin
+    h_i_step_c16 <= sat16(48'(kg1_i_c15 >>> round_shift));
+    h_q_step_c16 <= sat16(48'(kg1_q_c15 >>> round_shift));
+    d_i_step_c16 <= sat16(48'(kg2_i_c15 >>> round_shift));
+    d_q_step_c16 <= sat16(48'(kg2_q_c15 >>> round_shift));
+  end
 
-  assign h_i_next[15] = low[15] ? h_i[15] : h_i_new;
-  assign h_q_next[15] = low[15] ? h_q[15] : h_q_new;
-  assign d_i_next[15] = low[15] ? d_i[15] : d_i_new;
-  assign d_q_next[15] = low[15] ? d_q[15] : d_q_new;
+  // c16: h = sat16(h' + step), d = sat16(d + step)
+  logic [17:16][15:0] h_i_next;
+  logic [17:16][15:0] h_q_next;
+  logic [17:16][15:0] d_i_next;
+  logic [17:16][15:0] d_q_next;
 
-  for (genvar stage = 16; stage <= 17; stage++) begin : g_carry_update
-    always_ff @(posedge stage_clock[stage]) begin
-      h_i_next[stage] <= h_i_next[stage-1];
-      h_q_next[stage] <= h_q_next[stage-1];
-      d_i_next[stage] <= d_i_next[stage-1];
-      d_q_next[stage] <= d_q_next[stage-1];
-    end
+  always_comb h_i_next[16] = low[16] ? h_i[16] : sat16(48'($signed(h_i[16])) + 48'(h_i_step_c16));
+  always_comb h_q_next[16] = low[16] ? h_q[16] : sat16(48'($signed(h_q[16])) + 48'(h_q_step_c16));
+  always_comb d_i_next[16] = low[16] ? d_i[16] : sat16(48'($signed(d_i[16])) + 48'(d_i_step_c16));
+  always_comb d_q_next[16] = low[16] ? d_q[16] : sat16(48'($signed(d_q[16])) + 48'(d_q_step_c16));
+
+  always_ff @(posedge stage_clock[17]) begin
+    h_i_next[17] <= h_i_next[16];
+    h_q_next[17] <= h_q_next[16];
+    d_i_next[17] <= d_i_next[16];
+    d_q_next[17] <= d_q_next[16];
   end
 
   // c15: covariance update. x - (P >>> 16) is formed in one sum as
@@ -516,16 +536,7 @@ module kalman_update (
   end
 
   always_ff @(posedge stage_clock[18]) begin
-    write_word_c18 <= '{
-      h_i: h_i_next[17],
-      h_q: h_q_next[17],
-      d_i: d_i_next[17],
-      d_q: d_q_next[17],
-      p11: p11_c17,
-      p12: p12_out,
-      p22: p22_c17,
-      pinn: pinn_next[17]
-    };
+    write_word_c18 <= {h_i_next[17], h_q_next[17], d_i_next[17], d_q_next[17], p11_c17, p12_out, p22_c17, pinn_next[17]};
   end
 
 endmodule

@@ -15,6 +15,7 @@ module noise_estimator
   input  logic [INDEX_BITS-1:0] index_c1,
   input  logic [GROUP_BITS-1:0] group_c1,
   input  logic [15:0]           q_level_c1,
+  input  logic [3:0]            q_drift_shift_c2,
   input  logic [31:0]           ee_c11,
   input  logic [15:0]           y1_c11,
   input  logic [4:0]            n_c13,
@@ -23,7 +24,8 @@ module noise_estimator
   input  logic [GROUP_BITS-1:0] group_c14,
   input  logic [GROUP_BITS-1:0] group_c15,
   input  logic                  update_c15,
-  output logic [15:0]           q11_c3
+  output logic [15:0]           q11_c3,
+  output logic [15:0]           q22_c3
 );
 
   logic [NOISE_GROUPS-1:0][15:0] scale;
@@ -64,8 +66,13 @@ module noise_estimator
 
   assign q_product = q_sum_c2 + q_carry_c2;
 
+  logic [15:0] q11;
+
+  assign q11 = (q_product > 32'h0fff_ffff) ? 16'hffff : 16'(q_product >> 12);
+
   always_ff @(posedge predict_clock[3]) begin
-    q11_c3 <= (q_product > 32'h0fff_ffff) ? 16'hffff : 16'(q_product >> 12);
+    q11_c3 <= q11;
+    q22_c3 <= q11 >> q_drift_shift_c2;
   end
 
   // c11: ee Y1, carry-save

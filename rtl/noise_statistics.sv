@@ -1,5 +1,5 @@
 // Group run sums and the 160-bit group records on the statistics port.
-// The sequencer decides in c0 where runs end; here, in c8, each bin of a run
+// The sequencer decides in c0 where runs end. Here, in c8, each bin of a run
 // adds its five powers, and a run that ends is copied into the record register
 // and shifted out in four 40-bit beats. A bin at index 1919 also flushes its own
 // run, one cycle later or, when it has just ended the run before, right after
@@ -37,10 +37,10 @@ module noise_statistics
   logic [8:1] restart;
   logic [8:1] flush;
 
-  assign ends_run[1] = ends_run_c1;
-  assign close[1] = close_c1;
-  assign restart[1] = restart_c1;
-  assign flush[1] = flush_c1;
+  always_comb ends_run[1] = ends_run_c1;
+  always_comb close[1] = close_c1;
+  always_comb restart[1] = restart_c1;
+  always_comb flush[1] = flush_c1;
 
   for (genvar stage = 2; stage <= 8; stage++) begin : g_carry
     always_ff @(posedge stage_clock[stage]) begin
@@ -52,13 +52,12 @@ module noise_statistics
   end
 
   // c5: powers of rx, echo and d, carry-save
-  logic [2:0][31:0] power_sum_c6;
-  logic [2:0][31:0] power_carry_c6;
-
   for (genvar power = 0; power < 3; power++) begin : g_power
     // powers: rx, echo, d
     logic signed [15:0] value_i;
     logic signed [15:0] value_q;
+    logic [31:0]        sum_c6;
+    logic [31:0]        carry_c6;
 
     assign value_i = (power == 0) ? rx_i_c5 : (power == 1) ? echo_i_c5 : d_i_c5;
     assign value_q = (power == 0) ? rx_q_c5 : (power == 1) ? echo_q_c5 : d_q_c5;
@@ -75,8 +74,8 @@ module noise_statistics
       .a      ({value_q, value_i}),
       .b      ({value_q, value_i}),
       .addend ('0),
-      .sum    (power_sum_c6[power]),
-      .carry  (power_carry_c6[power])
+      .sum    (sum_c6),
+      .carry  (carry_c6)
     );
   end
 
@@ -89,9 +88,9 @@ module noise_statistics
   logic [8:6][15:0] pecho;
   logic [8:6][15:0] pdrift;
 
-  assign prx[6] = power_of(power_sum_c6[0], power_carry_c6[0]);
-  assign pecho[6] = power_of(power_sum_c6[1], power_carry_c6[1]);
-  assign pdrift[6] = power_of(power_sum_c6[2], power_carry_c6[2]);
+  always_comb prx[6] = power_of(g_power[0].sum_c6, g_power[0].carry_c6);
+  always_comb pecho[6] = power_of(g_power[1].sum_c6, g_power[1].carry_c6);
+  always_comb pdrift[6] = power_of(g_power[2].sum_c6, g_power[2].carry_c6);
 
   for (genvar stage = 7; stage <= 8; stage++) begin : g_carry_power
     always_ff @(posedge stage_clock[stage]) begin
@@ -157,17 +156,7 @@ module noise_statistics
   assign load_flush = flush_pending & free & ~load_run;
   assign load = load_run | load_flush;
 
-  assign record = '{
-    close: load_flush | close[8],
-    zero: 1'b0,
-    group: run_group,
-    bin_count: run_bins,
-    sum_pref: sum_pref,
-    sum_pecho: sum_pecho,
-    sum_prx: sum_prx,
-    sum_pres: sum_pres,
-    sum_pdrift: sum_pdrift
-  };
+  assign record = {load_flush | close[8], 1'b0, run_group, run_bins, sum_pref, sum_pecho, sum_prx, sum_pres, sum_pdrift};
 
   always_ff @(posedge core_clk) begin
     if (core_reset) begin

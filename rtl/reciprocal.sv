@@ -12,17 +12,16 @@ module reciprocal (
   output logic [4:0]   n_c15
 );
 
-  typedef logic [127:0][15:0] seed_table_t;
-
-  function automatic seed_table_t build_seed_table();
-    seed_table_t seeds;
+  // seed table, round(2^24 / (257 + 2j)) with halves rounded up, entry j at bits 16j
+  function automatic logic [2047:0] build_seed_table();
+    logic [2047:0] seeds;
     for (int j = 0; j < 128; j++) begin
-      seeds[j] = 16'((33554432 + 257 + 2 * j) / (2 * (257 + 2 * j)));
+      seeds[16*j +: 16] = 16'((33554432 + 257 + 2 * j) / (2 * (257 + 2 * j)));
     end
     return seeds;
   endfunction
 
-  localparam seed_table_t SEED_TABLE = build_seed_table();
+  localparam logic [2047:0] SEED_TABLE = build_seed_table();
 
   // c6: normalize and look up the seed
   logic [4:0]  leading;
@@ -46,7 +45,7 @@ module reciprocal (
 
   always_ff @(posedge stage_clock[7]) begin
     mantissa_c7 <= mantissa;
-    seed_c7 <= SEED_TABLE[mantissa[14:8]];
+    seed_c7 <= SEED_TABLE[{mantissa[14:8], 4'd0} +: 16];
   end
 
   // c7: 2^32 + 2^15 - 1 - M Y0, carry-save

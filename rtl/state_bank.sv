@@ -1,7 +1,7 @@
 // Per-subcarrier state: eight single-port banks, read in c1 and written back in c18.
 // Slot index lives in bank index[10:8] at row index[7:0]. A write-back that meets
-// a read on the same bank waits one cycle; the c18 registers hold it, because the
-// next bin reaches c18 at least 4 cycles later. After a core reset every row of
+// a read on the same bank waits one cycle. The c18 registers hold it, because
+// the next bin reaches c18 at least 4 cycles later. After a core reset every row of
 // every bank is written with the initial word, all banks in parallel.
 module state_bank
   import echo_pkg::*;

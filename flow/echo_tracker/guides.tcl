@@ -140,8 +140,7 @@ proc widest_sibling {master} {
   return $width
 }
 
-# Places the cells on free slots of a box in the order of their keys along the axis, spread over the box.
-# A slot holds the widest drive of any cell in the box and one site more, so that repair can resize
+# Places the cells on free slots of a box. A slot holds the widest drive of any cell in the box and one site more, so that repair can resize
 # the cells in place. Clock gates are left to the placer, which puts each among its registers.
 proc place_in_box {name cells box axis} {
   set cells [lmap inst $cells {expr {[string match ICG* [[$inst getMaster] getName]] ? [continue] : $inst}}]
@@ -201,11 +200,17 @@ proc place_in_box {name cells box axis} {
     set slots [lsort -integer -index 1 $slots]
   }
 
-  set centre [expr {$axis eq "x" ? ($x0 + $x1) / 2.0 : ($y0 + $y1) / 2.0}]
+  # Cells with placed pins take the free slot nearest to those pins, in their order along the axis.
+  # Cells without any, such as the statistics registers, are spread evenly in name order.
   set keyed {}
+  set anchored 0
   foreach inst $cells {
-    set key [pin_key $inst $axis]
-    lappend keyed [list [expr {$key < 0 ? $centre : $key}] [clean_name $inst] $inst]
+    set key_x [pin_key $inst x]
+    set key_y [pin_key $inst y]
+    if {$key_x >= 0} {
+      incr anchored
+    }
+    lappend keyed [list [expr {$axis eq "x" ? $key_x : $key_y}] [clean_name $inst] $inst $key_x $key_y]
   }
   set keyed [lsort -dictionary -index 1 $keyed]
   set keyed [lsort -real -index 0 $keyed]
@@ -213,8 +218,29 @@ proc place_in_box {name cells box axis} {
   set count [llength $keyed]
   set index 0
   foreach entry $keyed {
-    set inst [lindex $entry 2]
-    lassign [lindex $slots [expr {int(($index + 0.5) * [llength $slots] / $count)}]] x y orient
+    lassign $entry - - inst key_x key_y
+    if {$anchored} {
+      set key_x [expr {$key_x < 0 ? ($x0 + $x1) / 2.0 : $key_x}]
+      set key_y [expr {$key_y < 0 ? ($y0 + $y1) / 2.0 : $key_y}]
+      set best 0
+      set best_cost 1e18
+      set position 0
+      foreach slot $slots {
+        lassign $slot x y
+        set cost [expr {abs($x + $width / 2.0 - $key_x) + abs($y - $key_y)}]
+        if {$cost < $best_cost} {
+          set best_cost $cost
+          set best $position
+        }
+        incr position
+      }
+    } else {
+      set best [expr {int(($index + 0.5) * [llength $slots] / $count)}]
+    }
+    lassign [lindex $slots $best] x y orient
+    if {$anchored} {
+      set slots [lreplace $slots $best $best]
+    }
     $inst setOrient $orient
     $inst setLocation $x $y
     $inst setPlacementStatus FIRM

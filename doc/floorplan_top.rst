@@ -1,0 +1,227 @@
+Die floorplan and top-level clocking
+-----------------------------------
+
+The die is a rectangle with the six hardened partitions in three columns and
+two rows, and the top's own logic in the strips and channels around them. Data
+flows from west to south: bins enter on the west edge, cross the middle
+channel to their partition, and leave the partition on the edge that faces
+the middle channel, from where the cancelled bins run south over the south
+row to the pins below their column. The statistics unit and the ring
+controller sit in the east strip, under the keep-out at the north-east corner.
+
+Outline
+~~~~~~~
+
+The outline follows from the partition's abstract. With a partition of
+width w and height h (both read from its LEF), the strips and channels below
+give the die. The floorplan script computes it the same way, so a new
+partition outline moves everything with it.
+
+==============================================  ==========================
+part                                            width or height (um)
+==============================================  ==========================
+west strip: pin stage of every channel, edge    10
+stage of channels 0 and 1
+three partition columns                         3 w
+two channels between columns                    2 x 12
+east strip: keep-out at its north end,          40
+statistics and ring controller below
+die width                                       74 + 3 w
+south strip: pin stage of the cancelled bins    10
+two partition rows                              2 h
+middle channel: output and record edge stages   12
+north strip: ring, clock, reset and test pins   8
+die height                                      30 + 2 h
+==============================================  ==========================
+
+For the partition of 199.962 x 196.560 um the die is 673.920 x 423.360 um
+(1.59 : 1), after rounding the width up to whole sites (0.054 um) and the
+height to whole rows (0.27 um). The core is the die less 0.54 um on each side,
+so that no rail or pin shape lies on the die edge.
+
+The east strip is exactly as wide as the keep-out, so ``u_channel4`` ends at
+the keep-out's west edge. The west strip holds 552 registers in a band of
+about 100 um around the middle channel (see below), which fills it to about a
+third. The channels are the requirement's maximum of 12 um, and 9.8 um of
+rows remain in each after the halos.
+
+Partitions
+~~~~~~~~~~
+
+Column k holds ``u_channel(2k)`` in the north row (R0) and
+``u_channel(2k+1)`` in the south row, mirrored about the x axis (MX). Every
+partition therefore turns its south edge, with its output, statistics and
+clock pins, and the south end of its west edge, with its stream inputs,
+towards the middle channel. The partitions are placed with ``place_macro``,
+which moves each one by part of a pitch so that its pins land on the top's
+M4 and M5 tracks. The script places each partition against its west or south
+neighbour and pulls it back until the channel it leaves is no wider than
+12 um, then checks the keep-out clearance and the column alignment.
+
+==============  ======  ==============  ==============
+instance        orient  x (um)          y (um)
+==============  ======  ==============  ==============
+``u_channel0``  R0      9.984           218.544
+``u_channel1``  MX      9.984           10.008
+``u_channel2``  R0      221.904         218.544
+``u_channel3``  MX      221.904         10.008
+``u_channel4``  R0      433.824         218.544
+``u_channel5``  MX      433.824         10.008
+==============  ======  ==============  ==============
+
+This leaves channels of 11.958 um between the columns and 11.976 um between
+the rows, an east strip of 40.134 um and a north strip of 8.256 um.
+Partitions are FIRM and carry a halo of 1.08 um (20 sites, 4 rows) in which
+no row is left.
+
+Keep-out
+~~~~~~~~
+
+The 40 x 40 um square at the north-east corner has a placement blockage and
+a routing obstruction on each of M1 to M7. Rows that would reach into it are
+cut back to 1.08 um short of its west edge before the taps go in, because
+``tapcell`` cuts rows only around macros. M8 and M9 run over it, as the
+requirement allows. The ring pins of ``u_channel4`` lie 141 um below its
+north end, clear of the keep-out.
+
+Pins
+~~~~
+
+West pins are on M4, north and south pins on M5, four tracks apart
+(0.192 um), 0.192 um deep.
+
+======================================  =====  ===========================================
+ports                                   edge   place
+======================================  =====  ===========================================
+``rx<c>_*``, ``ref<c>_*``               west   channel 0 northmost, 69 pins a channel, four
+                                               tracks between channels, centred on the
+                                               middle channel
+``core_clk``                            west   centre of the middle channel, between
+                                               channels 2 and 3
+``out<c>_*``                            south  below column c/2, channel 2k to the west of
+                                               2k+1, centred under the partition's own
+                                               ``out_*`` pins
+``scan_in[5c..5c+4]``,                  north  above column c/2, centred over the
+``scan_out[5c..5c+4]``                         partition's scan pins
+``ring_in_*``, ``ring_out_*``,          north  west of the keep-out, starting 3 um from it
+``scan_in[31..32]``, ``scan_out[31..32]``
+``ring_clk``, ``ring_rst_n``,           north  over the clock pins of ``u_channel2``
+``core_rst_n``, ``scan_en``,
+``test_mode``
+``scan_in[30]``, ``scan_out[30]``       north  2 um east of the west end of ``u_channel0``
+======================================  =====  ===========================================
+
+The 415 west pins take 82 um of the edge. Centring them on the middle channel
+keeps each bin's way to its partition short: channels 0 and 1 have their
+partitions right behind the pins, and channels 2 to 5 turn into the middle
+channel within 40 um.
+
+Placement of the stream stages
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A top stream stage is a clock gate with the registers on its gated clock. Left
+alone, the placer would spread each two-register pipe evenly along its run,
+which breaks the partition's port budget at one end and the pin budget at the
+other. The floorplan script therefore places the registers of every stage
+itself, each on the free slot nearest to the pins that it serves, and marks
+them FIRM. A slot is wide enough for the stage's widest scan flip-flop plus
+one site, so timing repair can resize a register in place. Clock gates and
+the valid register of each stage are left to the placer, which puts them
+among their registers.
+
+=========================  =====================================  ==========================
+stage                      box                                    registers
+=========================  =====================================  ==========================
+input, pins (each c)       west strip, the channel's pin band     68
+                           with 4 um margin (channels 0 and 1:
+                           west half)
+input, edge (c = 0, 1)     west strip, east half, along the       68
+                           partition's ``rx``/``ref`` pins
+input, edge (c = 2 to 5)   channel west of the partition, along   68
+                           its ``rx``/``ref`` pins
+output and record, edge    middle channel, the partition's half,  85
+                           under its ``out``/``stat`` pins
+output, pins               south strip, over the ``out<c>`` pins  44
+statistics, ring           east strip below the keep-out, in      3,221
+                           name order
+=========================  =====================================  ==========================
+
+The statistics and ring registers have no pins of their own to follow, so
+they are spread evenly over the east strip in name order, which gives each
+channel's statistics a band of its own. The placer then brings their logic to
+them. We do not use placement regions for these, because the legalizer treats
+a region as a fence and would push the repair buffers of the region's nets
+out of it.
+
+Routing layers
+~~~~~~~~~~~~~~
+
+The top routes signals on M2 to M7 and clocks on M4 to M7. Over the
+partitions only M7 is free, so every signal that crosses a partition runs
+north and south on M7. The north row's cancelled bins reach the south pins
+this way, 45 bits per channel. East and west runs stay in the strips and
+channels, mostly in the middle channel, which carries the bins of channels
+2 to 5 east and the group records of channels 0 to 3 towards the east strip.
+M8 and M9 carry power only.
+
+Power grid
+~~~~~~~~~~
+
+The SoC feeds the mesh at its supply bumps, each rail's bumps on a 50 um
+pitch with 16 um pads over the M9 straps. The top's supply pins are its M9
+straps.
+
+======  ==========================================  ========  ========
+layer   use                                         width     pitch
+======  ==========================================  ========  ========
+M1, M2  rails under every row of the top            0.018     0.54
+M5      vertical straps in strips and channels      0.12      5.4
+M6      horizontal straps in strips and channels    0.288     5.4
+M7      vertical straps over the whole die, joined  0.544     10.8
+        to the partitions' M6 pins
+M8      horizontal mesh                             1.6       10.8
+M9      vertical mesh, the supply pins              1.6       10.8
+======  ==========================================  ========  ========
+
+Pitch is from one VDD strap to the next, and each VSS strap lies half a pitch
+from its VDD neighbour. With M9 straps of one rail 10.8 um apart, every 16 um
+pad covers at least one strap of its own rail wherever it falls, and a bump
+pitch of 50 um leaves four or five straps between two bumps of a rail. Each
+partition is crossed by 18 M7 straps of each rail, each joined to every M6 pin
+strap of that rail underneath. The V6 cuts are 0.078 um apart and the V8 cuts
+0.114 um, wider than ``pdngen``'s default, to keep the kit's via spacing.
+
+Taps
+~~~~
+
+``TAPCELL_ASAP7_75t_R`` is placed every 25 um along each row, with one at each
+row end. A row in a channel is 9.8 um long, so its two end taps are enough.
+
+Top-level clocking
+~~~~~~~~~~~~~~~~~~
+
+``core_clk`` enters on the west edge at the centre of the middle channel, runs
+east along it and meets every partition's ``core_clk`` pin, all six of which
+face the middle channel. The top's own ``core_clk`` registers sit at the west
+pins, in the middle channel, in the channels between columns, in the south
+strip and in the east strip, so the tree branches from the middle channel
+into the west strip, the channels and the east strip, and south over the
+south row to the pin stage. ``ring_clk`` enters on the north edge over the
+middle column. Its loads are the partitions' ``ring_clk`` pins at the middle
+channel and the ring controller in the east strip.
+
+Each stream stage has its own clock gate, opened by the stage's valid bit or
+by ``test_mode`` and ``scan_en``. The partitions' clock pins reach their own
+trees, whose insertion delay the partitions' timing views carry, and the
+top's tree is balanced against them.
+
+Scan chains
+~~~~~~~~~~~
+
+The top's own registers form three chains, stitched by location after
+global placement: chains 30 and 31 on ``core_clk``, shared between them
+west to east, and chain 32 on ``ring_clk``. Chain 30 starts at the west end
+of the north edge and chain 31 beside the keep-out, so the west half of the
+top's ``core_clk`` registers goes to chain 30. The partitions' chains pass
+through the top unchanged, from their north pins to the partitions' scan
+pins at the middle channel.

@@ -165,7 +165,7 @@ def noise_loop(groups):
     cycle = start
     for channel in range(4):
         source = sources[channel]
-        group = 3 + 5 * channel
+        group = (3 + 5 * channel) % (groups - 2)
         first = group_first(group, groups)
         burst = list(range(first, first + (4 if channel % 2 == 0 else 8)))
         cycle_channel = start + 2 * channel

@@ -2,7 +2,7 @@
 package echo_pkg;
 
   // sizing
-  localparam int NOISE_GROUPS = 32;
+  localparam int NOISE_GROUPS = 16;
   localparam int GROUP_BITS = 6;
   localparam int ACTIVE_BINS = 1920;
   localparam int SLOTS = 2048;

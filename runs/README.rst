@@ -1,0 +1,72 @@
+Runs
+====
+
+One row per run that decided something. Slack is setup at the slow corner
+(SS, 0.63 V, 100 C) with 5% OCV and 30 ps of uncertainty, ideal clocks, from
+the run's own report. Hold is at the fast corner. Overflow is the global
+placer's final density overflow (no level has been routed yet). Area is the
+placed standard-cell and SRAM area as ``report_design_area`` gives it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+   * - synth-1
+     - c559263
+     - echo_channel
+     - synthesis
+     - -391
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 20,539 (53.4%)
+   * - place-1
+     - c559263
+     - echo_channel
+     - detailed placement
+     - -490.8
+     - -1,145
+     - not run
+     - 0.10
+     - not routed
+     - 22,748 (59%)
+   * - synth-2
+     - e378a49
+     - echo_channel
+     - synthesis
+     - -300
+     - -106
+     - n/a
+     - n/a
+     - n/a
+     - not placed
+   * - synth-top-1
+     - c559263
+     - echo_tracker
+     - synthesis
+     - not timed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 19,239 cells
+
+Records
+-------
+
+* ``synthesis.rst``: first cell counts of both levels and the choice of
+  NOISE_GROUPS.
+* ``adders.rst``: the final adders of the multipliers, and the Han-Carlson
+  mapping.
+* ``channel_place.rst``: placement of the partition.
+* ``mutants.rst``: the first mutant runs of both levels.

@@ -2,8 +2,8 @@
 // The read in c1 feeds q11 = s q_level >> 12 for the prediction. The update is a
 // read-modify-write of the group's current scale with an increment formed from
 // the bin's own NIS, so no increment is lost while bins of one group overlap.
-// The current scale is read in c14: no bin can write in that cycle, because a
-// writer would have entered one cycle after this bin.
+// The current scale is read in c14, since no bin can write in that cycle (a
+// writer would have entered one cycle after this bin).
 module noise_estimator
   import echo_pkg::*;
 (
@@ -30,12 +30,14 @@ module noise_estimator
 
   logic [NOISE_GROUPS-1:0][15:0] scale;
 
-  function automatic logic [15:0] scale_of(input logic [GROUP_BITS-1:0] group);
+  // The scales are passed in, not read from the module, so that every
+  // simulator re-evaluates a read when a scale changes.
+  function automatic logic [15:0] scale_of(input logic [NOISE_GROUPS-1:0][15:0] scales, input logic [GROUP_BITS-1:0] group);
     logic [15:0] selected;
     selected = '0;
     for (int entry = 0; entry < NOISE_GROUPS; entry++) begin
       if (group == GROUP_BITS'(entry)) begin
-        selected = scale[entry];
+        selected = scales[entry];
       end
     end
     return selected;
@@ -46,7 +48,7 @@ module noise_estimator
   logic [31:0] q_sum_c2;
   logic [31:0] q_carry_c2;
 
-  assign scale_read = (index_c1 < INDEX_BITS'(ACTIVE_BINS)) ? scale_of(group_c1) : SCALE_ONE;
+  assign scale_read = (index_c1 < INDEX_BITS'(ACTIVE_BINS)) ? scale_of(scale, group_c1) : SCALE_ONE;
 
   channel_product #(
     .A_WIDTH (16),
@@ -115,7 +117,7 @@ module noise_estimator
 
   always_ff @(posedge update_clock[15]) begin
     increment_c15 <= $signed(17'(nis_c14) - 17'(nis_target_c14)) >>> nis_shift_c14;
-    scale_c15 <= scale_of(group_c14);
+    scale_c15 <= scale_of(scale, group_c14);
   end
 
   // c15: read-modify-write, limited to 64..65535

@@ -13,8 +13,8 @@ if __package__ in (None, ""):
     __package__ = "model"
 
 from .echo_model import (  # noqa: E402
-    CHANNELS, CLOSE_DROPS, CONFIG_BY_NAME, DEFAULT_CONFIG, EARLY_STARTS, INIT_DROPS, MISSING_STARTS,
-    STATUS, SYMBOLS, Config,
+    CHANNELS, CLOSE_DROPS, CONFIG_BY_ADDRESS, CONFIG_BY_NAME, DEFAULT_CONFIG, EARLY_STARTS, INIT_DROPS,
+    MISSING_STARTS, STATUS, SYMBOLS, Config,
 )
 from .scenario import INIT_QUIET, RING, Scenario, ScenarioError, group_first  # noqa: E402
 
@@ -444,6 +444,16 @@ def config(groups):
         end = long_symbol(int(case.now) + 20, 40, spacing=7)
         settle(case, end)
     read_counters(case)
+
+    # every configuration register of every channel, with a value of its own
+    for channel in range(CHANNELS):
+        for address, (_, width) in CONFIG_BY_ADDRESS.items():
+            value = (0x5A3C ^ (0x1111 * channel) ^ (0x0421 * address)) & 0xFFFF
+            if value & ((1 << width) - 1) == DEFAULT_CONFIG.register(address):
+                value ^= 0x0001
+            case.write(channel + 1, address, value)
+            case.read(channel + 1, address)
+    case.wait_ring(30)
     case.end()
     return case
 
@@ -451,17 +461,25 @@ def config(groups):
 def zero_ref(groups):
     case = Scenario("zero_ref", groups)
     configs = {
-        1: DEFAULT_CONFIG.changed(ref_thresh=0),
+        1: DEFAULT_CONFIG.changed(ref_thresh=0, r_noise=0, r_min=0),
         2: DEFAULT_CONFIG.changed(q_level=2000, p_cap=20000, q_drift_shift=1),
         3: DEFAULT_CONFIG.changed(ref_thresh=1000),
-        4: DEFAULT_CONFIG.changed(ref_thresh=0, q_level=500, p_cap=30000),
+        4: DEFAULT_CONFIG.changed(ref_thresh=0, q_level=500, p_cap=30000, r_noise=0, r_min=0),
     }
     start = preamble(case, configs)
+
+    # Channel 0 takes its threshold after initialization, so that it comes into
+    # force at the first close and from the second configuration bank.
+    case.wait_core_until(start)
+    case.write(1, REF_THRESH, 400)
+    case.wait_ring(30)
+    start = int(case.now) + 20
     sources = [Source(600 + channel, level_db=-15, reference=2047) for channel in range(CHANNELS)]
     indices = list(range(0, 1920, 64)) + [1919]
     zero = set(indices[1::2])
     # channel 3 sits near its raised threshold, so some bins fall on either side
     sources[3].reference = 260
+    sources[0].reference = 300
     cycle = [start + channel for channel in range(CHANNELS)]
     for number in range(126):
         for channel, source in enumerate(sources):
@@ -527,6 +545,18 @@ def symbols(groups):
         run(channel, sparse[:12], sym_start=False)
     settle(case, max(cycle))
     read_counters(case)
+    read_stats(case)
+
+    # A symbol of weak bins whose squares sit just below a multiple of 2^16, so
+    # that an error of the least significant bits moves the receive power sum
+    # and L(sum prx) shows it.
+    for channel in range(CHANNELS):
+        cycle[channel] = int(case.now) + 20 + channel
+        for position, (index, rx) in enumerate(((10, (22, 255)), (20, (0, 362)), (1919, (0, 0)))):
+            case.send(channel, cycle[channel] + 4 * position, position == 0, index, rx,
+                      sources[channel].ref(index))
+        cycle[channel] += 12
+    settle(case, max(cycle))
     read_stats(case)
     case.end()
     return case

@@ -15,28 +15,30 @@ Partition outline
 
 The starting utilization is the area of the synthesized standard cells plus
 the SRAMs, over the core area, as OpenROAD's ``report_design_area`` counts it
-(before taps and scan flip-flops). It is 53%. The first synthesis of the
-partition gave 20,539 um\ :sup:`2` (9,303 of cells and 11,236 of SRAM), so the
-core needs about 38,750 um\ :sup:`2`.
+(before taps and scan flip-flops). It is 53%. The current synthesis gives
+19,361 um\ :sup:`2` (8,125 of cells and 11,236 of SRAM), so the core needs
+about 36,530 um\ :sup:`2`.
 
 The SRAM row sets the width. Each pair is two SRAMs of 16.72 um and a pin
-channel of 16.0 um, 49.44 um in all, and four pairs give 197.76 um. We chose
-the channel so that the die comes out near the required 1.6 : 1 (see Die
-floorplan below). A square partition of the same area would make the die
-1.2 : 1. The height is the core area over the width, rounded up to the
-2.16 um grid on which rows (0.27 um) and M4 tracks (0.048 um) coincide.
+channel of 15.0 um, 48.44 um in all, and four pairs give 193.76 um, rounded up
+to whole sites. We chose the channel so that the die comes out near the
+required 1.6 : 1 (see Die floorplan below). A square partition of the same
+area would make the die about 1.2 : 1. The floorplan stage takes the height
+from the synthesized area at 53%, rounded to the 2.16 um grid on which rows
+(0.27 um) and M4 tracks (0.048 um) coincide, so the outline follows the RTL
+until RTL freeze, when the height is fixed.
 
 ========================================  ==========================
 item                                      size (um)
 ========================================  ==========================
-core width, 3,663 sites of 0.054          197.802
-core height, 720 rows of 0.27             194.400
+core width, 3,589 sites of 0.054          193.806
+core height, 696 rows of 0.27             187.920
 margin from core to die, each side        1.080 (20 sites, 4 rows)
-partition outline                         199.962 x 196.560
+partition outline                         195.966 x 190.080
 SRAM row, north edge of the core          84.0 high
 halo under the SRAM row                   2.16
-logic band                                108.2 high
-starting utilization                      53.4%
+logic band                                101.7 high
+starting utilization                      53.2%
 ========================================  ==========================
 
 State bank
@@ -49,22 +51,23 @@ the west. In each pair the even bank is mirrored (MY) and the odd bank is not
 (R0), so both pin edges face the channel between them, and the backs of
 neighbouring pairs touch.
 
-======  ========  ===========  ==================
-bank    orient    x (um)       pin edge faces
-======  ========  ===========  ==================
-0, 1    MY, R0    1.08, 33.80  channel 17.80 to 33.80
-2, 3    MY, R0    50.52, 83.24 channel 67.24 to 83.24
-4, 5    MY, R0    99.96, 132.68 channel 116.68 to 132.68
-6, 7    MY, R0    149.40, 182.12 channel 166.12 to 182.12
-======  ========  ===========  ==================
+======  ========  ===============  ==================
+banks   orient    x (um)           pin channel (um)
+======  ========  ===============  ==================
+0, 1    MY, R0    1.08, 32.80      17.80 to 32.80
+2, 3    MY, R0    49.52, 81.24     66.24 to 81.24
+4, 5    MY, R0    97.96, 129.68    114.68 to 129.68
+6, 7    MY, R0    146.40, 178.12   163.12 to 178.12
+======  ========  ===============  ==================
 
-All eight stand at y = 111.456 um, on the 0.048 um M4 grid so that their pins
+All eight stand at y = 104.976 um, on the 0.048 um M4 grid so that their pins
 lie on tracks, and end 0.024 um below the top of the core. A channel carries
-534 pins. It has 333 M5 and 444 M3 tracks, and the SRAMs block only M1 to M4,
+534 pins. It has 312 M5 and 416 M3 tracks, and the SRAMs block only M1 to M4,
 so signals can also leave on M5 over the macros. Rows are cut 2.16 um around
-every SRAM, and the short rows left in the channels (11.7 um wide) are removed
+every SRAM, and the short rows left in the channels (10.7 um wide) are removed
 too, so no cell stands beside an SRAM and every remaining row is full width.
-Hold buffers for the SRAM inputs are placed in the band below.
+Hold buffers for the SRAM inputs are placed in the band below. Global routing
+of a placed run found no overflow on any layer.
 
 Logic placement
 ~~~~~~~~~~~~~~~
@@ -91,18 +94,18 @@ ports, in order                                       edge   from (um)
 ====================================================  =====  ==============
 ``rx_valid``, ``rx_sym_start``, ``rx_index``,         west   6.0
 ``rx_i``, ``rx_q``, ``ref_i``, ``ref_q``
-``ring_rst_n``, ``ring_in_valid``, ``ring_in_data``,  west   55.2
+``ring_rst_n``, ``ring_in_valid``, ``ring_in_data``,  west   52.0
 ``scan_in[4]``
-``ring_out_valid``, ``ring_out_data``, ``scan_out[4]`` east   55.2
+``ring_out_valid``, ``ring_out_data``, ``scan_out[4]`` east   52.0
 ``out_valid``, ``out_sym_start``, ``out_index``,      south  4.0
 ``out_i``, ``out_q``
-``scan_in[k]``, ``scan_out[k]`` (k = 0 to 3)          south  1.08 + 49.45 (k + 0.5) -/+ 1.5
-``core_rst_n``, ``core_clk``, ``ring_clk``            south  96.0, 100.0, 103.0
-``scan_en``, ``test_mode``                            south  106.0
-``stat_valid``, ``stat_last``, ``stat_data``          south  177.1
+``scan_in[k]``, ``scan_out[k]`` (k = 0 to 3)          south  1.08 + 48.45 (k + 0.5) -/+ 1.5
+``core_rst_n``, ``core_clk``, ``ring_clk``            south  94.0, 98.0, 101.0
+``scan_en``, ``test_mode``                            south  104.0
+``stat_valid``, ``stat_last``, ``stat_data``          south  173.7
 ====================================================  =====  ==============
 
-The ring pins are at mid height of the logic band, about 138 um from the
+The ring pins are at mid height of the logic band, about 135 um from the
 north end of the partition, against the specification's minimum of 45 um. On
 ``u_channel4`` the north end of the east edge abuts the keep-out, and the
 ring still enters and leaves well south of it. Supply pins are the M6 straps.
@@ -156,6 +159,14 @@ differ in length by one flop at most. No chain ends on the first stage of a
 synchronizer. ``SDFH`` has only an inverting output, so every stage of a
 chain inverts.
 
+``scan_en`` reaches every flop, some 7,400 pins. Before timing repair it gets
+a buffer tree by location: the loads are halved along the longer side until
+each group has at most 24, each group gets a ``BUFx8`` at its centre, and the
+buffers are grouped the same way until the port drives no more than 24. This
+takes three levels. Left to ``repair_design``, the net was buffered along one
+Steiner tree into a chain of about 25 buffers, which missed the functional
+budget of the enable by 1.37 ns.
+
 Routing layers
 ~~~~~~~~~~~~~~
 
@@ -186,15 +197,15 @@ channel.
 part                                              size (um)
 ================================================  ==================
 west strip (input registers)                      10
-three partitions                                  3 x 199.962
+three partitions                                  3 x 195.966
 two channels between columns                      2 x 12
 east strip (keep-out, statistics, ring control)   40
-die width                                         673.9
+die width                                         661.9
 south strip (output registers)                    10
-two partitions                                    2 x 196.56
+two partitions                                    2 x 190.08
 middle channel                                    12
 north strip (ring and test pins)                  8
-die height                                        423.1 (1.59 : 1)
+die height                                        410.2 (1.61 : 1)
 ================================================  ==================
 
 The channels stay at the required 12 um. The keep-out (40 x 40 um, no cells,
@@ -203,9 +214,9 @@ the north end of ``u_channel4``.
 
 For a given core area A, the width w and height h of the partition's core
 follow from the die's ratio. With 2.16 um of margin per partition,
-80.5 + 3w = 1.6 (34.3 + 2h) and wh = A, which for A = 38,750 um\ :sup:`2`
-gives h = 194.6 and w = 199.1. The SRAM row rounds w to the nearest pair
-width, 197.76, and h follows from the utilization.
+80.5 + 3w = 1.6 (34.3 + 2h) and wh = A, which for A = 36,530 um\ :sup:`2`
+gives h = 189.1 and w = 193.2. The SRAM row rounds w to a pin channel of
+15.0 um, and h follows from the utilization.
 
 Die clocking
 ~~~~~~~~~~~~

@@ -50,6 +50,26 @@ placed standard-cell and SRAM area as ``report_design_area`` gives it.
      - n/a
      - n/a
      - not placed
+   * - place-2
+     - f3297e9
+     - echo_channel
+     - detailed placement
+     - -239.2
+     - -465
+     - not run
+     - not kept
+     - not routed
+     - 20,727 (54%)
+   * - place-3
+     - see record
+     - echo_channel
+     - detailed placement
+     - -70.1
+     - -0.95
+     - not run
+     - not kept
+     - not routed
+     - 21,640 (56%)
    * - synth-top-1
      - c559263
      - echo_tracker

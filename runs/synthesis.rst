@@ -30,3 +30,6 @@ synthesis at commit f3297e9 gave 62,113 cells (54,352 logic, 7,722 flops,
 The locked limits state ``cells = 52000`` for the partition and ``24000`` for
 the top, twice the specification's estimates. The lock is kept unchanged, and
 the difference is listed in ``signoff/pending``.
+
+With ABC's delay script (``runs/channel_place.rst``, place-3) the partition
+maps to 75,344 cells (67,856 logic, 7,449 flops, 87.0% RVT, no SLVT).

@@ -12,6 +12,13 @@ read_sdc constraints/echo_channel.func.sdc
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# The starting utilization is taken here, on the synthesized netlist before taps and scan flops.
+set design_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set design_area [expr {$design_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+
 # outline
 foreach lib [[ord::get_db] getLibs] {
   foreach candidate [$lib getSites] {
@@ -21,8 +28,10 @@ foreach lib [[ord::get_db] getLibs] {
     }
   }
 }
+set sram_width [expr {double([[[ord::get_db] findMaster $sram_master] getWidth]) / $dbu}]
+set core_width [expr {4 * (2 * $sram_width + $sram_pin_channel)}]
 set core_width [expr {ceil($core_width / $site_width - 1e-6) * $site_width}]
-set core_height [expr {ceil($core_height / $row_height - 1e-6) * $row_height}]
+set core_height [expr {round($design_area / $starting_utilization / $core_width / $outline_grid) * $outline_grid}]
 set core_x [expr {$core_margin_sites * $site_width}]
 set core_y [expr {$core_margin_rows * $row_height}]
 set die_width [expr {$core_width + 2 * $core_x}]
@@ -33,19 +42,13 @@ initialize_floorplan -site $site \
 source $::env(FLOW_HOME)/platforms/asap7/openRoad/make_tracks.tcl
 puts [format "die %.3f x %.3f um, core %.3f x %.3f um" $die_width $die_height $core_width $core_height]
 
-# The starting utilization is read here, on the synthesized netlist and before taps and scan flops.
 file mkdir $build/reports
-report_design_area
-set design_area 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set design_area [expr {$design_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-}
 set stream [open $build/reports/2_floorplan_area.rpt w]
 puts $stream [format "starting_utilization %.2f" [expr {100 * $design_area / ($core_width * $core_height)}]]
 puts $stream [format "design_area %.3f" $design_area]
 puts $stream [format "core_area %.3f" [expr {$core_width * $core_height}]]
 close $stream
+report_design_area
 
 source flow/echo_channel/macros.tcl
 

@@ -16,9 +16,7 @@ if {[llength $srams] != 8} {
 
 # Banks 0 to 7 run west to east. The even bank of each pair is mirrored so that both pin edges face the
 # channel between them. The row's y is kept on the 0.048 um M4 grid so that the SRAM pins sit on tracks.
-set sram_master_object [[lindex $srams 0] getMaster]
-set sram_width [expr {double([$sram_master_object getWidth]) / $dbu}]
-set sram_height [expr {double([$sram_master_object getHeight]) / $dbu}]
+set sram_height [expr {double([[[lindex $srams 0] getMaster] getHeight]) / $dbu}]
 set pair_width [expr {2 * $sram_width + $sram_pin_channel}]
 set sram_y [expr {floor(($core_y + $core_height - $sram_height) / 0.048) * 0.048}]
 

@@ -27,7 +27,7 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # SRAMs: their VDD and VSS are horizontal M4 bars across the whole macro, reached by vias from the M5 straps
-# above. The halo keeps the core grid's lower vias out of the pin channels.
+# above.
 define_pdn_grid -name sram -macro -cells $sram_master -voltage_domains CORE \
   -halo [list $sram_halo $sram_halo $sram_halo $sram_halo]
 add_pdn_connect -grid sram -layers {M4 M5}

@@ -1,11 +1,11 @@
 # echo_channel settings by flow stage
 
 # floorplan, um
-# Four SRAM pairs of 16.72 + 16.0 + 16.72 um set the width, which keeps the die near 1.6 : 1. The height gives
-# 53% starting utilization for the area of the first synthesis, rounded up to the 2.16 um grid of rows and
-# M4 tracks.
-set core_width 197.76
-set core_height 194.4
+# Four SRAM pairs of 16.72 + 15.0 + 16.72 um set the core's width, which keeps the die near 1.6 : 1. The
+# height gives the starting utilization for the synthesized area, on the 2.16 um grid of rows and M4 tracks,
+# until the outline is fixed at RTL freeze.
+set starting_utilization 0.53
+set outline_grid 2.16
 set core_margin_sites 20
 set core_margin_rows 4
 set tap_distance 25
@@ -13,7 +13,7 @@ set row_min_width 20.0
 
 # state bank
 set sram_master fakeram_256x128
-set sram_pin_channel 16.0
+set sram_pin_channel 15.0
 set sram_halo 2.16
 
 # pins, in tracks of the pin layer

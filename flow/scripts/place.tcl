@@ -13,9 +13,60 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_
 # Flops and clock gates stay RVT when repair resizes them.
 set_dont_use [get_lib_cells {*/SDF*_L */ICG*_L}]
 
+# Splits {pin x y} entries into groups of at most $fanout by halving along the longer side.
+proc split_by_location {entries fanout} {
+  if {[llength $entries] <= $fanout} {
+    return [list $entries]
+  }
+  set xs [lmap entry $entries {lindex $entry 1}]
+  set ys [lmap entry $entries {lindex $entry 2}]
+  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -real -index [expr {$wide ? 1 : 2}] $entries]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_by_location [lrange $sorted 0 [expr {$half - 1}]] $fanout] \
+                 [split_by_location [lrange $sorted $half end] $fanout]]
+}
+
+# Buffers a net level by level: its loads are grouped by location, each group gets a buffer at its centre,
+# and the new buffers' inputs are grouped again until the driver sees no more than $fanout loads.
+proc buffer_tree {net_name cell fanout} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+
+  set buffers 0
+  set level 0
+  while {1} {
+    set entries {}
+    foreach pin [get_pins -of_objects [get_nets $net_name] -filter "direction == input"] {
+      set box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
+      lappend entries [list $pin [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+                                 [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    }
+    if {[llength $entries] <= $fanout} {
+      break
+    }
+    foreach group [split_by_location $entries $fanout] {
+      set x [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 1}]] / [llength $group]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 2}]] / [llength $group]}]
+      insert_buffer -buffer_cell $cell -load_pins [lmap entry $group {lindex $entry 0}] -location [list $x $y] \
+        -buffer_name ${net_name}_tree${level}_$buffers -net_name ${net_name}_tree${level}_$buffers
+      incr buffers
+    }
+    incr level
+  }
+  puts "buffer tree on $net_name: $buffers buffers"
+}
+
 # global placement
 global_placement -timing_driven -routability_driven -density $place_density
 source flow/scripts/scan_stitch.tcl
+
+# Every buffer from synthesis and from timing-driven placement goes, so that repair_design buffers each net
+# for where its cells now stand. Left to repair_design, scan_en would be buffered along one Steiner tree, a
+# chain of some 25 buffers that misses the functional budget by over a nanosecond, so it gets a tree by
+# location first.
+remove_buffers
+buffer_tree scan_en BUFx8_ASAP7_75t_R 24
 
 # electrical and timing repair
 estimate_parasitics -placement

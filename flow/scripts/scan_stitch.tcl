@@ -69,7 +69,7 @@ proc scan_serpentine {entries northward} {
   return $result
 }
 
-# Connects an instance pin or a port to a net, making a net for it when it has none.
+# Returns the net on an output pin, making one when the pin has none.
 proc scan_net_of_output {iterm} {
   set net [$iterm getNet]
   if {$net eq "NULL"} {
@@ -116,7 +116,8 @@ dict for {clock chains} $chains_by_clock {
     lassign [lindex $chains $share] index in_x in_y
     set members [lrange $flops [expr {$share * $count / $shares}] [expr {($share + 1) * $count / $shares - 1}]]
 
-    # The chain leaves its scan_in port along the half nearer to it and comes back along the other half.
+    # The chain runs away from its scan_in port through the west half of its share and comes back through
+    # the east half, since every scan_out port lies east of its scan_in.
     set middle [expr {[llength $members] / 2}]
     set west [lrange $members 0 [expr {$middle - 1}]]
     set east [lrange $members $middle end]

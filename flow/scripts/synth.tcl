@@ -91,7 +91,10 @@ set stream [open $constraints w]
 puts $stream "set_driving_cell BUFx2_ASAP7_75t_R"
 puts $stream "set_load 3.898"
 close $stream
-abc -D $abc_target_ps -constr $constraints {*}$logic_libs {*}$dont_use_flags
+# Delay script: five rounds of structural choices and delay-optimal mapping,
+# then buffering and sizing. With ABC's default script the update's wide adds
+# missed a stage by 100 ps before placement; with this one every stage met.
+abc -script flow/synth/abc_speed.script -D $abc_target_ps -constr $constraints {*}$logic_libs {*}$dont_use_flags
 opt_clean -purge
 
 # ties, undriven bits and port buffers

@@ -11,7 +11,7 @@ registers are in `doc/interface.rst`.
 
 ![placed echo_channel](runs/echo_channel_place.png)
 
-The picture is the placed partition of run place-2: the eight state-bank SRAMs
+The picture is the placed partition of run place-3: the eight state-bank SRAMs
 in four face-to-face pairs along the north edge, and the logic band below,
 coloured by unit. No level has been routed yet, and the design is **not signed
 off**.
@@ -20,17 +20,17 @@ off**.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| setup, `core_clk`, partition | 1,111 ps at SS with OCV | -239 ps WNS after placement, ideal clocks | place-2, f3297e9 |
-| setup, `ring_clk` | 20 ns at SS | met after placement | place-2, f3297e9 |
+| setup, `core_clk`, partition | 1,111 ps at SS with OCV | -70.1 ps WNS after placement, ideal clocks | place-3 (`runs/channel_place.rst`) |
+| setup, `ring_clk` | 20 ns at SS | met after placement | place-3 |
 | setup, top | 1,111 ps at SS | not measured (top not placed) | |
 | hold, SS and FF | met | not measured (no clock tree) | |
-| SLVT cells | 0 at every level | 0 in both netlists and the placed partition | `make check-slvt`, place-2 |
-| RVT share of cells | at least 30% per level | 91.1% partition, 94.4% top | synthesis, f3297e9 and c559263 |
+| SLVT cells | 0 at every level | 0 in both netlists | `scripts/check_slvt.py` on the place-3 netlist and the top's |
+| RVT share of cells | at least 30% per level | 87.0% partition, 94.4% top | `scripts/vt_census.py`, place-3 netlist and synth-top-1 |
 | static IR drop | 2.5% per rail | not measured | |
 | cancel latency | 12 cycles | 11 | bench on RTL, `bench_cancel_latency_cycles` |
 | noise loop | 16 cycles | 15 (visibility at D >= 15) | bench run `noise_loop` on RTL |
 | throughput | 1 bin per 4 cycles | 4 cycles | bench on RTL, `bench_cycles_per_bin` |
-| cells | about 26,000 per partition, 12,000 top | 62,113 and 19,239 | synthesis, f3297e9 and c559263 |
+| cells | about 26,000 per partition, 12,000 top | 75,344 and 19,239 | place-3 and synth-top-1 synthesis |
 | channels between partitions | at most 12 um | 12 um in the floorplan scripts | not placed at the top yet |
 
 The cell counts are far above the estimates, with NOISE_GROUPS at 16, the end
@@ -39,7 +39,7 @@ of its range nearest to them. `runs/synthesis.rst` explains why.
 ## Open items
 
 Open items are listed in `signoff/pending`. The main ones: placed setup slack of
-the partition (-239 ps against the trial goal of -56 ps), the top's placement,
+the partition (-70.1 ps against the trial goal of -56 ps), the top's placement,
 clock trees, routing, GDS, and a full `make signoff` at both levels, none of
 which has run. The locked limits give cell figures (52,000 and 24,000) twice
 the specification's estimates; the lock is kept unchanged.

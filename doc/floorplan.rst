@@ -89,21 +89,22 @@ Side pins are on M4 and south pins on M5, 0.24 um deep, six tracks apart
 (0.288 um). Positions are the first pin's centre, from the south end of a side
 edge or the west end of the south edge.
 
-====================================================  =====  ==============
-ports, in order                                       edge   from (um)
-====================================================  =====  ==============
-``rx_valid``, ``rx_sym_start``, ``rx_index``,         west   6.0
+======================================================  =====  ==============================
+ports, in order                                         edge   from (um)
+======================================================  =====  ==============================
+``rx_valid``, ``rx_sym_start``, ``rx_index``,           west   6.0
 ``rx_i``, ``rx_q``, ``ref_i``, ``ref_q``
-``ring_rst_n``, ``ring_in_valid``, ``ring_in_data``,  west   52.0
+``ring_rst_n``, ``ring_in_valid``, ``ring_in_data``,    west   52.0
 ``scan_in[4]``
-``ring_out_valid``, ``ring_out_data``, ``scan_out[4]`` east   52.0
-``out_valid``, ``out_sym_start``, ``out_index``,      south  4.0
+``ring_out_valid``, ``ring_out_data``,                  east   52.0
+``scan_out[4]``
+``out_valid``, ``out_sym_start``, ``out_index``,        south  4.0
 ``out_i``, ``out_q``
-``scan_in[k]``, ``scan_out[k]`` (k = 0 to 3)          south  1.08 + 48.45 (k + 0.5) -/+ 1.5
-``core_rst_n``, ``core_clk``, ``ring_clk``            south  94.0, 98.0, 101.0
-``scan_en``, ``test_mode``                            south  104.0
-``stat_valid``, ``stat_last``, ``stat_data``          south  173.7
-====================================================  =====  ==============
+``scan_in[k]``, ``scan_out[k]`` (k = 0 to 3)            south  1.08 + 48.45 (k + 0.5) -/+ 1.5
+``core_rst_n``, ``core_clk``, ``ring_clk``              south  94.0, 98.0, 101.0
+``scan_en``, ``test_mode``                              south  104.0
+``stat_valid``, ``stat_last``, ``stat_data``            south  173.7
+======================================================  =====  ==============================
 
 The ring pins are at mid height of the logic band, about 135 um from the
 north end of the partition, against the specification's minimum of 45 um. On
@@ -128,8 +129,9 @@ joined to its bars by vias, which gives each SRAM three straps per net. The top
 level reaches the partition from M7 straps over the M6 pins.
 
 Each SRAM is counted at 3.5 mW (5 mA at 0.7 V), which its three straps per net
-carry to the M6 crossings 5.4 um apart. The drop along such a strap segment is
-about 0.3 mV, well inside the partition's share of 0.5% (3.5 mV).
+carry to the M6 crossings 5.4 um apart. A hand estimate puts the drop along
+such a strap segment at about 0.3 mV, well inside the partition's share of
+0.5% (3.5 mV). The sign-off drop analysis has not been run on this grid yet.
 
 Taps and rows
 ~~~~~~~~~~~~~

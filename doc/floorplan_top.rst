@@ -1,5 +1,5 @@
 Die floorplan and top-level clocking
------------------------------------
+------------------------------------
 
 The die is a rectangle with the six hardened partitions in three columns and
 two rows, and the top's own logic in the strips and channels around them. Data
@@ -104,7 +104,8 @@ ports                                   edge   place
 ``scan_in[5c..5c+4]``,                  north  above column c/2, centred over the
 ``scan_out[5c..5c+4]``                         partition's scan pins
 ``ring_in_*``, ``ring_out_*``,          north  west of the keep-out, starting 3 um from it
-``scan_in[31..32]``, ``scan_out[31..32]``
+``scan_in[31..32]``,
+``scan_out[31..32]``
 ``ring_clk``, ``ring_rst_n``,           north  over the clock pins of ``u_channel2``
 ``core_rst_n``, ``scan_en``,
 ``test_mode``

@@ -15,9 +15,9 @@ every 4.39 core cycles on average (204.8 Msps against 225 MHz of bin slots).
 A partition takes one bin every 4 cycles at most.
 
 This document is the specification. The bit-exact reference model
-(``model/echo_model.py``) follows it step by step, and the bench compares the
-RTL with the model bin for bin. ``doc/interface.rst`` lists every port and
-register.
+follows it step by step, and the bench compares the RTL with the model bin for
+bin. The echo tracker interface document lists every port and what a host sees
+when requests meet.
 
 Names
 -----
@@ -57,22 +57,22 @@ Pipeline
 Stages are counted from the partition's input register (c0). A bin that is
 in c0 in cycle t is in stage ck in cycle t + k.
 
-=====  =============================================  =====================================
-stage  sequencer and cancel path                      Kalman update and noise estimator
-=====  =============================================  =====================================
-c0     input register; acceptance; group number       symbol tracking
-c1     bank select, SRAM address; group scale read
-c2     state word from the 8:1 read mux               process noise ``q11``, ``q22``
-c3     ``h' = h + d``                                 ``P' = F P F^T + Q``, bounded
-c4-c5  complex multiply ``h' * ref``                  ``a * p11'``
-c6     ``e = rx - echo``; output register             ``S``, floored
-c7-c8                                                 normalize ``S``, seed; ``conj(ref) e``; ``|e|^2``
-c9-c12                                                Newton step, two multiplies of two stages
-c13-14                                                gains ``k1``, ``k2``; NIS
-c15                                                   group scale read-modify-write
-c15-17                                                ``h``, ``d`` and covariance update
-c18                                                   state word written back
-=====  =============================================  =====================================
+======  =============================================  =====================================
+stage   sequencer and cancel path                      Kalman update and noise estimator
+======  =============================================  =====================================
+c0      input register; acceptance; group number       symbol tracking
+c1      bank select, SRAM address; group scale read
+c2      state word from the 8:1 read mux               process noise ``q11``, ``q22``
+c3      ``h' = h + d``                                 ``P' = F P F^T + Q``, bounded
+c4-c5   complex multiply ``h' * ref``                  ``a * p11'``
+c6      ``e = rx - echo``; output register             ``S``, floored
+c7-c8                                                  normalize ``S``, seed; ``conj(ref) e``; ``|e|^2``
+c9-c12                                                 Newton step, two multiplies of two stages
+c13-14                                                 gains ``k1``, ``k2``; NIS
+c15                                                    group scale read-modify-write
+c15-17                                                 ``h``, ``d`` and covariance update
+c18                                                    state word written back
+======  =============================================  =====================================
 
 The RTL may move work between stages, except for these points, which are
 visible and which the model follows exactly:
@@ -492,27 +492,27 @@ Registers
 Partition node (hop count c+1 for channel c), all 16 bits wide unless noted.
 Configuration registers are read and write; status registers are read only.
 
-=======  ================  =======  ======================================
-address  name              default  meaning
-=======  ================  =======  ======================================
-0x00     ``CTRL``          0x0001   bit 0 cancel enable (1: out = e, 0: out = rx)
-0x01     ``R_NOISE``       256      measurement noise R, LSB 2^-20
-0x02     ``R_MIN``         16       floor of S, LSB 2^-20; 0 acts as 1
-0x03     ``REF_THRESH``    16       ``a`` below this leaves the state unobserved
-0x04     ``Q_LEVEL``       4        base process noise of the level, LSB 2^-18
-0x05     ``Q_DRIFT_SHIFT`` 4        4 bits; q22 = q11 >> this
-0x06     ``NIS_TARGET``    256      NIS target, 2^-8 (1.0)
-0x07     ``NIS_SHIFT``     6        4 bits; step of the scale update
-0x08     ``PINN_SHIFT``    4        4 bits; smoothing of the innovation power
-0x09     ``P_CAP``         32767    15 bits; cap of p11 and p22
-0x20     ``STATUS``                 bit 0 core in reset, bit 1 initializing,
-                                    bit 2 transfer pending (dirty or request)
-0x21     ``CLOSE_DROPS``            bins dropped for spacing, saturating
-0x22     ``INIT_DROPS``             bins dropped during initialization, saturating
-0x23     ``MISSING_STARTS``         saturating
-0x24     ``EARLY_STARTS``           saturating
-0x25     ``SYMBOLS``                symbol closes, modulo 2^16
-=======  ================  =======  ======================================
+=======  ==================  =======  ======================================
+address  name                default  meaning
+=======  ==================  =======  ======================================
+0x00     ``CTRL``            0x0001   bit 0 cancel enable (1: out = e, 0: out = rx)
+0x01     ``R_NOISE``         256      measurement noise R, LSB 2^-20
+0x02     ``R_MIN``           16       floor of S, LSB 2^-20; 0 acts as 1
+0x03     ``REF_THRESH``      16       ``a`` below this leaves the state unobserved
+0x04     ``Q_LEVEL``         4        base process noise of the level, LSB 2^-18
+0x05     ``Q_DRIFT_SHIFT``   4        4 bits; q22 = q11 >> this
+0x06     ``NIS_TARGET``      256      NIS target, 2^-8 (1.0)
+0x07     ``NIS_SHIFT``       6        4 bits; step of the scale update
+0x08     ``PINN_SHIFT``      4        4 bits; smoothing of the innovation power
+0x09     ``P_CAP``           32767    15 bits; cap of p11 and p22
+0x20     ``STATUS``                   bit 0 core in reset, bit 1 initializing,
+                                      bit 2 transfer pending (dirty or request)
+0x21     ``CLOSE_DROPS``              bins dropped for spacing, saturating
+0x22     ``INIT_DROPS``               bins dropped during initialization, saturating
+0x23     ``MISSING_STARTS``           saturating
+0x24     ``EARLY_STARTS``             saturating
+0x25     ``SYMBOLS``                  symbol closes, modulo 2^16
+=======  ==================  =======  ======================================
 
 Top node (hop count 0):
 

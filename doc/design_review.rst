@@ -3,8 +3,9 @@ Design review
 
 The plan was reviewed before design work by reviewers who had no part in it,
 working concrete cases through it. Rows DR-1 to DR-9 come from that review,
-rows DR-10 to DR-15 from a second reading of the plan, and rows DR-16 onwards
-from hazards that the specification itself raised. Each row gives the failing
+rows DR-10 to DR-15 from a second reading of the plan, rows DR-16 and DR-17
+from hazards that the specification itself raised, and DR-18 from a placed
+run that changed the state word. Each row gives the failing
 case, the fix now in the specification and the test or run that covers it.
 Bench runs are named by their ``+test=`` argument.
 
@@ -156,3 +157,17 @@ Bench runs are named by their ``+test=`` argument.
      - The closing bin and later bins use the new configuration, and bins in
        flight finish with the old one.
      - Bench ``config`` (change against a symbol close).
+   * - DR-18
+     - The planned c2 and c3 held the SRAM's clock-to-output (218 ps, derated
+       10%), the 8:1 read mux and ``h' = h + d`` with saturation ahead of the
+       multiply. Placed at SS, the stage ending at ``h'`` missed by 70 ps
+       (run place-3), and with the add moved into the multiply's first stage
+       that stage missed by 98 ps (run place-4).
+     - medium
+     - The state word keeps ``h' = sat16(h + d)`` for the slot's next bin,
+       formed in c17 of the update, where the stage has room. No output
+       changes, because a word with ``h`` and ``d`` was always read back as
+       ``sat16(h + d)`` and a low-reference bin keeps both fields.
+     - The model's cases regenerated under the new word are identical to the
+       old ones, file for file; bench at both levels; placed timing (run
+       place-5).

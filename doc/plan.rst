@@ -39,11 +39,13 @@ Normal operation
 
 A bin enters the partition with its index (0 to 2047), its receive value
 ``rx`` and its reference value ``ref``. The partition reads the subcarrier's
-128-bit state word from the state bank, predicts the echo coefficient
-``h' = h + d``, forms the echo ``h' * ref`` and subtracts it from ``rx``.
+128-bit state word from the state bank, which holds the predicted echo
+coefficient ``h' = sat16(h + d)`` and the drift ``d``, forms the echo ``h' * ref``
+and subtracts it from ``rx``.
 The result ``e`` is the cancelled bin and also the innovation. Alongside, the
 Kalman update predicts the covariance, forms the innovation variance ``S``,
-its reciprocal and the two gains, and writes the updated state word back.
+its reciprocal and the two gains, and writes the updated state word back,
+with the coefficient already predicted for the subcarrier's next bin.
 The noise estimator turns the normalized innovation (NIS) into a per-group
 scale of the process noise, which the next bins of the group use.
 
@@ -63,14 +65,15 @@ stage   sequencer and cancel path                      Kalman update and noise e
 c0      input register; acceptance; group number       symbol tracking
 c1      bank select, SRAM address; group scale read
 c2      state word from the 8:1 read mux               process noise ``q11``, ``q22``
-c3      ``h' = h + d``                                 ``P' = F P F^T + Q``, bounded
-c4-c5   complex multiply ``h' * ref``                  ``a * p11'``
-c6      ``e = rx - echo``; output register             ``S``, floored
+c3      complex multiply ``h' * ref``, first stage     ``P' = F P F^T + Q``, bounded
+c4      complex multiply, second stage                 ``a * p11'``, first stage
+c5      ``e = rx - echo``                              ``a * p11'``, second stage
+c6      output register                                ``S``, floored
 c7-c8                                                  normalize ``S``, seed; ``conj(ref) e``; ``|e|^2``
 c9-c12                                                 Newton step, two multiplies of two stages
 c13-14                                                 gains ``k1``, ``k2``; NIS
 c15                                                    group scale read-modify-write
-c15-17                                                 ``h``, ``d`` and covariance update
+c15-17                                                 ``h``, ``d`` and covariance update; next ``h' = h + d``
 c18                                                    state word written back
 ======  =============================================  =====================================
 
@@ -139,8 +142,8 @@ Each of the 2,048 slots holds one 128-bit word, bit 127 first:
 =========  ========  ==========================
 bits       field     format
 =========  ========  ==========================
-127:112    ``h_i``   s16
-111:96     ``h_q``   s16
+127:112    ``hp_i``  s16, ``sat16(h_i + d_i)``
+111:96     ``hp_q``  s16, ``sat16(h_q + d_q)``
 95:80      ``d_i``   s16
 79:64      ``d_q``   s16
 63:48      ``p11``   s16, 0 to 32767
@@ -149,8 +152,10 @@ bits       field     format
 15:0       ``pinn``  u16
 =========  ========  ==========================
 
-Slot ``index`` lives in bank ``index[10:8]`` at row ``index[7:0]``. After a
-core reset every word is set to ``h = d = 0``, ``p11 = 16384``, ``p12 = 0``,
+The word keeps the coefficient predicted for the slot's next bin, not the
+updated level itself, so the read side forms no add between the SRAM and the
+multiply. Slot ``index`` lives in bank ``index[10:8]`` at row ``index[7:0]``.
+After a core reset every word is set to ``h' = d = 0``, ``p11 = 16384``, ``p12 = 0``,
 ``p22 = 256``, ``pinn = 0``.
 
 Kalman update as implemented
@@ -181,9 +186,9 @@ tracked but have no group: they use a scale of 1.0 and update no group.
 Prediction (c2 to c3)
 ~~~~~~~~~~~~~~~~~~~~~
 
-::
+The coefficient's prediction ``hp = sat16(h + d)`` was made when the word was
+last written (see below), so ``hp_i`` and ``hp_q`` are read as they stand::
 
-    hp_i = sat16(h_i + d_i);  hp_q = sat16(h_q + d_q)
     p11p = clamp(p11 + 2*p12 + p22 + q11, 0, cfg.p_cap)
     p22p = clamp(p22 + q22, 0, cfg.p_cap)
     p12p = clamp(p12 + p22, -min(p11p, p22p), min(p11p, p22p))
@@ -192,7 +197,7 @@ The last line is the covariance bound. Limiting ``|p12|`` to the smaller
 diagonal term keeps ``p12^2 <= p11 * p22``, so P stays positive semidefinite
 after every prediction and, with the same bound below, after every update.
 
-Cancel path (c4 to c6)
+Cancel path (c3 to c6)
 ~~~~~~~~~~~~~~~~~~~~~~
 
 ::
@@ -246,6 +251,7 @@ When ``low`` is false::
     p22 = max(p22p - ((ak2 * p12p) >>> 16), 0)
     p12 = clamp(p12p - ((ak1 * p12p) >>> 16), -min(p11, p22), min(p11, p22))
     pinn = pinn + ((min(ee >> 16, 65535) - pinn) >>> cfg.pinn_shift)
+    hp_i = sat16(h_i + d_i);  hp_q = sat16(h_q + d_q)      # for the next bin
     if index < 1920:
         scale[g] = clamp(scale[g] + ((nis - cfg.nis_target) >>> cfg.nis_shift), 64, 65535)
 
@@ -253,14 +259,19 @@ When ``low`` is false::
 k < 0. The scale update is the read-modify-write of c15.
 
 When ``low`` is true the reference is too weak to observe the echo. Then
-``h``, ``d``, ``p12``, ``p22`` and ``pinn`` are written back unchanged (``h``,
-not ``h'``), ``p11 = min(p11 + q11, cfg.p_cap)``, and no group is updated.
+``hp``, ``d``, ``p12``, ``p22`` and ``pinn`` are written back unchanged, so the
+coefficient is not advanced by the drift again, ``p11 = min(p11 + q11,
+cfg.p_cap)``, and no group is updated.
 A subcarrier whose reference stays at zero for many symbols therefore keeps
 its last coefficient and drift, and only its level uncertainty grows to the
 cap; when the reference returns, the first update corrects the level and leaves
 the drift nearly alone, because ``p12`` has not grown.
 
-The written-back word is ``{h_i, h_q, d_i, d_q, p11, p12, p22, pinn}``.
+The written-back word is ``{hp_i, hp_q, d_i, d_q, p11, p12, p22, pinn}``.
+Storing ``h + d`` instead of ``h`` changes no output: a word written with
+``h`` and ``d`` was always read back as ``sat16(h + d)``, and a low-reference
+bin keeps both fields. The model's cases are the same bit for bit under both
+forms.
 
 Noise estimator
 ---------------

@@ -163,7 +163,7 @@ class Result:
 
 def kalman_step(word, config, scale, index, rx, ref):
     """One bin through the cancel path and the Kalman update."""
-    h_i, h_q, d_i, d_q, p11, p12, p22, pinn = word
+    hp_i, hp_q, d_i, d_q, p11, p12, p22, pinn = word
     rx_i, rx_q = rx
     ref_i, ref_q = ref
 
@@ -171,9 +171,7 @@ def kalman_step(word, config, scale, index, rx, ref):
     q11 = min((scale * config.q_level) >> 12, 65535)
     q22 = q11 >> config.q_drift_shift
 
-    # prediction with the covariance bound
-    hp_i = sat16(h_i + d_i)
-    hp_q = sat16(h_q + d_q)
+    # prediction with the covariance bound; the word holds h' = h + d already
     p11p = clamp(p11 + 2 * p12 + p22 + q11, 0, config.p_cap)
     p22p = clamp(p22 + q22, 0, config.p_cap)
     bound = min(p11p, p22p)
@@ -203,7 +201,7 @@ def kalman_step(word, config, scale, index, rx, ref):
     low = a < config.ref_thresh
 
     if low:
-        new_word = (h_i, h_q, d_i, d_q, min(p11 + q11, config.p_cap), p12, p22, pinn)
+        new_word = (hp_i, hp_q, d_i, d_q, min(p11 + q11, config.p_cap), p12, p22, pinn)
         increment = None
     else:
         nh_i = sat16(hp_i + sat16(rnd(k1 * g_i, n + 1)))
@@ -217,7 +215,7 @@ def kalman_step(word, config, scale, index, rx, ref):
         limit = min(np11, np22)
         np12 = clamp(p12p - ((ak1 * p12p) >> 16), -limit, limit)
         npinn = pinn + ((min(ee >> 16, 65535) - pinn) >> config.pinn_shift)
-        new_word = (nh_i, nh_q, nd_i, nd_q, np11, np12, np22, npinn)
+        new_word = (sat16(nh_i + nd_i), sat16(nh_q + nd_q), nd_i, nd_q, np11, np12, np22, npinn)
         increment = (nis - config.nis_target) >> config.nis_shift
 
     echo = (echo_i, echo_q)

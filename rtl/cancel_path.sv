@@ -1,7 +1,7 @@
-// Echo prediction and cancellation, c2 to the output register in c6.
-// The predicted coefficient h' = h + d is formed straight from the read mux in
-// c2, so that the complex multiply h' * ref gets c3 and c4 and the subtraction
-// e = rx - echo has c5 to itself.
+// Echo prediction and cancellation, c3 to the output register in c6.
+// The state word already holds the predicted coefficient h' = h + d, so the
+// complex multiply h' * ref takes it straight from the word register in c3 and
+// c4, and the subtraction e = rx - echo has c5 to itself.
 module cancel_path (
   input  logic               core_clk,
   input  logic               core_reset,
@@ -12,16 +12,12 @@ module cancel_path (
   input  logic signed [15:0] rx_q_c1,
   input  logic signed [11:0] ref_i_c1,
   input  logic signed [11:0] ref_q_c1,
-  input  logic signed [15:0] h_i_c2,
-  input  logic signed [15:0] h_q_c2,
-  input  logic signed [15:0] d_i_c2,
-  input  logic signed [15:0] d_q_c2,
+  input  logic signed [15:0] hp_i_c3,
+  input  logic signed [15:0] hp_q_c3,
   input  logic               cancel_enable_c5,
   output logic               out_sym_start,
   output logic signed [15:0] out_i,
   output logic signed [15:0] out_q,
-  output logic signed [15:0] hp_i_c3,
-  output logic signed [15:0] hp_q_c3,
   output logic signed [15:0] echo_i_c5,
   output logic signed [15:0] echo_q_c5,
   output logic signed [15:0] rx_i_c5,
@@ -72,12 +68,6 @@ module cancel_path (
   assign rx_q_c5 = rx_q[5];
   assign ref_i_c6 = ref_i[6];
   assign ref_q_c6 = ref_q[6];
-
-  // c2: predicted coefficient
-  always_ff @(posedge stage_clock[3]) begin
-    hp_i_c3 <= sat16(24'(h_i_c2) + 24'(d_i_c2));
-    hp_q_c3 <= sat16(24'(h_q_c2) + 24'(d_q_c2));
-  end
 
   // c3: complex multiply with the rounding term, carry-save
   logic signed [11:0] ref_i_c3;

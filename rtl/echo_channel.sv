@@ -204,10 +204,6 @@ module echo_channel
   assign out_valid = valid_c6;
 
   // state bank, read in c1 and written back in c18
-  logic signed [15:0] h_i_c2;
-  logic signed [15:0] h_q_c2;
-  logic signed [15:0] d_i_c2;
-  logic signed [15:0] d_q_c2;
   state_word_t        word_c3;
   state_word_t write_word_c18;
 
@@ -223,16 +219,10 @@ module echo_channel
     .write_word_c18 (write_word_c18),
     .init_write     (init_write),
     .init_row       (init_row),
-    .h_i_c2         (h_i_c2),
-    .h_q_c2         (h_q_c2),
-    .d_i_c2         (d_i_c2),
-    .d_q_c2         (d_q_c2),
     .word_c3        (word_c3)
   );
 
   // cancel path, output register in c6
-  logic signed [15:0] hp_i_c3;
-  logic signed [15:0] hp_q_c3;
   logic signed [15:0] echo_i_c5;
   logic signed [15:0] echo_q_c5;
   logic signed [15:0] rx_i_c5;
@@ -252,16 +242,12 @@ module echo_channel
     .rx_q_c1          (rx_q_c1),
     .ref_i_c1         (ref_i_c1),
     .ref_q_c1         (ref_q_c1),
-    .h_i_c2           (h_i_c2),
-    .h_q_c2           (h_q_c2),
-    .d_i_c2           (d_i_c2),
-    .d_q_c2           (d_q_c2),
+    .hp_i_c3          (word_c3.hp_i),
+    .hp_q_c3          (word_c3.hp_q),
     .cancel_enable_c5 (cancel_enable_c5),
     .out_sym_start    (out_sym_start),
     .out_i            (out_i),
     .out_q            (out_q),
-    .hp_i_c3          (hp_i_c3),
-    .hp_q_c3          (hp_q_c3),
     .echo_i_c5        (echo_i_c5),
     .echo_q_c5        (echo_q_c5),
     .rx_i_c5          (rx_i_c5),
@@ -293,8 +279,6 @@ module echo_channel
     .ref_q_c1      (ref_q_c1),
     .ref_thresh_c2 (ref_thresh_c2),
     .word_c3       (word_c3),
-    .hp_i_c3       (hp_i_c3),
-    .hp_q_c3       (hp_q_c3),
     .q11_c3        (q11_c3),
     .p_cap_c3      (p_cap_c3),
     .q22_c3        (q22_c3),

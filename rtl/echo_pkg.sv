@@ -41,18 +41,9 @@ package echo_pkg;
     logic [14:0] p_cap;
   } config_t;
 
-  localparam config_t CONFIG_DEFAULT = '{
-    cancel_enable: 1'b1,
-    r_noise: 16'd256,
-    r_min: 16'd16,
-    ref_thresh: 16'd16,
-    q_level: 16'd4,
-    q_drift_shift: 4'd4,
-    nis_target: 16'd256,
-    nis_shift: 4'd6,
-    pinn_shift: 4'd4,
-    p_cap: 15'd32767
-  };
+  // cancel_enable, r_noise, r_min, ref_thresh, q_level, q_drift_shift,
+  // nis_target, nis_shift, pinn_shift, p_cap
+  localparam config_t CONFIG_DEFAULT = '{1'b1, 16'd256, 16'd16, 16'd16, 16'd4, 4'd4, 16'd256, 4'd6, 4'd4, 15'd32767};
 
   // partition status counters, core domain
   typedef struct packed {
@@ -78,8 +69,8 @@ package echo_pkg;
 
   // state word, bit 127 first
   typedef struct packed {
-    logic signed [15:0] h_i;
-    logic signed [15:0] h_q;
+    logic signed [15:0] hp_i;
+    logic signed [15:0] hp_q;
     logic signed [15:0] d_i;
     logic signed [15:0] d_q;
     logic [15:0]        p11;
@@ -88,7 +79,7 @@ package echo_pkg;
     logic [15:0]        pinn;
   } state_word_t;
 
-  // h_i, h_q, d_i, d_q, p11, p12, p22, pinn
+  // hp_i, hp_q, d_i, d_q, p11, p12, p22, pinn
   localparam state_word_t STATE_WORD_INIT = {16'd0, 16'd0, 16'd0, 16'd0, P11_INIT, 16'd0, P22_INIT, 16'd0};
 
   // one group record on the statistics port

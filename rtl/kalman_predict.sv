@@ -1,16 +1,15 @@
 // Covariance prediction and innovation variance, c1 to S in c6.
 // a = |ref|^2 and the low-reference flag are ready in c3, where P' = F P F^T + Q
-// is formed and bounded. A bin with a weak reference keeps its stored h, p12
-// and p22, and carries min(p11 + q11, cap) in place of p11', so the update
-// stages can write these through unchanged. S = a p11' / 4 + R is floored in c5.
+// is formed and bounded. The word's coefficient is already the prediction
+// h' = h + d. A bin with a weak reference keeps its stored p12 and p22, and
+// carries min(p11 + q11, cap) in place of p11', so the update stages can write
+// these through unchanged. S = a p11' / 4 + R is floored in c5.
 module kalman_predict (
   input  logic [6:2]         stage_clock,
   input  logic signed [11:0] ref_i_c1,
   input  logic signed [11:0] ref_q_c1,
   input  logic [15:0]        ref_thresh_c2,
   input  echo_pkg::state_word_t word_c3,
-  input  logic signed [15:0] hp_i_c3,
-  input  logic signed [15:0] hp_q_c3,
   input  logic [15:0]        q11_c3,
   input  logic [14:0]        p_cap_c3,
   input  logic [15:0]        q22_c3,
@@ -110,8 +109,8 @@ module kalman_predict (
     p22p_c4 <= low_c3 ? word_c3.p22[14:0] : p22p;
     p12_sum_c4 <= 17'(word_c3.p12) + 17'(word_c3.p22);
     p12_c4 <= word_c3.p12;
-    h_i_c4 <= low_c3 ? word_c3.h_i : hp_i_c3;
-    h_q_c4 <= low_c3 ? word_c3.h_q : hp_q_c3;
+    h_i_c4 <= word_c3.hp_i;
+    h_q_c4 <= word_c3.hp_q;
     d_i_c4 <= word_c3.d_i;
     d_q_c4 <= word_c3.d_q;
     pinn_c4 <= word_c3.pinn;

@@ -2,8 +2,9 @@
 // conj(ref) e and |e|^2 are formed in c6 and c7, the gains k1 = p11'/S and
 // k2 = p12'/S in c11 and c12, and from them the coefficient, drift and
 // covariance updates in c13 to c17. Each multiply reduces its partial products
-// to carry-save form in its first stage and adds them in its second. A bin with
-// a weak reference writes its word through.
+// to carry-save form in its first stage and adds them in its second. The word
+// keeps the coefficient predicted for the slot's next bin, h + d, so that the
+// read side needs no add. A bin with a weak reference writes its word through.
 module kalman_update (
   input  logic [18:6]        stage_clock,
   input  logic signed [15:0] e_i_c6,
@@ -535,8 +536,15 @@ module kalman_update (
     end
   end
 
+  // c17: the next bin's predicted coefficient, h + d
+  logic signed [15:0] hp_i_next;
+  logic signed [15:0] hp_q_next;
+
+  assign hp_i_next = low[17] ? h_i_next[17] : sat16(48'($signed(h_i_next[17])) + 48'($signed(d_i_next[17])));
+  assign hp_q_next = low[17] ? h_q_next[17] : sat16(48'($signed(h_q_next[17])) + 48'($signed(d_q_next[17])));
+
   always_ff @(posedge stage_clock[18]) begin
-    write_word_c18 <= {h_i_next[17], h_q_next[17], d_i_next[17], d_q_next[17], p11_c17, p12_out, p22_c17, pinn_next[17]};
+    write_word_c18 <= {hp_i_next, hp_q_next, d_i_next[17], d_q_next[17], p11_c17, p12_out, p22_c17, pinn_next[17]};
   end
 
 endmodule

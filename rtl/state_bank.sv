@@ -17,10 +17,6 @@ module state_bank
   input  state_word_t           write_word_c18,
   input  logic                  init_write,
   input  logic [7:0]            init_row,
-  output logic signed [15:0]    h_i_c2,
-  output logic signed [15:0]    h_q_c2,
-  output logic signed [15:0]    d_i_c2,
-  output logic signed [15:0]    d_q_c2,
   output state_word_t           word_c3
 );
 
@@ -85,10 +81,6 @@ module state_bank
   state_word_t read_word_c2;
 
   assign read_word_c2 = read_data[bank_c2];
-  assign h_i_c2 = read_word_c2.h_i;
-  assign h_q_c2 = read_word_c2.h_q;
-  assign d_i_c2 = read_word_c2.d_i;
-  assign d_q_c2 = read_word_c2.d_q;
 
   always_ff @(posedge word_clock) begin
     word_c3 <= read_word_c2;

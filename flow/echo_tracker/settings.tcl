@@ -2,9 +2,10 @@
 
 # Partition views. Every stage of this level reads the timing views here, after the kit's.
 set partition_master echo_channel
-set partition_lef build/echo_channel/views/echo_channel.lef
-read_liberty -corner slow build/echo_channel/views/echo_channel_slow.lib
-read_liberty -corner fast build/echo_channel/views/echo_channel_fast.lib
+set partition_views [file dirname $::env(BUILD)]/echo_channel/views
+set partition_lef $partition_views/echo_channel.lef
+read_liberty -corner slow $partition_views/echo_channel_slow.lib
+read_liberty -corner fast $partition_views/echo_channel_fast.lib
 
 # floorplan, um
 set west_strip 10.0

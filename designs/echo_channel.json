@@ -69,7 +69,8 @@
       "+test=resets_ring",
       "+test=stats",
       "+test=symbols",
-      "+test=zero_ref"
+      "+test=zero_ref",
+      "+test=limits"
     ],
     "instance": "dut.u_channel0"
   },

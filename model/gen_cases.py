@@ -663,6 +663,39 @@ def stats(groups):
     return case
 
 
+def limits(groups):
+    case = Scenario("limits", groups)
+
+    # Channels 0 and 1 raise their group scales quickly, so that s q_level passes
+    # 2^28 and q11 stays at its limit. Channels 2 to 5 hold P at a low cap with no
+    # measurement noise, so that p12' equals p11' and a k2 rounds above 1.0 as
+    # a k1 does.
+    rising = Config(q_level=65535, nis_target=0, nis_shift=0)
+    capped = Config(r_noise=0, r_min=0, q_drift_shift=0)
+    configs = {
+        0: rising,
+        1: rising.changed(q_drift_shift=0, r_noise=0, r_min=0),
+        2: capped.changed(q_level=12000, p_cap=12000),
+        3: capped.changed(q_level=16000, p_cap=16000),
+        4: capped.changed(q_level=14000, p_cap=14000),
+        5: capped.changed(q_level=10000, p_cap=10000),
+    }
+    start = preamble(case, configs)
+    sources = [Source(1000 + channel, level_db=-10, upstream=0.05, reference=2047) for channel in range(CHANNELS)]
+    indices = list(range(0, 1920, 30)) + [1919]
+
+    cycle = [start + channel for channel in range(CHANNELS)]
+    for number in range(20):
+        for channel, source in enumerate(sources):
+            cycle[channel] = symbol(case, channel, source, cycle[channel], indices,
+                                    spacing=lambda position: 4 + position % 2)
+    settle(case, max(cycle))
+    read_counters(case)
+    read_stats(case)
+    case.end()
+    return case
+
+
 RUNS = {
     "workload": workload,
     "noise_loop": noise_loop,
@@ -673,6 +706,7 @@ RUNS = {
     "symbols": symbols,
     "errors": errors,
     "stats": stats,
+    "limits": limits,
 }
 
 

@@ -109,7 +109,7 @@ module echo_tracker (
   import echo_pkg::*;
 
   localparam int INPUT_BITS = 1 + INDEX_BITS + 2 * RX_BITS + 2 * REF_BITS;
-  localparam int OUTPUT_BITS = 1 + INDEX_BITS + 2 * RX_BITS;
+  localparam int OUTPUT_BITS = INDEX_BITS + 2 * RX_BITS;
   localparam int BEAT_BITS = 1 + STAT_BITS;
 
   // reset synchronizers and test enable
@@ -171,6 +171,7 @@ module echo_tracker (
 
   // south pins
   logic south_valid [CHANNELS];
+  logic south_sym_start [CHANNELS];
   logic [OUTPUT_BITS-1:0] south_bins [CHANNELS];
 
   // channel statistics
@@ -181,6 +182,7 @@ module echo_tracker (
     logic [INPUT_BITS-1:0] west_bins;
     logic [INPUT_BITS-1:0] edge_bins;
     logic north_valid;
+    logic north_sym_start;
     logic [OUTPUT_BITS-1:0] north_bins;
     logic record_valid;
     logic record_last;
@@ -194,8 +196,10 @@ module echo_tracker (
       .reset(core_reset),
       .test_enable(test_enable),
       .in_valid(pin_valid[c]),
+      .in_flag(1'b0),
       .in_data(pin_bins[c]),
       .out_valid(west_valid),
+      .out_flag(),
       .out_data(west_bins)
     );
 
@@ -206,35 +210,44 @@ module echo_tracker (
       .reset(core_reset),
       .test_enable(test_enable),
       .in_valid(west_valid),
+      .in_flag(1'b0),
       .in_data(west_bins),
       .out_valid(rx_valid[c]),
+      .out_flag(),
       .out_data(edge_bins)
     );
 
     assign {rx_sym_start[c], rx_index[c], rx_i[c], rx_q[c], ref_i[c], ref_q[c]} = edge_bins;
 
     // output stages
+    // sym_start travels beside valid, so that the pins never show it unknown
     stream_stage #(
-      .DATA_BITS(OUTPUT_BITS)
+      .DATA_BITS(OUTPUT_BITS),
+      .FLAG(1'b1)
     ) u_output_edge (
       .clk(core_clk),
       .reset(core_reset),
       .test_enable(test_enable),
       .in_valid(out_valid[c]),
-      .in_data({out_sym_start[c], out_index[c], out_i[c], out_q[c]}),
+      .in_flag(out_sym_start[c]),
+      .in_data({out_index[c], out_i[c], out_q[c]}),
       .out_valid(north_valid),
+      .out_flag(north_sym_start),
       .out_data(north_bins)
     );
 
     stream_stage #(
-      .DATA_BITS(OUTPUT_BITS)
+      .DATA_BITS(OUTPUT_BITS),
+      .FLAG(1'b1)
     ) u_output_pins (
       .clk(core_clk),
       .reset(core_reset),
       .test_enable(test_enable),
       .in_valid(north_valid),
+      .in_flag(north_sym_start),
       .in_data(north_bins),
       .out_valid(south_valid[c]),
+      .out_flag(south_sym_start[c]),
       .out_data(south_bins[c])
     );
 
@@ -246,8 +259,10 @@ module echo_tracker (
       .reset(core_reset),
       .test_enable(test_enable),
       .in_valid(stat_valid[c]),
+      .in_flag(1'b0),
       .in_data({stat_last[c], stat_data[c]}),
       .out_valid(record_valid),
+      .out_flag(),
       .out_data({record_last, record_data})
     );
 
@@ -468,16 +483,22 @@ module echo_tracker (
 
   // south pins
   assign out0_valid = south_valid[0];
-  assign {out0_sym_start, out0_index, out0_i, out0_q} = south_bins[0];
+  assign out0_sym_start = south_sym_start[0];
+  assign {out0_index, out0_i, out0_q} = south_bins[0];
   assign out1_valid = south_valid[1];
-  assign {out1_sym_start, out1_index, out1_i, out1_q} = south_bins[1];
+  assign out1_sym_start = south_sym_start[1];
+  assign {out1_index, out1_i, out1_q} = south_bins[1];
   assign out2_valid = south_valid[2];
-  assign {out2_sym_start, out2_index, out2_i, out2_q} = south_bins[2];
+  assign out2_sym_start = south_sym_start[2];
+  assign {out2_index, out2_i, out2_q} = south_bins[2];
   assign out3_valid = south_valid[3];
-  assign {out3_sym_start, out3_index, out3_i, out3_q} = south_bins[3];
+  assign out3_sym_start = south_sym_start[3];
+  assign {out3_index, out3_i, out3_q} = south_bins[3];
   assign out4_valid = south_valid[4];
-  assign {out4_sym_start, out4_index, out4_i, out4_q} = south_bins[4];
+  assign out4_sym_start = south_sym_start[4];
+  assign {out4_index, out4_i, out4_q} = south_bins[4];
   assign out5_valid = south_valid[5];
-  assign {out5_sym_start, out5_index, out5_i, out5_q} = south_bins[5];
+  assign out5_sym_start = south_sym_start[5];
+  assign {out5_index, out5_i, out5_q} = south_bins[5];
 
 endmodule

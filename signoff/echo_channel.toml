@@ -2,10 +2,14 @@
 include = "signoff/echo_channel.limits.toml"
 design = "designs/echo_channel.json"
 
+# build folder, set with -D build=FOLDER for a trial run elsewhere
+[vars]
+build = "build"
+
 [files]
-synth = "build/echo_channel/1_synth.v"
-odb = "build/echo_channel/6_final.odb"
-gds = "build/echo_channel/6_final.gds"
+synth = "$build/echo_channel/1_synth.v"
+odb = "$build/echo_channel/6_final.odb"
+gds = "$build/echo_channel/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -91,3 +95,46 @@ reason = "scan flip-flops are swapped in after the floorplan and stitched after 
 
 [power]
 workload = "test=workload"
+
+# Coverage exclusions: branches that no input can reach. p12 is never negative,
+# because it starts at 0, p12 + p22 is not negative, and the update scales p12'
+# by 1 - a k1 with a k1 limited to 1.0. The other reasons build on that.
+[[coverage.exclude]]
+module = "kalman_predict"
+text = ["if (p11_sum < 20'sd0) begin"]
+reason = "p11, p12, p22 and q11 are never negative, so p11 + 2 p12 + p22 + q11 never falls below zero"
+
+[[coverage.exclude]]
+module = "kalman_predict"
+text = ["end else if (p12_sum_c4 < -p12_limit) begin"]
+reason = "p12 + p22 is never negative, so the lower bound of p12' is never reached"
+
+[[coverage.exclude]]
+module = "kalman_update"
+text = ["end else if (ak2_shifted < -36'sd65536) begin"]
+reason = "k2 = p12' Y1 >> 15 is never negative because p12' is not, so a k2 never reaches its lower limit"
+
+[[coverage.exclude]]
+module = "kalman_update"
+text = ["assign p11_new = (p11_sum < 35'sd0)"]
+reason = "a k1 is limited to 1.0 (65536), so a k1 p11' >> 16 never exceeds p11' and the new p11 is never negative"
+
+[[coverage.exclude]]
+module = "kalman_update"
+text = ["assign p22_new = (p22_sum < 35'sd0)"]
+reason = "a k2 is at most 1.0 and p12' lies between 0 and p22', so a k2 p12' >> 16 never exceeds p22' and the new p22 is never negative"
+
+[[coverage.exclude]]
+module = "kalman_update"
+text = ["end else if (p12_c17 > p12_limit) begin"]
+reason = "x - (a k1 x >> 16) does not decrease with x while a k1 is at most 1.0, and p12' <= p11', so the new p12 never exceeds the new p11. k2 <= k1 gives a k2 <= a k1, and with p12' <= p22' the new p12 never exceeds the new p22 either"
+
+[[coverage.exclude]]
+module = "kalman_update"
+text = ["end else if (p12_c17 < -p12_limit) begin"]
+reason = "the new p12 is p12' less at most p12' itself, because a k1 is at most 1.0, so it is never negative"
+
+[[coverage.exclude]]
+module = "reciprocal"
+text = ["y1_c11 <= (yu > 34'hffff_ffff)"]
+reason = "Y0 u is largest at M = 2^15, where it is 4,294,902,271, and every other mantissa of the seed table gives less (all 32,768 enumerated), so Y1 never reaches its limit of 65,535"

@@ -151,14 +151,40 @@ module channel_sequencer
   assign group = GROUP_BITS'(group_product >> GROUP_SHIFT);
   assign grouped = index_c0 < INDEX_BITS'(ACTIVE_BINS);
 
+  // First and last index of every group. A bin leaves the open run's group
+  // when its index falls outside that group's range. Testing the range from
+  // the registered run group keeps the group multiply out of the run logic,
+  // which decides the record and the enable of every run register in c0.
+  localparam int BOUNDS_BITS = NOISE_GROUPS * INDEX_BITS;
+
+  function automatic logic [BOUNDS_BITS-1:0] group_bounds(input bit last);
+    logic [BOUNDS_BITS-1:0] bounds;
+    int                     first_of_next;
+    for (int g = 0; g < NOISE_GROUPS; g++) begin
+      first_of_next = (ACTIVE_BINS * (g + 1) + NOISE_GROUPS - 1) / NOISE_GROUPS;
+      bounds[g*INDEX_BITS +: INDEX_BITS] = last ? INDEX_BITS'(first_of_next - 1)
+                                                : INDEX_BITS'((ACTIVE_BINS * g + NOISE_GROUPS - 1) / NOISE_GROUPS);
+    end
+    return bounds;
+  endfunction
+
+  localparam logic [BOUNDS_BITS-1:0] GROUP_FIRST = group_bounds(1'b0);
+  localparam logic [BOUNDS_BITS-1:0] GROUP_LAST = group_bounds(1'b1);
+
   // group runs
   logic                  run_open;
   logic [GROUP_BITS-1:0] run_group;
+  logic [INDEX_BITS-1:0] run_first;
+  logic [INDEX_BITS-1:0] run_last;
+  logic                  left_group;
   logic                  ends_run;
   logic                  restart;
   logic                  flush;
 
-  assign ends_run = run_open & (close | (grouped & (group != run_group)));
+  assign run_first = GROUP_FIRST[run_group*INDEX_BITS +: INDEX_BITS];
+  assign run_last = GROUP_LAST[run_group*INDEX_BITS +: INDEX_BITS];
+  assign left_group = (index_c0 < run_first) | (index_c0 > run_last);
+  assign ends_run = run_open & (close | (grouped & left_group));
   assign restart = grouped & (ends_run | ~run_open);
   assign flush = grouped & is_last;
 

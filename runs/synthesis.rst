@@ -33,3 +33,15 @@ the difference is listed in ``signoff/pending``.
 
 With ABC's delay script (``runs/channel_place.rst``, place-3) the partition
 maps to 75,344 cells (67,856 logic, 7,449 flops, 87.0% RVT, no SLVT).
+
+With the state word holding ``h'`` (commit 7096248) the partition maps to
+75,281 cells (67,825 logic, 7,417 flops, 86.3% RVT), and the top, with
+``sym_start`` in the output stages' reset registers (commit bf7b63c), to
+20,563 cells (15,690 logic, 4,817 flops, 78.0% RVT).
+
+ABC reports a mapped delay of 1,194 ps for the partition, in its own model
+without wires. We tried giving each ``&nf`` of the delay script a target of
+850 ps (``-D``, which yosys does not put into a script file itself), so that
+paths below the slowest one are not relaxed up to it. The netlist came out
+identical, bit for bit, so ``&nf`` ignores a target below the best delay it
+can reach, and the change was not kept.

@@ -16,29 +16,35 @@ Partition outline
 The starting utilization is the area of the synthesized standard cells plus
 the SRAMs, over the core area, as OpenROAD's ``report_design_area`` counts it
 (before taps and scan flip-flops). It is 53%. The current synthesis gives
-19,361 um\ :sup:`2` (8,125 of cells and 11,236 of SRAM), so the core needs
-about 36,530 um\ :sup:`2`.
+20,685 um\ :sup:`2` (9,449 of cells and 11,236 of SRAM), so the core needs
+about 39,030 um\ :sup:`2`.
 
 The SRAM row sets the width. Each pair is two SRAMs of 16.72 um and a pin
-channel of 15.0 um, 48.44 um in all, and four pairs give 193.76 um, rounded up
+channel of 16.5 um, 49.94 um in all, and four pairs give 199.76 um, rounded up
 to whole sites. We chose the channel so that the die comes out near the
-required 1.6 : 1 (see Die floorplan below). A square partition of the same
-area would make the die about 1.2 : 1. The floorplan stage takes the height
-from the synthesized area at 53%, rounded to the 2.16 um grid on which rows
-(0.27 um) and M4 tracks (0.048 um) coincide, so the outline follows the RTL
-until RTL freeze, when the height is fixed.
+required 1.6 : 1. The die is 74 + 3w' wide and 30 + 2h' high for a partition
+outline of w' x h' (see Die floorplan and top-level clocking), and the
+outline is the core plus 2.16 um. So 80.5 + 3w = 1.6 (34.3 + 2h) for a core
+of w x h, and with wh = 39,030 um\ :sup:`2` that gives h = 195.3 and
+w = 199.8, which the SRAM row meets with a 16.5 um channel. A square
+partition of the same area would make the die about 1.2 : 1.
+
+The floorplan stage takes the height from the synthesized area at 53%,
+rounded to the 2.16 um grid on which rows (0.27 um) and M4 tracks (0.048 um)
+coincide, so the outline follows the RTL until RTL freeze, when the height is
+fixed.
 
 ========================================  ==========================
 item                                      size (um)
 ========================================  ==========================
-core width, 3,589 sites of 0.054          193.806
-core height, 696 rows of 0.27             187.920
+core width, 3,700 sites of 0.054          199.800
+core height, 720 rows of 0.27             194.400
 margin from core to die, each side        1.080 (20 sites, 4 rows)
-partition outline                         195.966 x 190.080
+partition outline                         201.960 x 196.560
 SRAM row, north edge of the core          84.0 high
 halo under the SRAM row                   2.16
-logic band                                101.7 high
-starting utilization                      53.2%
+logic band                                108.2 high
+starting utilization                      53.25%
 ========================================  ==========================
 
 State bank
@@ -54,17 +60,17 @@ neighbouring pairs touch.
 ======  ========  ===============  ==================
 banks   orient    x (um)           pin channel (um)
 ======  ========  ===============  ==================
-0, 1    MY, R0    1.08, 32.80      17.80 to 32.80
-2, 3    MY, R0    49.52, 81.24     66.24 to 81.24
-4, 5    MY, R0    97.96, 129.68    114.68 to 129.68
-6, 7    MY, R0    146.40, 178.12   163.12 to 178.12
+0, 1    MY, R0    1.08, 34.30      17.80 to 34.30
+2, 3    MY, R0    51.02, 84.24     67.74 to 84.24
+4, 5    MY, R0    100.96, 134.18   117.68 to 134.18
+6, 7    MY, R0    150.90, 184.12   167.62 to 184.12
 ======  ========  ===============  ==================
 
-All eight stand at y = 104.976 um, on the 0.048 um M4 grid so that their pins
+All eight stand at y = 111.456 um, on the 0.048 um M4 grid so that their pins
 lie on tracks, and end 0.024 um below the top of the core. A channel carries
-534 pins. It has 312 M5 and 416 M3 tracks, and the SRAMs block only M1 to M4,
+534 pins. It has 343 M5 and 458 M3 tracks, and the SRAMs block only M1 to M4,
 so signals can also leave on M5 over the macros. Rows are cut 2.16 um around
-every SRAM, and the short rows left in the channels (10.7 um wide) are removed
+every SRAM, and the short rows left in the channels (12.2 um wide) are removed
 too, so no cell stands beside an SRAM and every remaining row is full width.
 Hold buffers for the SRAM inputs are placed in the band below. Global routing
 of a placed run found no overflow on any layer.
@@ -77,8 +83,8 @@ row already set where each unit goes. In a placed run the input registers and
 the sequencer sit at the west pins, and the cancel path runs from there to
 the cancelled-bin pins at the west end of the south edge. The state bank's
 read and write registers sit under the SRAM row. The Kalman prediction and
-update and the reciprocal fill the middle and east of the band, the noise
-estimator lies along the south edge in the middle, and the group statistics
+update and the reciprocal fill the middle of the band, the noise estimator
+lies along the south edge east of the middle, and the group statistics
 and the ring node's configuration sit at the east end of the south edge, next
 to the statistics pins.
 
@@ -94,19 +100,19 @@ ports, in order                                         edge   from (um)
 ======================================================  =====  ==============================
 ``rx_valid``, ``rx_sym_start``, ``rx_index``,           west   6.0
 ``rx_i``, ``rx_q``, ``ref_i``, ``ref_q``
-``ring_rst_n``, ``ring_in_valid``, ``ring_in_data``,    west   52.0
+``ring_rst_n``, ``ring_in_valid``, ``ring_in_data``,    west   55.2
 ``scan_in[4]``
-``ring_out_valid``, ``ring_out_data``,                  east   52.0
+``ring_out_valid``, ``ring_out_data``,                  east   55.2
 ``scan_out[4]``
 ``out_valid``, ``out_sym_start``, ``out_index``,        south  4.0
 ``out_i``, ``out_q``
-``scan_in[k]``, ``scan_out[k]`` (k = 0 to 3)            south  1.08 + 48.45 (k + 0.5) -/+ 1.5
-``core_rst_n``, ``core_clk``, ``ring_clk``              south  94.0, 98.0, 101.0
-``scan_en``, ``test_mode``                              south  104.0
-``stat_valid``, ``stat_last``, ``stat_data``            south  173.7
+``scan_in[k]``, ``scan_out[k]`` (k = 0 to 3)            south  1.08 + 49.95 (k + 0.5) -/+ 1.5
+``core_rst_n``, ``core_clk``, ``ring_clk``              south  97.0, 101.0, 104.0
+``scan_en``, ``test_mode``                              south  107.0
+``stat_valid``, ``stat_last``, ``stat_data``            south  178.9
 ======================================================  =====  ==============================
 
-The ring pins are at mid height of the logic band, about 135 um from the
+The ring pins are at mid height of the logic band, about 138 um from the
 north end of the partition, against the specification's minimum of 45 um. On
 ``u_channel4`` the north end of the east edge abuts the keep-out, and the
 ring still enters and leaves well south of it. Supply pins are the M6 straps.
@@ -185,46 +191,3 @@ faces the middle channel of the die. Each pipeline stage has its own clock gate
 ``test_mode`` and ``scan_en``. The SRAM clock pins are at the north end of
 each pin edge, 83.6 um above the row's south edge, and are reached up the pin
 channels.
-
-Die floorplan
-~~~~~~~~~~~~~
-
-The die holds the partitions in three columns and two rows. Column k holds
-channel 2k in the north row and channel 2k+1 in the south row, so each
-column's cancelled-bin pins lie below it. The south row is mirrored about the
-x axis, so all six logic bands, output edges and clock pins face the middle
-channel.
-
-================================================  ==================
-part                                              size (um)
-================================================  ==================
-west strip (input registers)                      10
-three partitions                                  3 x 195.966
-two channels between columns                      2 x 12
-east strip (keep-out, statistics, ring control)   40
-die width                                         661.9
-south strip (output registers)                    10
-two partitions                                    2 x 190.08
-middle channel                                    12
-north strip (ring and test pins)                  8
-die height                                        410.2 (1.61 : 1)
-================================================  ==================
-
-The channels stay at the required 12 um. The keep-out (40 x 40 um, no cells,
-routing blocked on M1 to M7) fills the north end of the east strip, beside
-the north end of ``u_channel4``.
-
-For a given core area A, the width w and height h of the partition's core
-follow from the die's ratio. With 2.16 um of margin per partition,
-80.5 + 3w = 1.6 (34.3 + 2h) and wh = A, which for A = 36,530 um\ :sup:`2`
-gives h = 189.1 and w = 193.2. The SRAM row rounds w to a pin channel of
-15.0 um, and h follows from the utilization.
-
-Die clocking
-~~~~~~~~~~~~
-
-``core_clk`` enters the die on the west edge at the middle channel and runs
-east along it, where it passes every partition's clock pin, three in the north
-row and three in the south row. The top's own registers at the partition edges
-and at the pins are clocked from the same trunk. ``ring_clk`` comes from the
-north strip and reaches the same pins through the channels between columns.

@@ -70,6 +70,36 @@ placed standard-cell and SRAM area as ``report_design_area`` gives it.
      - not kept
      - not routed
      - 21,640 (56%)
+   * - place-4
+     - not committed
+     - echo_channel
+     - detailed placement
+     - -90.9
+     - -8.84
+     - not run
+     - 0.10
+     - not routed
+     - 21,771 (56.1%)
+   * - place-5
+     - 7096248
+     - echo_channel
+     - detailed placement
+     - -116.0
+     - -0.23
+     - not run
+     - 0.10
+     - not routed
+     - 21,615 (55.6%)
+   * - place-6
+     - 0e3fd8c
+     - echo_channel
+     - detailed placement
+     - -32.7
+     - -0.17
+     - not run
+     - 0.10
+     - not routed
+     - 21,586 (55.6%)
    * - synth-top-1
      - c559263
      - echo_tracker

@@ -106,3 +106,99 @@ The arithmetic now fits its stages. What is left is the state bank: the SRAM's
 is 14 ps beyond the trial goal of -56 ps. Moving the add into the next stage,
 which has room, is the next RTL change. Hold and the clock tree were not run.
 The cell count grew by 21%, the price of the delay script.
+
+Flow changes from place-4 on
+----------------------------
+
+From place-4 on the placement script keeps the synthesis buffers through
+repair (only the ``scan_en`` tree is rebuilt by location) and runs
+``repair_design`` and ``repair_timing`` a second time on the legal placement,
+because legalizing moved the buffers on the SRAM nets out of the rowless SRAM
+band by up to 90 um. The SRAM pin channels are 16.5 um wide, which gives a
+core of 199.8 x 194.4 um at the synthesized area. All runs below use four
+threads.
+
+place-4 (commit 987138c with ``h' = h + d`` moved into c3, 74,965 cells)
+-------------------------------------------------------------------------
+
+The add was taken out of c2 and put in front of the complex multiply's first
+stage, whose rows are selected by the early reference, so that c2 held only
+the SRAM and the read mux::
+
+    final | 15 | 1918 | 273 | 27 | 545 | +0.2% | -98.433 | -6010.0 | -10038.0 | 358 | u_cancel.real_sum_c4\[15\]$_DFF_P_/D
+    slow  WNS    -90.9 ps  TNS    -8838.8 ps
+
+    unit                        WNS ps    TNS ps  failing  worst endpoint
+    u_cancel                     -90.9   -4746.8       93  u_cancel.real_carry_c4[20]$_DFF_P_/D
+    u_update                     -61.9   -1601.1       85  u_update.p22_c17[7]$_DFF_P_/D
+
+The multiply's first stage had less room than the add needs, so the idea
+failed. This run was not committed.
+
+place-5 (commit 7096248, state word holds ``h'``, 75,281 cells)
+---------------------------------------------------------------
+
+The word now keeps the coefficient predicted for the slot's next bin,
+``sat16(h + d)``, formed in c17 where the update has room, so neither c2 nor
+c3 has an add (DR-18)::
+
+    final | 2 | 77 | 5 | 0 | 27 | +0.0% | -118.859 | -1227.8 | -238.9 | 3 | u_sequencer.run_group\[2\]$_DFFE_PP_/D
+    utilization 55.6% (21615 of 38841 um2, cells, taps and macros)
+    slow  WNS   -116.0 ps  TNS     -231.8 ps
+    fast  WNS    277.6 ps  TNS        0.0 ps
+
+    unit                        WNS ps    TNS ps  failing  worst endpoint
+    u_sequencer                 -116.0    -228.2        2  u_sequencer.run_group[2]$_DFFE_PP_/D
+    (echo_channel)                -3.4      -3.4        1  status[15]$_SDFFE_PN0P_/D
+    u_statistics                  -0.2      -0.2        1  u_statistics.g_power[1].sum_c6[11]$_DFF_P_/D
+    u_noise                        2.8       0.0        0  ...
+    u_cancel                       7.3       0.0        0  u_cancel.real_sum_c4[16]$_DFF_P_/D
+    u_state_bank                   9.6       0.0        0  u_state_bank.write_word_c18[47]$_DFF_P_/D
+
+Every unit but the sequencer now meets. Its two failing endpoints are the
+enable of the run group register: the group multiply of c0 (``index *
+NOISE_GROUPS * 139811``, 830 ps with its carry chain), the compare with the
+open run's group, and the run logic's high-fanout enable, one after the other
+in one cycle. The next change tests the open run's index range from the
+registered run group instead, which leaves the multiply only on the group
+number's own registers.
+
+place-6 (commit 0e3fd8c, run-range test in the sequencer, 74,460 cells)
+------------------------------------------------------------------------
+
+::
+
+    final | 4 | 95 | 18 | 0 | 91 | +0.0% | -34.879 | -718.9 | -200.6 | 17 | u_update.kg2_i_c15\[45\]$_DFF_P_/D
+    utilization 55.6% (21586 of 38841 um2, cells, taps and macros)
+    cells 76280 without taps, RVT 70127 (91.9%), LVT 6153
+    slow  WNS    -32.7 ps  TNS     -173.5 ps
+    fast  WNS    285.9 ps  TNS        0.0 ps
+
+    unit                        WNS ps    TNS ps  failing  worst endpoint
+    u_update                     -32.7     -83.0        5  u_update.kg2_i_c15[45]$_DFF_P_/D
+    u_noise                      -21.0     -70.6       10  u_noise.q_sum_c2[15]$_DFF_P_/D
+    (echo_channel)               -19.9     -19.9        1  status[15]$_SDFFE_PN0P_/D
+    u_statistics                   2.0       0.0        0  u_statistics.prx[31]$_DFF_P_/D
+    u_sequencer                    3.5       0.0        0  u_sequencer.run_last[7]$_DFF_P_/D
+    u_cancel                      28.0       0.0        0  u_cancel.real_sum_c4[9]$_DFF_P_/D
+
+The sequencer meets, and the worst slack is -32.7 ps, within the trial goal
+of -56 ps (about 5% of the period). The worst paths left are the carry-
+propagate add of the update's second gain product (``kg2``, 46 bits), the
+group scale read with the process-noise multiply in c1, and the status
+counter. Before repair the scale read was the worst path of the run, at
+-184 ps. The placement's report step stopped on a Tcl error because the script
+was edited while the run went on, after the database had been written, so its
+report was made again from ``4_place.odb`` by ``flow/scripts/place_report.tcl``.
+The reciprocal's stages (DR-2) all meet (``u_reciprocal`` +4.6 ps).
+Hold and the clock tree were not run here.
+
+================  ========  ========  ========  ========  ========
+figure            place-3   place-4   place-5   place-6   goal
+================  ========  ========  ========  ========  ========
+WNS slow (ps)     -70.1     -90.9     -116.0    -32.7     -56
+TNS slow (ns)     -0.95     -8.84     -0.23     -0.17
+failing units     3         9         3         3
+WNS fast (ps)     271.8     277.1     277.6     285.9
+placed area       56%       56.1%     55.6%     55.6%
+================  ========  ========  ========  ========  ========

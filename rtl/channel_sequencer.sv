@@ -25,6 +25,7 @@ module channel_sequencer
   output logic                  sym_start_c1,
   output logic [INDEX_BITS-1:0] index_c1,
   output logic [GROUP_BITS-1:0] group_c1,
+  output logic [NOISE_GROUPS-1:0] group_select_c1,
   output logic [1:0]            tag_c1,
   output logic signed [15:0]    rx_i_c1,
   output logic signed [15:0]    rx_q_c1,
@@ -181,6 +182,14 @@ module channel_sequencer
   logic                  restart;
   logic                  flush;
 
+  // The group as a one-hot select, from the same ranges, for the scale read of c1
+  logic [NOISE_GROUPS-1:0] group_select;
+
+  for (genvar g = 0; g < NOISE_GROUPS; g++) begin : g_select
+    assign group_select[g] = (index_c0 >= GROUP_FIRST[g*INDEX_BITS +: INDEX_BITS]) &
+                             (index_c0 <= GROUP_LAST[g*INDEX_BITS +: INDEX_BITS]);
+  end
+
   assign run_first = GROUP_FIRST[run_group*INDEX_BITS +: INDEX_BITS];
   assign run_last = GROUP_LAST[run_group*INDEX_BITS +: INDEX_BITS];
   assign left_group = (index_c0 < run_first) | (index_c0 > run_last);
@@ -304,6 +313,7 @@ module channel_sequencer
     sym_start_c1 <= sym_start_c0;
     index_c1 <= index_c0;
     group_c1 <= group;
+    group_select_c1 <= group_select;
     tag_c1 <= tag;
     rx_i_c1 <= rx_i_c0;
     rx_q_c1 <= rx_q_c0;

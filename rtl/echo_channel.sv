@@ -89,6 +89,7 @@ module echo_channel
   logic                  sym_start_c1;
   logic [INDEX_BITS-1:0] index_c1;
   logic [GROUP_BITS-1:0] group_c1;
+  logic [NOISE_GROUPS-1:0] group_select_c1;
   logic [1:0]            tag_c1;
   logic signed [15:0]    rx_i_c1;
   logic signed [15:0]    rx_q_c1;
@@ -123,6 +124,7 @@ module echo_channel
     .sym_start_c1 (sym_start_c1),
     .index_c1     (index_c1),
     .group_c1     (group_c1),
+    .group_select_c1 (group_select_c1),
     .tag_c1       (tag_c1),
     .rx_i_c1      (rx_i_c1),
     .rx_q_c1      (rx_q_c1),
@@ -358,7 +360,7 @@ module echo_channel
     .predict_clock    (stage_clock[3:2]),
     .update_clock     (stage_clock[15:12]),
     .index_c1         (index_c1),
-    .group_c1         (group_c1),
+    .group_select_c1  (group_select_c1),
     .q_level_c1       (q_level_c1),
     .q_drift_shift_c2 (q_drift_shift_c2),
     .ee_c11           (ee_c11),

@@ -13,7 +13,7 @@ module noise_estimator
   input  logic [3:2]            predict_clock,
   input  logic [15:12]          update_clock,
   input  logic [INDEX_BITS-1:0] index_c1,
-  input  logic [GROUP_BITS-1:0] group_c1,
+  input  logic [NOISE_GROUPS-1:0] group_select_c1,
   input  logic [15:0]           q_level_c1,
   input  logic [3:0]            q_drift_shift_c2,
   input  logic [31:0]           ee_c11,
@@ -43,12 +43,24 @@ module noise_estimator
     return selected;
   endfunction
 
+  // The c1 read takes a one-hot select, so that it is an AND-OR in front of the
+  // process-noise multiply rather than a decode and a chain of multiplexers.
+  function automatic logic [15:0] scale_selected(input logic [NOISE_GROUPS-1:0][15:0] scales,
+                                                 input logic [NOISE_GROUPS-1:0] select);
+    logic [15:0] selected;
+    selected = '0;
+    for (int entry = 0; entry < NOISE_GROUPS; entry++) begin
+      selected = selected | (scales[entry] & {16{select[entry]}});
+    end
+    return selected;
+  endfunction
+
   // c1: group scale, 1.0 outside the active subcarriers, times q_level in carry-save form
   logic [15:0] scale_read;
   logic [31:0] q_sum_c2;
   logic [31:0] q_carry_c2;
 
-  assign scale_read = (index_c1 < INDEX_BITS'(ACTIVE_BINS)) ? scale_of(scale, group_c1) : SCALE_ONE;
+  assign scale_read = (index_c1 < INDEX_BITS'(ACTIVE_BINS)) ? scale_selected(scale, group_select_c1) : SCALE_ONE;
 
   channel_product #(
     .A_WIDTH (16),

@@ -129,6 +129,11 @@ it is seen.
 
 In the functional mode sign-off holds ``scan_en`` and ``test_mode`` at 0. The
 flow leaves them free and times them like a functional input (350 ps), so that
-placement and repair also see the shift paths. In the shift mode both are held
+placement and repair also see the shift paths. At the top their trees span the
+die and reach registers of both clocks in all six partitions, about 1.4 ns
+from the pins, so the top's flow bounds paths from them by one shift period
+(10,000 ps) instead. They change only between shift and capture, and the
+tester leaves a whole shift period before the next clock edge. This bound is
+the flow's alone, since sign-off holds both pins constant in every mode. In the shift mode both are held
 at 1, which selects the scan input of every flip-flop and opens every clock
 gate.

@@ -34,16 +34,16 @@ north strip: ring, clock, reset and test pins   8
 die height                                      30 + 2 h
 ==============================================  ==========================
 
-For the partition of 199.962 x 196.560 um the die is 673.920 x 423.360 um
-(1.59 : 1), after rounding the width up to whole sites (0.054 um) and the
+For the partition of 201.960 x 196.560 um the die is 679.914 x 423.360 um
+(1.61 : 1), after rounding the width up to whole sites (0.054 um) and the
 height to whole rows (0.27 um). The core is the die less 0.54 um on each side,
 so that no rail or pin shape lies on the die edge.
 
 The east strip is exactly as wide as the keep-out, so ``u_channel4`` ends at
 the keep-out's west edge. The west strip holds 552 registers in a band of
-about 100 um around the middle channel (see below), which fills it to about a
-third. The channels are the requirement's maximum of 12 um, and 9.8 um of
-rows remain in each after the halos.
+about 100 um around the middle channel (see below), and its rows are 12% full
+after placement. The channels are at the specification's maximum of 12 um,
+and 9.8 um of rows remain in each after the halos.
 
 Partitions
 ~~~~~~~~~~
@@ -63,14 +63,14 @@ instance        orient  x (um)          y (um)
 ==============  ======  ==============  ==============
 ``u_channel0``  R0      9.984           218.544
 ``u_channel1``  MX      9.984           10.008
-``u_channel2``  R0      221.904         218.544
-``u_channel3``  MX      221.904         10.008
-``u_channel4``  R0      433.824         218.544
-``u_channel5``  MX      433.824         10.008
+``u_channel2``  R0      223.920         218.544
+``u_channel3``  MX      223.920         10.008
+``u_channel4``  R0      437.856         218.544
+``u_channel5``  MX      437.856         10.008
 ==============  ======  ==============  ==============
 
-This leaves channels of 11.958 um between the columns and 11.976 um between
-the rows, an east strip of 40.134 um and a north strip of 8.256 um.
+This leaves channels of 11.976 um between the columns and between the rows,
+an east strip of 40.098 um and a north strip of 8.256 um.
 Partitions are FIRM and carry a halo of 1.08 um (20 sites, 4 rows) in which
 no row is left.
 
@@ -81,8 +81,16 @@ The 40 x 40 um square at the north-east corner has a placement blockage and
 a routing obstruction on each of M1 to M7. Rows that would reach into it are
 cut back to 1.08 um short of its west edge before the taps go in, because
 ``tapcell`` cuts rows only around macros. M8 and M9 run over it, as the
-requirement allows. The ring pins of ``u_channel4`` lie 141 um below its
+specification allows. The ring pins of ``u_channel4`` lie 141 um below its
 north end, clear of the keep-out.
+
+The obstruction starts at the east edge of ``u_channel4``, 0.098 um west of
+the keep-out itself. The partition's abstract leaves the top 1.1 um of its
+outline open, and in a trial global route without this the router took a
+ring input from the north strip along that margin and down the 0.098 um
+sliver into the east strip, one track from the keep-out. Closing the sliver
+leaves the vertical channels and M7 over the partitions as the only ways
+between the north strip and the rest of the die.
 
 Pins
 ~~~~
@@ -103,19 +111,29 @@ ports                                   edge   place
                                                ``out_*`` pins
 ``scan_in[5c..5c+4]``,                  north  above column c/2, centred over the
 ``scan_out[5c..5c+4]``                         partition's scan pins
-``ring_in_*``, ``ring_out_*``,          north  west of the keep-out, starting 3 um from it
-``scan_in[31..32]``,
+``ring_in_*``, ``ring_out_*``,          north  centred over the channel between the second
+``scan_in[31..32]``,                           and third columns
 ``scan_out[31..32]``
-``ring_clk``, ``ring_rst_n``,           north  over the clock pins of ``u_channel2``
+``ring_clk``, ``ring_rst_n``,           north  just west of the middle column's scan pins
 ``core_rst_n``, ``scan_en``,
 ``test_mode``
 ``scan_in[30]``, ``scan_out[30]``       north  2 um east of the west end of ``u_channel0``
 ======================================  =====  ===========================================
 
-The 415 west pins take 82 um of the edge. Centring them on the middle channel
+The 415 west pins take 84 um of the edge. Centring them on the middle channel
 keeps each bin's way to its partition short: channels 0 and 1 have their
 partitions right behind the pins, and channels 2 to 5 turn into the middle
 channel within 40 um.
+
+The keep-out separates the north strip from the east strip, and nothing can
+be placed over the partitions, so the ring pins are not put beside the
+keep-out, over the ring controller. A net from there would have to reach the
+east strip by way of the middle channel and M7 over ``u_channel4``, with no
+place for a buffer. Over the channel between the second and third columns the
+ring runs down that channel, where its buffers have rows, and east along the
+middle channel. The ring's budget of 9 ns leaves ample room for this detour.
+The clock, reset and test pins serve all six partitions, so they sit over the
+middle column.
 
 Placement of the stream stages
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -143,16 +161,56 @@ input, edge (c = 2 to 5)   channel west of the partition, along   68
 output and record, edge    middle channel, the partition's half,  85
                            under its ``out``/``stat`` pins
 output, pins               south strip, over the ``out<c>`` pins  44
-statistics, ring           east strip below the keep-out, in      3,221
-                           name order
+core reset synchronizer    middle channel at the middle of the    2
+                           die, 8 um wide
+statistics, ring           east strip below the keep-out, one     3,195
+                           band per channel
 =========================  =====================================  ==========================
 
 The statistics and ring registers have no pins of their own to follow, so
-they are spread evenly over the east strip in name order, which gives each
-channel's statistics a band of its own. The placer then brings their logic to
-them. We do not use placement regions for these, because the legalizer treats
-a region as a fence and would push the repair buffers of the region's nets
-out of it.
+they are spread evenly over the east strip in bands. From south to north the
+bands hold the statistics of channels 5, 3, 1, 0, 2 and 4, and then the ring
+controller. The group records of channels 0 and 1 travel furthest, from the
+west end of the middle channel, so their bands lie level with it, and the ring
+controller lies at the north end. The placer then brings the logic to the
+registers. We do not use placement regions for these, because the legalizer
+treats a region as a fence and would push the repair buffers of the region's
+nets out of it.
+
+The core reset synchronizer resets every top register in one cycle, so it
+sits where its farthest loads are nearest: in the middle channel at the
+middle of the die, about 340 um from the west strip and 510 um from the north
+end of the east strip. The placer would put it in the east strip, among most
+of its loads. Its buffers, which synthesis grouped by logic, would still send
+the reset east and back, so placement rebuilds the reset's trees by location,
+as it does for ``scan_en``, and moves the inverters that give the active-low
+copy next to the synchronizer. The run record on placement of the top level
+gives the figures.
+
+The rest of the top's cells are placed by wirelength alone, because the
+placer's timing-driven mode stopped in its own repair step (RSZ-2008) on a
+long-wire buffer that it had put over a partition, and its routability mode
+counted every tile over a partition as congested.
+
+Utilization
+~~~~~~~~~~~
+
+Cells and partitions together fill 84.7% of the core, almost all of it the
+partitions. The top's own cells, taps included, take 11.1% of the rows left to
+them. The floorplan check holds every strip and channel to the placement
+density of 45%. The fullest is the east strip, with the statistics and the
+ring controller:
+
+===================  ===========  ==========  ===========
+region               cells (um2)  rows (um2)  utilization
+===================  ===========  ==========  ===========
+west strip           402          3,310       12.1%
+column channels      475          7,685       6.2%
+middle channel       573          6,462       8.9%
+south strip          150          5,703       2.6%
+north strip          34           4,162       0.8%
+east strip           2,942        14,025      21.0%
+===================  ===========  ==========  ===========
 
 Routing layers
 ~~~~~~~~~~~~~~
@@ -163,7 +221,9 @@ north and south on M7. The north row's cancelled bins reach the south pins
 this way, 45 bits per channel. East and west runs stay in the strips and
 channels, mostly in the middle channel, which carries the bins of channels
 2 to 5 east and the group records of channels 0 to 3 towards the east strip.
-M8 and M9 carry power only.
+M8 and M9 carry power only. A global route of the placed top has no overflow,
+with M2 and M3 at about 18% of their capacity and M7 at 1%, and routes every
+net of the ring.
 
 Power grid
 ~~~~~~~~~~
@@ -188,8 +248,8 @@ Pitch is from one VDD strap to the next, and each VSS strap lies half a pitch
 from its VDD neighbour. With M9 straps of one rail 10.8 um apart, every 16 um
 pad covers at least one strap of its own rail wherever it falls, and a bump
 pitch of 50 um leaves four or five straps between two bumps of a rail. Each
-partition is crossed by 18 M7 straps of each rail, each joined to every M6 pin
-strap of that rail underneath. The V6 cuts are 0.078 um apart and the V8 cuts
+partition is crossed by 18 or 19 M7 straps of each rail, each joined to every
+M6 pin strap of that rail underneath. The V6 cuts are 0.078 um apart and the V8 cuts
 0.114 um, wider than ``pdngen``'s default, to keep the kit's via spacing.
 
 Taps
@@ -206,8 +266,9 @@ east along it and meets every partition's ``core_clk`` pin, all six of which
 face the middle channel. The top's own ``core_clk`` registers sit at the west
 pins, in the middle channel, in the channels between columns, in the south
 strip and in the east strip, so the tree branches from the middle channel
-into the west strip, the channels and the east strip, and south over the
-south row to the pin stage. ``ring_clk`` enters on the north edge over the
+into the west strip, the channels and the east strip, and runs down the west
+strip and the channels between columns to the pin stage in the south strip,
+since no buffer can stand over a partition. ``ring_clk`` enters on the north edge over the
 middle column. Its loads are the partitions' ``ring_clk`` pins at the middle
 channel and the ring controller in the east strip.
 
@@ -222,7 +283,8 @@ Scan chains
 The top's own registers form three chains, stitched by location after
 global placement: chains 30 and 31 on ``core_clk``, shared between them
 west to east, and chain 32 on ``ring_clk``. Chain 30 starts at the west end
-of the north edge and chain 31 beside the keep-out, so the west half of the
-top's ``core_clk`` registers goes to chain 30. The partitions' chains pass
+of the north edge and chain 31 with the ring pins, over the channel between
+the second and third columns, so the west half of the top's ``core_clk``
+registers goes to chain 30. The partitions' chains pass
 through the top unchanged, from their north pins to the partitions' scan
 pins at the middle channel.

@@ -100,6 +100,16 @@ placed standard-cell and SRAM area as ``report_design_area`` gives it.
      - 0.10
      - not routed
      - 21,586 (55.6%)
+   * - place-7
+     - 6265c89
+     - echo_channel
+     - detailed placement
+     - +1.5
+     - 0
+     - not run
+     - 0.10
+     - not routed
+     - 21,567 (55.5%)
    * - synth-top-1
      - c559263
      - echo_tracker

@@ -202,3 +202,32 @@ failing units     3         9         3         3
 WNS fast (ps)     271.8     277.1     277.6     285.9
 placed area       56%       56.1%     55.6%     55.6%
 ================  ========  ========  ========  ========  ========
+
+place-7 (commit 6265c89, one-hot group select for the scale read, 75,171 cells)
+-------------------------------------------------------------------------------
+
+The scale read of c1 now takes a one-hot group select, registered in c0 from
+the same index ranges as the run test, so that it is an AND-OR in front of
+the process-noise multiply instead of a 6-bit decode and a chain of
+multiplexers::
+
+    final | 0 | 22 | 3 | 0 | 3 | +0.0% | 0.445 | 0.0 | 0.0 | 0 | u_sequencer.run_first\[5\]$_DFF_P_/D
+    utilization 55.5% (21567 of 38841 um2, cells, taps and macros)
+    cells 75772 without taps, RVT 71872 (94.9%), LVT 3900
+    slow  WNS      1.5 ps  TNS        0.0 ps
+    fast  WNS    281.6 ps  TNS        0.0 ps
+
+    unit                        WNS ps    TNS ps  failing  worst endpoint
+    u_statistics                   1.5       0.0        0  u_statistics.pecho[31]$_DFF_P_/D
+    u_sequencer                    2.3       0.0        0  u_sequencer.run_first[5]$_DFF_P_/D
+    u_predict                      3.7       0.0        0  u_predict.u_variance...negative$_DFF_P_/D
+    u_state_bank                   4.3       0.0        0  u_state_bank.write_word_c18[36]$_DFF_P_/D
+    u_noise                        4.6       0.0        0  u_noise.q_sum_c2[18]$_DFF_P_/D
+    u_update                       4.8       0.0        0  u_update.kg2_i_c15[44]$_DFF_P_/D
+    u_cancel                       7.1       0.0        0  u_cancel.real_sum_c4[10]$_DFF_P_/D
+    u_reciprocal                  23.9       0.0        0  u_reciprocal.seed_c7[8]$_DFF_P_/D
+
+Every endpoint meets at SS with ideal clocks, and the first round of repair
+already ended with positive slack. Every unit is within 24 ps of zero, so
+the stages are evenly filled. The views for the top were written from this
+database. The clock tree, hold and routing are the next stages.

@@ -21,6 +21,12 @@ PIN_CHANNEL_MIN = 8.0
 RING_FROM_NORTH_MIN = 45.0
 PARTITION_CHANNEL_MAX = 12.0
 KEEPOUT = 40.0
+SITE_WIDTH = 0.054
+ROW_HEIGHT = 0.27
+ASPECT_RATIO = 1.6
+ASPECT_TOLERANCE = 0.1
+PARTITION_CHAINS = 5
+TOP_SUPPLY_LAYER = "M9"
 SYNC_FIRST_STAGE = "*.meta*"
 BUFFER_PREFIXES = ("BUF", "HB", "INV")
 
@@ -336,11 +342,87 @@ def partition_rules(level, band):
     ]
 
 
-def check_top(level):
-    # keep-out at the north-east corner: no cells, routing blocked on M1 to M7
+def partition_instances(level):
+    partitions = {}
+    for inst in level.block.getInsts():
+        match = re.fullmatch(r"u_channel(\d)", inst.getName())
+        if match and inst.getMaster().isBlock():
+            partitions[int(match.group(1))] = inst
+    return partitions
+
+
+def check_top(level, settings, partition_layer):
     keepout = (level.die[2] - KEEPOUT, level.die[3] - KEEPOUT, level.die[2], level.die[3])
+
+    # outline from the partition's abstract: three columns, two rows, the strips and channels of the settings
+    partitions = partition_instances(level)
+    report(len(partitions) == 6, "partitions:count", f"{len(partitions)} partitions")
+    if len(partitions) != 6:
+        return
+    master = partitions[0].getMaster()
+    width, height = master.getWidth() / level.dbu, master.getHeight() / level.dbu
+    strip = {name: float(settings[name][0]) for name in
+             ("west_strip", "east_strip", "south_strip", "north_strip", "channel_width")}
+    want_width = strip["west_strip"] + 3 * width + 2 * strip["channel_width"] + strip["east_strip"]
+    want_height = strip["south_strip"] + 2 * height + strip["channel_width"] + strip["north_strip"]
+    die_width, die_height = level.die[2] - level.die[0], level.die[3] - level.die[1]
+    ratio = die_width / die_height
+    report(0 <= die_width - want_width < SITE_WIDTH and 0 <= die_height - want_height < ROW_HEIGHT
+           and abs(ratio - ASPECT_RATIO) <= ASPECT_TOLERANCE, "floorplan:outline",
+           f"die {die_width:.3f} x {die_height:.3f} um ({ratio:.2f} : 1) for a partition of "
+           f"{width:.3f} x {height:.3f} um, derived {want_width:.3f} x {want_height:.3f}")
+
+    # utilization: cells and macros over the core, and in each strip and channel the top's own cells over
+    # its rows, which must stay within the placement density
+    core_area = (level.core[2] - level.core[0]) * (level.core[3] - level.core[1])
+    boxes = {c: level.box(inst.getBBox()) for c, inst in partitions.items()}
+
+    def region(x, y):
+        if x < boxes[0][0]:
+            return "west strip"
+        if x > boxes[4][2]:
+            return "east strip"
+        if y < boxes[1][1]:
+            return "south strip"
+        if y > boxes[0][3]:
+            return "north strip"
+        if boxes[1][3] < y < boxes[0][1]:
+            return "middle channel"
+        return "column channels"
+
+    row_area = {}
+    for row in level.block.getRows():
+        x0, y0, x1, y1 = level.box(row.getBBox())
+        name = region((x0 + x1) / 2, (y0 + y1) / 2)
+        row_area[name] = row_area.get(name, 0.0) + (x1 - x0) * (y1 - y0)
+    cell_area = {}
+    macro_area = 0.0
+    for inst in level.block.getInsts():
+        inst_master = inst.getMaster()
+        area = inst_master.getWidth() * inst_master.getHeight() / level.dbu ** 2
+        if inst_master.isBlock():
+            macro_area += area
+            continue
+        x0, y0, x1, y1 = level.box(inst.getBBox())
+        name = region((x0 + x1) / 2, (y0 + y1) / 2)
+        cell_area[name] = cell_area.get(name, 0.0) + area
+    limit = 100 * float(settings["place_density"][0])
+    shares = {name: 100 * cell_area.get(name, 0.0) / area for name, area in row_area.items()}
+    stray = sorted(set(cell_area) - set(row_area))
+    fullest = max(shares, key=shares.get) if shares else "none"
+    total = sum(cell_area.values())
+    report(shares and not stray and shares[fullest] <= limit, "floorplan:utilization",
+           f"{100 * (total + macro_area) / core_area:.1f}% of the core with the partitions, top cells "
+           f"{100 * total / sum(row_area.values()):.1f}% of their rows, fullest {fullest} "
+           f"{shares.get(fullest, 0):.1f}% (at most {limit:.0f}%)"
+           + (", cells outside any row region: " + ", ".join(stray) if stray else ""))
+    for name in sorted(shares):
+        print(f"     {name:16s} {cell_area.get(name, 0.0):9.0f} um2 on {row_area[name]:9.0f} um2, {shares[name]:5.1f}%")
+
+    # keep-out at the north-east corner: no cells or rows, routing blocked on M1 to M7
     inside = [inst.getName() for inst in level.block.getInsts() if overlaps(level.box(inst.getBBox()), keepout)]
-    report(not inside, "keepout:cells", "no cell or partition in the north-east 40 x 40 um" if not inside
+    inside += [row.getName() for row in level.block.getRows() if overlaps(level.box(row.getBBox()), keepout)]
+    report(not inside, "keepout:cells", "no cell, row or partition in the north-east 40 x 40 um" if not inside
            else f"{len(inside)} inside, e.g. {inside[0]}")
     blocked = {layer for layer, box in level.obstructions()
                if box[0] <= keepout[0] + 1e-3 and box[1] <= keepout[1] + 1e-3
@@ -349,26 +431,90 @@ def check_top(level):
     report(needed <= blocked, "keepout:routing", "M1 to M7 blocked" if needed <= blocked
            else "open on " + ", ".join(sorted(needed - blocked)))
 
-    # partitions: channel 2k north (R0), 2k+1 south (MX), channels no wider than the limit
-    partitions = {}
-    for inst in level.block.getInsts():
-        match = re.fullmatch(r"u_channel(\d)", inst.getName())
-        if match and inst.getMaster().isBlock():
-            partitions[int(match.group(1))] = inst
-    report(len(partitions) == 6, "partitions:count", f"{len(partitions)} partitions")
-    if len(partitions) != 6:
-        return
+    # partitions: channel 2k north (R0), 2k+1 south (MX), fixed, channels no wider than the limit
     wrong = [f"u_channel{c} {inst.getOrient()}" for c, inst in partitions.items()
              if inst.getOrient() != ("R0" if c % 2 == 0 else "MX")]
-    report(not wrong, "partitions:orientation", "north row R0, south row MX" if not wrong else ", ".join(wrong))
-    boxes = {c: level.box(inst.getBBox()) for c, inst in partitions.items()}
+    report(not wrong, "partitions:orientation", "north row R0, south row mirrored (MX)" if not wrong
+           else ", ".join(wrong))
+    loose = [f"u_channel{c}" for c, inst in partitions.items() if inst.getPlacementStatus() not in ("FIRM", "LOCKED")]
+    report(not loose, "partitions:fixed", "all FIRM" if not loose else ", ".join(loose) + " may move")
     gaps = []
+    misaligned = []
     for column in range(3):
-        gaps.append(boxes[2 * column][1] - boxes[2 * column + 1][3])
+        north, south = boxes[2 * column], boxes[2 * column + 1]
+        gaps.append(north[1] - south[3])
+        if abs(north[0] - south[0]) > 1e-3 or south[2] > north[0] + width + 1e-3:
+            misaligned.append(f"column {column}")
         if column:
-            gaps.append(boxes[2 * column][0] - boxes[2 * column - 2][2])
-    report(max(gaps) <= PARTITION_CHANNEL_MAX + 1e-3, "partitions:channels",
-           f"widest channel {max(gaps):.3f} um, limit {PARTITION_CHANNEL_MAX:.0f}")
+            gaps.append(north[0] - boxes[2 * column - 2][2])
+            gaps.append(south[0] - boxes[2 * column - 1][2])
+    report(min(gaps) > 0 and max(gaps) <= PARTITION_CHANNEL_MAX + 1e-3 and not misaligned, "partitions:channels",
+           f"channels {min(gaps):.3f} to {max(gaps):.3f} um, limit {PARTITION_CHANNEL_MAX:.0f}"
+           + (", " + ", ".join(misaligned) + " not aligned" if misaligned else ""))
+
+    # Every partition pin must be free to leave its partition outside the keep-out (the ring pins of
+    # u_channel4 face it), and the ring pins must lie at least 45 um from the partition's north end.
+    unreachable = []
+    for channel, inst in sorted(partitions.items()):
+        box = boxes[channel]
+        for iterm in inst.getITerms():
+            if iterm.getSigType() in ("POWER", "GROUND"):
+                continue
+            pin = level.box(iterm.getBBox())
+            side = min((abs(pin[0] - box[0]), "west"), (abs(pin[2] - box[2]), "east"),
+                       (abs(pin[1] - box[1]), "south"), (abs(pin[3] - box[3]), "north"))[1]
+            grow = {"west": (-1, 0, 0, 0), "east": (0, 0, 1, 0), "south": (0, -1, 0, 0), "north": (0, 0, 0, 1)}[side]
+            access = tuple(pin[i] + grow[i] for i in range(4))
+            name = f"{inst.getName()}/{iterm.getMTerm().getName()}"
+            if overlaps(access, keepout) or access[0] < level.die[0] or access[2] > level.die[2] \
+                    or access[1] < level.die[1] or access[3] > level.die[3]:
+                unreachable.append(name)
+            elif iterm.getMTerm().getName().startswith("ring_"):
+                # the partition's own north end is its top in R0 and its bottom in MX
+                from_north = box[3] - pin[3] if inst.getOrient() == "R0" else pin[1] - box[1]
+                if from_north < RING_FROM_NORTH_MIN:
+                    unreachable.append(f"{name} {from_north:.1f} um from the north end")
+    report(not unreachable, "partitions:pins_reachable",
+           "every partition pin leaves outside the keep-out, ring pins 45 um or more from the north end"
+           if not unreachable else ", ".join(unreachable[:6]))
+
+    # The partition's abstract uses nothing above its own top layer, so the top's M7 can cross it.
+    partition_top = level.layer_level(partition_layer)
+    high = {shape.getTechLayer().getName() for shape in master.getObstructions()
+            if shape.getTechLayer() and shape.getTechLayer().getRoutingLevel() > partition_top}
+    for mterm in master.getMTerms():
+        for mpin in mterm.getMPins():
+            for shape in mpin.getGeometry():
+                layer = shape.getTechLayer()
+                if layer and layer.getRoutingLevel() > partition_top and mterm.getSigType() not in ("POWER", "GROUND"):
+                    high.add(f"{mterm.getName()} on {layer.getName()}")
+    report(not high, "routing:partition_layers", f"the abstract uses nothing above {partition_layer}"
+           if not high else ", ".join(sorted(high)[:6]))
+
+
+def end_names(ends):
+    return {end.getName() if isinstance(end, odb.dbBTerm)
+            else f"{end.getInst().getName()}/{end.getMTerm().getName()}" for end in ends}
+
+
+def check_passthrough_chains(level, partitions):
+    # Partition chain k of channel c is top chain 5c + k, from its north scan_in pin to the partition and
+    # back to its scan_out pin, through buffers only.
+    wrong = []
+    for channel, inst in sorted(partitions.items()):
+        for chain in range(PARTITION_CHAINS):
+            index = PARTITION_CHAINS * channel + chain
+            scan_in = level.block.findBTerm(f"scan_in[{index}]")
+            want = f"{inst.getName()}/scan_in[{chain}]"
+            if scan_in is None or want not in end_names(sinks(scan_in.getNet())):
+                wrong.append(f"scan_in[{index}] to {inst.getName()}")
+            partition_out = inst.findITerm(f"scan_out[{chain}]")
+            reached = sinks(partition_out.getNet()) if partition_out is not None else []
+            if f"scan_out[{index}]" not in end_names(reached):
+                wrong.append(f"{inst.getName()} to scan_out[{index}]")
+    report(not wrong, "scan:partition_chains",
+           f"{PARTITION_CHAINS * len(partitions)} partition chains pass through the top" if not wrong
+           else ", ".join(wrong[:6]))
 
 
 def top_rules(level):
@@ -403,7 +549,10 @@ def main():
     db_path = arguments.db or os.path.join(build, "4_place.odb")
     settings_path = arguments.settings or f"flow/{level_name}/settings.tcl"
     limits_path = f"signoff/{level_name}.limits.toml"
-    for path in (db_path, settings_path, limits_path):
+    needed = [db_path, settings_path, limits_path]
+    if level_name == "echo_tracker":
+        needed.append("signoff/echo_channel.limits.toml")
+    for path in needed:
         if not os.path.exists(path):
             print(f"FAIL files: {path} is missing")
             sys.exit(1)
@@ -421,9 +570,13 @@ def main():
             check_sides(level, partition_rules(level, band))
         check_supply_pins(level, limits["routing"]["top_layer"])
     else:
-        check_top(level)
+        with open("signoff/echo_channel.limits.toml", "rb") as stream:
+            partition_layer = tomllib.load(stream)["routing"]["top_layer"]
+        check_top(level, settings, partition_layer)
         check_sides(level, top_rules(level))
         check_channel_order(level)
+        check_supply_pins(level, TOP_SUPPLY_LAYER)
+        check_passthrough_chains(level, partition_instances(level))
     check_chains(level, settings)
 
     print(f"{len(failures)} failed" if failures else "floorplan and scan checks passed")

@@ -26,7 +26,7 @@ name = "fakeram_256x128"
 name = "echo_channel"
 lef = "$build/echo_channel/views/echo_channel.lef"
 gds = "$build/echo_channel/views/echo_channel.gds"
-lib = { slow = "$build/echo_channel/views/echo_channel_slow.lib", fast = "$build/echo_channel/views/echo_channel_fast.lib" }
+lib = { slow = "$build/echo_channel/views/echo_channel_slow.lib", fast = "$build/echo_channel/views/echo_channel_fast.lib", typical = "$build/echo_channel/views/echo_channel_typical.lib" }
 
 # Budgets of the ports that the specification leaves to the design. Scan
 # chain 5c+4 is channel c's ring chain and 32 is the top's own.

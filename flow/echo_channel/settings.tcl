@@ -1,7 +1,7 @@
 # echo_channel settings by flow stage
 
 # floorplan, um
-# Four SRAM pairs of 16.72 + 15.0 + 16.72 um set the core's width, which keeps the die near 1.6 : 1. The
+# Four SRAM pairs of 16.72 + 16.5 + 16.72 um set the core's width, which keeps the die near 1.6 : 1. The
 # height gives the starting utilization for the synthesized area, on the 2.16 um grid of rows and M4 tracks,
 # until the outline is fixed at RTL freeze.
 set starting_utilization 0.53
@@ -13,7 +13,7 @@ set row_min_width 20.0
 
 # state bank
 set sram_master fakeram_256x128
-set sram_pin_channel 15.0
+set sram_pin_channel 16.5
 set sram_halo 2.16
 
 # pins, in tracks of the pin layer
@@ -43,3 +43,20 @@ set scan_chains {
   3 core_clk
   4 ring_clk
 }
+
+# clock tree
+# RVT buffers only, as for the flops. Hold gets a margin because flat timing at the top can see
+# hold inside the partition a few ps worse than the partition's own timing does.
+set cts_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set cts_root_buffer BUFx16f_ASAP7_75t_R
+set sram_clock_buffer BUFx16f_ASAP7_75t_R
+set sram_feed_reach 40
+set clock_min_routing_layer M4
+set setup_margin 0
+set hold_margin 15
+
+# routing
+# Adjustments take a share of each layer's tracks away in global routing. M2 holds most of the pin
+# access, so it keeps the most room for the detailed router.
+set route_adjustments {M2 0.5 M3 0.3 M4 0.25 M5 0.2 M6 0.2}
+set antenna_iterations 3

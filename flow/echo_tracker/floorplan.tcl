@@ -44,10 +44,16 @@ source flow/echo_tracker/partitions.tcl
 set keepout_x [expr {$die_width - $keepout_size}]
 set keepout_y [expr {$die_height - $keepout_size}]
 create_blockage -region [list $keepout_x $keepout_y $die_width $die_height]
+
+# The routing obstruction starts at the east edge of u_channel4, 0.1 um west of the keep-out, because the
+# router otherwise took nets from the north strip down that sliver into the east strip, one track from the
+# keep-out.
+lassign [partition_box $partition(4)] - - east_column_x1
+set obstruction_x [expr {min($keepout_x, $east_column_x1)}]
 foreach name {M1 M2 M3 M4 M5 M6 M7} {
   set layer [[ord::get_db_tech] findLayer $name]
   odb::dbObstruction_create $block $layer \
-    [expr {round($keepout_x * $dbu)}] [expr {round($keepout_y * $dbu)}] \
+    [expr {round($obstruction_x * $dbu)}] [expr {round($keepout_y * $dbu)}] \
     [expr {round($die_width * $dbu)}] [expr {round($die_height * $dbu)}]
 }
 

@@ -6,6 +6,16 @@ proc clean_name {inst} {
   return [string map {\\ ""} [$inst getName]]
 }
 
+# Instances once each, in name order. Sorting the handles themselves would order them by address, which
+# changes from run to run.
+proc by_name {cells} {
+  set named [dict create]
+  foreach inst $cells {
+    dict set named [clean_name $inst] $inst
+  }
+  return [lmap name [lsort -dictionary [dict keys $named]] {dict get $named $name}]
+}
+
 proc is_register {inst} {
   return [regexp {^(SDF|DFF|ICG)} [[$inst getMaster] getName]]
 }
@@ -32,7 +42,7 @@ proc gated_cells {pattern} {
   if {$cells eq {}} {
     error "no clock gate matches $pattern"
   }
-  return [lsort -unique $cells]
+  return [by_name $cells]
 }
 
 # registers clocked straight from a port
@@ -140,8 +150,9 @@ proc widest_sibling {master} {
   return $width
 }
 
-# Places the cells on free slots of a box. A slot holds the widest drive of any cell in the box and one site more, so that repair can resize
-# the cells in place. Clock gates are left to the placer, which puts each among its registers.
+# Places the cells on free slots of a box. A slot holds the widest drive of any cell in the box and one
+# site more, so that repair can resize the cells in place. Clock gates are left to the placer, which puts
+# each among its registers.
 proc place_in_box {name cells box axis} {
   set cells [lmap inst $cells {expr {[string match ICG* [[$inst getMaster] getName]] ? [continue] : $inst}}]
   set block [ord::get_db_block]
@@ -200,57 +211,57 @@ proc place_in_box {name cells box axis} {
     set slots [lsort -integer -index 1 $slots]
   }
 
-  # Cells with placed pins take the free slot nearest to those pins, in their order along the axis.
-  # Cells without any, such as the statistics registers, are spread evenly in name order.
-  set keyed {}
-  set anchored 0
+  # Cells with placed pins take the free slot nearest to those pins, in their order along the axis. The
+  # others, such as the statistics registers, are then spread evenly over the slots left, in the order
+  # given.
+  set anchored {}
+  set loose {}
   foreach inst $cells {
     set key_x [pin_key $inst x]
     set key_y [pin_key $inst y]
     if {$key_x >= 0} {
-      incr anchored
-    }
-    lappend keyed [list [expr {$axis eq "x" ? $key_x : $key_y}] [clean_name $inst] $inst $key_x $key_y]
-  }
-  set keyed [lsort -dictionary -index 1 $keyed]
-  set keyed [lsort -real -index 0 $keyed]
-
-  set count [llength $keyed]
-  set index 0
-  foreach entry $keyed {
-    lassign $entry - - inst key_x key_y
-    if {$anchored} {
-      set key_x [expr {$key_x < 0 ? ($x0 + $x1) / 2.0 : $key_x}]
-      set key_y [expr {$key_y < 0 ? ($y0 + $y1) / 2.0 : $key_y}]
-      set best 0
-      set best_cost 1e18
-      set position 0
-      foreach slot $slots {
-        lassign $slot x y
-        set cost [expr {abs($x + $width / 2.0 - $key_x) + abs($y - $key_y)}]
-        if {$cost < $best_cost} {
-          set best_cost $cost
-          set best $position
-        }
-        incr position
-      }
+      lappend anchored [list [expr {$axis eq "x" ? $key_x : $key_y}] [clean_name $inst] $inst $key_x $key_y]
     } else {
-      set best [expr {int(($index + 0.5) * [llength $slots] / $count)}]
+      lappend loose $inst
+    }
+  }
+  set anchored [lsort -dictionary -index 1 $anchored]
+  set anchored [lsort -real -index 0 $anchored]
+  set slot_count [llength $slots]
+
+  foreach entry $anchored {
+    lassign $entry - - inst key_x key_y
+    set best 0
+    set best_cost 1e18
+    set position 0
+    foreach slot $slots {
+      lassign $slot x y
+      set cost [expr {abs($x + $width / 2.0 - $key_x) + abs($y - $key_y)}]
+      if {$cost < $best_cost} {
+        set best_cost $cost
+        set best $position
+      }
+      incr position
     }
     lassign [lindex $slots $best] x y orient
-    if {$anchored} {
-      set slots [lreplace $slots $best $best]
-    }
+    set slots [lreplace $slots $best $best]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+  }
+
+  set index 0
+  foreach inst $loose {
+    lassign [lindex $slots [expr {int(($index + 0.5) * [llength $slots] / [llength $loose])}]] x y orient
     $inst setOrient $orient
     $inst setLocation $x $y
     $inst setPlacementStatus FIRM
     incr index
   }
-  puts [format "%s: %d cells on %d slots in (%.2f, %.2f) to (%.2f, %.2f)" $name $count [llength $slots] {*}$box]
+  puts [format "%s: %d cells on %d slots in (%.2f, %.2f) to (%.2f, %.2f)" $name [llength $cells] $slot_count {*}$box]
 }
 
 set core_x1 [expr {$die_width - $core_x}]
-set core_y1 [expr {$die_height - $core_y}]
 lassign [partition_box $partition(1)] - - - south_row_top
 lassign [partition_box $partition(0)] west_column_x0 north_row_bottom
 
@@ -307,16 +318,25 @@ for {set channel 0} {$channel < 6} {incr channel} {
     [expr {$south_strip - $partition_halo}]] x
 }
 
-# East strip below the keep-out: the channel statistics and the ring controller. Their registers go in
-# name order, so each channel's statistics form a band, and the placer brings their logic to them.
+# Middle of the die: the core reset synchronizer. Its output resets every top register within one cycle,
+# from the west strip to the east strip, and the placer pulls it to the east strip, where most of those
+# registers are. From there the reset missed the west end of the middle channel by 270 ps.
+set die_middle [expr {$die_width / 2}]
+place_in_box core_reset [concat [named_registers "u_core_reset_sync.*"] [named_registers "core_reset_n*"]] \
+  [list [expr {$die_middle - $guide_margin}] [expr {$south_row_top + $partition_halo}] \
+  [expr {$die_middle + $guide_margin}] [expr {$north_row_bottom - $partition_halo}]] x
+
+# East strip below the keep-out: the channel statistics and the ring controller. Each channel's statistics
+# registers get a band of their own. The west column's bands lie level with the middle channel, because
+# their group records come furthest along it, and the ring controller's band is at the north end. The placer
+# brings the logic to its registers.
 set registers {}
-for {set channel 0} {$channel < 6} {incr channel} {
-  lappend registers {*}[gated_cells "g_channel?$channel?.u_stats.*"]
-  lappend registers {*}[named_registers "g_channel?$channel?.u_stats.*"]
+foreach channel {5 3 1 0 2 4} {
+  set band [concat [gated_cells "g_channel?$channel?.u_stats.*"] [named_registers "g_channel?$channel?.u_stats.*"]]
+  lappend registers {*}[by_name $band]
 }
-lappend registers {*}[gated_cells "u_control.*"]
-lappend registers {*}[named_registers "u_control.*"]
-lappend registers {*}[port_clocked_cells ring_clk]
+set band [concat [gated_cells "u_control.*"] [named_registers "u_control.*"] [port_clocked_cells ring_clk]]
+lappend registers {*}[by_name $band]
 lassign [partition_box $partition(4)] - - east_column_x1
-place_in_box statistics [lsort -unique $registers] [list [expr {$east_column_x1 + $partition_halo}] $core_y \
+place_in_box statistics $registers [list [expr {$east_column_x1 + $partition_halo}] $core_y \
   $core_x1 [expr {$keepout_y - $partition_halo}]] y

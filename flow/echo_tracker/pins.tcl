@@ -142,8 +142,9 @@ for {set column 0} {$column < 3} {incr column} {
   place_edge_pins [stream_pins out $south_channel] south $pin_layer_south $x 1 $south_step
 }
 
-# North edge: each partition's scan pins above its column, the ring and the top's ring chain beside the
-# keep-out, and the other clock, reset and test pins above the middle column.
+# North edge: each partition's scan pins above its column, the ring with the top's chains 31 and 32 over
+# the channel east of the middle column, and the clock, reset and test pins above the middle column, since
+# the resets go to every partition.
 for {set column 0} {$column < 3} {incr column} {
   set north_channel [expr {2 * $column}]
   set centre [partition_pin_centre $partition($north_channel) scan_* x]
@@ -157,14 +158,20 @@ for {set column 0} {$column < 3} {incr column} {
   place_edge_pins $names north $pin_layer_north $x 1 $north_step
 }
 
+# The keep-out cuts the north strip off from the east strip, so the ring pins sit over the channel between
+# the second and third columns, whose rows carry their buffers down to the middle channel.
 set names [concat [bus_bits ring_in_data 8] ring_in_valid [bus_bits ring_out_data 8] ring_out_valid \
-  "scan_in\[32\]" "scan_out\[32\]" "scan_in\[31\]" "scan_out\[31\]"]
-set x [snap_to_track [expr {$keepout_x - $partition_halo - 2.0}] $north_grid]
-place_edge_pins $names north $pin_layer_north $x -1 $north_step
-
-set names [list ring_clk ring_rst_n core_rst_n scan_en test_mode]
-set centre [partition_pin_centre $partition(2) *_clk x]
+  "scan_in\[31\]" "scan_out\[31\]" "scan_in\[32\]" "scan_out\[32\]"]
+lassign [partition_box $partition(2)] - - west_x1
+lassign [partition_box $partition(4)] east_x0
+set centre [expr {($west_x1 + $east_x0) / 2}]
 set x [snap_to_track [expr {$centre - [llength $names] / 2 * $north_step}] $north_grid]
+place_edge_pins $names north $pin_layer_north $x 1 $north_step
+
+# The clock, reset and test pins end just west of the middle column's scan pins.
+set names [list ring_clk ring_rst_n core_rst_n scan_en test_mode]
+set scan_west [expr {[partition_pin_centre $partition(2) scan_* x] - 10 * $north_step}]
+set x [snap_to_track [expr {$scan_west - ([llength $names] + $group_gap) * $north_step}] $north_grid]
 place_edge_pins $names north $pin_layer_north $x 1 $north_step
 
 lassign [partition_box $partition(0)] west_x0

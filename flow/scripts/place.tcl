@@ -31,7 +31,41 @@ proc split_by_location {entries fanout} {
 # Buffers a net level by level: its loads are grouped by location, each group gets a buffer at its centre,
 # and the new buffers' inputs are grouped again until the driver sees no more than $fanout loads.
 proc buffer_tree {net_name cell fanout} {
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+
+  # Buffers that timing-driven global placement put on the net go first, each one's loads moving back to
+  # the net. This is done in the database because remove_buffers, given these buffers by name, took out
+  # every buffer in the design.
+  set net [$block findNet $net_name]
+  set removed 0
+  while {1} {
+    set buffer NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set buffer [$iterm getInst]
+        break
+      }
+    }
+    if {$buffer eq "NULL"} {
+      break
+    }
+    foreach iterm [$buffer getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set output [$iterm getNet]
+      }
+    }
+    foreach iterm [$output getITerms] {
+      if {[$iterm getInst] ne $buffer} {
+        $iterm disconnect
+        $iterm connect $net
+      }
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+    incr removed
+  }
+  estimate_parasitics -placement
 
   set buffers 0
   set level 0
@@ -54,19 +88,59 @@ proc buffer_tree {net_name cell fanout} {
     }
     incr level
   }
-  puts "buffer tree on $net_name: $buffers buffers"
+  puts "buffer tree on $net_name: $removed buffers removed, $buffers placed"
 }
 
 # global placement
-global_placement -timing_driven -routability_driven -density $place_density
+if {$level eq "echo_tracker"} {
+  # The top is placed by wirelength alone. In timing-driven mode the placer's own repair put long-wire
+  # buffers over the partitions and then stopped on one of them (RSZ-2008), and in routability mode it
+  # counted every tile over a partition as congested. The floorplan has already placed the top's stream,
+  # statistics and reset registers.
+  global_placement -density $place_density
+} else {
+  global_placement -timing_driven -routability_driven -density $place_density
+}
 source flow/scripts/scan_stitch.tcl
 
-# Every buffer from synthesis and from timing-driven placement goes, so that repair_design buffers each net
-# for where its cells now stand. Left to repair_design, scan_en would be buffered along one Steiner tree, a
-# chain of some 25 buffers that misses the functional budget by over a nanosecond, so it gets a tree by
-# location first.
-remove_buffers
+# repair_design alone buffers scan_en along one Steiner tree, a chain of some 25 buffers to the far flops
+# that misses the functional budget by over a nanosecond, so the net gets a tree by location first.
 buffer_tree scan_en BUFx8_ASAP7_75t_R 24
+
+# The top's synchronized core reset reaches every top register in one cycle, from the west strip to the
+# east strip, through buffers that synthesis placed by logic and not by location. Through them the reset
+# missed the west strip by 255 ps, so its trees are rebuilt by location. The reset register has only an
+# inverting output, and the inverters that give the active-low copy move next to it first, because their
+# loads span the die too.
+if {$level eq "echo_tracker"} {
+  set reset_box [[[ord::get_db_block] findInst {core_reset_n$_DFF_P_}] getBBox]
+  set pending [list [[ord::get_db_block] findNet core_reset]]
+  set inverted {}
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      foreach pin [$inst getITerms] {
+        if {[$pin isOutputSignal]} {
+          set output [$pin getNet]
+        }
+      }
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        lappend pending $output
+      } else {
+        $inst setLocation [$reset_box xMin] [$reset_box yMin]
+        lappend inverted [$output getName]
+      }
+    }
+  }
+  foreach net_name $inverted {
+    buffer_tree $net_name BUFx8_ASAP7_75t_R 24
+  }
+  buffer_tree core_reset BUFx8_ASAP7_75t_R 24
+}
 
 # electrical and timing repair
 estimate_parasitics -placement
@@ -78,6 +152,14 @@ repair_timing -setup -repair_tns 100
 
 # legal placement
 detailed_placement
+
+# Buffers that repair puts on the long nets to the SRAM pins land in the rowless SRAM band, and legalizing
+# moves them down by up to 90 um. A second round of repair on the legal placement took the worst slack
+# from -136 to -76 ps.
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -repair_tns 100
+detailed_placement
 optimize_mirroring
 check_placement
 estimate_parasitics -placement
@@ -86,10 +168,12 @@ write_db $build/4_place.odb
 
 # area and Vt
 set reports $build/reports
-report_design_area > $reports/4_place_area.rpt
-set counts [dict create logic 0 rvt 0 lvt 0]
-foreach inst [[ord::get_db_block] getInsts] {
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set counts [dict create logic 0 rvt 0 lvt 0 area 0.0]
+foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  dict set counts area [expr {[dict get $counts area] + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
     continue
   }
@@ -100,22 +184,27 @@ foreach inst [[ord::get_db_block] getInsts] {
     dict incr counts lvt
   }
 }
-set stream [open $reports/4_place_area.rpt a]
+set core [$block getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+set stream [open $reports/4_place_area.rpt w]
 dict with counts {
-  puts $stream [format "cells %d, RVT %d (%.1f%%), LVT %d" $logic $rvt [expr {100.0 * $rvt / $logic}] $lvt]
+  puts $stream [format "utilization %.1f%% (%.0f of %.0f um2, cells, taps and macros)" \
+    [expr {100 * $area / $core_area}] $area $core_area]
+  puts $stream [format "cells %d without taps, RVT %d (%.1f%%), LVT %d" $logic $rvt [expr {100.0 * $rvt / $logic}] $lvt]
 }
 close $stream
 
 # Slack by corner, and by unit: a unit is the first part of an endpoint's hierarchical name, so that the
 # worst paths show where logic is too deep.
 proc unit_of {pin} {
+  global level
   set name [get_full_name $pin]
   set slash [string last / $name]
   if {$slash < 0} {
     return "(ports)"
   }
   set dot [string first . [string range $name 0 $slash]]
-  return [expr {$dot < 0 ? "(top)" : [string range $name 0 [expr {$dot - 1}]]}]
+  return [expr {$dot < 0 ? "($level)" : [string range $name 0 [expr {$dot - 1}]]}]
 }
 
 set stream [open $reports/4_place_timing.rpt w]

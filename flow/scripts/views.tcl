@@ -16,8 +16,8 @@ if {$view eq "lef"} {
 
 # One corner per session: with both loaded, write_timing_model gives every view the slow clock-to-output.
 # That is why this session reads its own Liberty and RC instead of the shared set-up.
-if {$view ni {slow fast}} {
-  error "VIEW must be lef, slow or fast, not $view"
+if {$view ni {slow fast typical}} {
+  error "VIEW must be lef, slow, fast or typical, not $view"
 }
 foreach lib [set libs_$view] {
   read_liberty $lib

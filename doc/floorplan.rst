@@ -162,10 +162,13 @@ chain  clock       flops
 Each core chain starts at its ``scan_in`` pin at the middle of its quarter,
 runs north through the west half of the quarter and comes back south through
 the east half to its ``scan_out`` pin, in bands of 2.16 um that alternate
-direction. The flops are shared out evenly by x, so the four core chains
-differ in length by one flop at most. No chain ends on the first stage of a
-synchronizer. ``SDFH`` has only an inverting output, so every stage of a
-chain inverts.
+direction. The flops are shared out evenly by x. The first stage of every
+synchronizer is then followed on its chain by its own second stage, so that it
+takes its scan input from a flop of its own domain and drives nothing but
+that second stage, and such a pair never starts or ends a chain. The second
+stages join the chain of their first stage, so the core chains differ by a
+few flops (1,775 to 1,779 in run place-7). ``SDFH`` has only an inverting
+output, so every stage of a chain inverts.
 
 ``scan_en`` reaches every flop, some 7,400 pins. Before timing repair it gets
 a buffer tree by location: the loads are halved along the longer side until

@@ -273,6 +273,18 @@ def check_chains(level, settings):
                 problem = f"clocks {', '.join(sorted(clocks))}, expected {clock}"
             elif fnmatch.fnmatchcase(members[-1].getName(), SYNC_FIRST_STAGE):
                 problem = f"ends on the synchronizer stage {members[-1].getName()}"
+            elif fnmatch.fnmatchcase(members[0].getName(), SYNC_FIRST_STAGE):
+                problem = f"starts on the synchronizer stage {members[0].getName()}"
+            else:
+                # a first stage may drive only its own second stage, so that must follow it on the chain
+                for first, following in zip(members, members[1:]):
+                    if not fnmatch.fnmatchcase(first.getName(), SYNC_FIRST_STAGE):
+                        continue
+                    loads = [t for t in sinks(first.findITerm("QN").getNet()) if isinstance(t, odb.dbITerm)]
+                    if following.findITerm("D") not in loads:
+                        problem = f"synchronizer stage {first.getName()} is followed by {following.getName()}, " \
+                                  "not by its own second stage"
+                        break
         report(not problem, item, problem or f"{len(members)} flops on {clock}, "
                f"{members[0].getName()} to {members[-1].getName()}")
     missing = [inst.getName() for inst in flops if inst.getName() not in chained]

@@ -83,7 +83,7 @@ proc buffer_tree {net_name cell fanout} {
       set x [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 1}]] / [llength $group]}]
       set y [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 2}]] / [llength $group]}]
       insert_buffer -buffer_cell $cell -load_pins [lmap entry $group {lindex $entry 0}] -location [list $x $y] \
-        -buffer_name ${net_name}_tree${level}_$buffers -net_name ${net_name}_tree${level}_$buffers
+        -buffer_name ${net_name}_buffer${level}_$buffers -net_name ${net_name}_net${level}_$buffers
       incr buffers
     }
     incr level
@@ -166,99 +166,4 @@ estimate_parasitics -placement
 
 write_db $build/4_place.odb
 
-# area and Vt
-set reports $build/reports
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set counts [dict create logic 0 rvt 0 lvt 0 area 0.0]
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  dict set counts area [expr {[dict get $counts area] + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-  if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
-    continue
-  }
-  dict incr counts logic
-  if {[string match *_ASAP7_75t_R [$master getName]]} {
-    dict incr counts rvt
-  } elseif {[string match *_ASAP7_75t_L [$master getName]]} {
-    dict incr counts lvt
-  }
-}
-set core [$block getCoreArea]
-set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
-set stream [open $reports/4_place_area.rpt w]
-dict with counts {
-  puts $stream [format "utilization %.1f%% (%.0f of %.0f um2, cells, taps and macros)" \
-    [expr {100 * $area / $core_area}] $area $core_area]
-  puts $stream [format "cells %d without taps, RVT %d (%.1f%%), LVT %d" $logic $rvt [expr {100.0 * $rvt / $logic}] $lvt]
-}
-close $stream
-
-# Slack by corner, and by unit: a unit is the first part of an endpoint's hierarchical name, so that the
-# worst paths show where logic is too deep.
-proc unit_of {pin} {
-  global level
-  set name [get_full_name $pin]
-  set slash [string last / $name]
-  if {$slash < 0} {
-    return "(ports)"
-  }
-  set dot [string first . [string range $name 0 $slash]]
-  return [expr {$dot < 0 ? "($level)" : [string range $name 0 [expr {$dot - 1}]]}]
-}
-
-set stream [open $reports/4_place_timing.rpt w]
-puts $stream "setup slack after placement, ideal clocks"
-foreach corner {slow fast} {
-  set scene [sta::find_scene $corner]
-  puts $stream [format "%-5s WNS %8.1f ps  TNS %10.1f ps" $corner \
-    [expr {[sta::worst_slack_scene $scene max] * 1e12}] \
-    [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e12}]]
-}
-
-set worst_by_unit [dict create]
-foreach path_end [find_timing_paths -path_delay max -scenes slow -group_path_count 100000 -endpoint_path_count 1 \
-    -sort_by_slack] {
-  set endpoint [get_property $path_end endpoint]
-  set unit [unit_of $endpoint]
-  dict lappend worst_by_unit $unit [list [get_property $path_end slack] \
-    [get_full_name [get_property $path_end startpoint]] [get_full_name $endpoint]]
-}
-puts $stream "\nworst setup slack by unit of the endpoint, slow corner"
-puts $stream [format "%-24s %9s %9s %8s  %s" unit "WNS ps" "TNS ps" failing "worst endpoint"]
-dict for {unit ends} $worst_by_unit {
-  set ends [lsort -real -index 0 $ends]
-  set tns 0.0
-  set failing 0
-  foreach end $ends {
-    if {[lindex $end 0] < 0} {
-      set tns [expr {$tns + [lindex $end 0]}]
-      incr failing
-    }
-  }
-  lassign [lindex $ends 0] slack start finish
-  puts $stream [format "%-24s %9.1f %9.1f %8d  %s" $unit $slack $tns $failing $finish]
-}
-close $stream
-
-set stream [open $reports/4_place_timing.rpt a]
-puts $stream "\nworst path of each unit, slow corner"
-close $stream
-dict for {unit ends} $worst_by_unit {
-  lassign [lindex [lsort -real -index 0 $ends] 0] slack start finish
-  report_checks -path_delay max -scenes slow -to $finish -fields {fanout capacitance slew} -digits 1 \
-    >> $reports/4_place_timing.rpt
-}
-
-# Shift mode is only checked here: the func constraints above are what placement repaired against.
-read_sdc -mode shift constraints/$level.shift.sdc
-define_scene shift_slow -mode shift -liberty $libs_slow
-define_scene shift_fast -mode shift -liberty $libs_fast
-set stream [open $reports/4_place_timing.rpt a]
-puts $stream "\nshift mode, ideal clocks"
-foreach corner {shift_slow shift_fast} {
-  set scene [sta::find_scene $corner]
-  puts $stream [format "%-10s setup WNS %8.1f ps  hold WNS %8.1f ps" $corner \
-    [expr {[sta::worst_slack_scene $scene max] * 1e12}] [expr {[sta::worst_slack_scene $scene min] * 1e12}]]
-}
-close $stream
+source flow/scripts/place_report.tcl

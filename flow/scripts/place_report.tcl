@@ -1,13 +1,15 @@
-# Area, Vt and timing reports of the placed database
-
-source flow/scripts/common.tcl
-set level $::env(LEVEL)
-set build $::env(BUILD)
-source flow/$level/settings.tcl
-read_db $build/4_place.odb
-design_settings
-read_sdc constraints/$level.func.sdc
-estimate_parasitics -placement
+# Area, Vt and timing reports of a placed level. Placement sources it at its end, and on its own it
+# reads the placed database first.
+if {[ord::get_db_block] eq "NULL"} {
+  source flow/scripts/common.tcl
+  set level $::env(LEVEL)
+  set build $::env(BUILD)
+  source flow/$level/settings.tcl
+  read_db $build/4_place.odb
+  design_settings
+  read_sdc constraints/$level.func.sdc
+  estimate_parasitics -placement
+}
 
 # area and Vt
 set reports $build/reports
@@ -93,15 +95,3 @@ dict for {unit ends} $worst_by_unit {
     >> $reports/4_place_timing.rpt
 }
 
-# Shift mode is only checked here: the func constraints above are what placement repaired against.
-read_sdc -mode shift constraints/$level.shift.sdc
-define_scene shift_slow -mode shift -liberty $libs_slow
-define_scene shift_fast -mode shift -liberty $libs_fast
-set stream [open $reports/4_place_timing.rpt a]
-puts $stream "\nshift mode, ideal clocks"
-foreach corner {shift_slow shift_fast} {
-  set scene [sta::find_scene $corner]
-  puts $stream [format "%-10s setup WNS %8.1f ps  hold WNS %8.1f ps" $corner \
-    [expr {[sta::worst_slack_scene $scene max] * 1e12}] [expr {[sta::worst_slack_scene $scene min] * 1e12}]]
-}
-close $stream

@@ -4,8 +4,9 @@ Runs
 One row per run that decided something. Slack is setup at the slow corner
 (SS, 0.63 V, 100 C) with 5% OCV and 30 ps of uncertainty, ideal clocks, from
 the run's own report. Hold is at the fast corner. Overflow is the global
-placer's final density overflow (no level has been routed yet). Area is the
-placed standard-cell and SRAM area as ``report_design_area`` gives it.
+placer's final density overflow for the partition, and the global route's
+overflow where a row says so. No level has been routed yet. Area is the placed
+standard-cell and macro area, with its share of the core.
 
 .. list-table::
    :header-rows: 1
@@ -120,6 +121,56 @@ placed standard-cell and SRAM area as ``report_design_area`` gives it.
      - n/a
      - n/a
      - 19,239 cells
+   * - top-place-2
+     - not committed
+     - echo_tracker
+     - detailed placement
+     - -254.6
+     - -2.01
+     - not run
+     - not run
+     - not routed
+     - about 242,700 (84.7%)
+   * - top-place-3
+     - not committed
+     - echo_tracker
+     - detailed placement
+     - +11.0
+     - 0
+     - not run
+     - 0 (global route)
+     - not routed
+     - about 242,700 (84.7%)
+   * - top-place-4
+     - not committed
+     - echo_tracker
+     - detailed placement
+     - +71.4
+     - 0
+     - not run
+     - 0 (global route)
+     - not routed
+     - 242,704 (84.7%)
+   * - top-place-6
+     - d5e3581
+     - echo_tracker
+     - detailed placement
+     - +73.6
+     - 0
+     - not run
+     - 0 (global route)
+     - not routed
+     - 242,759 (84.7%)
+   * - top-place-7
+     - d5e3581
+     - echo_tracker
+     - detailed placement
+     - +73.6
+     - 0
+     - not run
+     - 0 (global route)
+     - not routed
+     - 242,759 (84.7%)
 
 Records
 -------
@@ -130,3 +181,6 @@ Records
   mapping.
 * ``channel_place.rst``: placement of the partition.
 * ``mutants.rst``: the first mutant runs of both levels.
+* ``top_place.rst``: placement of the top level.
+* ``scan.rst``: scan stitching and the shift simulation.
+* ``reset_xcheck.rst``: the four-state reset check.

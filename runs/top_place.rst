@@ -228,8 +228,39 @@ build/signoff/top-early -j 4``) fails::
     PASS  placement    2 of 2 items passed
     SIGNOFF FAIL echo_tracker (not signed off): 2 passed; failed: sdc, constrained, exceptions
 
-The partition has slow and fast views only, and sign-off wants a typical one
-as well, so the SDC, constraint and exception checks did not run at all.
+The partition had slow and fast views only, and sign-off wants a typical one
+as well, so the SDC, constraint and exception checks did not run at all. The
+views stage now writes a typical view too (top-place-7).
+
+top-place-7 (commit d5e3581, views of place-7)
+----------------------------------------------
+
+The same flow in the main build folder, ``make place LEVEL=echo_tracker
+THREADS=4``, with the views written from the partition of place-7, the first
+one with every endpoint met, including a typical view::
+
+    slow  WNS     73.6 ps  TNS        0.0 ps
+    fast  WNS    281.6 ps  TNS        0.0 ps
+    (echo_tracker)                73.6       0.0        0  channel_stats[326]$_SDFF_PN0_/D
+    (ports)                       74.7       0.0        0  scan_out[30]
+    g_channel[5]                  83.4       0.0        0  g_channel[5].u_stats.fresh$_SDFFE_PN1P_/D
+    utilization 84.7% (242759 of 286658 um2, cells, taps and macros)
+    cells 24585 without taps, RVT 20064 (81.6%), LVT 4521
+
+    congested gcells 0
+    ring nets 99, routed 99, links 54 of 54
+    nets routed into the keep-out below M8 0
+
+The slack is that of top-place-6, since the worst paths run from the core
+reset synchronizer to the statistics and stream registers and touch no
+partition pin. The floorplan check passes, and the early sign-off run on this
+database now passes its lock, placement, constraint, exception and SDC checks
+(``make early-placed LEVEL=echo_tracker``)::
+
+    PASS  constrained  19 of 19 items passed
+    PASS  exceptions   3 of 3 items passed
+    PASS  sdc          21 of 21 items passed
+    figures: timed_endpoints=21024 exceptions=16 excepted_endpoints=1436 max_delays_ns=11.111
 
 Not run or not judged
 ---------------------

@@ -1,0 +1,62 @@
+Scan chains and the shift simulation
+====================================
+
+Chains are stitched by location after global placement
+(``flow/scripts/scan_stitch.tcl``): four ``core_clk`` chains and one
+``ring_clk`` chain in a partition, chains 30 and 31 (``core_clk``) and 32
+(``ring_clk``) at the top, and the partitions' chains through the top's
+ports.
+
+Stitching rule
+--------------
+
+In the placed partition of commit 987138c the stitching had put the first
+stage of several synchronizers (the ``meta`` register of ``sync_2ff``) in the
+middle of a chain, followed by an unrelated flop, and an earlier run started
+the ring chain on ``u_ring_reset_sync.meta``. Sign-off's crossings check
+allows such a stage one input from outside its domain and no load but its
+second stage. Each first stage is now stitched directly ahead of its own
+second stage, found by tracing its output through buffers to exactly one
+``D`` pin on the same clock, and such a pair never opens or closes a chain.
+``scripts/check_floorplan.py`` holds both rules; on the earlier database it
+fails four of the five partition chains::
+
+    FAIL scan:chain1: synchronizer stage u_core_reset_sync.meta$_DFF_P_ is followed by
+         u_noise.nis_carry_c12\[18\]$_DFF_P_, not by its own second stage
+
+and on place-7 every chain passes (1,775, 1,777, 1,775 and 1,779 flops on
+``core_clk``, 341 on ``ring_clk``).
+
+The stitching also renames a tie net that synthesis had called ``scan_out[0]``
+and shared with constant ``D`` pins. The netlist written from the database
+otherwise drove that port from both the tie cell and the chain.
+
+Shift simulation
+----------------
+
+``scripts/scan_shift.py`` writes each level's netlist from its database (the
+partition's too, for the top), runs it in Icarus with the kit's cell and SRAM
+models, read at run time with their specify blocks removed, holds
+``scan_en`` and ``test_mode`` at 1 and shifts a random pattern through every
+chain. Each chain must return the pattern's last 256 bits after exactly its
+length, inverted when the length is odd. On the placed databases of the runs
+in ``runs/channel_place.rst`` and ``runs/top_place.rst``:
+
+=====================================  ==================================  ===========  ======
+netlist                                chain lengths                       result       time
+=====================================  ==================================  ===========  ======
+partition, new stitching               1768, 1769, 1771, 1768; ring 341    5 of 5 pass  6 min
+partition, earlier stitching           1769 x 4; ring 341                  5 of 5 pass  6 min
+top with six partitions                30: 2219, 31: 2220, 32: 378         33 of 33     64 min
+=====================================  ==================================  ===========  ======
+
+The check was seen to fail: with ``scan_out[0]`` and ``scan_out[3]``
+swapped and one ``SI`` tied to 0 in a copy of the partition's netlist,
+chains 0, 3 and 4 fail and 1 and 2 pass. It also fails when Icarus is
+missing, exits with an error or runs past its time-out. No routed netlist
+has been simulated yet.
+
+Tree buffers that the placement script builds for ``scan_en`` and the resets
+had the same names as their nets, which made the written netlist illegal.
+They now get distinct names. The simulation renamed them in its own copy
+until then.

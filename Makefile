@@ -4,7 +4,8 @@ THREADS ?= 4
 PYTHON ?= python3
 SHELL := /bin/bash
 
-BUILD := build/$(LEVEL)
+BUILD_ROOT ?= build
+BUILD := $(BUILD_ROOT)/$(LEVEL)
 PLATFORM := build/platform
 RTL := rtl/echo_pkg.sv $(filter-out rtl/echo_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 STAGE_ENV := LEVEL=$(LEVEL) BUILD=$(BUILD) PLATFORM=$(PLATFORM) THREADS=$(THREADS)
@@ -34,12 +35,12 @@ stage_inputs = $(shell $(PYTHON) scripts/stage_inputs.py $(LEVEL) $(1))
 
 # the top reads the hardened partition's views
 ifeq ($(LEVEL),echo_tracker)
-VIEWS := build/echo_channel/views/echo_channel.lef build/echo_channel/views/echo_channel_slow.lib \
-         build/echo_channel/views/echo_channel_fast.lib
+VIEWS := $(BUILD_ROOT)/echo_channel/views/echo_channel.lef $(BUILD_ROOT)/echo_channel/views/echo_channel_slow.lib \
+         $(BUILD_ROOT)/echo_channel/views/echo_channel_fast.lib $(BUILD_ROOT)/echo_channel/views/echo_channel_typical.lib
 endif
 
-.PHONY: platform synth floorplan pdn place flow-place
-.PHONY: check-slvt vt-census early function ci test clean
+.PHONY: platform synth floorplan pdn place flow-place views picture
+.PHONY: check-slvt vt-census early early-placed floorplan-check groute-check scan-sim function ci test xcheck clean
 
 # technology set-up
 platform:
@@ -74,6 +75,51 @@ place: pdn
 
 flow-place: place
 
+# Views of the partition for the top, each corner in a session of its own,
+# since with both corners loaded the fast model gets the slow delays.
+VIEW_STAGE ?= 4_place
+VIEW_ENV := VIEW_DB=$(BUILD)/$(VIEW_STAGE).odb
+views:
+	$(call stage,view_lef,$(BUILD)/views/$(LEVEL).lef,$(BUILD)/$(VIEW_STAGE).odb.sha256 flow/scripts/views.tcl,\
+	    VIEW=lef $(VIEW_ENV) $(OPENROAD) flow/scripts/views.tcl)
+	$(call stage,view_slow,$(BUILD)/views/$(LEVEL)_slow.lib,$(BUILD)/$(VIEW_STAGE).odb.sha256 flow/scripts/views.tcl constraints/$(LEVEL).func.sdc,\
+	    VIEW=slow $(VIEW_ENV) $(OPENROAD) flow/scripts/views.tcl)
+	$(call stage,view_fast,$(BUILD)/views/$(LEVEL)_fast.lib,$(BUILD)/$(VIEW_STAGE).odb.sha256 flow/scripts/views.tcl constraints/$(LEVEL).func.sdc,\
+	    VIEW=fast $(VIEW_ENV) $(OPENROAD) flow/scripts/views.tcl)
+	$(call stage,view_typical,$(BUILD)/views/$(LEVEL)_typical.lib,$(BUILD)/$(VIEW_STAGE).odb.sha256 flow/scripts/views.tcl constraints/$(LEVEL).func.sdc,\
+	    VIEW=typical $(VIEW_ENV) $(OPENROAD) flow/scripts/views.tcl)
+
+.PHONY: cts route finish eco
+
+# clock tree, with setup and hold repair at both corners
+cts: place
+	$(call stage,cts,$(BUILD)/5_cts.odb,$(BUILD)/4_place.odb.sha256 \
+	    $(call stage_inputs,flow/scripts/cts.tcl),$(OPENROAD) flow/scripts/cts.tcl)
+
+# global and detailed routing
+route: cts
+	$(call stage,route,$(BUILD)/5_route.odb,$(BUILD)/5_cts.odb.sha256 \
+	    $(call stage_inputs,flow/scripts/route.tcl),$(OPENROAD) flow/scripts/route.tcl)
+
+# fill, final database, DEF, netlist and SPEF, then the GDS
+GDS_STREAM = $(PYTHON_EXE) flow/scripts/stream_gds.py --platform $(PLATFORM)/platform.tcl --top $(LEVEL)
+finish: route
+	$(call stage,finish,$(BUILD)/6_final.odb,$(BUILD)/5_route.odb.sha256 \
+	    $(call stage_inputs,flow/scripts/finish.tcl),$(OPENROAD) flow/scripts/finish.tcl)
+	$(call stage,gds,$(BUILD)/6_final.gds,$(BUILD)/6_final.odb.sha256 flow/scripts/stream_gds.py $(PLATFORM)/platform.tcl.sha256,\
+	    $(GDS_STREAM) $(BUILD)/6_final.def $(BUILD)/6_final.gds)
+
+# timing ECO on the final database
+eco: finish
+	$(call stage,eco,$(BUILD)/6_eco.odb,$(BUILD)/6_final.odb.sha256 \
+	    $(call stage_inputs,flow/scripts/eco.tcl),$(OPENROAD) flow/scripts/eco.tcl)
+	$(call stage,eco_gds,$(BUILD)/6_eco.gds,$(BUILD)/6_eco.odb.sha256 flow/scripts/stream_gds.py $(PLATFORM)/platform.tcl.sha256,\
+	    $(GDS_STREAM) $(BUILD)/6_eco.def $(BUILD)/6_eco.gds)
+
+# layout picture of a placed level
+picture:
+	$(PYTHON_EXE) flow/scripts/picture.py $(BUILD)/4_place.odb runs/$(LEVEL)_place.png
+
 # own checks: no SLVT anywhere, RVT share of logic cells
 NETLISTS = $(wildcard build/echo_channel/1_synth.v build/echo_tracker/1_synth.v)
 LAYOUTS = $(wildcard build/echo_channel/*.def build/echo_tracker/*.def)
@@ -93,20 +139,50 @@ else
 	signoff run signoff/echo_tracker.toml --early $(BUILD)/1_synth.v --out build/signoff/echo_tracker.early -j $(THREADS)
 endif
 
+# The top's early run on its placed database, and the floorplan and global
+# route checks of a placed level. They need the partition placed and its
+# views written first, so only the partition's run in CI.
+early-placed:
+	signoff run signoff/$(LEVEL).toml --early $(BUILD)/4_place.odb -D build=$(BUILD_ROOT) \
+	    --out $(BUILD_ROOT)/signoff/$(LEVEL).early-placed -j $(THREADS)
+
+floorplan-check:
+	BUILD=$(BUILD) $(PYTHON) scripts/check_floorplan.py $(LEVEL)
+
+groute-check:
+	$(OPENROAD) flow/echo_tracker/groute_check.tcl > $(BUILD)/logs/groute_check.log 2>&1 || \
+	    { tail -n 20 $(BUILD)/logs/groute_check.log; exit 1; }
+	cat $(BUILD)/reports/5_groute_check.rpt
+
+# Scan shift simulation of every chain in Icarus, on the netlists written
+# from the placed (SCAN_STAGE=4_place) or final databases. The partition's
+# database must be the one that made the views the top used.
+SCAN_STAGE ?= 4_place
+SCAN_PARTITION ?= $(BUILD_ROOT)/echo_channel/$(SCAN_STAGE).odb
+scan-sim:
+	$(PYTHON) scripts/scan_shift.py echo_channel --odb $(SCAN_PARTITION) --out $(BUILD_ROOT)/scan_shift/echo_channel
+	$(PYTHON) scripts/scan_shift.py echo_tracker --odb $(BUILD_ROOT)/echo_tracker/$(SCAN_STAGE).odb \
+	    --partition-odb $(SCAN_PARTITION) --out $(BUILD_ROOT)/scan_shift/echo_tracker
+
 # design description, bench and mutants on the RTL; mutants repeat the bench
 # many times, so they get more cores than a flow stage
 SIGNOFF_JOBS ?= 12
 function:
-	signoff run signoff/echo_tracker.toml --only lock,design,bench,mutants --out build/signoff/echo_tracker.function -j $(SIGNOFF_JOBS)
-	signoff run signoff/echo_channel.toml --only lock,design,bench,mutants --out build/signoff/echo_channel.function -j $(SIGNOFF_JOBS)
+	signoff run signoff/echo_tracker.toml --only lock,design,bench,coverage,mutants --out build/signoff/echo_tracker.function -j $(SIGNOFF_JOBS)
+	signoff run signoff/echo_channel.toml --only lock,design,bench,coverage,mutants --out build/signoff/echo_channel.function -j $(SIGNOFF_JOBS)
 
 test:
 	$(PYTHON) -m pytest -q tests
+
+# four-state reset simulation of both levels in Icarus
+xcheck:
+	$(PYTHON) scripts/reset_xcheck.py --out $(BUILD_ROOT)/xcheck
 
 # Everything that runs on each landing. The floorplan check belongs to the
 # partition's placed database.
 ci:
 	$(MAKE) test
+	$(MAKE) xcheck
 	$(MAKE) function
 	$(MAKE) flow-place LEVEL=echo_channel
 	$(MAKE) early LEVEL=echo_channel

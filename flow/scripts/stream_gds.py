@@ -1,0 +1,88 @@
+#!/usr/bin/env python3
+"""Stream a routed DEF to GDS with the reduced platform's cell layouts."""
+
+import argparse
+import os
+import re
+import sys
+from pathlib import Path
+
+import klayout.db as db
+
+
+def platform_lists(platform_tcl):
+    """The platform's file lists, from its 'set NAME [list ...]' lines."""
+    platform_dir = str(platform_tcl.parent.resolve())
+    lists = {}
+    for line in platform_tcl.read_text().splitlines():
+        match = re.match(r"set (\w+) (?:\[list ?(.*)\]|(\S+))$", line.strip())
+        if match:
+            words = (match.group(2) if match.group(2) is not None else match.group(3)).split()
+            lists[match.group(1)] = [word.replace("$platform_dir", platform_dir) for word in words]
+    return lists
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("def_file")
+    parser.add_argument("gds_file")
+    parser.add_argument("--platform", default="build/platform/platform.tcl")
+    parser.add_argument("--top", required=True)
+    args = parser.parse_args()
+
+    lists = platform_lists(Path(args.platform))
+    lefs = lists["tech_lef"] + lists["cell_lefs"] + lists["macro_lefs"]
+    layouts = lists["cell_gds"] + lists["macro_gds"]
+    slvt = [name for name in lefs + layouts if re.search(r"_SL_|SLVT", Path(name).name)]
+    if slvt:
+        sys.exit(f"SLVT files in the platform: {', '.join(slvt)}")
+
+    # Reader options come from the kit's technology, but its LEF paths count from the DEF's folder, where
+    # they would miss and the vias would be dropped with only a warning. The LEFs are given in full instead.
+    technology = db.Technology()
+    technology.load(os.path.join(os.environ["FLOW_HOME"], "platforms/asap7/KLayout/asap7.lyt"))
+    options = technology.load_layout_options
+    options.lefdef_config.lef_files = [str(Path(name).resolve()) for name in lefs]
+    options.lefdef_config.read_lef_with_def = False
+
+    layout = db.Layout()
+    layout.read(args.def_file, options)
+    if not layout.has_cell(args.top):
+        sys.exit(f"{args.def_file} has no cell {args.top}")
+    top_index = layout.cell(args.top).cell_index()
+
+    # The cells' LEF abstracts give way to their layouts. Vias that the DEF reader made stay.
+    for cell in layout.each_cell():
+        if cell.cell_index() != top_index and not cell.name.startswith("VIA_"):
+            cell.clear()
+    for name in layouts:
+        layout.read(name)
+
+    streamed = db.Layout()
+    streamed.dbu = layout.dbu
+    streamed.create_cell(args.top).copy_tree(layout.cell(top_index))
+
+    # Macros with no layout in the kit stay empty and are black boxes to the decks.
+    macros = set()
+    for name in lists["macro_lefs"]:
+        macros.update(re.findall(r"^MACRO (\S+)", Path(name).read_text(), re.M))
+    errors = 0
+    for cell in streamed.each_cell():
+        if cell.is_empty() and cell.name != args.top:
+            if cell.name in macros:
+                print(f"{cell.name} has no layout in the platform and stays empty")
+            else:
+                print(f"error: {cell.name} has no layout")
+                errors += 1
+        if cell.name != args.top and cell.parent_cells() == 0:
+            print(f"error: {cell.name} is not placed in {args.top}")
+            errors += 1
+    if errors:
+        sys.exit(f"{errors} errors, {args.gds_file} not written")
+
+    streamed.write(args.gds_file)
+    print(f"{args.gds_file}: {sum(1 for _ in streamed.each_cell())} cells")
+
+
+if __name__ == "__main__":
+    main()

@@ -11,16 +11,16 @@ Top-level ports
 Channel c runs from 0 to 5. All stream ports are on ``core_clk``, and the
 ring ports on ``ring_clk``.
 
-=======================  =====  =====  ==========================================
+=======================  =====  =====  ==============================================================
 port                     dir    bits   meaning
-=======================  =====  =====  ==========================================
+=======================  =====  =====  ==============================================================
 ``rx<c>_valid``          in     1      a receive bin is present
 ``rx<c>_sym_start``      in     1      first bin of an FFT symbol
 ``rx<c>_index``          in     11     subcarrier slot, 0 to 2047
 ``rx<c>_i``, ``_q``      in     16     receive bin, s16
 ``ref<c>_i``, ``_q``     in     12     reference bin, s12, sampled with ``rx<c>_valid``
 ``out<c>_valid``         out    1      a cancelled bin is present
-``out<c>_sym_start``     out    1      copy of the bin's ``sym_start``
+``out<c>_sym_start``     out    1      copy of the bin's ``sym_start``, 0 while ``out<c>_valid`` is 0
 ``out<c>_index``         out    11     copy of the bin's index
 ``out<c>_i``, ``_q``     out    16     cancelled bin, s16
 ``ring_in_data``         in     8      register ring, into the top's node
@@ -35,7 +35,7 @@ port                     dir    bits   meaning
 ``test_mode``            in     1      opens every clock gate
 ``scan_in``              in     33     scan chains
 ``scan_out``             out    33
-=======================  =====  =====  ==========================================
+=======================  =====  =====  ==============================================================
 
 No interface has back-pressure. Every output is driven by a register.
 

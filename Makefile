@@ -89,7 +89,7 @@ views:
 	$(call stage,view_typical,$(BUILD)/views/$(LEVEL)_typical.lib,$(BUILD)/$(VIEW_STAGE).odb.sha256 flow/scripts/views.tcl constraints/$(LEVEL).func.sdc,\
 	    VIEW=typical $(VIEW_ENV) $(OPENROAD) flow/scripts/views.tcl)
 
-.PHONY: cts route finish eco
+.PHONY: cts route finish eco signoff
 
 # clock tree, with setup and hold repair at both corners
 cts: place
@@ -115,6 +115,28 @@ eco: finish
 	    $(call stage_inputs,flow/scripts/eco.tcl),$(OPENROAD) flow/scripts/eco.tcl)
 	$(call stage,eco_gds,$(BUILD)/6_eco.gds,$(BUILD)/6_eco.odb.sha256 flow/scripts/stream_gds.py $(PLATFORM)/platform.tcl.sha256,\
 	    $(GDS_STREAM) $(BUILD)/6_eco.def $(BUILD)/6_eco.gds)
+
+# Sign-off: both levels from a clean checkout to GDS, the ECO stage included,
+# the partition's views from its final database and parasitics, then the
+# sign-off command on each level (every check, both modes, every corner) and
+# the project's own scripts. It takes hours and runs outside CI. A failing
+# step does not stop the others, and the target fails if any step failed.
+FINAL_STAGE := 6_eco
+signoff:
+	@status=0; \
+	$(MAKE) eco LEVEL=echo_channel || status=1; \
+	$(MAKE) views LEVEL=echo_channel VIEW_STAGE=$(FINAL_STAGE) \
+	    VIEW_ENV="VIEW_DB=$(BUILD_ROOT)/echo_channel/$(FINAL_STAGE).odb VIEW_SPEF=$(BUILD_ROOT)/echo_channel/$(FINAL_STAGE)_slow.spef" || status=1; \
+	cp $(BUILD_ROOT)/echo_channel/$(FINAL_STAGE).gds $(BUILD_ROOT)/echo_channel/views/echo_channel.gds || status=1; \
+	$(MAKE) eco LEVEL=echo_tracker || status=1; \
+	signoff run signoff/echo_channel.toml --out $(BUILD_ROOT)/signoff/echo_channel -j $(THREADS) || status=1; \
+	signoff run signoff/echo_tracker.toml --out $(BUILD_ROOT)/signoff/echo_tracker -j $(THREADS) || status=1; \
+	$(MAKE) xcheck || status=1; \
+	$(MAKE) scan-sim SCAN_STAGE=$(FINAL_STAGE) || status=1; \
+	$(MAKE) check-slvt vt-census || status=1; \
+	$(MAKE) floorplan-check LEVEL=echo_channel || status=1; \
+	$(MAKE) floorplan-check LEVEL=echo_tracker || status=1; \
+	exit $$status
 
 # layout picture of a placed level
 picture:

@@ -40,7 +40,7 @@ VIEWS := $(BUILD_ROOT)/echo_channel/views/echo_channel.lef $(BUILD_ROOT)/echo_ch
 endif
 
 .PHONY: platform synth floorplan pdn place flow-place views picture
-.PHONY: check-slvt vt-census early early-placed floorplan-check groute-check scan-sim function ci test xcheck clean
+.PHONY: check-slvt vt-census early early-placed floorplan-check groute-check scan-sim flat-timing function ci test xcheck clean
 
 # technology set-up
 platform:
@@ -133,6 +133,7 @@ signoff:
 	signoff run signoff/echo_tracker.toml --out $(BUILD_ROOT)/signoff/echo_tracker -j $(THREADS) || status=1; \
 	$(MAKE) xcheck || status=1; \
 	$(MAKE) scan-sim SCAN_STAGE=$(FINAL_STAGE) || status=1; \
+	$(MAKE) flat-timing FLAT_STAGE=$(FINAL_STAGE) || status=1; \
 	$(MAKE) check-slvt vt-census || status=1; \
 	$(MAKE) floorplan-check LEVEL=echo_channel || status=1; \
 	$(MAKE) floorplan-check LEVEL=echo_tracker || status=1; \
@@ -185,6 +186,31 @@ scan-sim:
 	$(PYTHON) scripts/scan_shift.py echo_channel --odb $(SCAN_PARTITION) --out $(BUILD_ROOT)/scan_shift/echo_channel
 	$(PYTHON) scripts/scan_shift.py echo_tracker --odb $(BUILD_ROOT)/echo_tracker/$(SCAN_STAGE).odb \
 	    --partition-odb $(SCAN_PARTITION) --out $(BUILD_ROOT)/scan_shift/echo_tracker
+
+# Flat timing of the whole die in OpenSTA, both modes, from the netlists of
+# FLAT_STAGE at both levels, with their SPEF where the stage wrote it.
+FLAT_STAGE ?= 4_place
+FLAT := $(BUILD_ROOT)/flat_timing
+flat-timing:
+	@mkdir -p $(FLAT)
+	for level in echo_channel echo_tracker; do \
+	    NETLIST_DB=$(BUILD_ROOT)/$$level/$(FLAT_STAGE).odb NETLIST=$(FLAT)/$$level.v PLATFORM=$(PLATFORM) \
+	        openroad -no_init -exit flow/scripts/write_netlist.tcl > $(FLAT)/$$level.netlist.log 2>&1 || exit 1; \
+	done
+	spef=""; partition_spef=""; \
+	if [ -f $(BUILD_ROOT)/echo_tracker/$(FLAT_STAGE)_slow.spef ]; then \
+	    spef=$(BUILD_ROOT)/echo_tracker/$(FLAT_STAGE)_%corner%.spef; \
+	    partition_spef=$(BUILD_ROOT)/echo_channel/$(FLAT_STAGE)_%corner%.spef; \
+	fi; \
+	status=0; \
+	for mode in func shift; do \
+	    MODE=$$mode REPORT=$(FLAT)/$$mode.rpt PLATFORM=$(PLATFORM) TOP_NETLIST=$(FLAT)/echo_tracker.v \
+	        PARTITION_NETLIST=$(FLAT)/echo_channel.v TOP_SPEF=$$spef PARTITION_SPEF=$$partition_spef \
+	        PROPAGATED=$$( [ -n "$$spef" ] && echo 1 || echo 0 ) \
+	        sta -no_init -exit scripts/flat_timing.tcl > $(FLAT)/$$mode.log 2>&1 || status=1; \
+	    head -n 9 $(FLAT)/$$mode.rpt || { tail -n 5 $(FLAT)/$$mode.log; status=1; }; \
+	done; \
+	exit $$status
 
 # design description, bench and mutants on the RTL; mutants repeat the bench
 # many times, so they get more cores than a flow stage

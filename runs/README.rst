@@ -184,3 +184,4 @@ Records
 * ``top_place.rst``: placement of the top level.
 * ``scan.rst``: scan stitching and the shift simulation.
 * ``reset_xcheck.rst``: the four-state reset check.
+* ``flat_timing.rst``: flat timing of the die.

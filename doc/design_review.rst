@@ -34,7 +34,8 @@ Bench runs are named by their ``+test=`` argument.
      - high
      - 830 ps per stage, two stages for every multiply, reciprocal over c7 to
        c12, NIS in c13 and c14, loop closed at c15, write-back at c18.
-     - Placed timing at SS per unit, in the placement run record.
+     - Placed timing at SS per unit, in the placement run record: every unit
+       meets in run place-7, the reciprocal by 23.9 ps.
    * - DR-3
      - ``(index * 32) >> 11`` leaves groups 30 and 31 empty (40 groups: 38
        and 39).
@@ -92,8 +93,9 @@ Bench runs are named by their ``+test=`` argument.
      - high
      - Ring pins in the logic band, at least 45 um from the partition's
        north end.
-     - Floorplan check script (pin reachability), top global route (not run
-       yet).
+     - Floorplan check script (pin reachability) and the top's global-route
+       check, both passing on run top-place-7 (99 ring nets routed, none in the
+       keep-out).
    * - DR-10
      - With a zero reference and a drift of 1 LSB, each symbol wrote back
        ``h + d``, so after 32,767 symbols h saturated. When the reference came

@@ -316,6 +316,30 @@ def resets_core(groups):
     settle(case, resume + 1000)
     read_counters(case)
     read_stats(case)
+
+    # Ring reset held over a whole core reset and initialization. The banks
+    # alone end initialization, and the defaults are in force through several
+    # closes, although the core's last copy had channel 0 in bypass.
+    case.configure(0, bypass)
+    case.wait_ring(30)
+    first = int(case.now) + 40
+    traffic(first, first + 400)
+    settle(case, first + 400)
+    case.ring_reset(0)
+    case.wait_ring(2)
+    case.core_reset(0)
+    case.wait_core(16)
+    case.core_reset(1)
+    resume = int(round(case.now)) + INIT_QUIET[1] + 10
+    sparse = list(range(0, 1920, 40))
+    ends = [symbol(case, channel, source, resume + channel, sparse * 4 + sparse[:12])
+            for channel, source in enumerate(sources)]
+    case.wait_core_until(max(ends) + 40)
+    case.ring_reset(1)
+    settle(case, max(ends))
+    case.wait_ring(20)
+    read_counters(case)
+    read_stats(case)
     case.end()
     return case
 
@@ -690,6 +714,15 @@ def limits(groups):
             cycle[channel] = symbol(case, channel, source, cycle[channel], indices,
                                     spacing=lambda position: 4 + position % 2)
     settle(case, max(cycle))
+
+    # Channel 0 then runs from its second configuration bank, with P at its
+    # cap as on channels 2 to 5, and with S on a high floor whose bit 3 is clear.
+    case.configure(0, capped.changed(q_level=12000, p_cap=12000, r_min=0xFFF0))
+    case.wait_ring(30)
+    cycle[0] = int(case.now) + 20
+    for number in range(12):
+        cycle[0] = symbol(case, 0, sources[0], cycle[0], indices, spacing=lambda position: 4 + position % 2)
+    settle(case, cycle[0])
     read_counters(case)
     read_stats(case)
     case.end()

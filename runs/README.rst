@@ -171,6 +171,16 @@ standard-cell and macro area, with its share of the core.
      - 0 (global route)
      - not routed
      - 242,759 (84.7%)
+   * - cts-1
+     - 9b81e48
+     - echo_channel
+     - clock tree, setup and hold repair
+     - -149.9 (sign-off view)
+     - -26.9
+     - -10.1
+     - not routed
+     - not routed
+     - 22,403 (58%)
 
 Records
 -------
@@ -185,3 +195,4 @@ Records
 * ``scan.rst``: scan stitching and the shift simulation.
 * ``reset_xcheck.rst``: the four-state reset check.
 * ``flat_timing.rst``: flat timing of the die.
+* ``channel_cts.rst``: the partition's first clock tree.

@@ -181,6 +181,16 @@ standard-cell and macro area, with its share of the core.
      - not routed
      - not routed
      - 22,403 (58%)
+   * - route-1
+     - a20e364 scripts
+     - echo_channel (place-4 netlist)
+     - final, GDS
+     - -139.4
+     - -49.1
+     - +6.0
+     - 0
+     - 0
+     - 22,657 (58.5%)
 
 Records
 -------
@@ -196,3 +206,4 @@ Records
 * ``reset_xcheck.rst``: the four-state reset check.
 * ``flat_timing.rst``: flat timing of the die.
 * ``channel_cts.rst``: the partition's first clock tree.
+* ``channel_route.rst``: the first routed partition, with sign-off's layout checks.

@@ -1,0 +1,43 @@
+Routing of the partition
+========================
+
+route-1 (scripts of commit a20e364, partition netlist of place-4)
+-----------------------------------------------------------------
+
+The first pass through the back end was made on the placed partition of
+place-4, the netlist with ``h' = h + d`` in front of the complex multiply,
+which was the placed database at hand when the back-end scripts were
+written. The final RTL differs from it in the three changes of place-5 to
+place-7. The stages were ``make cts route finish`` with ``BUILD_ROOT`` set to
+a folder of their own and four threads::
+
+    global route, repaired       slow setup WNS   -153.9 TNS  -118661.5   hold WNS     33.9 ps
+    antenna violations after global route: 0
+    detailed route: 0 DRC markers, 0 antenna violations
+    detailed route, extracted    slow setup WNS   -139.4 TNS   -49142.7   hold WNS     18.9 ps
+    detailed route, extracted    fast setup WNS    248.1 TNS        0.0   hold WNS      6.0 ps
+
+Sign-off's layout and timing checks on the final database and GDS
+(``signoff run signoff/echo_channel.toml --only placement,macros,grid,routing,
+antenna,drc,lvs,slack,clocks,electrical,parasitics,corners -D build=...``)::
+
+    PASS  placement, macros, grid, routing (0 of 88737 nets open, 0 violations)
+    PASS  drc (258 rules), lvs, corners, parasitics, electrical
+    N/A   antenna
+    FAIL  slack   setup/func/SS -0.139 ns, u_cancel.d_q_c3[4] to u_cancel.real_sum_c4[15];
+                  1316 of 15960 endpoints miss, by 48.9 ns in all
+    FAIL  clocks  slew/func/TT 141.6 ps (at most 60), u_sequencer.last_index[7]/CLK; 6 of 7417 pins
+    figures: utilisation 58.5%, 88,477 placed cells, wire 530,078 um
+
+Every other timing item passes: hold at SS, TT and FF in both modes (worst
+6.0 ps at FF, at an SRAM write data pin), port skew at the port registers
+(29.5 ps against 55.6 ps), setup at TT and FF, and the shift mode. The
+failing setup paths are those of place-4's multiply stage with the add in
+front of it, which the final RTL no longer has (place-7 met every endpoint
+before the tree), plus what the clock tree costs (cts-1 in
+``channel_cts.rst``). The clock slew miss is six register clock pins at the
+typical corner. ``scripts/check_slvt.py`` finds no shape on layer 97/0 in the
+GDS and no SLVT instance in the DEF.
+
+The final partition (place-7) has not been routed yet, and the ECO stage has
+not run on a routed database in a committed run.

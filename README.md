@@ -14,8 +14,8 @@ registers are in `doc/interface.rst`.
 The picture is the placed partition of run place-7: the eight state-bank SRAMs
 in four face-to-face pairs along the north edge, and the logic band below,
 coloured by unit. Both levels are placed at full size with every setup
-endpoint met at SS with ideal clocks. No level has been routed in a committed
-run yet, and the design is **not signed off**.
+endpoint met at SS with ideal clocks. The partition has been routed once, from
+an earlier netlist (run route-1), and the design is **not signed off**.
 
 ## Targets
 
@@ -23,7 +23,8 @@ run yet, and the design is **not signed off**.
 |---|---|---|---|
 | setup, `core_clk`, partition | 1,111 ps at SS with OCV | +1.5 ps WNS after placement, ideal clocks | place-7, 6265c89 (`runs/channel_place.rst`) |
 | setup, `core_clk` and `ring_clk`, top | 1,111 ps and 20 ns at SS | +73.6 ps WNS after placement, ideal clocks, partitions by their placed views | top-place-7, d5e3581 (`runs/top_place.rst`) |
-| hold, SS and FF | met | not measured on a clock tree in a committed run | |
+| hold, SS and FF | met | partition routed from the place-4 netlist: met at SS, TT and FF (worst +6.0 ps at FF); top not measured | route-1 (`runs/channel_route.rst`) |
+| DRC and LVS | no class of error beyond a stock block's | partition: sign-off's drc (258 rules) and lvs pass; top not routed | route-1 |
 | SLVT cells | 0 at every level | 0 in both netlists | `scripts/check_slvt.py` on the place-7 and top-place-7 netlists |
 | RVT share of cells | at least 30% per level | 87.5% partition, 78.0% top (netlists); 94.9% and 81.6% placed | `scripts/vt_census.py`, place-7 and top-place-7 |
 | static IR drop | 2.5% per rail | not measured | |
@@ -40,10 +41,12 @@ of its range nearest to them. `runs/synthesis.rst` explains why.
 
 ## Open items
 
-Open items are listed in `signoff/pending`. The main ones: clock trees,
-routing, GDS and the ECO stage have scripts (`make cts route finish eco`) but
-no committed run, so hold, IR drop, DRC, LVS and the routed timing are not
-measured, and `make signoff` has not run. RTL freeze is not declared, since
+Open items are listed in `signoff/pending`. The main ones: the partition's
+clock tree costs about 150 ps of setup at the SRAM write pins (run cts-1), the
+final partition netlist has not been routed (route-1 used the place-4
+netlist, and missed setup by 139 ps and clock slew at six pins), the top has
+no clock tree or routing, and static IR drop, the power workload and
+`make signoff` have not run. RTL freeze is not declared, since
 the routed runs have not yet shown the last RTL changes. The locked limits
 give cell figures (52,000 and 24,000) twice the specification's estimates; the
 lock is kept unchanged.

@@ -1,15 +1,18 @@
 Routing of the partition
 ========================
 
-route-1 (scripts of commit a20e364, partition netlist of place-4)
------------------------------------------------------------------
+route-1 (partition netlist of place-4)
+--------------------------------------
 
 The first pass through the back end was made on the placed partition of
 place-4, the netlist with ``h' = h + d`` in front of the complex multiply,
 which was the placed database at hand when the back-end scripts were
 written. The final RTL differs from it in the three changes of place-5 to
 place-7. The stages were ``make cts route finish`` with ``BUILD_ROOT`` set to
-a folder of their own and four threads::
+a folder of their own and four threads, with the clock tree and routing
+scripts of commit a20e364 and the finish script of the commit after this
+record, which adds the LVT twins of the fill cells and renames nets that share
+an instance's name::
 
     global route, repaired       slow setup WNS   -153.9 TNS  -118661.5   hold WNS     33.9 ps
     antenna violations after global route: 0
@@ -39,5 +42,6 @@ before the tree), plus what the clock tree costs (cts-1 in
 typical corner. ``scripts/check_slvt.py`` finds no shape on layer 97/0 in the
 GDS and no SLVT instance in the DEF.
 
-The final partition (place-7) has not been routed yet, and the ECO stage has
-not run on a routed database in a committed run.
+The final partition (place-7) has not been routed yet. The ECO stage was
+started on this database when the session ended, and its result is not
+recorded.

@@ -60,3 +60,8 @@ set hold_margin 15
 # access, so it keeps the most room for the detailed router.
 set route_adjustments {M2 0.5 M3 0.3 M4 0.25 M5 0.2 M6 0.2}
 set antenna_iterations 3
+
+# ECO
+# Sign-off limits clock slew to 60 ps at the typical corner. The ECO judges it at the slow corner, with
+# some room for the wires that it routes again.
+set clock_slew_limit 55

@@ -14,6 +14,8 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_m
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+# Nets that the ECO changes are estimated from placement, the rest keep their extracted parasitics.
+estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner $build/6_final_$corner.spef
 }
@@ -49,12 +51,104 @@ proc snapshot {block} {
   return [list $cells $nets]
 }
 
+# The resizer's edits reach the global router, which must be set up first. It routes no net that has wires.
 remove_fillers
+global_route
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/6_final_$corner.spef
+}
 lassign [snapshot $block] cells_before nets_before
 
+# clock slew
+# A leaf that also feeds an SRAM clock buffer carries the long branch to the pin channel, which slows its
+# registers' clock edges, so the SRAM buffer moves to the net above the leaf. Both this and the split below
+# are decided on the extracted slews before anything changes.
+proc register_loads {net} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} {
+      incr loads
+    }
+  }
+  return $loads
+}
+set moves {}
+set sram_leaves {}
+foreach inst [$block getInsts] {
+  if {![string match sram_clock_buffer_* [$inst getName]]} {
+    continue
+  }
+  set leaf [[$inst findITerm A] getNet]
+  set driver [$leaf getFirstOutput]
+  if {[register_loads $leaf] && $driver ne "NULL" && [[$driver getInst] findITerm A] ne "NULL"} {
+    lappend moves $inst [[[$driver getInst] findITerm A] getNet]
+    lappend sram_leaves [$leaf getName]
+  }
+}
+
+# Slow sinks on other leaves get a leaf of their own: a buffer next to them, fed from the net above their
+# leaf, so that they keep the arrival of their old leaf.
+set slow_sinks [dict create]
+set worst_slew 0
+foreach pin [sta::all_registers -clock_pins] {
+  set slew [get_property $pin slew_max]
+  set worst_slew [expr {max($worst_slew, $slew)}]
+  set iterm [sta::sta_to_db_pin $pin]
+  set net [$iterm getNet]
+  if {$slew <= $clock_slew_limit || [[[$iterm getInst] getMaster] isBlock] || [$net getName] in $sram_leaves} {
+    continue
+  }
+  dict lappend slow_sinks [$net getName] $iterm
+  puts $stream [format "%s at %.1f ps on %s" [get_full_name $pin] $slew [$net getName]]
+}
+puts $stream [format "worst clock slew at the slow corner before the ECO: %.1f ps" $worst_slew]
+
+foreach {inst parent} $moves {
+  set input [$inst findITerm A]
+  puts $stream "[$inst getName] moved from [[$input getNet] getName] to [$parent getName]"
+  $input disconnect
+  $input connect $parent
+}
+
+set leaf_master [[ord::get_db] findMaster [lindex $cts_buffers end]]
+set index 0
+dict for {name sinks} $slow_sinks {
+  set leaf [$block findNet $name]
+  set parent [[[[$leaf getFirstOutput] getInst] findITerm A] getNet]
+  set x 0
+  set y 0
+  foreach iterm $sinks {
+    set box [[$iterm getInst] getBBox]
+    incr x [expr {([$box xMin] + [$box xMax]) / 2 / [llength $sinks]}]
+    incr y [expr {([$box yMin] + [$box yMax]) / 2 / [llength $sinks]}]
+  }
+  set buffer [odb::dbInst_create $block $leaf_master clock_split_buffer_$index]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set split [odb::dbNet_create $block clock_split_$index]
+  $split setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $split
+  foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $split
+  }
+  puts $stream "clock_split_buffer_$index takes [llength $sinks] sinks of $name from [$parent getName]"
+  incr index
+}
+
+# Nets changed above keep their old extracted parasitics until the ECO is extracted again.
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/6_final_$corner.spef
+}
+report_slack $stream "clock slew repaired"
+
 # repair
-global_route -start_incremental
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+# The resizer cannot buffer nets that keep their detailed wires, since it builds buffer trees from global
+# routes, so setup is repaired by sizing, threshold swaps and pin swaps alone.
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering -skip_gate_cloning
 repair_timing -hold -hold_margin $hold_margin
 
 # Cells that the repair left alone are locked while the new and resized ones are legalized.
@@ -99,17 +193,29 @@ foreach name [dict keys $touched] {
     incr destroyed
   }
 }
-global_route -end_incremental -congestion_report_file $reports/6_eco_congestion.rpt
+# Only the nets without wires are routed again.
+global_route -congestion_iterations 100 -congestion_report_file $reports/6_eco_congestion.rpt -verbose
 puts $stream "ECO: [dict size $touched] nets touched, $destroyed wires removed"
 
-# routing and fill
+# routing
 detailed_route -output_drc $reports/6_eco_drc.rpt -verbose 1
 set antenna_violations [check_antennas -report_file $reports/6_eco_antenna.rpt]
 puts $stream "detailed route: [drt::detailed_route_num_drvs] DRC markers, $antenna_violations antenna violations"
 if {![design_is_routed]} {
   error "nets are left unrouted"
 }
-filler_placement $fill_cells
+
+# fill
+# Gaps beside LVT cells take LVT fill, so every fill cell's LVT twin joins the list.
+set fillers {}
+foreach cell $fill_cells {
+  lappend fillers $cell
+  set twin [regsub {_R$} $cell _L]
+  if {[[ord::get_db] findMaster $twin] ne "NULL"} {
+    lappend fillers $twin
+  }
+}
+filler_placement $fillers
 check_placement
 global_connect
 

@@ -10,8 +10,26 @@ design_settings
 set ::clock_tree_built 1
 read_sdc constraints/$level.func.sdc
 
+# Nets named like an instance get their own name, because a SPEF reader takes NAME:NODE of such a net for a
+# pin of the instance and drops the parasitics there. The scan enable tree's buffers and nets share names.
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename [$net getName]_net
+  }
+}
+
 # fill
-filler_placement $fill_cells
+# Gaps beside LVT cells take LVT fill, so every fill cell's LVT twin joins the list.
+set fillers {}
+foreach cell $fill_cells {
+  lappend fillers $cell
+  set twin [regsub {_R$} $cell _L]
+  if {[[ord::get_db] findMaster $twin] ne "NULL"} {
+    lappend fillers $twin
+  }
+}
+filler_placement $fillers
 check_placement
 global_connect
 

@@ -10,7 +10,7 @@ which was the placed database at hand when the back-end scripts were
 written. The final RTL differs from it in the three changes of place-5 to
 place-7. The stages were ``make cts route finish`` with ``BUILD_ROOT`` set to
 a folder of their own and four threads, with the clock tree and routing
-scripts of commit a20e364 and the finish script of the commit after this
+scripts of commit a20e364 and the finish script committed with this
 record, which adds the LVT twins of the fill cells and renames nets that share
 an instance's name::
 

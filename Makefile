@@ -33,6 +33,9 @@ endef
 
 stage_inputs = $(shell $(PYTHON) scripts/stage_inputs.py $(LEVEL) $(1))
 
+# a level's own stage script, where it has one, in place of the shared one
+level_script = $(firstword $(wildcard flow/$(LEVEL)/$(1).tcl) flow/scripts/$(1).tcl)
+
 # the top reads the hardened partition's views
 ifeq ($(LEVEL),echo_tracker)
 VIEWS := $(BUILD_ROOT)/echo_channel/views/echo_channel.lef $(BUILD_ROOT)/echo_channel/views/echo_channel_slow.lib \
@@ -94,25 +97,25 @@ views:
 # clock tree, with setup and hold repair at both corners
 cts: place
 	$(call stage,cts,$(BUILD)/5_cts.odb,$(BUILD)/4_place.odb.sha256 \
-	    $(call stage_inputs,flow/scripts/cts.tcl),$(OPENROAD) flow/scripts/cts.tcl)
+	    $(call stage_inputs,$(call level_script,cts)),$(OPENROAD) $(call level_script,cts))
 
 # global and detailed routing
 route: cts
 	$(call stage,route,$(BUILD)/5_route.odb,$(BUILD)/5_cts.odb.sha256 \
-	    $(call stage_inputs,flow/scripts/route.tcl),$(OPENROAD) flow/scripts/route.tcl)
+	    $(call stage_inputs,$(call level_script,route)),$(OPENROAD) $(call level_script,route))
 
 # fill, final database, DEF, netlist and SPEF, then the GDS
 GDS_STREAM = $(PYTHON_EXE) flow/scripts/stream_gds.py --platform $(PLATFORM)/platform.tcl --top $(LEVEL)
 finish: route
 	$(call stage,finish,$(BUILD)/6_final.odb,$(BUILD)/5_route.odb.sha256 \
-	    $(call stage_inputs,flow/scripts/finish.tcl),$(OPENROAD) flow/scripts/finish.tcl)
+	    $(call stage_inputs,$(call level_script,finish)),$(OPENROAD) $(call level_script,finish))
 	$(call stage,gds,$(BUILD)/6_final.gds,$(BUILD)/6_final.odb.sha256 flow/scripts/stream_gds.py $(PLATFORM)/platform.tcl.sha256,\
 	    $(GDS_STREAM) $(BUILD)/6_final.def $(BUILD)/6_final.gds)
 
 # timing ECO on the final database
 eco: finish
 	$(call stage,eco,$(BUILD)/6_eco.odb,$(BUILD)/6_final.odb.sha256 \
-	    $(call stage_inputs,flow/scripts/eco.tcl),$(OPENROAD) flow/scripts/eco.tcl)
+	    $(call stage_inputs,$(call level_script,eco)),$(OPENROAD) $(call level_script,eco))
 	$(call stage,eco_gds,$(BUILD)/6_eco.gds,$(BUILD)/6_eco.odb.sha256 flow/scripts/stream_gds.py $(PLATFORM)/platform.tcl.sha256,\
 	    $(GDS_STREAM) $(BUILD)/6_eco.def $(BUILD)/6_eco.gds)
 

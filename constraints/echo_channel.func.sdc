@@ -64,6 +64,13 @@ set_output_delay {*}$ring -min 0 [get_ports {scan_out[4]}]
 if {![info exists ::env(SIGNOFF_MODE)]} {
     set_input_delay {*}$core -max 350 [get_ports {scan_en test_mode}]
     set_input_delay {*}$core -min 0 [get_ports {scan_en test_mode}]
+
+    # The test controls change only between shift and capture, and the
+    # tester leaves a whole 10 ns shift period before the next clock edge.
+    # Their trees reach registers and clock gates of both clocks, so the
+    # flow bounds them by one shift period. This bound also replaces the
+    # crossing bound below for paths that start at them.
+    set_max_delay 10000 -from [get_ports {scan_en test_mode}]
 }
 
 # The reset pins are asynchronous and feed only the synchronizers of their

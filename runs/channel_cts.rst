@@ -39,3 +39,39 @@ SRAM clock pins and the flops. The tree is not yet acceptable: the SRAM pins'
 feed must be balanced to the register tree, and the partition's SDC should
 bound the test controls by a shift period in the flow, as the top's does.
 Routing was not run on this database.
+
+cts-2 (run r2, the final netlist from a clean build)
+----------------------------------------------------
+
+Two causes of cts-1's loss were fixed. The SRAM feeds had been chosen by
+distance alone and then moved up the tree only when late, which left one
+bank 109 ps early and three about 130 ps late. Each SRAM's feed is now
+chosen by arrival: the delay from the feed net to the SRAM's clock pin is
+measured, and the net of the ungated tree whose arrival plus that delay
+comes nearest the registers' mean is taken, within 60 um of the SRAM's
+buffer (120 or 180 um where nothing nearer comes within 30 ps). The
+partition's functional SDC now bounds ``scan_en`` and ``test_mode`` by one
+shift period in the flow, as the top's does, in place of the crossing bound
+of one core period that made them the flow's worst paths.
+
+The stages were ``make cts LEVEL=echo_channel BUILD_ROOT=build/r2
+THREADS=8`` from synthesis on, with the place stage giving WNS +1.4 ps at SS
+with ideal clocks (place-7 gave +1.5 ps from the same netlist)::
+
+    clock tree, no repair  slow setup WNS   -118.1 TNS   -13848.4   hold WNS    -87.5 ps
+    setup repaired         slow setup WNS      0.1 TNS        0.0   hold WNS    -87.5 ps
+    hold repaired          slow setup WNS      0.1 TNS        0.0   hold WNS     30.8 ps
+    legalized              slow setup WNS     -0.6 TNS       -0.7   hold WNS     29.8 ps
+    legalized              fast setup WNS    238.6 TNS        0.0   hold WNS     11.1 ps
+    [INFO RSZ-0032] Inserted 5863 hold buffers.
+
+    SRAM clock pins against the mean arrival of the core_clk registers, slow corner
+    bank      0      1      2      3      4      5      6      7
+    ps    +23.8  +24.0   +6.5   +5.2   -2.2   -1.1   +2.6   +1.9   (cts-1: -109 to +131)
+
+Port registers (``5_cts_clock.rpt``) lie within -22 to +59 ps of the mean at
+SS on ``core_clk`` (``stat_data[13]`` the latest) and -19 to +9 ps on
+``ring_clk``. The +59 ps register is above the skew that sign-off allows at
+the port registers, so it is a target for the ECO stage. The latency report's
+375 ps of skew mixes the fast corner's earliest arrival with the slow
+corner's latest and is not a skew at one corner.

@@ -50,7 +50,7 @@ set scan_chains {
 set cts_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 set cts_root_buffer BUFx16f_ASAP7_75t_R
 set sram_clock_buffer BUFx16f_ASAP7_75t_R
-set sram_feed_reach 40
+set sram_feed_reach 60
 set clock_min_routing_layer M4
 set setup_margin 0
 set hold_margin 15

@@ -136,11 +136,10 @@ foreach clock {core_clk ring_clk} {
 }
 
 # SRAM clock pins on the register tree
-# Each SRAM gets its own buffer in the band below its pin channel, fed from the register tree's leaf nearest
-# that spot. The clock pin sits 84 um up the channel, and that run makes the SRAM late, so the buffer's input
-# then moves up the tree one level at a time for as long as that brings the SRAM nearer the registers' mean
-# arrival. It moves only to drivers within reach of the buffer, because a long branch from high up the tree
-# would slow every register below that net.
+# Each SRAM gets its own buffer in the band below its pin channel, first fed from the register tree's leaf
+# nearest that spot. The clock pin sits 84 um up the channel, and that run makes the SRAM late against the
+# registers, so the feed is then chosen by arrival (below). It is taken only from drivers within reach of
+# the buffer, because a long branch would slow every register on that net.
 
 proc tree_nets {net existing} {
   set found {}
@@ -169,29 +168,6 @@ proc has_register_load {net} {
     }
   }
   return 0
-}
-
-# The net that drives this net's tree buffer, or NULL at the tree's root.
-proc parent_net {net existing buffer reach} {
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} {
-    return NULL
-  }
-  set inst [$driver getInst]
-  if {[dict exists $existing [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} {
-    return NULL
-  }
-  set parent [[$inst findITerm A] getNet]
-  set upper [$parent getFirstOutput]
-  if {$upper eq "NULL"} {
-    return NULL
-  }
-  set from [[$upper getInst] getBBox]
-  set to [$buffer getBBox]
-  if {abs([$from xMin] - [$to xMin]) + abs([$from yMin] - [$to yMin]) > $reach} {
-    return NULL
-  }
-  return $parent
 }
 
 proc sram_lateness {pin mean} {
@@ -240,43 +216,110 @@ foreach entry $sram_clocks {
   if {[llength $pin] != 1} {
     error "found no single clock pin of [$sram getName]"
   }
-  lappend sram_feeds [list $buffer $pin $best {}]
+  lappend sram_feeds [list $buffer $pin $best $root]
   incr index
 }
 
-for {set round 0} {$round < 12} {incr round} {
+# Each SRAM then takes the tree net whose arrival, plus the delay from that net to the SRAM's clock pin,
+# comes nearest the registers' mean arrival. The delay from the net to the pin is measured on the current
+# feed and taken as the same from any other net within reach; each round measures again, and every SRAM
+# keeps the feed that measured nearest the mean. Where no net within reach comes within 30 ps of the mean,
+# the search goes out to twice and three times the reach. Candidates are the nets of the ungated tree only, so that
+# no SRAM ends up behind a clock gate, and never another SRAM's feed, whose long run to its pin would get
+# slower with the extra load.
+proc net_arrival {net} {
+  sta::worst_slack_cmd max
+  set driver [$net getFirstOutput]
+  set pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+  set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {![dict exists $arrival core_clk slow]} {
+    return ""
+  }
+  return [expr {[dict get $arrival core_clk slow] * 1e12}]
+}
+
+proc feed_candidates {root existing buffer reach} {
+  set found {}
+  set to [$buffer getBBox]
+  foreach net [tree_nets $root $existing] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]] ||
+        [string match sram_clock_* [$net getName]]} {
+      continue
+    }
+    set from [[$driver getInst] getBBox]
+    if {abs([$from xMin] - [$to xMin]) + abs([$from yMin] - [$to yMin]) <= $reach} {
+      lappend found $net
+    }
+  }
+  return $found
+}
+
+set reach [expr {round($sram_feed_reach * $dbu)}]
+set best_feeds [dict create]
+for {set round 0} {$round < 4} {incr round} {
   estimate_parasitics -placement
+  sta::worst_slack_cmd max
   set mean [mean_clock_arrival core_clk slow]
-  set moved 0
   set next {}
+  set changes {}
   foreach feed $sram_feeds {
-    lassign $feed buffer pin net previous
-    if {$previous eq "done"} {
-      lappend next $feed
-      continue
-    }
+    lassign $feed buffer pin net root
     set late [sram_lateness $pin $mean]
-    if {[llength $previous] == 2 && abs($late) >= abs([lindex $previous 1])} {
-      [$buffer findITerm A] disconnect
-      [$buffer findITerm A] connect [lindex $previous 0]
-      lappend next [list $buffer $pin [lindex $previous 0] done]
-      continue
+    set name [$buffer getName]
+    if {![dict exists $best_feeds $name] || abs($late) < abs([lindex [dict get $best_feeds $name] 1])} {
+      dict set best_feeds $name [list $net $late]
     }
-    set parent [parent_net $net $existing $buffer [expr {round($sram_feed_reach * $dbu)}]]
-    if {$late <= 0 || $parent eq "NULL"} {
-      lappend next [list $buffer $pin $net done]
-      continue
+    puts [format "round %d: %s fed from %s, %+.1f ps from the mean" $round $name [$net getName] $late]
+    set offset [expr {$late + $mean - [net_arrival $net]}]
+    set choice $net
+    set choice_off [expr {abs($late)}]
+    foreach factor {1 2 3} {
+      foreach candidate [feed_candidates $root $existing $buffer [expr {$factor * $reach}]] {
+        set arrival [net_arrival $candidate]
+        if {$arrival eq ""} {
+          continue
+        }
+        set predicted [expr {$arrival + $offset - $mean}]
+        if {abs($predicted) < $choice_off - 5.0} {
+          set choice $candidate
+          set choice_off [expr {abs($predicted)}]
+        }
+      }
+      if {$choice_off < 30.0} {
+        break
+      }
     }
-    [$buffer findITerm A] disconnect
-    [$buffer findITerm A] connect $parent
-    lappend next [list $buffer $pin $parent [list $net $late]]
-    incr moved
+    if {$choice ne $net} {
+      lappend changes $buffer $choice
+    }
+    lappend next [list $buffer $pin $choice $root]
   }
   set sram_feeds $next
-  if {!$moved} {
+  if {![llength $changes]} {
     break
   }
+  foreach {buffer choice} $changes {
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $choice
+  }
 }
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+set mean [mean_clock_arrival core_clk slow]
+set next {}
+foreach feed $sram_feeds {
+  lassign $feed buffer pin net root
+  set late [sram_lateness $pin $mean]
+  lassign [dict get $best_feeds [$buffer getName]] best_net best_late
+  if {abs($best_late) < abs($late) && $best_net ne $net} {
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $best_net
+    set net $best_net
+  }
+  lappend next [list $buffer $pin $net $root]
+}
+set sram_feeds $next
 
 # The run up the channel is wide M5, which keeps the clock pin's slew within the sign-off limit.
 create_ndr -name sram_clock -width {M5 0.12} -spacing {M5 0.072}

@@ -61,9 +61,10 @@ foreach corner {slow fast} {
 lassign [snapshot $block] cells_before nets_before
 
 # clock slew
-# A leaf that also feeds an SRAM clock buffer carries the long branch to the pin channel, which slows its
-# registers' clock edges, so the SRAM buffer moves to the net above the leaf. Both this and the split below
-# are decided on the extracted slews before anything changes.
+# Loads that slow a leaf's clock edges move to a leaf of their own: a buffer fed from the net above the old
+# leaf, so that they keep about the old arrival. These are the SRAM clock buffers, whose long branches to the
+# pin channels load the leaves they hang on, and registers whose edge is slower than the limit. Both are
+# decided on the extracted slews before anything changes. A leaf whose every register is slow stays.
 proc register_loads {net} {
   set loads 0
   foreach iterm [$net getITerms] {
@@ -73,22 +74,33 @@ proc register_loads {net} {
   }
   return $loads
 }
-set moves {}
-set sram_leaves {}
-foreach inst [$block getInsts] {
-  if {![string match sram_clock_buffer_* [$inst getName]]} {
-    continue
+
+proc split_leaf {block leaf loads master x y index} {
+  set parent [[[[$leaf getFirstOutput] getInst] findITerm A] getNet]
+  set buffer [odb::dbInst_create $block $master clock_split_buffer_$index]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set split [odb::dbNet_create $block clock_split_$index]
+  $split setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $split
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $split
   }
-  set leaf [[$inst findITerm A] getNet]
-  set driver [$leaf getFirstOutput]
-  if {[register_loads $leaf] && $driver ne "NULL" && [[$driver getInst] findITerm A] ne "NULL"} {
-    lappend moves $inst [[[$driver getInst] findITerm A] getNet]
-    lappend sram_leaves [$leaf getName]
+  return "clock_split_buffer_$index takes [llength $loads] loads of [$leaf getName] from [$parent getName]"
+}
+
+set sram_loads [dict create]
+foreach inst [$block getInsts] {
+  if {[string match sram_clock_buffer_* [$inst getName]]} {
+    set leaf [[$inst findITerm A] getNet]
+    if {[register_loads $leaf]} {
+      dict lappend sram_loads [$leaf getName] [$inst findITerm A]
+    }
   }
 }
 
-# Slow sinks on other leaves get a leaf of their own: a buffer next to them, fed from the net above their
-# leaf, so that they keep the arrival of their old leaf.
 set slow_sinks [dict create]
 set worst_slew 0
 foreach pin [sta::all_registers -clock_pins] {
@@ -96,7 +108,7 @@ foreach pin [sta::all_registers -clock_pins] {
   set worst_slew [expr {max($worst_slew, $slew)}]
   set iterm [sta::sta_to_db_pin $pin]
   set net [$iterm getNet]
-  if {$slew <= $clock_slew_limit || [[[$iterm getInst] getMaster] isBlock] || [$net getName] in $sram_leaves} {
+  if {$slew <= $clock_slew_limit || [[[$iterm getInst] getMaster] isBlock] || [dict exists $sram_loads [$net getName]]} {
     continue
   }
   dict lappend slow_sinks [$net getName] $iterm
@@ -104,18 +116,21 @@ foreach pin [sta::all_registers -clock_pins] {
 }
 puts $stream [format "worst clock slew at the slow corner before the ECO: %.1f ps" $worst_slew]
 
-foreach {inst parent} $moves {
-  set input [$inst findITerm A]
-  puts $stream "[$inst getName] moved from [[$input getNet] getName] to [$parent getName]"
-  $input disconnect
-  $input connect $parent
-}
-
-set leaf_master [[ord::get_db] findMaster [lindex $cts_buffers end]]
 set index 0
+set sram_master [[ord::get_db] findMaster $cts_root_buffer]
+dict for {name loads} $sram_loads {
+  set leaf [$block findNet $name]
+  lassign [[[$leaf getFirstOutput] getInst] getLocation] x y
+  puts $stream [split_leaf $block $leaf $loads $sram_master $x $y $index]
+  incr index
+}
+set leaf_master [[ord::get_db] findMaster [lindex $cts_buffers end]]
 dict for {name sinks} $slow_sinks {
   set leaf [$block findNet $name]
-  set parent [[[[$leaf getFirstOutput] getInst] findITerm A] getNet]
+  if {[llength $sinks] >= [register_loads $leaf]} {
+    puts $stream "$name left as it is: every register on it is slow"
+    continue
+  }
   set x 0
   set y 0
   foreach iterm $sinks {
@@ -123,18 +138,7 @@ dict for {name sinks} $slow_sinks {
     incr x [expr {([$box xMin] + [$box xMax]) / 2 / [llength $sinks]}]
     incr y [expr {([$box yMin] + [$box yMax]) / 2 / [llength $sinks]}]
   }
-  set buffer [odb::dbInst_create $block $leaf_master clock_split_buffer_$index]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  set split [odb::dbNet_create $block clock_split_$index]
-  $split setSigType CLOCK
-  [$buffer findITerm A] connect $parent
-  [$buffer findITerm Y] connect $split
-  foreach iterm $sinks {
-    $iterm disconnect
-    $iterm connect $split
-  }
-  puts $stream "clock_split_buffer_$index takes [llength $sinks] sinks of $name from [$parent getName]"
+  puts $stream [split_leaf $block $leaf $sinks $leaf_master $x $y $index]
   incr index
 }
 
@@ -147,8 +151,10 @@ report_slack $stream "clock slew repaired"
 
 # repair
 # The resizer cannot buffer nets that keep their detailed wires, since it builds buffer trees from global
-# routes, so setup is repaired by sizing, threshold swaps and pin swaps alone.
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering -skip_gate_cloning
+# routes, so setup is repaired by sizing, threshold swaps and pin swaps alone. Buffers stay too: without
+# new ones, taking one out left its driver over the slew limit.
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering -skip_gate_cloning \
+  -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin
 
 # Cells that the repair left alone are locked while the new and resized ones are legalized.

@@ -25,6 +25,9 @@ foreach lib [set libs_$view] {
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 set_wire_rc -clock -layer M5
 
+# With a clock tree in the database, the model carries its insertion delay.
+set ::clock_tree_built [expr {[llength [get_cells -quiet clkbuf_*]] > 0}]
+
 # The SDC leaves out its driving cell here, which would otherwise be counted into every arc of the model.
 set ::env(WRITE_VIEWS) 1
 read_sdc constraints/$level.func.sdc

@@ -29,10 +29,11 @@ of w x h, and with wh = 39,030 um\ :sup:`2` that gives h = 195.3 and
 w = 199.8, which the SRAM row meets with a 16.5 um channel. A square
 partition of the same area would make the die about 1.2 : 1.
 
-The floorplan stage takes the height from the synthesized area at 53%,
-rounded to the 2.16 um grid on which rows (0.27 um) and M4 tracks (0.048 um)
-coincide, so the outline follows the RTL until RTL freeze, when the height is
-fixed.
+The height was derived from the synthesized area at 53%, rounded to the
+2.16 um grid on which rows (0.27 um) and M4 tracks (0.048 um) coincide, and
+fixed at RTL freeze at 194.400 um. The floorplan stage reports the starting
+utilization that the netlist gives in it, and the floorplan check holds it to
+53%.
 
 ========================================  ==========================
 item                                      size (um)

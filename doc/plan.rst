@@ -548,6 +548,27 @@ partition has four ``core_clk`` chains and one ``ring_clk`` chain on
 then two top ``core_clk`` chains (30, 31) and one top ``ring_clk`` chain (32).
 Shift runs at 100 MHz on both clocks.
 
+RTL freeze
+----------
+
+The RTL is frozen at the state of the partition's place-7 run (commit
+6265c89). The last changes came from placed timing: the state word holds the
+predicted coefficient, the sequencer ends a group run by an index range, and
+the scale read takes a one-hot group select. The clock tree and routing of
+the same netlist (run r2) left setup 22 ps short in single multiplier stages
+and hold 5 ps short at one SRAM write pin, which are matters for the back
+end, so no further RTL change was called for. From now on an RTL change needs a reason from a report, a review or a
+failing test, and the run record that gives it.
+
+The outlines are fixed with the freeze. The partition's synthesized cells and
+SRAMs take 20,698 um\ :sup:`2`, which at the starting utilization of 53% and
+the SRAM row's width of 199.800 um gives a core height of 194.400 um (720
+rows), so the partition is 201.960 x 196.560 um and the die 679.914 x
+423.360 um (1.61 : 1). The derivations are in Partition outline and Outline
+below. The floorplan scripts now take these sizes as settings, and the
+floorplan stage reports the starting utilization that the netlist gives in
+them.
+
 .. include:: floorplan.rst
 
 .. include:: floorplan_top.rst

@@ -1,6 +1,39 @@
 Routing of the partition
 ========================
 
+route-2 (run r2, the final netlist)
+-----------------------------------
+
+The final netlist was taken from synthesis through ``make route
+LEVEL=echo_channel BUILD_ROOT=build/r2 THREADS=8``, on the clock tree of
+cts-2 (``channel_cts.rst``). Global routing left no overflow (M2 40.7%, M3
+37.3%, M4 24.1% used), and detailed routing took 57 minutes on eight threads
+in five iterations (22,781 markers after the first, then 4,262, 3,581, 1 and
+0)::
+
+    global route, repaired       slow setup WNS    -45.2 TNS  -13899.7   hold WNS   34.1 ps
+    detailed route: 0 DRC markers, 0 antenna violations
+    detailed route, extracted    slow setup WNS    -22.4 TNS    -883.8   hold WNS   27.8 ps
+    detailed route, extracted    fast setup WNS    241.2 TNS       0.0   hold WNS   -5.1 ps
+
+=====================================  ========  ========
+slow corner, extracted                 route-1   route-2
+=====================================  ========  ========
+setup WNS (ps)                         -139.4    -22.4
+setup TNS (ps)                         -49,142   -884
+fast corner hold WNS (ps)              +6.0      -5.1
+detailed-route markers                 0         0
+=====================================  ========  ========
+
+The worst setup paths are multiplier stages that met timing at placement
+with ideal clocks and now lose to the tree's skew and the wires: the partial
+products into the power sums of ``u_statistics`` (-22.4 ps) and the gain
+multiplies of ``u_update`` into ``sum_c14`` (-19.4 ps). They call for no RTL
+change, since each is one stage of a pipelined multiply with a few ps to
+find by sizing. The hold miss is an SRAM write data pin of bank 3 at the fast
+corner.
+
+
 route-1 (partition netlist of place-4)
 --------------------------------------
 

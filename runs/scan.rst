@@ -60,3 +60,19 @@ Tree buffers that the placement script builds for ``scan_en`` and the resets
 had the same names as their nets, which made the written netlist illegal.
 They now get distinct names. The simulation renamed them in its own copy
 until then.
+
+Routed partition (run r2)
+-------------------------
+
+``python3 scripts/scan_shift.py echo_channel --odb build/r2/echo_channel/6_final.odb``
+on the final database of run r2, with its hold buffers and clock tree::
+
+    chain  clock      flops measured  inverts  result
+        0  core_clk    1775     1775  yes      PASS
+        1  core_clk    1777     1777  yes      PASS
+        2  core_clk    1775     1775  yes      PASS
+        3  core_clk    1779     1779  yes      PASS
+        4  ring_clk     341      341  yes      PASS
+    scan shift: PASS, 5 of 5 chains shift their pattern after their length, inverted where the length is odd
+
+The routed top has not been simulated.

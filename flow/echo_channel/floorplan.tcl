@@ -31,7 +31,6 @@ foreach lib [[ord::get_db] getLibs] {
 set sram_width [expr {double([[[ord::get_db] findMaster $sram_master] getWidth]) / $dbu}]
 set core_width [expr {4 * (2 * $sram_width + $sram_pin_channel)}]
 set core_width [expr {ceil($core_width / $site_width - 1e-6) * $site_width}]
-set core_height [expr {round($design_area / $starting_utilization / $core_width / $outline_grid) * $outline_grid}]
 set core_x [expr {$core_margin_sites * $site_width}]
 set core_y [expr {$core_margin_rows * $row_height}]
 set die_width [expr {$core_width + 2 * $core_x}]

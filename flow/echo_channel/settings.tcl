@@ -2,10 +2,9 @@
 
 # floorplan, um
 # Four SRAM pairs of 16.72 + 16.5 + 16.72 um set the core's width, which keeps the die near 1.6 : 1. The
-# height gives the starting utilization for the synthesized area, on the 2.16 um grid of rows and M4 tracks,
-# until the outline is fixed at RTL freeze.
-set starting_utilization 0.53
-set outline_grid 2.16
+# core height was fixed at RTL freeze, from the synthesized area at 53% on the 2.16 um grid of rows and M4
+# tracks.
+set core_height 194.400
 set core_margin_sites 20
 set core_margin_rows 4
 set tap_distance 25

@@ -9,24 +9,30 @@ partitions under the `echo_tracker` top, on ASAP7 with RVT and LVT cells only
 (no SLVT), at 900 MHz. The specification is `doc/plan.rst`, the ports and
 registers are in `doc/interface.rst`.
 
-![placed echo_channel](runs/echo_channel_place.png)
+![routed echo_channel](runs/echo_channel_route.png)
 
-The picture is the placed partition of run place-7: the eight state-bank SRAMs
-in four face-to-face pairs along the north edge, and the logic band below,
-coloured by unit. Both levels are placed at full size with every setup
-endpoint met at SS with ideal clocks. The partition has been routed once, from
-an earlier netlist (run route-1), and the design is **not signed off**.
+The picture is the routed partition of run r2: the eight state-bank SRAMs in
+four face-to-face pairs along the north edge, and the logic band below,
+coloured by unit, under the power straps. The partition's final netlist is
+routed with no DRC marker and streamed to GDS, and misses setup by 22 ps at
+SS. The top is placed, and its first clock tree and routing are in
+`runs/top_route.rst`. The design is **not signed off**.
+
+The RTL is frozen (see RTL freeze in `doc/plan.rst`), with the partition
+outline fixed at 201.960 x 196.560 um and the die at 679.914 x 423.360 um.
+After the freeze an RTL change needs a reason from a report, a review or a
+failing test.
 
 ## Targets
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| setup, `core_clk`, partition | 1,111 ps at SS with OCV | +1.5 ps WNS after placement, ideal clocks | place-7, 6265c89 (`runs/channel_place.rst`) |
+| setup, `core_clk`, partition | 1,111 ps at SS with OCV | -22.4 ps WNS routed and extracted, 152 of 16,020 endpoints (sign-off's slack) | r2, 002759c (`runs/channel_route.rst`) |
 | setup, `core_clk` and `ring_clk`, top | 1,111 ps and 20 ns at SS | +73.6 ps WNS after placement, ideal clocks, partitions by their placed views | top-place-7, d5e3581 (`runs/top_place.rst`) |
-| hold, SS and FF | met | partition routed from the place-4 netlist: met at SS, TT and FF (worst +6.0 ps at FF); top not measured | route-1 (`runs/channel_route.rst`) |
-| DRC and LVS | no class of error beyond a stock block's | partition: sign-off's drc (258 rules) and lvs pass; top not routed | route-1 |
-| SLVT cells | 0 at every level | 0 in both netlists | `scripts/check_slvt.py` on the place-7 and top-place-7 netlists |
-| RVT share of cells | at least 30% per level | 87.5% partition, 78.0% top (netlists); 94.9% and 81.6% placed | `scripts/vt_census.py`, place-7 and top-place-7 |
+| hold, SS and FF | met | partition: met at SS and TT, -5.1 ps at FF at two SRAM write data pins (sign-off's slack) | r2 |
+| DRC and LVS | no class of error beyond a stock block's | partition: 0 detailed-route markers, sign-off's lvs passes, drc see `runs/channel_route.rst` | r2 |
+| SLVT cells | 0 at every level | 0 in the partition's netlist, DEF and GDS (no shape on 97/0), 0 in the top's netlist | `scripts/check_slvt.py`, r2 and top-place-7 |
+| RVT share of cells | at least 30% per level | 94.8% in the routed partition, 87.5% in its netlist; top 78.0% netlist, 81.6% placed | `scripts/vt_census.py`, r2 and top-place-7 |
 | static IR drop | 2.5% per rail | not measured | |
 | cancel latency | 12 cycles | 11 | bench on RTL, `bench_cancel_latency_cycles` |
 | noise loop | 16 cycles | 15 (visibility at D >= 15) | bench run `noise_loop` on RTL |
@@ -41,15 +47,16 @@ of its range nearest to them. `runs/synthesis.rst` explains why.
 
 ## Open items
 
-Open items are listed in `signoff/pending`. The main ones: the partition's
-clock tree costs about 150 ps of setup at the SRAM write pins (run cts-1), the
-final partition netlist has not been routed (route-1 used the place-4
-netlist, and missed setup by 139 ps and clock slew at six pins), the top has
-no clock tree or routing, and static IR drop, the power workload and
-`make signoff` have not run. RTL freeze is not declared, since
-the routed runs have not yet shown the last RTL changes. The locked limits
-give cell figures (52,000 and 24,000) twice the specification's estimates; the
-lock is kept unchanged.
+Open items are listed in `signoff/pending`. The main ones: the routed
+partition (run r2) misses setup by 22.4 ps at SS in single multiplier stages,
+hold by 5.1 ps at FF at two SRAM write pins, the clock slew limit at one
+register clock pin at TT (84.7 ps) and the data slew limit by 0.7 ps at six
+pins, and the ECO stage that is meant to take these has not run on it. The
+top's routing is a first pass with large misses (`runs/top_route.rst`), and
+flat timing with parasitics, the scan shift simulation of the routed top and
+a full `make signoff` have not run. The locked limits give cell figures
+(52,000 and 24,000) twice the specification's estimates; the lock is kept
+unchanged.
 
 ## Tools
 

@@ -33,6 +33,31 @@ change, since each is one stage of a pipelined multiply with a few ps to
 find by sizing. The hold miss is an SRAM write data pin of bank 3 at the fast
 corner.
 
+Sign-off's trial on the final database and GDS (``signoff run
+signoff/echo_channel.toml --only size,equiv,rtl,structure,crossings,placement,
+macros,grid,routing,antenna,drc,lvs,corners,parasitics,slack,clocks,
+electrical,sdc,constrained,exceptions,levels -D build=build/r2 -j 6``)::
+
+    PASS  size, structure, placement, grid, macros, equiv, parasitics, corners, lvs,
+          constrained, exceptions, sdc, routing
+    N/A   antenna     the kit has no antenna rules
+    FAIL  crossings   2 reset-level crossings unlisted, one stale shift entry
+    FAIL  slack       setup/func/SS -0.022 ns, 152 of 16020 endpoints;
+                      hold/func/FF and hold/shift/FF -0.005 ns at 2 SRAM write data pins
+    FAIL  clocks      slew/func/TT and slew/shift/TT 84.7 ps (at most 60) at 1 of 7447 pins
+    FAIL  electrical  slew/func/SS and slew/shift/SS 0.3207 ns (at most 0.32) at 6 pins
+    FAIL  rtl         146 of 7608 registers' next states differ from the RTL
+    PASS  drc         3 of 3 items (936 s)
+    N/A   levels      no macro is a hardened block
+
+The crossings miss was in the configuration: each domain's synchronized
+reset is read by the other domain through a two-stage synchronizer, and had
+no entry, while the shift-mode entry for the reset pins matched nothing,
+since the shift SDC times those pins against their clocks. With the entry
+added and the stale one removed, ``--only crossings`` passes (8 of 8). The
+other misses are listed in ``signoff/pending``. The ECO stage has not run on
+this database.
+
 
 route-1 (partition netlist of place-4)
 --------------------------------------

@@ -1,0 +1,142 @@
+Static IR drop
+==============
+
+The specification allows 2.5% of static drop per rail. The levels' drops
+add, so we share it out: a partition may lose 0.5% from its M6 power pins
+to its cells, and the top 2.0% from the SoC's supply bumps to its own cells
+and the partitions' pins. Both figures come from the sign-off command's
+``ir`` check. It is static, at the typical corner (0.7 V), and uses the power
+of the bench's ``workload`` run, simulated on the final netlist with the
+extracted parasitics.
+
+Feed points
+-----------
+
+Left to itself, the check feeds a block over the whole length of its pins on
+their highest layer. For the partition that holds every M6 pin strap at the
+supply, although the top reaches those straps only through the V6 cuts
+under its own M7 straps, one cut array per rail every 10.8 um along each
+strap. For the top it would hold every M9 strap, where the SoC feeds only
+the strap points under its bumps. Each level therefore names its feed points
+in a file that ``scripts/ir_sources.py`` generates from the placed top
+(``build/echo_tracker/4_place.odb``), and that the sign-off configuration
+includes.
+
+==========================================  ==============================  ============  ============
+file                                        feed points                     VDD           VSS
+==========================================  ==============================  ============  ============
+``signoff/echo_channel.sources.toml``       V6 cut arrays over              648 points    684 points
+                                            ``u_channel0``, in the
+                                            partition's frame
+``signoff/echo_tracker.sources.toml``       M9 strap points under the       230 pads,     229 pads,
+                                            supply pads                     3,320 points  3,480 points
+==========================================  ==============================  ============  ============
+
+The bump pattern is an assumption that the integration notes state. Each
+rail has 16 um pads on a 50 um grid, and the two rails interleave as a
+checkerboard on a 25 um lattice centred on the die, so every VDD pad has VSS
+pads as its nearest neighbours, 35 um away. A pad feeds each M9 strap of its
+own rail whose centre line it covers (one or two, since the straps of a rail
+are 10.8 um apart), over its whole 16 um length. The check turns each point
+into a square as wide as the strap, so the points are spaced one strap
+width (1.6 um) apart, ten per strap and pad.
+
+The three partition columns sit at different offsets to the top's M7 pitch
+(the columns are 213.936 um apart, 8.736 um more than a whole number of
+pitches), so each column sees its own cut pattern. We ran all three on the
+route-1 database and kept the west column's, which gave the largest drop on
+both rails. The mirrored south row has the same cuts as the north row of its
+column.
+
+Power
+-----
+
+The power is taken over the full-rate stretch of the workload run, from 700
+to 34,700 ns, in which all six channels take a bin every 4 cycles. The idle
+set-up before it and the status reads after it would lower the figure by
+about 3%.
+
+The locked limits give each SRAM 3.5 mW, the accessed bank's figure, for all
+eight banks. Sign-off adds that figure to what the SRAM's own Liberty gives
+for the workload (2.56 mW, nearly all of it internal power, alike in every
+bank), so each SRAM counts at 6.06 mW, and the eight banks at 48.5 mW of
+the partition's 60.3 mW. The drops below are therefore above what the
+specification's SRAM figures would give. They are estimates all the same,
+because the SRAM model is an abstract with a typical view only.
+
+Partition
+---------
+
+ir-1 to ir-3 were made on the route-1 database (``build/route``, the
+place-4 netlist on the final floorplan and grid), ir-4 on the final
+partition of run r2 (``build/r2``). Every run used
+``signoff run signoff/echo_channel.toml --only ... -D build=... -j 4`` with
+the configuration of this record, or for ir-1 and ir-2 a scratch
+configuration that included it with other feed points. The out folders are
+``build/signoff/ir-channel``, ``ir-channel-col0``, ``-col2``, ``-col4``,
+``ir-channel-route1`` and ``ir-channel-final``.
+
+=====  ========  ========================  ======  ==========  ==========  =================================
+run    database  feed points               power   VDD drop    VSS drop    worst instance
+                                           (mW)
+=====  ========  ========================  ======  ==========  ==========  =================================
+ir-1   route-1   all M6 pins (default),    58.69   0.229%      0.206%      ``sram_clock_buffer_4``, both
+                 whole run                         (1.60 mV)   (1.44 mV)   rails
+ir-2   route-1   V6 cuts of the west       58.69   0.316%      0.281%      SRAM banks 0 (VDD) and 1 (VSS)
+                 column, whole run                 (2.21 mV)   (1.96 mV)
+ir-2   route-1   middle column             58.69   0.249%      0.247%      ``sram_clock_buffer_4`` (VDD),
+                                                   (1.74 mV)   (1.73 mV)   bank 7 (VSS)
+ir-2   route-1   east column               58.69   0.270%      0.271%      banks 1 (VDD) and 7 (VSS)
+                                                   (1.89 mV)   (1.90 mV)
+ir-3   route-1   west column, window       60.58   0.316%      0.281%      banks 0 (VDD) and 1 (VSS)
+                                                   (2.21 mV)   (1.97 mV)
+ir-4   r2 final  west column, window       60.26   0.316%      0.281%      banks 0 (VDD) and 1 (VSS)
+                                                   (2.21 mV)   (1.96 mV)
+=====  ========  ========================  ======  ==========  ==========  =================================
+
+The final partition passes its 0.5% on both rails with about a third of the
+share left. From ir-4 (``--only power,ir,lvs``)::
+
+    PASS  power        4 of 4 items passed, 493 s
+            pass annotated: 100 % (at least 95), of 293823 pins
+            pass total: 60.26 mW on the run test=workload, mode func, corner TT
+    PASS  ir           2 of 2 items passed, 778 s
+            pass drop/VDD: 0.31643 % (at most 0.5), 2.21 mV at u_state_bank.g_bank[0].u_sram.u_ram (9.44, 153.36)
+            pass drop/VSS: 0.28057 % (at most 0.5), 1.96 mV at u_state_bank.g_bank[1].u_sram.u_ram (42.66, 153.36)
+            note: static, with ideal supplies: VDD at the 648 points of power.sources; VSS at the 684 points of power.sources
+    figures: power_mw=60.255 ... macro_power_mw=48.466 ... ir_drop_pct=0.31643 ir_drop_mv=2.215
+
+The worst spots are the SRAMs, as the plan expected. Every bank reads
+between 1.67 and 2.21 mV on VDD. A bank is 16.72 um wide against the 10.8 um
+pitch of the cuts, so it lies under one or two cut columns of each rail,
+depending on the partition's column. In the west column bank 0 (x from 1.08
+to 17.8 um) has a single VDD cut column, at 9.456 um. The worst logic cell
+is ``sram_clock_buffer_4``, a BUFx16f that drives SRAM clocks just south of
+the bank row, at 1.90 mV. The average drop is 0.22 mV on either rail.
+Feeding at the cuts rather than over the whole pins adds 0.6 mV at the worst
+spot (ir-1 against ir-2), which is the M6 straps' own resistance between
+cuts.
+
+Top
+---
+
+The top has not been analysed. The check needs the routed top, whose
+parasitics it extracts and whose final netlist it simulates, and the placed
+top cannot stand in. On ``build/echo_tracker/4_place.odb`` the run stops
+before power (out folder ``build/signoff/ir-top-placed``)::
+
+    ERROR ir           0 of 1 items passed, 7 s
+            error run: yosys exited with 1: .../layout/final.v:25050: ERROR: Cannot add cell
+            `\_14198__tree0_0273' because a signal with the same name was already created at .../layout/final.v:16840.7-16840.25!
+
+The finish stage renames such nets, and extraction would find no routed net
+on a placed database anyway. The top also counts each partition at the power
+of the partition's own sign-off run on the same GDS, and only a run with
+``drc`` or ``lvs`` records the GDS. ir-4 is such a run for the r2 GDS.
+
+What was not checked
+--------------------
+
+Current density is not judged, because ASAP7's technology LEF gives no
+limits. The analysis is static, at the typical corner, without glitch power
+and with ideal supplies at the feed points. The bump pattern is assumed.

@@ -81,8 +81,10 @@ if {![info exists ::env(SIGNOFF_MODE)]} {
 
 # The reset pins are asynchronous and feed only the synchronizers of their
 # own domain. They count from the clock edge and are bounded by one core period.
-set_input_delay {*}$core 0 [get_ports core_rst_n]
-set_input_delay {*}$ring 0 [get_ports ring_rst_n]
+# Their input delay takes no reference pin, because the bound ignores clock
+# latency and a reference pin would add the tree's insertion delay to it.
+set_input_delay -clock core_clk 0 [get_ports core_rst_n]
+set_input_delay -clock ring_clk 0 [get_ports ring_rst_n]
 set_max_delay 1111 -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
 

@@ -5,7 +5,7 @@ One row per run that decided something. Slack is setup at the slow corner
 (SS, 0.63 V, 100 C) with 5% OCV and 30 ps of uncertainty, ideal clocks, from
 the run's own report. Hold is at the fast corner. Overflow is the global
 placer's final density overflow for the partition, and the global route's
-overflow where a row says so. No level has been routed yet. Area is the placed
+overflow where a row says so. Routed rows give extracted slack. Area is the placed
 standard-cell and macro area, with its share of the core.
 
 .. list-table::
@@ -191,6 +191,36 @@ standard-cell and macro area, with its share of the core.
      - 0
      - 0
      - 22,657 (58.5%)
+   * - cts-2 (r2)
+     - 002759c
+     - echo_channel
+     - clock tree, setup and hold repair
+     - -0.6
+     - -0.0007
+     - +11.1
+     - not routed
+     - not routed
+     - 22,399 (58%)
+   * - route-2 (r2)
+     - 002759c
+     - echo_channel
+     - final, GDS
+     - -22.4
+     - -0.9
+     - -5.1
+     - 0
+     - 0
+     - 22,428 (58%)
+   * - top-cts-1
+     - not committed before the run
+     - echo_tracker
+     - clock tree (trunk), global route with repair
+     - -467.9 (global route)
+     - -10.4
+     - +1.8 (global route)
+     - 0 (global route)
+     - routing not finished
+     - not recorded
 
 Records
 -------
@@ -205,5 +235,7 @@ Records
 * ``scan.rst``: scan stitching and the shift simulation.
 * ``reset_xcheck.rst``: the four-state reset check.
 * ``flat_timing.rst``: flat timing of the die.
-* ``channel_cts.rst``: the partition's first clock tree.
-* ``channel_route.rst``: the first routed partition, with sign-off's layout checks.
+* ``channel_cts.rst``: the partition's clock trees.
+* ``channel_route.rst``: the routed partition, with sign-off's trial runs.
+* ``top_route.rst``: the top's first clock tree and routing.
+* ``ir.rst``: static IR drop.

@@ -46,3 +46,28 @@ set scan_chains {
   31 core_clk
   32 ring_clk
 }
+
+# clock tree
+# RVT buffers only, as in the partitions. The partitions' clock pins are fed by a trunk of repeaters along
+# the middle channel, and delay buffers then line up each column's partitions with the top's registers.
+set cts_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set cts_root_buffer BUFx16f_ASAP7_75t_R
+set trunk_buffer BUFx12f_ASAP7_75t_R
+set trunk_spacing 110.0
+set delay_buffer BUFx2_ASAP7_75t_R
+set delay_step 20.0
+set balance_tolerance 12.0
+set port_tolerance_pct 2.5
+set clock_reach 60.0
+set clock_min_routing_layer M4
+set setup_margin 0
+set hold_margin 15
+
+# routing
+# No layer takes a share off in global routing. The strips and channels are sparse, and with the
+# partition's shares the router was still clearing overflow after 36 extra iterations and 45 minutes.
+set route_adjustments {}
+set antenna_iterations 3
+
+# ECO
+set clock_slew_limit 55

@@ -15,7 +15,7 @@ The picture is the routed partition of run r2: the eight state-bank SRAMs in
 four face-to-face pairs along the north edge, and the logic band below,
 coloured by unit, under the power straps. The partition's final netlist is
 routed with no DRC marker and streamed to GDS, and misses setup by 22 ps at
-SS. The top is placed, and its first clock tree and routing are in
+SS. The top is placed, and its first clock tree and global route are in
 `runs/top_route.rst`. The design is **not signed off**.
 
 The RTL is frozen (see RTL freeze in `doc/plan.rst`), with the partition
@@ -33,7 +33,7 @@ failing test.
 | DRC and LVS | no class of error beyond a stock block's | partition: 0 detailed-route markers, sign-off's lvs passes, drc see `runs/channel_route.rst` | r2 |
 | SLVT cells | 0 at every level | 0 in the partition's netlist, DEF and GDS (no shape on 97/0), 0 in the top's netlist | `scripts/check_slvt.py`, r2 and top-place-7 |
 | RVT share of cells | at least 30% per level | 94.8% in the routed partition, 87.5% in its netlist; top 78.0% netlist, 81.6% placed | `scripts/vt_census.py`, r2 and top-place-7 |
-| static IR drop | 2.5% per rail | not measured | |
+| static IR drop | 2.5% per rail (partition 0.5%, top 2.0%) | partition VDD 0.316%, VSS 0.281% from the top's V6 cuts; top not measured | ir-4 on r2 (`runs/ir.rst`) |
 | cancel latency | 12 cycles | 11 | bench on RTL, `bench_cancel_latency_cycles` |
 | noise loop | 16 cycles | 15 (visibility at D >= 15) | bench run `noise_loop` on RTL |
 | throughput | 1 bin per 4 cycles | 4 cycles | bench on RTL, `bench_cycles_per_bin` |
@@ -52,9 +52,12 @@ partition (run r2) misses setup by 22.4 ps at SS in single multiplier stages,
 hold by 5.1 ps at FF at two SRAM write pins, the clock slew limit at one
 register clock pin at TT (84.7 ps) and the data slew limit by 0.7 ps at six
 pins, and the ECO stage that is meant to take these has not run on it. The
-top's routing is a first pass with large misses (`runs/top_route.rst`), and
+top has a first clock tree and global route with setup far from met, and no
+routed database or GDS yet (`runs/top_route.rst`), and
 flat timing with parasitics, the scan shift simulation of the routed top and
-a full `make signoff` have not run. The locked limits give cell figures
+a full `make signoff` have not run. Sign-off's rtl check finds 146 registers
+of the routed partition whose next state differs from the RTL, which has not
+been examined yet. The locked limits give cell figures
 (52,000 and 24,000) twice the specification's estimates; the lock is kept
 unchanged.
 

@@ -28,16 +28,17 @@ file                                        feed points                     VDD 
 ``signoff/echo_channel.sources.toml``       V6 cut arrays over              648 points    684 points
                                             ``u_channel0``, in the
                                             partition's frame
-``signoff/echo_tracker.sources.toml``       M9 strap points under the       230 pads,     229 pads,
-                                            supply pads                     3,320 points  3,480 points
+``signoff/echo_tracker.sources.toml``       M9 strap points under the       126 pads,     104 pads,
+                                            supply pads                     1,800 points  1,600 points
 ==========================================  ==============================  ============  ============
 
-The bump pattern is an assumption that the integration notes state. Each
-rail has 16 um pads on a 50 um grid, and the two rails interleave as a
-checkerboard on a 25 um lattice centred on the die, so every VDD pad has VSS
-pads as its nearest neighbours, 35 um away. A pad feeds each M9 strap of its
-own rail whose centre line it covers (one or two, since the straps of a rail
-are 10.8 um apart), over its whole 16 um length. The check turns each point
+The bump pattern is an assumption of the integration notes. Each rail has
+16 um pads on a 50 um square grid, and the VSS grid is offset from the VDD
+grid by 25 um both ways, so each pad has four pads of the other rail as its
+nearest neighbours, 35 um away. The grids are centred on the die (the first
+VDD pad is at 14.957, 11.68 um). A pad feeds each M9 strap of its own rail
+whose centre line it covers (one or two, since the straps of a rail are
+10.8 um apart), over its whole 16 um length. The check turns each point
 into a square as wide as the strap, so the points are spaced one strap
 width (1.6 um) apart, ten per strap and pad.
 
@@ -129,10 +130,18 @@ before power (out folder ``build/signoff/ir-top-placed``)::
             error run: yosys exited with 1: .../layout/final.v:25050: ERROR: Cannot add cell
             `\_14198__tree0_0273' because a signal with the same name was already created at .../layout/final.v:16840.7-16840.25!
 
-The finish stage renames such nets, and extraction would find no routed net
-on a placed database anyway. The top also counts each partition at the power
-of the partition's own sign-off run on the same GDS, and only a run with
-``drc`` or ``lvs`` records the GDS. ir-4 is such a run for the r2 GDS.
+The finish stage renames such nets, and the check extracts its parasitics
+from routed wires, which a placed database does not have. The feed points do
+not wait for routing, because the grid is built before placement: generated
+again from the rebuilt top's placement (``build/topbe/d``), both files came
+out unchanged.
+
+The top counts each partition at the power of the partition's own sign-off
+run on the same GDS, and only a run with ``drc`` or ``lvs`` records the GDS.
+ir-4 is such a run for the r2 GDS. The top's run must show the note that
+each ``echo_channel`` counts with the 60.26 mW of its own run. Without that
+run they would count at what their Liberty views state, which is no power
+at all.
 
 What was not checked
 --------------------

@@ -29,10 +29,11 @@ def straps(block, net_name, layer_name):
 
 
 # Bumps
-# Where the SoC puts its bumps is an assumption. Each rail's bumps stand on a 50 um square grid, and the two
-# rails interleave as a checkerboard on a 25 um lattice, centred on the die with every pad inside it. A pad
-# feeds each strap of its own rail whose centre line it covers, over the pad's whole length, as points one
-# strap width apart, since sign-off turns each point into a square as wide as the strap.
+# Where the SoC puts its bumps is an assumption. Each rail's bumps stand on a 50 um square grid, and the VSS
+# grid is offset from the VDD grid by half a pitch both ways. Both sit on one 25 um lattice, centred on the
+# die with every pad inside it. A pad feeds each strap of its own rail whose centre line it covers, over the
+# pad's whole length, as points one strap width apart, since sign-off turns each point into a square as wide
+# as the strap.
 def bump_points(block, units):
     die = block.getDieArea()
     width, height = die.dx() / units, die.dy() / units
@@ -47,7 +48,9 @@ def bump_points(block, units):
     boxes = {net: straps(block, net, "M9") for net in NETS}
     for column in range(columns):
         for row in range(rows):
-            net = NETS[(column + row) % 2]
+            if column % 2 != row % 2:
+                continue
+            net = NETS[column % 2]
             x, y = left + column * step, bottom + row * step
             covered = []
             for box in boxes[net]:

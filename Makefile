@@ -43,7 +43,7 @@ VIEWS := $(BUILD_ROOT)/echo_channel/views/echo_channel.lef $(BUILD_ROOT)/echo_ch
 endif
 
 .PHONY: platform synth floorplan pdn place flow-place views picture
-.PHONY: check-slvt vt-census early early-placed floorplan-check groute-check scan-sim flat-timing function ci test xcheck clean
+.PHONY: check-slvt vt-census ir-sources early early-placed floorplan-check groute-check scan-sim flat-timing function ci test xcheck clean
 
 # technology set-up
 platform:
@@ -124,7 +124,9 @@ eco: finish
 # sign-off command on each level (every check, both modes, every corner) and
 # the project's own scripts. It takes hours and runs outside CI. A failing
 # step does not stop the others, and the target fails if any step failed.
+# SIGNOFF_FLAGS=--record writes the figures to runs/signoff.csv.
 FINAL_STAGE := 6_eco
+SIGNOFF_FLAGS ?=
 signoff:
 	@status=0; \
 	$(MAKE) eco LEVEL=echo_channel || status=1; \
@@ -132,8 +134,10 @@ signoff:
 	    VIEW_ENV="VIEW_DB=$(BUILD_ROOT)/echo_channel/$(FINAL_STAGE).odb VIEW_SPEF=$(BUILD_ROOT)/echo_channel/$(FINAL_STAGE)_slow.spef" || status=1; \
 	cp $(BUILD_ROOT)/echo_channel/$(FINAL_STAGE).gds $(BUILD_ROOT)/echo_channel/views/echo_channel.gds || status=1; \
 	$(MAKE) eco LEVEL=echo_tracker || status=1; \
-	signoff run signoff/echo_channel.toml --out $(BUILD_ROOT)/signoff/echo_channel -j $(THREADS) || status=1; \
-	signoff run signoff/echo_tracker.toml --out $(BUILD_ROOT)/signoff/echo_tracker -j $(THREADS) || status=1; \
+	signoff run signoff/echo_channel.toml -D build=$(BUILD_ROOT) -D stage=$(FINAL_STAGE) $(SIGNOFF_FLAGS) \
+	    --out $(BUILD_ROOT)/signoff/echo_channel -j $(THREADS) || status=1; \
+	signoff run signoff/echo_tracker.toml -D build=$(BUILD_ROOT) -D stage=$(FINAL_STAGE) $(SIGNOFF_FLAGS) \
+	    --out $(BUILD_ROOT)/signoff/echo_tracker -j $(THREADS) || status=1; \
 	$(MAKE) xcheck || status=1; \
 	$(MAKE) scan-sim SCAN_STAGE=$(FINAL_STAGE) || status=1; \
 	$(MAKE) flat-timing FLAT_STAGE=$(FINAL_STAGE) || status=1; \
@@ -147,9 +151,9 @@ picture:
 	$(PYTHON_EXE) flow/scripts/picture.py $(BUILD)/4_place.odb runs/$(LEVEL)_place.png
 
 # own checks: no SLVT anywhere, RVT share of logic cells
-NETLISTS = $(wildcard build/echo_channel/1_synth.v build/echo_tracker/1_synth.v)
-LAYOUTS = $(wildcard build/echo_channel/*.def build/echo_tracker/*.def)
-GDS = $(wildcard build/echo_channel/*.gds build/echo_tracker/*.gds)
+NETLISTS = $(wildcard $(BUILD_ROOT)/echo_channel/*.v $(BUILD_ROOT)/echo_tracker/*.v)
+LAYOUTS = $(wildcard $(BUILD_ROOT)/echo_channel/*.def $(BUILD_ROOT)/echo_tracker/*.def)
+GDS = $(wildcard $(BUILD_ROOT)/echo_channel/*.gds $(BUILD_ROOT)/echo_tracker/*.gds)
 
 check-slvt:
 	$(PYTHON) scripts/check_slvt.py $(NETLISTS) $(LAYOUTS) $(GDS)
@@ -174,6 +178,13 @@ early-placed:
 
 floorplan-check:
 	BUILD=$(BUILD) $(PYTHON) scripts/check_floorplan.py $(LEVEL)
+
+# Feed points of the static IR analysis at both levels, from the placed top
+ir-sources:
+	openroad -python -no_init -exit scripts/ir_sources.py partition $(BUILD_ROOT)/echo_tracker/4_place.odb u_channel0 \
+	    signoff/echo_channel.sources.toml
+	openroad -python -no_init -exit scripts/ir_sources.py bumps $(BUILD_ROOT)/echo_tracker/4_place.odb \
+	    signoff/echo_tracker.sources.toml
 
 groute-check:
 	$(OPENROAD) flow/echo_tracker/groute_check.tcl > $(BUILD)/logs/groute_check.log 2>&1 || \

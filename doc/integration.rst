@@ -36,9 +36,11 @@ Power
 M8 and M9 carry power only, as a mesh that the SoC feeds at its supply bumps.
 The static IR drop of 2.5% per rail is shared out as 0.5% inside a partition,
 measured from its M6 power pins, and 2.0% in the top, measured from the bumps.
-The top's figure assumes each rail's bumps on a 50 um pitch with 16 um pads
-over the M9 straps, the sources being the strap points under each pad. A SoC
-whose bumps are sparser must repeat the analysis.
+The top's figure assumes each rail's bumps on a 50 um square grid with 16 um
+pads over the M9 straps, the sources being the strap points under each pad.
+The VSS grid is offset from the VDD grid by 25 um in both directions, and both
+grids are centred on the die. A SoC whose bumps are sparser must repeat the
+analysis.
 
 Every SRAM is counted at 3.5 mW, the figure for a partition's accessed bank,
 because the sign-off analysis takes one figure per macro. This bounds the idle

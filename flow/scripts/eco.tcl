@@ -149,13 +149,19 @@ foreach corner {slow fast} {
 }
 report_slack $stream "clock slew repaired"
 
+# data slew
+# A few pins sat 1 ps over the slew limit at the slow corner on the extracted wires, so the repair keeps a
+# small margin.
+repair_design -slew_margin 3
+
 # repair
 # The resizer cannot buffer nets that keep their detailed wires, since it builds buffer trees from global
 # routes, so setup is repaired by sizing, threshold swaps and pin swaps alone. Buffers stay too: without
 # new ones, taking one out left its driver over the slew limit.
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering -skip_gate_cloning \
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffering -skip_gate_cloning \
   -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin
+report_slack $stream "repaired, estimated"
 
 # Cells that the repair left alone are locked while the new and resized ones are legalized.
 set locked {}
@@ -173,39 +179,60 @@ foreach inst $locked {
 }
 check_placement
 
-# Wires of every net whose pins changed or moved go, so that the router draws them again.
+# Every signal net is routed again from new global routes, and every clock net that the ECO changed.
+# Routing only the nets that the repair touched stopped twice at pins without an access point (DRT-1231)
+# on untouched flops beside new cells, and then left 386 markers that 64 passes did not clear. Clock nets
+# keep their wires. In a run that routed them again as well, hold at FF went from +15 ps on estimates to
+# -23 ps once extracted.
 lassign [snapshot $block] cells_after nets_after
-set touched [dict create]
-dict for {name pins} $nets_after {
-  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
-    dict set touched $name 1
-  }
-}
+set changed 0
+set clock_touched [dict create]
 dict for {name place} $cells_after {
   if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $place} {
+    incr changed
     foreach iterm [[$block findInst $name] getITerms] {
       set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set touched [$net getName] 1
+      if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+        dict set clock_touched [$net getName] 1
       }
     }
   }
 }
+dict for {name pins} $nets_after {
+  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
+    dict set clock_touched $name 1
+  }
+}
 set destroyed 0
-foreach name [dict keys $touched] {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+    continue
+  }
+  if {[$net getSigType] ne "CLOCK" || [dict exists $clock_touched [$net getName]]} {
     odb::dbWire_destroy [$net getWire]
     incr destroyed
   }
 }
-# Only the nets without wires are routed again.
+puts $stream "ECO: $changed cells new, resized or moved, $destroyed nets routed again"
+flush $stream
 global_route -congestion_iterations 100 -congestion_report_file $reports/6_eco_congestion.rpt -verbose
-puts $stream "ECO: [dict size $touched] nets touched, $destroyed wires removed"
 
-# routing
+# antennas
+set antenna_violations [check_antennas -report_file $reports/6_eco_antenna_global.rpt]
+for {set round 0} {$antenna_violations > 0 && $round < $antenna_iterations} {incr round} {
+  repair_antennas -iterations 5 -ratio_margin 10
+  check_placement
+  set antenna_violations [check_antennas -report_file $reports/6_eco_antenna_global.rpt]
+}
+
+# detailed route
 detailed_route -output_drc $reports/6_eco_drc.rpt -verbose 1
 set antenna_violations [check_antennas -report_file $reports/6_eco_antenna.rpt]
+for {set round 0} {$antenna_violations > 0 && $round < $antenna_iterations} {incr round} {
+  repair_antennas -iterations 5 -ratio_margin 10
+  detailed_route -output_drc $reports/6_eco_drc.rpt -verbose 1
+  set antenna_violations [check_antennas -report_file $reports/6_eco_antenna.rpt]
+}
 puts $stream "detailed route: [drt::detailed_route_num_drvs] DRC markers, $antenna_violations antenna violations"
 if {![design_is_routed]} {
   error "nets are left unrouted"
@@ -225,8 +252,13 @@ filler_placement $fillers
 check_placement
 global_connect
 
-write_db $build/6_eco.odb
-write_def $build/6_eco.def
+# Nets named like an instance get their own name, as in the finish stage, for the SPEF reader.
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename [$net getName]_net
+  }
+}
+
 set physical {}
 foreach lib [[ord::get_db] getLibs] {
   foreach master [$lib getMasters] {
@@ -235,19 +267,51 @@ foreach lib [[ord::get_db] getLibs] {
     }
   }
 }
-write_verilog -remove_cells $physical $build/6_eco.v
 
+write_db $build/6_eco.odb
+
+# The resizer stops on parasitics read from SPEF alone (EST-0104), so estimates come first.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 foreach corner {slow fast} {
   write_spef $build/6_eco_$corner.spef
+}
+estimate_parasitics -placement
+foreach corner {slow fast} {
   read_spef -corner $corner $build/6_eco_$corner.spef
 }
+report_slack $stream "routed, extracted"
+
+# threshold swaps
+# What the new wires left of setup is taken by RVT to LVT swaps alone. The twins share their layout, so
+# wires and parasitics stay as they are.
+set masters_before [dict create]
+foreach inst [$block getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+repair_timing -setup -setup_margin 0 -repair_tns 100 -sequence vt_swap
+set swapped 0
+foreach inst [$block getInsts] {
+  set before [dict get $masters_before [$inst getName]]
+  set after [[$inst getMaster] getName]
+  if {$before ne $after} {
+    if {[regsub {_[RL]$} $before {}] ne [regsub {_[RL]$} $after {}]} {
+      error "[$inst getName] changed from $before to $after, which is not a threshold twin"
+    }
+    incr swapped
+  }
+}
+puts $stream "ECO: $swapped cells swapped to their threshold twin after extraction"
 report_slack $stream "after, extracted"
 close $stream
+
+write_db $build/6_eco.odb
+write_def $build/6_eco.def
+write_verilog -remove_cells $physical $build/6_eco.v
 
 report_checks -path_delay max -scenes slow -group_path_count 5 -fields {fanout capacitance slew} -digits 1 \
   > $reports/6_eco_paths.rpt
 report_checks -path_delay min -scenes fast -group_path_count 5 -fields {fanout capacitance slew} -digits 1 \
   >> $reports/6_eco_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_eco_electrical.rpt
 report_design_area

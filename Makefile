@@ -114,8 +114,9 @@ finish: route
 
 # timing ECO on the final database
 eco: finish
-	$(call stage,eco,$(BUILD)/6_eco.odb,$(BUILD)/6_final.odb.sha256 \
-	    $(call stage_inputs,$(call level_script,eco)),$(OPENROAD) $(call level_script,eco))
+	$(call stage,eco,$(BUILD)/6_eco.odb,$(BUILD)/6_final.odb.sha256 flow/scripts/eco_swap.tcl \
+	    $(call stage_inputs,$(call level_script,eco)),{ $(OPENROAD) $(call level_script,eco) && \
+	    $(OPENROAD) flow/scripts/eco_swap.tcl; })
 	$(call stage,eco_gds,$(BUILD)/6_eco.gds,$(BUILD)/6_eco.odb.sha256 flow/scripts/stream_gds.py $(PLATFORM)/platform.tcl.sha256,\
 	    $(GDS_STREAM) $(BUILD)/6_eco.def $(BUILD)/6_eco.gds)
 

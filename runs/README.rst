@@ -222,6 +222,17 @@ standard-cell and macro area, with its share of the core.
      - routing not finished
      - not recorded
 
+   * - eco-3
+     - 93310ef
+     - echo_channel (r2)
+     - ECO stage, GDS
+     - +1.9 (112 nets unrouted)
+     - 0
+     - -12.6
+     - 0
+     - 29,255 (patches missing)
+     - 22,393 (57.8%)
+
 Records
 -------
 
@@ -238,4 +249,5 @@ Records
 * ``channel_cts.rst``: the partition's clock trees.
 * ``channel_route.rst``: the routed partition, with sign-off's trial runs.
 * ``top_route.rst``: the top's first clock tree and routing.
+* ``channel_eco.rst``: the partition's ECO stage and its sign-off run.
 * ``ir.rst``: static IR drop.

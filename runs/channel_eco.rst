@@ -91,6 +91,43 @@ arrival too (FF hold went from -5.1 to -8.7 ps before any repair). A hold
 margin sized for the SRAM pins, or delay cells placed next to them after
 routing, is the next step. It has not been run.
 
-The final database, DEF, netlist, SPEF, GDS (streamed by
-``flow/scripts/stream_gds.py``) and views of eco-3 are in
-``build/peco/echo_channel``.
+Sign-off on eco-3
+-----------------
+
+Every check on eco-3's database and GDS (``signoff run
+signoff/echo_channel.toml -D build=build/peco -D stage=6_eco -j 8``, with
+r2's synthesis netlist beside it)::
+
+    PASS  lock, design, bench, size, placement, structure, coverage, grid, macros,
+          equiv, crossings, electrical, corners, exceptions, constrained, clocks,
+          sdc, gatesim (20 of 20), power, mutants, ir
+    FAIL  lvs          7 database shapes missing from the GDS; 112 of 84,869 nets open
+    FAIL  parasitics   112 loaded nets without parasitics
+    FAIL  slack        hold/func/FF and hold/shift/FF -12.6 ps, 19 of 15,822 endpoints
+    FAIL  routing      112 opens; 22,571 M2 minimum-area and 4,130 corner-spacing
+                       markers, a few end-of-line and spacing markers on M3 to M6
+    FAIL  drc          V1.M2.EN.2 28,191, M3.S.6 1,175, M2.S.6 250 and a few more
+    FAIL  rtl          146 of 7,608 registers' next states differ (as on r2)
+    N/A   antenna, levels, rebuilt, frozen
+
+The stage has two faults, and both are in the script, not in the design:
+
+* The stage wrote its database again after extraction, and extraction drops
+  the detailed router's patches. The routing and drc markers (minimum area on
+  M2, via enclosure by M2, corner spacing) are the missing patches. r2, whose
+  database was written ahead of extraction, had none.
+* The threshold-swap pass after extraction took the wires off 112 nets, those
+  of every cell that the resizer tried, although only 19 cells changed. The
+  stage's check for unrouted nets ran before that pass.
+
+The stage now writes its database ahead of extraction, and the swap pass has
+moved to a second session (``flow/scripts/eco_swap.tcl``) that reads that
+database and its SPEF, routes whatever the swaps unrouted, and again writes
+ahead of extraction. Neither change has run yet. The sign-off items that read
+only the netlist (gatesim, equiv, rtl, structure, crossings, power) hold for
+the netlist of eco-3, which the fix leaves as it is. The scan shift
+simulation of eco-3's netlist passes 5 of 5 chains.
+
+Because of these faults, eco-3 is not the final partition. r2's routed
+database (``6_final``) stays the final one, with its views, and its misses
+stay in ``signoff/pending``.

@@ -1,0 +1,99 @@
+# ECO, second session: threshold swaps on the extracted wires, and the nets that they unroute
+
+source flow/scripts/common.tcl
+set level $::env(LEVEL)
+set build $::env(BUILD)
+source flow/$level/settings.tcl
+
+read_db $build/6_eco.odb
+design_settings
+set ::clock_tree_built 1
+read_sdc constraints/$level.func.sdc
+set_dont_use [get_lib_cells {*/SDF*_L */ICG*_L}]
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_routing_layer-$max_routing_layer
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# The resizer stops on parasitics read from SPEF alone (EST-0104), so estimates come first.
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/6_eco_$corner.spef
+}
+
+# threshold swaps
+# What the new wires left of setup is taken by RVT to LVT swaps alone, since the twins share their layout.
+set block [ord::get_db_block]
+set reports $build/reports
+set stream [open $reports/6_eco_timing.rpt a]
+set masters_before [dict create]
+foreach inst [$block getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+repair_timing -setup -setup_margin 0 -repair_tns 100 -sequence vt_swap
+set swapped 0
+foreach inst [$block getInsts] {
+  set before [dict get $masters_before [$inst getName]]
+  set after [[$inst getMaster] getName]
+  if {$before ne $after} {
+    if {[regsub {_[RL]$} $before {}] ne [regsub {_[RL]$} $after {}]} {
+      error "[$inst getName] changed from $before to $after, which is not a threshold twin"
+    }
+    incr swapped
+  }
+}
+puts $stream "ECO: $swapped cells swapped to their threshold twin"
+
+# The resizer's trial moves take the wires off every net of a cell they touch, even where the cell ends as
+# it was (112 nets in one run).
+set unrouted 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    incr unrouted
+  }
+}
+puts $stream "ECO: $unrouted nets without wires after the threshold swaps"
+flush $stream
+
+if {$unrouted > 0} {
+  global_route -congestion_iterations 100 -congestion_report_file $reports/6_eco_congestion.rpt -verbose
+  detailed_route -output_drc $reports/6_eco_drc.rpt -verbose 1
+  set antenna_violations [check_antennas -report_file $reports/6_eco_antenna.rpt]
+  puts $stream "detailed route: [drt::detailed_route_num_drvs] DRC markers, $antenna_violations antenna violations"
+}
+if {![design_is_routed]} {
+  error "nets are left unrouted"
+}
+
+# written ahead of extraction, which drops the router's patches
+write_db $build/6_eco.odb
+write_def $build/6_eco.def
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+      lappend physical [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical $build/6_eco.v
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+foreach corner {slow fast} {
+  write_spef $build/6_eco_$corner.spef
+  read_spef -corner $corner $build/6_eco_$corner.spef
+}
+foreach corner {slow fast} {
+  set scene [sta::find_scene $corner]
+  puts $stream [format "%-22s %-4s setup WNS %8.1f TNS %10.1f   hold WNS %8.1f TNS %9.1f ps" "final, extracted" $corner \
+    [expr {[sta::worst_slack_scene $scene max] * 1e12}] [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e12}] \
+    [expr {[sta::worst_slack_scene $scene min] * 1e12}] [expr {[sta::total_negative_slack_scene_cmd $scene min] * 1e12}]]
+}
+close $stream
+
+report_checks -path_delay max -scenes slow -group_path_count 5 -fields {fanout capacitance slew} -digits 1 \
+  > $reports/6_eco_paths.rpt
+report_checks -path_delay min -scenes fast -group_path_count 5 -fields {fanout capacitance slew} -digits 1 \
+  >> $reports/6_eco_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_eco_electrical.rpt

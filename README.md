@@ -11,12 +11,15 @@ registers are in `doc/interface.rst`.
 
 ![routed echo_channel](runs/echo_channel_route.png)
 
-The picture is the routed partition of run r2: the eight state-bank SRAMs in
-four face-to-face pairs along the north edge, and the logic band below,
-coloured by unit, under the power straps. The partition's final netlist is
-routed with no DRC marker and streamed to GDS, and misses setup by 22 ps at
-SS. The top is placed, and its first clock tree and global route are in
-`runs/top_route.rst`. The design is **not signed off**.
+The picture is the routed partition after its ECO stage (run eco-3): the
+eight state-bank SRAMs in four face-to-face pairs along the north edge, and
+the logic band below, coloured by unit, under the power straps. The final
+partition is still run r2, routed with no DRC marker and streamed to GDS,
+which misses setup by 22 ps at SS. The ECO stage met setup, clock slew and
+data slew on it, but left hold at FF 12.6 ps short at one SRAM and had two
+script faults that broke its routing (`runs/channel_eco.rst`). The top has
+been routed once, as a trial (`runs/top_route.rst`). The design is **not
+signed off**.
 
 The RTL is frozen (see RTL freeze in `doc/plan.rst`), with the partition
 outline fixed at 201.960 x 196.560 um and the die at 679.914 x 423.360 um.
@@ -27,13 +30,13 @@ failing test.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| setup, `core_clk`, partition | 1,111 ps at SS with OCV | -22.4 ps WNS routed and extracted, 152 of 16,020 endpoints (sign-off's slack) | r2, 002759c (`runs/channel_route.rst`) |
-| setup, `core_clk` and `ring_clk`, top | 1,111 ps and 20 ns at SS | +73.6 ps WNS after placement, ideal clocks, partitions by their placed views | top-place-7, d5e3581 (`runs/top_place.rst`) |
-| hold, SS and FF | met | partition: met at SS and TT, -5.1 ps at FF at two SRAM write data pins (sign-off's slack) | r2 |
+| setup, `core_clk`, partition | 1,111 ps at SS with OCV | -22.4 ps WNS routed and extracted, 152 of 16,020 endpoints (sign-off's slack); +1.9 ps after the ECO stage, on a database with 112 unrouted nets | r2, 002759c (`runs/channel_route.rst`); eco-3, 93310ef (`runs/channel_eco.rst`) |
+| setup, `core_clk` and `ring_clk`, top | 1,111 ps and 20 ns at SS | +73.6 ps WNS after placement, ideal clocks, partitions by their placed views; -151.6 ps routed and extracted after the ECO of a trial | top-place-7, d5e3581 (`runs/top_place.rst`); top-route-1, trial (`runs/top_route.rst`) |
+| hold, SS and FF | met | partition: met at SS and TT, -5.1 ps at FF at two SRAM write data pins (sign-off's slack); -12.6 ps at 19 pins of one SRAM after the ECO stage | r2; eco-3 |
 | DRC and LVS | no class of error beyond a stock block's | partition: 0 detailed-route markers, sign-off's lvs passes, drc see `runs/channel_route.rst` | r2 |
 | SLVT cells | 0 at every level | 0 in the partition's netlist, DEF and GDS (no shape on 97/0), 0 in the top's netlist | `scripts/check_slvt.py`, r2 and top-place-7 |
 | RVT share of cells | at least 30% per level | 94.8% in the routed partition, 87.5% in its netlist; top 78.0% netlist, 81.6% placed | `scripts/vt_census.py`, r2 and top-place-7 |
-| static IR drop | 2.5% per rail (partition 0.5%, top 2.0%) | partition VDD 0.316%, VSS 0.281% from the top's V6 cuts; top not measured | ir-4 on r2 (`runs/ir.rst`) |
+| static IR drop | 2.5% per rail (partition 0.5%, top 2.0%) | partition VDD 0.316%, VSS 0.281% from the top's V6 cuts (the same on eco-3); top not measured | ir-4 on r2 (`runs/ir.rst`); eco-3 |
 | cancel latency | 12 cycles | 11 | bench on RTL, `bench_cancel_latency_cycles` |
 | noise loop | 16 cycles | 15 (visibility at D >= 15) | bench run `noise_loop` on RTL |
 | throughput | 1 bin per 4 cycles | 4 cycles | bench on RTL, `bench_cycles_per_bin` |
@@ -47,19 +50,20 @@ of its range nearest to them. `runs/synthesis.rst` explains why.
 
 ## Open items
 
-Open items are listed in `signoff/pending`. The main ones: the routed
-partition (run r2) misses setup by 22.4 ps at SS in single multiplier stages,
-hold by 5.1 ps at FF at two SRAM write pins, the clock slew limit at one
-register clock pin at TT (84.7 ps) and the data slew limit by 0.7 ps at six
-pins, and the ECO stage that is meant to take these has not run on it. The
-top has a first clock tree and global route with setup far from met, and no
-routed database or GDS yet (`runs/top_route.rst`), and
-flat timing with parasitics, the scan shift simulation of the routed top and
-a full `make signoff` have not run. Sign-off's rtl check finds 146 registers
-of the routed partition whose next state differs from the RTL, which has not
-been examined yet. The locked limits give cell figures
-(52,000 and 24,000) twice the specification's estimates; the lock is kept
-unchanged.
+Open items are listed in `signoff/pending`. The main ones: the final
+partition (run r2) misses setup by 22.4 ps at SS and hold by 5.1 ps at FF.
+The ECO stage took setup, clock slew and data slew on it (eco-3), but made
+hold at one SRAM's write pins worse (-12.6 ps), and wrote a database that
+lacked the router's patches and left 112 nets unrouted. Both script faults
+are fixed and the fixed stage has not run. Sign-off's rtl check finds 146
+registers whose next state differs from the RTL: synthesis made constant
+some unreset register bits that the RTL holds constant after one clock, and
+the check starts them from any value; gatesim passes on the final netlist.
+The top has been routed only in a trial whose clock tree script was edited
+afterwards. It misses setup by 152 ps at SS after its ECO, and has no sign-off
+run, IR analysis or flat timing with parasitics yet. The locked limits give
+cell figures (52,000 and 24,000) twice the specification's estimates; the lock
+is kept unchanged.
 
 ## Tools
 

@@ -105,11 +105,12 @@ route: cts
 	    $(call stage_inputs,$(call level_script,route)),$(OPENROAD) $(call level_script,route))
 
 # fill, final database, DEF, netlist and SPEF, then the GDS
-GDS_STREAM = $(PYTHON_EXE) flow/scripts/stream_gds.py --platform $(PLATFORM)/platform.tcl --top $(LEVEL)
+GDS_STREAM = $(PYTHON_EXE) flow/scripts/stream_gds.py --platform $(PLATFORM)/platform.tcl --top $(LEVEL) --views $(BUILD_ROOT)
+GDS_VIEWS := $(if $(VIEWS),$(BUILD_ROOT)/echo_channel/views/echo_channel.gds)
 finish: route
 	$(call stage,finish,$(BUILD)/6_final.odb,$(BUILD)/5_route.odb.sha256 \
 	    $(call stage_inputs,$(call level_script,finish)),$(OPENROAD) $(call level_script,finish))
-	$(call stage,gds,$(BUILD)/6_final.gds,$(BUILD)/6_final.odb.sha256 flow/scripts/stream_gds.py $(PLATFORM)/platform.tcl.sha256,\
+	$(call stage,gds,$(BUILD)/6_final.gds,$(BUILD)/6_final.odb.sha256 flow/scripts/stream_gds.py $(PLATFORM)/platform.tcl.sha256 $(GDS_VIEWS),\
 	    $(GDS_STREAM) $(BUILD)/6_final.def $(BUILD)/6_final.gds)
 
 # timing ECO on the final database
@@ -117,7 +118,7 @@ eco: finish
 	$(call stage,eco,$(BUILD)/6_eco.odb,$(BUILD)/6_final.odb.sha256 flow/scripts/eco_swap.tcl \
 	    $(call stage_inputs,$(call level_script,eco)),{ $(OPENROAD) $(call level_script,eco) && \
 	    $(OPENROAD) flow/scripts/eco_swap.tcl; })
-	$(call stage,eco_gds,$(BUILD)/6_eco.gds,$(BUILD)/6_eco.odb.sha256 flow/scripts/stream_gds.py $(PLATFORM)/platform.tcl.sha256,\
+	$(call stage,eco_gds,$(BUILD)/6_eco.gds,$(BUILD)/6_eco.odb.sha256 flow/scripts/stream_gds.py $(PLATFORM)/platform.tcl.sha256 $(GDS_VIEWS),\
 	    $(GDS_STREAM) $(BUILD)/6_eco.def $(BUILD)/6_eco.gds)
 
 # Sign-off: both levels from a clean checkout to GDS, the ECO stage included,

@@ -128,6 +128,10 @@ only the netlist (gatesim, equiv, rtl, structure, crossings, power) hold for
 the netlist of eco-3, which the fix leaves as it is. The scan shift
 simulation of eco-3's netlist passes 5 of 5 chains.
 
+A first try at routing the 112 nets on eco-3's saved database (the draft of
+the second session, four threads) was stopped after 31 minutes, still in the
+router's first pass at 29.5 GB, since that database already lacked the patches.
+
 Because of these faults, eco-3 is not the final partition. r2's routed
 database (``6_final``) stays the final one, with its views, and its misses
 stay in ``signoff/pending``.

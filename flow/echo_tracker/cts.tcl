@@ -16,7 +16,7 @@ set dbu [$block getDbUnitsPerMicron]
 # partitions' core_clk pins off the tree
 # The tree builder would put the partitions on a macro tree of its own, balanced only roughly against the
 # registers. Their core_clk pins are taken off here and fed by the trunk below. The ring_clk pins stay on
-# the tree builder's ring tree, since the ring crosses between clocks with a bound of a whole core period.
+# the tree builder's ring tree, because at a period of 20 ns the ring allows its rough balance.
 set partitions {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $partition_master} {
@@ -36,7 +36,7 @@ set_propagated_clock [all_clocks]
 
 # Arrivals are measured on a legal placement with global routes, which each edit below restores. The tree
 # builder leaves some buffers over a partition, and legalizing moved one by 93 um. The routes detour
-# around the partitions, and placement estimates had the south strip's valid bits 450 ps early.
+# around the partitions: the south strip's valid bits, on time by placement estimates, were 455 ps late.
 proc begin_edit {} {
   global_route -start_incremental
 }
@@ -47,7 +47,11 @@ proc end_edit {} {
   sta::worst_slack_cmd max
 }
 detailed_placement
-global_route -congestion_iterations 100
+
+# The global router is told to weigh wire resistance. Left alone it took the long runs through the strips
+# and channels on M2 and M3, at 46 ohm/um against 12 on M6 and M7, and a global route of top-route-1's
+# clock tree had setup at -1,102 ps at SS before repair, against -333 ps with this option.
+global_route -congestion_iterations 100 -resistance_aware
 estimate_parasitics -global_routing
 begin_edit
 
@@ -149,7 +153,7 @@ proc column_offsets {clock corner columns latency} {
   return $offsets
 }
 
-# A delay buffer in front of the given loads, which leave their net for the buffer's own.
+# A buffer in front of the given clock loads, which leave their net for the buffer's own.
 proc insert_delay {loads master name} {
   set block [ord::get_db_block]
   set net [[lindex $loads 0] getNet]
@@ -172,6 +176,45 @@ proc insert_delay {loads master name} {
     $iterm connect $output
   }
 }
+
+# Clock leaf split
+# The tree builder gives the few ungated registers (valid bits, symbol starts, the reset register) leaves
+# that reach across strips and channels, and their clock edges took up to 216 ps at SS in top-route-1.
+# Each group of slow clock pins gets a buffer of its own beside it, fed from the old leaf, before the port
+# line-up below measures any arrival. Feeding it from the net above instead made the south strip's valid
+# bits 425 ps late, because that net is a chain of long-wire repeaters.
+set slow_pins [dict create]
+foreach pin [sta::all_registers -clock_pins] {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {[[$iterm getInst] isBlock] || [get_property $pin slew_max] <= $clock_slew_limit} {
+    continue
+  }
+  lassign [$iterm getAvgXY] found x y
+  dict lappend slow_pins [[$iterm getNet] getName] [list $iterm [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+set leaf_master [[ord::get_db] findMaster $clock_leaf_buffer]
+set splits 0
+begin_edit
+dict for {net_name entries} $slow_pins {
+  while {[llength $entries]} {
+    lassign [lindex $entries 0] iterm first_x first_y
+    set group {}
+    set rest {}
+    foreach entry $entries {
+      lassign $entry iterm x y
+      if {abs($x - $first_x) + abs($y - $first_y) <= $clock_leaf_reach} {
+        lappend group $iterm
+      } else {
+        lappend rest $entry
+      }
+    }
+    set entries $rest
+    insert_delay $group $leaf_master clock_leaf_$splits
+    incr splits
+  }
+}
+end_edit
+puts "clock leaves: [dict size $slow_pins] split into $splits local buffers"
 
 # Port registers near the mean
 # Sign-off holds the registers on port paths within 5% of the period of the mean arrival, and the tree
@@ -203,12 +246,16 @@ proc port_clock_pins {clock} {
 }
 
 # The clock input that moves for a register is its clock gate's where it is gated, and else that of the
-# tree buffer driving it, so that a leaf's registers move together.
+# tree buffer driving it, so that a leaf's registers move together. A split leaf's buffer moves with the
+# leaf above it, since nothing within reach of it is earlier.
 proc clock_handle {pin_name} {
   set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
   set leaf [[$iterm getNet] getFirstOutput]
   if {$leaf eq "NULL"} {
     return $iterm
+  }
+  while {[string match clock_leaf_* [[$leaf getInst] getName]]} {
+    set leaf [[[[$leaf getInst] findITerm A] getNet] getFirstOutput]
   }
   set driver $leaf
   while {$driver ne "NULL"} {
@@ -343,6 +390,9 @@ foreach clock {core_clk ring_clk} {
     }
     end_edit
   }
+  foreach pin $stuck {
+    puts [format "  %s stuck at %+.1f ps" $pin [dict get $offsets $pin]]
+  }
   set offsets [dict values $offsets]
   puts [format "%s: %d port registers from %+.1f to %+.1f ps of the mean after %d rounds, %d stuck" $clock \
     [llength $offsets] [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $round [llength $stuck]]
@@ -412,9 +462,11 @@ foreach inst [$block getInsts] {
 }
 puts "clock trees: $fixed buffers and clock gates fixed in place"
 
-# Port budgets now count from the registers' mean clock arrival.
+# Port budgets now count from the registers' mean clock arrival. Repair works on placement estimates,
+# because after the line-up's incremental routing the resizer stops on global-route parasitics (EST-0104)
+# until the design is routed again from scratch. The routing stage repairs on its own global routes.
 read_sdc constraints/echo_tracker.func.sdc
-estimate_parasitics -global_routing
+estimate_parasitics -placement
 
 set reports $build/reports
 set stream [open $reports/5_cts_timing.rpt w]
@@ -430,15 +482,15 @@ proc report_slack {stream label} {
 report_slack $stream "clock tree, no repair"
 
 # setup and hold repair at both corners
-begin_edit
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 report_slack $stream "setup repaired"
 repair_timing -hold -hold_margin $hold_margin
 report_slack $stream "hold repaired"
 
 # legal placement
-end_edit
+detailed_placement
 check_placement
+estimate_parasitics -placement
 report_slack $stream "legalized"
 close $stream
 

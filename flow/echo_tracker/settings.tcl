@@ -60,14 +60,19 @@ set balance_tolerance 12.0
 set port_tolerance_pct 2.5
 set clock_reach 60.0
 set clock_min_routing_layer M4
+
+# Sign-off allows 60 ps of clock slew at the typical corner. A register slower than 55 ps at SS on global
+# routes gets a leaf buffer shared only with its neighbours within the reach.
+set clock_slew_limit 55
+set clock_leaf_buffer BUFx8_ASAP7_75t_R
+set clock_leaf_reach 20.0
 set setup_margin 0
 set hold_margin 15
 
 # routing
-# No layer takes a share off in global routing. The strips and channels are sparse, and with the
-# partition's shares the router was still clearing overflow after 36 extra iterations and 45 minutes.
-set route_adjustments {}
+# Only M2 and M3 give up a share in global routing. Without it the long runs went to M2 and M3 and the
+# detailed router began with 19,807 violations there, and with the partition's shares on every layer the
+# global router was still clearing overflow after 45 minutes, since the channels' M4 to M7 are scarce.
+set route_adjustments {M2 0.5 M3 0.3}
 set antenna_iterations 3
 
-# ECO
-set clock_slew_limit 55

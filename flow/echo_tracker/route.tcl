@@ -1,0 +1,119 @@
+# Global and detailed routing of the top
+
+source flow/scripts/common.tcl
+set level $::env(LEVEL)
+set build $::env(BUILD)
+source flow/echo_tracker/settings.tcl
+
+read_db $build/5_cts.odb
+design_settings
+set ::clock_tree_built 1
+read_sdc constraints/$level.func.sdc
+set_dont_use [get_lib_cells {*/SDF*_L */ICG*_L}]
+
+set reports $build/reports
+set stream [open $reports/5_route_timing.rpt w]
+proc report_slack {stream label} {
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    puts $stream [format "%-28s %-4s setup WNS %8.1f TNS %10.1f   hold WNS %8.1f TNS %9.1f ps" $label $corner \
+      [expr {[sta::worst_slack_scene $scene max] * 1e12}] [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e12}] \
+      [expr {[sta::worst_slack_scene $scene min] * 1e12}] [expr {[sta::total_negative_slack_scene_cmd $scene min] * 1e12}]]
+  }
+  flush $stream
+}
+
+# global route
+# Any overflow left after the congestion iterations stops the stage here.
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_routing_layer-$max_routing_layer
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_iterations 100 -congestion_report_file $reports/5_route_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_slack $stream "global route"
+
+# repair on global-route parasitics
+# The routes of the repairs may overflow for now. In top-route-2's first attempt the hold repair stopped
+# on its own incremental routes (GRT-0232) after the first global route had needed 45 extra iterations.
+# The full global route below decides on overflow.
+grt::set_allow_congestion 1
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/5_route_congestion_repair.rpt
+# Only hold is repaired here. Setup repair on global-route parasitics took 20 minutes for 6 ps of worst
+# slack, so setup is left to the ECO, which works on extracted parasitics.
+estimate_parasitics -global_routing
+grt::set_allow_congestion 1
+repair_timing -hold -hold_margin $hold_margin
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/5_route_congestion_repair.rpt
+check_placement
+estimate_parasitics -global_routing
+report_slack $stream "global route, repaired"
+
+# Layers by resistance
+# The detailed router follows a second global route that weighs wire resistance, as in the clock tree
+# stage. The first one took the long runs through the strips and channels on M2 and M3, at 46 ohm/um
+# against 12 on M6 and M7. The repairs above run on it all the same, because on a resistance-aware
+# global route repair_design took over 30 minutes and legalized three times without finishing.
+global_route -congestion_iterations 100 -congestion_report_file $reports/5_route_congestion_layers.rpt -verbose \
+  -resistance_aware
+estimate_parasitics -global_routing
+report_slack $stream "global route by resistance"
+
+# antennas
+set antenna_violations [check_antennas -report_file $reports/5_route_antenna_global.rpt]
+for {set round 0} {$antenna_violations > 0 && $round < $antenna_iterations} {incr round} {
+  repair_antennas -iterations 5 -ratio_margin 10
+  check_placement
+  set antenna_violations [check_antennas -report_file $reports/5_route_antenna_global.rpt]
+}
+puts $stream "antenna violations after global route: $antenna_violations"
+
+# detailed route
+detailed_route -output_drc $reports/5_route_drc.rpt -verbose 1
+set antenna_violations [check_antennas -report_file $reports/5_route_antenna.rpt]
+for {set round 0} {$antenna_violations > 0 && $round < $antenna_iterations} {incr round} {
+  repair_antennas -iterations 5 -ratio_margin 10
+  detailed_route -output_drc $reports/5_route_drc.rpt -verbose 1
+  set antenna_violations [check_antennas -report_file $reports/5_route_antenna.rpt]
+}
+
+set drc_count [drt::detailed_route_num_drvs]
+puts $stream "detailed route: $drc_count DRC markers, $antenna_violations antenna violations"
+if {![design_is_routed]} {
+  error "nets are left unrouted"
+}
+
+# Nets named like an instance get their own name, as in the finish stage, or the SPEF reader drops the
+# parasitics of the trunk and delay nets and the extracted figures below come out wrong.
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename [$net getName]_net
+  }
+}
+
+# The database goes out before extraction, which drops the router's patches.
+write_db $build/5_route.odb
+estimate_parasitics -global_routing
+report_slack $stream "detailed route, estimated"
+
+# extracted parasitics, one rule set for both corners
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+write_spef $build/5_route.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/5_route.spef
+}
+report_slack $stream "detailed route, extracted"
+close $stream
+
+report_checks -path_delay max -scenes slow -group_path_count 5 -fields {fanout capacitance slew} -digits 1 \
+  > $reports/5_route_paths.rpt
+report_checks -path_delay min -scenes fast -group_path_count 5 -fields {fanout capacitance slew} -digits 1 \
+  >> $reports/5_route_paths.rpt
+report_design_area

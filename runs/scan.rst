@@ -75,4 +75,9 @@ on the final database of run r2, with its hold buffers and clock tree::
         4  ring_clk     341      341  yes      PASS
     scan shift: PASS, 5 of 5 chains shift their pattern after their length, inverted where the length is odd
 
-The routed top has not been simulated.
+The partition's ECO database (eco-3) passes the same way, 5 of 5 chains with
+the same lengths (``make scan-sim SCAN_STAGE=6_eco`` in a scratch build
+folder that links eco-3 and the top of the trial top-route-1). The top's
+simulation in that run, all 33 chains through six partition netlists, was
+still running in Icarus after 55 minutes when this record was written, so
+the routed top has no result yet.

@@ -77,7 +77,14 @@ on the final database of run r2, with its hold buffers and clock tree::
 
 The partition's ECO database (eco-3) passes the same way, 5 of 5 chains with
 the same lengths (``make scan-sim SCAN_STAGE=6_eco`` in a scratch build
-folder that links eco-3 and the top of the trial top-route-1). The top's
-simulation in that run, all 33 chains through six partition netlists, was
-still running in Icarus after 55 minutes when this record was written, so
-the routed top has no result yet.
+folder that links eco-3 and the top of the trial top-route-1). In the same
+run the top's simulation passed all 33 chains through the six partition
+netlists, in 68 minutes of Icarus::
+
+       30  core_clk    2219     2219  yes      PASS
+       31  core_clk    2220     2220  no       PASS
+       32  ring_clk     378      378  no       PASS
+    scan shift: PASS, 33 of 33 chains shift their pattern after their length, inverted where the length is odd
+
+That top is the trial top-route-1, whose clock tree script was changed after
+the run, so a routed top from the committed scripts has not been simulated.

@@ -560,6 +560,20 @@ and hold 5 ps short at one SRAM write pin, which are matters for the back
 end, so no further RTL change was called for. From now on an RTL change needs a reason from a report, a review or a
 failing test, and the run record that gives it.
 
+One change followed, on a report. Sign-off's rtl check on r2 and on its ECO
+found 146 registers whose next state differed from the RTL, because synthesis
+had dropped unreset register bits that the RTL holds constant after one clock
+(low and top bits of the carry-save products, the seed's top bit, the low
+bits of the NIS product, the stored ring settings above their real widths)
+and had turned the sequencer's group bounds into a table read by registers of
+its own. The products now wire the bits that no input can change, those
+registers hold only their live bits, the group number is carried in the 5
+bits that 16 groups need (the record keeps its 6-bit field), and a bin leaves
+its run by the one-hot group select. On a synthesis trial of the changed RTL (run rtl-1)
+the check proved 7,432 of 7,432 registers and 96 of 96 outputs equal, and the
+bench, coverage and mutants passed. The synthesized cells and SRAMs take
+20,658 um\ :sup:`2`, so the outlines below stand.
+
 The outlines are fixed with the freeze. The partition's synthesized cells and
 SRAMs take 20,698 um\ :sup:`2`, which at the starting utilization of 53% and
 the SRAM row's width of 199.800 um gives a core height of 194.400 um (720

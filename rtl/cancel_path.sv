@@ -81,34 +81,40 @@ module cancel_path (
   assign ref_q_c3 = ref_q[3];
 
   channel_product #(
-    .A_WIDTH  (16),
-    .B_WIDTH  (12),
-    .A_SIGNED (1'b1),
-    .B_SIGNED (1'b1),
-    .TERMS    (2),
-    .NEGATE   (2'b10),
-    .WIDTH    (30)
+    .A_WIDTH      (16),
+    .B_WIDTH      (12),
+    .A_SIGNED     (1'b1),
+    .B_SIGNED     (1'b1),
+    .TERMS        (2),
+    .NEGATE       (2'b10),
+    .WIDTH        (30),
+    .ADDEND_FREE  ('0),
+    .ADDEND_FIXED (30'd512),
+    .RESULT_LSB   (10)
   ) u_real (
     .clock  (stage_clock[4]),
     .a      ({hp_q_c3, hp_i_c3}),
     .b      ({ref_q_c3, ref_i_c3}),
-    .addend (30'd512),
+    .addend ('0),
     .sum    (real_sum_c4),
     .carry  (real_carry_c4)
   );
 
   channel_product #(
-    .A_WIDTH  (16),
-    .B_WIDTH  (12),
-    .A_SIGNED (1'b1),
-    .B_SIGNED (1'b1),
-    .TERMS    (2),
-    .WIDTH    (30)
+    .A_WIDTH      (16),
+    .B_WIDTH      (12),
+    .A_SIGNED     (1'b1),
+    .B_SIGNED     (1'b1),
+    .TERMS        (2),
+    .WIDTH        (30),
+    .ADDEND_FREE  ('0),
+    .ADDEND_FIXED (30'd512),
+    .RESULT_LSB   (10)
   ) u_imag (
     .clock  (stage_clock[4]),
     .a      ({hp_q_c3, hp_i_c3}),
     .b      ({ref_i_c3, ref_q_c3}),
-    .addend (30'd512),
+    .addend ('0),
     .sum    (imag_sum_c4),
     .carry  (imag_carry_c4)
   );

@@ -49,14 +49,14 @@ module channel_control (
   assign setting_reset[8] = 16'(defaults.pinn_shift);
   assign setting_reset[9] = 16'(defaults.p_cap);
 
-  function automatic logic [15:0] setting_mask(int k);
+  function automatic int setting_width(int k);
     case (k)
-      0: return 16'h0001;
-      5: return 16'h000f;
-      7: return 16'h000f;
-      8: return 16'h000f;
-      9: return 16'h7fff;
-      default: return 16'hffff;
+      0: return 1;
+      5: return 4;
+      7: return 4;
+      8: return 4;
+      9: return 15;
+      default: return 16;
     endcase
   endfunction
 
@@ -83,9 +83,11 @@ module channel_control (
   logic [15:0] setting [SETTINGS];
 
   for (genvar k = 0; k < SETTINGS; k++) begin : g_setting
+    localparam int WIDTH = setting_width(k);
+
     logic setting_write;
     logic setting_clk;
-    logic [15:0] value;
+    logic [WIDTH-1:0] value;
 
     assign setting_write = write_enable && register_address == 8'(k);
 
@@ -98,13 +100,13 @@ module channel_control (
 
     always_ff @(posedge setting_clk) begin
       if (ring_reset) begin
-        value <= setting_reset[k];
+        value <= WIDTH'(setting_reset[k]);
       end else begin
-        value <= write_data & setting_mask(k);
+        value <= WIDTH'(write_data);
       end
     end
 
-    assign setting[k] = value;
+    assign setting[k] = 16'(value);
   end
 
   config_t settings;

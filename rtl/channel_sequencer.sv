@@ -153,9 +153,12 @@ module channel_sequencer
   assign grouped = index_c0 < INDEX_BITS'(ACTIVE_BINS);
 
   // First and last index of every group. A bin leaves the open run's group
-  // when its index falls outside that group's range. Testing the range from
-  // the registered run group keeps the group multiply out of the run logic,
-  // which decides the record and the enable of every run register in c0.
+  // when its index falls outside that group's range, which is the one-hot
+  // group select at the run group's position. Testing the range keeps the
+  // group multiply out of the run logic, which decides the record and the
+  // enable of every run register in c0. We avoid reading a table of bounds
+  // by run_group, because synthesis turns that into a ROM and retimes
+  // run_group into registers of the bounds.
   localparam int BOUNDS_BITS = NOISE_GROUPS * INDEX_BITS;
 
   function automatic logic [BOUNDS_BITS-1:0] group_bounds(input bit last);
@@ -173,16 +176,16 @@ module channel_sequencer
   localparam logic [BOUNDS_BITS-1:0] GROUP_LAST = group_bounds(1'b1);
 
   // group runs
-  logic                  run_open;
-  logic [GROUP_BITS-1:0] run_group;
-  logic [INDEX_BITS-1:0] run_first;
-  logic [INDEX_BITS-1:0] run_last;
-  logic                  left_group;
-  logic                  ends_run;
-  logic                  restart;
-  logic                  flush;
+  localparam int RUN_GROUP_BITS = $clog2(NOISE_GROUPS);
 
-  // The group as a one-hot select, from the same ranges, for the scale read of c1
+  logic                      run_open;
+  logic [RUN_GROUP_BITS-1:0] run_group;
+  logic                      left_group;
+  logic                      ends_run;
+  logic                      restart;
+  logic                      flush;
+
+  // The group as a one-hot select, from the same ranges, for the run test and the scale read of c1
   logic [NOISE_GROUPS-1:0] group_select;
 
   for (genvar g = 0; g < NOISE_GROUPS; g++) begin : g_select
@@ -190,9 +193,7 @@ module channel_sequencer
                              (index_c0 <= GROUP_LAST[g*INDEX_BITS +: INDEX_BITS]);
   end
 
-  assign run_first = GROUP_FIRST[run_group*INDEX_BITS +: INDEX_BITS];
-  assign run_last = GROUP_LAST[run_group*INDEX_BITS +: INDEX_BITS];
-  assign left_group = (index_c0 < run_first) | (index_c0 > run_last);
+  assign left_group = ~group_select[run_group];
   assign ends_run = run_open & (close | (grouped & left_group));
   assign restart = grouped & (ends_run | ~run_open);
   assign flush = grouped & is_last;
@@ -211,7 +212,7 @@ module channel_sequencer
 
   always_ff @(posedge core_clk) begin
     if (accept && restart) begin
-      run_group <= group;
+      run_group <= RUN_GROUP_BITS'(group);
     end
   end
 

@@ -3,7 +3,6 @@ package echo_pkg;
 
   // sizing
   localparam int NOISE_GROUPS = 16;
-  localparam int GROUP_BITS = 6;
   localparam int ACTIVE_BINS = 1920;
   localparam int SLOTS = 2048;
   localparam int BANKS = 8;
@@ -59,6 +58,11 @@ package echo_pkg;
   localparam int LAST_ACTIVE = ACTIVE_BINS - 1;
   localparam int GROUP_FACTOR = NOISE_GROUPS * 139811;
   localparam int GROUP_SHIFT = 28;
+
+  // The group number is carried with the bits that index 2047 can set, 5 for
+  // 16 groups, rather than the 6 of the record's field, so that no pipeline
+  // register holds a constant.
+  localparam int GROUP_BITS = $clog2(int'((longint'(SLOTS - 1) * GROUP_FACTOR) >> GROUP_SHIFT) + 1);
   localparam int LAST_STAGE = 18;
   localparam int BANK_BITS = 3;
   localparam int WORD_BITS = 128;

@@ -33,12 +33,14 @@ module kalman_predict (
   logic [23:0] power_carry_c2;
 
   channel_product #(
-    .A_WIDTH  (12),
-    .B_WIDTH  (12),
-    .A_SIGNED (1'b1),
-    .B_SIGNED (1'b1),
-    .TERMS    (2),
-    .WIDTH    (24)
+    .A_WIDTH     (12),
+    .B_WIDTH     (12),
+    .A_SIGNED    (1'b1),
+    .B_SIGNED    (1'b1),
+    .TERMS       (2),
+    .WIDTH       (24),
+    .ADDEND_FREE ('0),
+    .RESULT_LSB  (8)
   ) u_reference_power (
     .clock  (stage_clock[2]),
     .a      ({ref_q_c1, ref_i_c1}),
@@ -139,9 +141,11 @@ module kalman_predict (
   logic [31:0] s_carry_c5;
 
   channel_product #(
-    .A_WIDTH (16),
-    .B_WIDTH (15),
-    .WIDTH   (32)
+    .A_WIDTH     (16),
+    .B_WIDTH     (15),
+    .WIDTH       (32),
+    .ADDEND_FREE (32'hffff << 12),
+    .RESULT_LSB  (2)
   ) u_variance (
     .clock  (stage_clock[5]),
     .a      (a_c4),

@@ -104,12 +104,13 @@ module kalman_update (
   logic [31:0] power_carry_c7;
 
   channel_product #(
-    .A_WIDTH  (16),
-    .B_WIDTH  (12),
-    .A_SIGNED (1'b1),
-    .B_SIGNED (1'b1),
-    .TERMS    (2),
-    .WIDTH    (29)
+    .A_WIDTH     (16),
+    .B_WIDTH     (12),
+    .A_SIGNED    (1'b1),
+    .B_SIGNED    (1'b1),
+    .TERMS       (2),
+    .WIDTH       (29),
+    .ADDEND_FREE ('0)
   ) u_gain_i (
     .clock  (stage_clock[7]),
     .a      ({e_q_c6, e_i_c6}),
@@ -120,13 +121,14 @@ module kalman_update (
   );
 
   channel_product #(
-    .A_WIDTH  (16),
-    .B_WIDTH  (12),
-    .A_SIGNED (1'b1),
-    .B_SIGNED (1'b1),
-    .TERMS    (2),
-    .NEGATE   (2'b10),
-    .WIDTH    (29)
+    .A_WIDTH     (16),
+    .B_WIDTH     (12),
+    .A_SIGNED    (1'b1),
+    .B_SIGNED    (1'b1),
+    .TERMS       (2),
+    .NEGATE      (2'b10),
+    .WIDTH       (29),
+    .ADDEND_FREE ('0)
   ) u_gain_q (
     .clock  (stage_clock[7]),
     .a      ({e_i_c6, e_q_c6}),
@@ -137,12 +139,13 @@ module kalman_update (
   );
 
   channel_product #(
-    .A_WIDTH  (16),
-    .B_WIDTH  (16),
-    .A_SIGNED (1'b1),
-    .B_SIGNED (1'b1),
-    .TERMS    (2),
-    .WIDTH    (32)
+    .A_WIDTH     (16),
+    .B_WIDTH     (16),
+    .A_SIGNED    (1'b1),
+    .B_SIGNED    (1'b1),
+    .TERMS       (2),
+    .WIDTH       (32),
+    .ADDEND_FREE ('0)
   ) u_power (
     .clock  (stage_clock[7]),
     .a      ({e_q_c6, e_i_c6}),
@@ -187,18 +190,18 @@ module kalman_update (
   // c9 and c10: smoothed innovation power
   // ee >> 16 never exceeds 32768, so it needs no limit.
   logic [31:0]        ee_c9;
-  logic signed [16:0] pinn_step_c10;
+  logic signed [15:0] pinn_step_c10;
 
   assign ee_c9 = ee[9];
 
   always_ff @(posedge stage_clock[10]) begin
-    pinn_step_c10 <= $signed(17'(ee_c9 >> 16) - 17'(pinn[9])) >>> pinn_shift_c9;
+    pinn_step_c10 <= 16'($signed(17'(ee_c9 >> 16) - 17'(pinn[9])) >>> pinn_shift_c9);
   end
 
   logic [15:0]        pinn_new;
   logic [17:10][15:0] pinn_next;
 
-  assign pinn_new = 16'(17'(pinn[10]) + pinn_step_c10);
+  assign pinn_new = pinn[10] + pinn_step_c10;
   always_comb pinn_next[10] = low[10] ? pinn[10] : pinn_new;
 
   for (genvar stage = 11; stage <= 17; stage++) begin : g_carry_pinn
@@ -219,9 +222,11 @@ module kalman_update (
   assign p12p_c11 = p12p[11];
 
   channel_product #(
-    .A_WIDTH (16),
-    .B_WIDTH (15),
-    .WIDTH   (31)
+    .A_WIDTH     (16),
+    .B_WIDTH     (15),
+    .WIDTH       (31),
+    .ADDEND_FREE ('0),
+    .RESULT_LSB  (15)
   ) u_k1 (
     .clock  (stage_clock[12]),
     .a      (y1_c11),
@@ -232,10 +237,12 @@ module kalman_update (
   );
 
   channel_product #(
-    .A_WIDTH  (16),
-    .B_WIDTH  (16),
-    .B_SIGNED (1'b1),
-    .WIDTH    (33)
+    .A_WIDTH     (16),
+    .B_WIDTH     (16),
+    .B_SIGNED    (1'b1),
+    .WIDTH       (33),
+    .ADDEND_FREE ('0),
+    .RESULT_LSB  (15)
   ) u_k2 (
     .clock  (stage_clock[12]),
     .a      (y1_c11),
@@ -280,9 +287,10 @@ module kalman_update (
   logic [32:0] ak2_carry_c14;
 
   channel_product #(
-    .A_WIDTH (16),
-    .B_WIDTH (16),
-    .WIDTH   (32)
+    .A_WIDTH     (16),
+    .B_WIDTH     (16),
+    .WIDTH       (32),
+    .ADDEND_FREE ('0)
   ) u_ak1 (
     .clock  (stage_clock[14]),
     .a      (a_c13),
@@ -293,10 +301,11 @@ module kalman_update (
   );
 
   channel_product #(
-    .A_WIDTH  (16),
-    .B_WIDTH  (16),
-    .B_SIGNED (1'b1),
-    .WIDTH    (33)
+    .A_WIDTH     (16),
+    .B_WIDTH     (16),
+    .B_SIGNED    (1'b1),
+    .WIDTH       (33),
+    .ADDEND_FREE ('0)
   ) u_ak2 (
     .clock  (stage_clock[14]),
     .a      (a_c13),
@@ -326,11 +335,12 @@ module kalman_update (
     end
 
     channel_product #(
-      .A_WIDTH  (29),
-      .B_WIDTH  (16),
-      .A_SIGNED (1'b1),
-      .B_SIGNED (product >= 2),
-      .WIDTH    (46)
+      .A_WIDTH     (29),
+      .B_WIDTH     (16),
+      .A_SIGNED    (1'b1),
+      .B_SIGNED    (product >= 2),
+      .WIDTH       (46),
+      .ADDEND_FREE (46'hffff_ffff)
     ) u_kg (
       .clock  (stage_clock[14]),
       .a      (gain),
@@ -439,54 +449,64 @@ module kalman_update (
   logic [34:0]        p11_carry_c16;
   logic [34:0]        p22_sum_c16;
   logic [34:0]        p22_carry_c16;
-  logic [34:0]        p12_sum_c16;
-  logic [34:0]        p12_carry_c16;
+  logic [33:0]        p12_sum_c16;
+  logic [33:0]        p12_carry_c16;
 
   assign p11p_c15 = p11p[15];
   assign p12p_c15 = p12p[15];
   assign p22p_c15 = p22p[15];
 
   channel_product #(
-    .A_WIDTH (17),
-    .B_WIDTH (15),
-    .NEGATE  (1'b1),
-    .WIDTH   (35)
+    .A_WIDTH      (17),
+    .B_WIDTH      (15),
+    .NEGATE       (1'b1),
+    .WIDTH        (35),
+    .ADDEND_FREE  (35'h7fff << 16),
+    .ADDEND_FIXED (35'd65535),
+    .RESULT_LSB   (16)
   ) u_p11 (
     .clock  (stage_clock[16]),
     .a      (ak1_c15),
     .b      (p11p_c15),
-    .addend ((35'(p11p_c15) << 16) + 35'd65535),
+    .addend (35'(p11p_c15) << 16),
     .sum    (p11_sum_c16),
     .carry  (p11_carry_c16)
   );
 
   channel_product #(
-    .A_WIDTH  (18),
-    .B_WIDTH  (16),
-    .A_SIGNED (1'b1),
-    .B_SIGNED (1'b1),
-    .NEGATE   (1'b1),
-    .WIDTH    (35)
+    .A_WIDTH      (18),
+    .B_WIDTH      (16),
+    .A_SIGNED     (1'b1),
+    .B_SIGNED     (1'b1),
+    .NEGATE       (1'b1),
+    .WIDTH        (35),
+    .ADDEND_FREE  (35'h7fff << 16),
+    .ADDEND_FIXED (35'd65535),
+    .RESULT_LSB   (16)
   ) u_p22 (
     .clock  (stage_clock[16]),
     .a      (ak2_c15),
     .b      (p12p_c15),
-    .addend ((35'(p22p_c15) << 16) + 35'd65535),
+    .addend (35'(p22p_c15) << 16),
     .sum    (p22_sum_c16),
     .carry  (p22_carry_c16)
   );
 
+  // p12's sum has no sign test, so it needs one bit less than the diagonal's.
   channel_product #(
-    .A_WIDTH  (17),
-    .B_WIDTH  (16),
-    .B_SIGNED (1'b1),
-    .NEGATE   (1'b1),
-    .WIDTH    (35)
+    .A_WIDTH      (17),
+    .B_WIDTH      (16),
+    .B_SIGNED     (1'b1),
+    .NEGATE       (1'b1),
+    .WIDTH        (34),
+    .ADDEND_FREE  (34'h3_ffff << 16),
+    .ADDEND_FIXED (34'd65535),
+    .RESULT_LSB   (16)
   ) u_p12 (
     .clock  (stage_clock[16]),
     .a      (ak1_c15),
     .b      (p12p_c15),
-    .addend ((35'(p12p_c15) <<< 16) + 35'd65535),
+    .addend (34'(p12p_c15) <<< 16),
     .sum    (p12_sum_c16),
     .carry  (p12_carry_c16)
   );
@@ -494,7 +514,7 @@ module kalman_update (
   // c16: new diagonal, never negative, and the unbounded p12
   logic signed [34:0] p11_sum;
   logic signed [34:0] p22_sum;
-  logic signed [34:0] p12_sum;
+  logic signed [33:0] p12_sum;
   logic [15:0]        p11_new;
   logic [15:0]        p22_new;
   logic signed [17:0] p12_new;

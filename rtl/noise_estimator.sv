@@ -63,9 +63,11 @@ module noise_estimator
   assign scale_read = (index_c1 < INDEX_BITS'(ACTIVE_BINS)) ? scale_selected(scale, group_select_c1) : SCALE_ONE;
 
   channel_product #(
-    .A_WIDTH (16),
-    .B_WIDTH (16),
-    .WIDTH   (32)
+    .A_WIDTH     (16),
+    .B_WIDTH     (16),
+    .WIDTH       (32),
+    .ADDEND_FREE ('0),
+    .RESULT_LSB  (12)
   ) u_process_noise (
     .clock  (predict_clock[2]),
     .a      (scale_read),
@@ -94,9 +96,11 @@ module noise_estimator
   logic [47:0] nis_carry_c12;
 
   channel_product #(
-    .A_WIDTH (32),
-    .B_WIDTH (16),
-    .WIDTH   (48)
+    .A_WIDTH     (32),
+    .B_WIDTH     (16),
+    .WIDTH       (48),
+    .ADDEND_FREE ('0),
+    .RESULT_LSB  (8)
   ) u_nis (
     .clock  (update_clock[12]),
     .a      (ee_c11),
@@ -106,21 +110,21 @@ module noise_estimator
     .carry  (nis_carry_c12)
   );
 
-  // c12: full product
-  logic [47:0] nis_product_c13;
+  // c12: the product without its low 8 bits, which every shift below drops
+  logic [47:8] nis_product_c13;
 
   always_ff @(posedge update_clock[13]) begin
-    nis_product_c13 <= nis_sum_c12 + nis_carry_c12;
+    nis_product_c13 <= 40'((nis_sum_c12 + nis_carry_c12) >> 8);
   end
 
   // c13: NIS = min(ee Y1 >> (8 + n), 65535)
-  logic [47:0] nis_shifted;
+  logic [39:0] nis_shifted;
   logic [15:0] nis_c14;
 
-  assign nis_shifted = nis_product_c13 >> (6'd8 + 6'(n_c13));
+  assign nis_shifted = nis_product_c13 >> n_c13;
 
   always_ff @(posedge update_clock[14]) begin
-    nis_c14 <= (nis_shifted[47:16] != 32'd0) ? 16'hffff : nis_shifted[15:0];
+    nis_c14 <= (nis_shifted[39:16] != 24'd0) ? 16'hffff : nis_shifted[15:0];
   end
 
   // c14: increment and the group's current scale

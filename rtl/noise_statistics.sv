@@ -63,12 +63,14 @@ module noise_statistics
     assign value_q = (power == 0) ? rx_q_c5 : (power == 1) ? echo_q_c5 : d_q_c5;
 
     channel_product #(
-      .A_WIDTH  (16),
-      .B_WIDTH  (16),
-      .A_SIGNED (1'b1),
-      .B_SIGNED (1'b1),
-      .TERMS    (2),
-      .WIDTH    (32)
+      .A_WIDTH     (16),
+      .B_WIDTH     (16),
+      .A_SIGNED    (1'b1),
+      .B_SIGNED    (1'b1),
+      .TERMS       (2),
+      .WIDTH       (32),
+      .ADDEND_FREE ('0),
+      .RESULT_LSB  (16)
     ) u_square (
       .clock  (stage_clock[6]),
       .a      ({value_q, value_i}),
@@ -156,7 +158,7 @@ module noise_statistics
   assign load_flush = flush_pending & free & ~load_run;
   assign load = load_run | load_flush;
 
-  assign record = {load_flush | close[8], 1'b0, run_group, run_bins, sum_pref, sum_pecho, sum_prx, sum_pres, sum_pdrift};
+  assign record = {load_flush | close[8], 1'b0, 6'(run_group), run_bins, sum_pref, sum_pecho, sum_prx, sum_pres, sum_pdrift};
 
   always_ff @(posedge core_clk) begin
     if (core_reset) begin

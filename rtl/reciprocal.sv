@@ -40,29 +40,34 @@ module reciprocal (
   assign normalized = s_c6 << (5'd29 - leading);
   assign mantissa = 16'(normalized >> 14);
 
+  // Every seed lies between 2^15 and 2^16, so its top bit is a constant one
+  // and only the 15 bits below it are registered.
   logic [15:0] mantissa_c7;
-  logic [15:0] seed_c7;
+  logic [14:0] seed_c7;
 
   always_ff @(posedge stage_clock[7]) begin
     mantissa_c7 <= mantissa;
-    seed_c7 <= SEED_TABLE[{mantissa[14:8], 4'd0} +: 16];
+    seed_c7 <= SEED_TABLE[{mantissa[14:8], 4'd0} +: 15];
   end
 
   // c7: 2^32 + 2^15 - 1 - M Y0, carry-save
   logic [32:0] correction_sum_c8;
   logic [32:0] correction_carry_c8;
-  logic [15:0] seed_c8;
+  logic [14:0] seed_c8;
 
   channel_product #(
-    .A_WIDTH (16),
-    .B_WIDTH (16),
-    .NEGATE  (1'b1),
-    .WIDTH   (33)
+    .A_WIDTH      (16),
+    .B_WIDTH      (16),
+    .NEGATE       (1'b1),
+    .WIDTH        (33),
+    .ADDEND_FREE  ('0),
+    .ADDEND_FIXED (33'h1_0000_7fff),
+    .RESULT_LSB   (15)
   ) u_newton_first (
     .clock  (stage_clock[8]),
     .a      (mantissa_c7),
-    .b      (seed_c7),
-    .addend (33'h1_0000_7fff),
+    .b      ({1'b1, seed_c7}),
+    .addend ('0),
     .sum    (correction_sum_c8),
     .carry  (correction_carry_c8)
   );
@@ -78,7 +83,7 @@ module reciprocal (
   assign correction = correction_sum_c8 + correction_carry_c8;
 
   logic [17:0] u_c9;
-  logic [15:0] seed_c9;
+  logic [14:0] seed_c9;
 
   always_ff @(posedge stage_clock[9]) begin
     u_c9 <= 18'(correction >> 15);
@@ -90,13 +95,15 @@ module reciprocal (
   logic [33:0] yu_carry_c10;
 
   channel_product #(
-    .A_WIDTH (18),
-    .B_WIDTH (16),
-    .WIDTH   (34)
+    .A_WIDTH     (18),
+    .B_WIDTH     (16),
+    .WIDTH       (34),
+    .ADDEND_FREE ('0),
+    .RESULT_LSB  (16)
   ) u_newton_second (
     .clock  (stage_clock[10]),
     .a      (u_c9),
-    .b      (seed_c9),
+    .b      ({1'b1, seed_c9}),
     .addend ('0),
     .sum    (yu_sum_c10),
     .carry  (yu_carry_c10)

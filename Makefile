@@ -219,13 +219,13 @@ flat-timing:
 	    partition_spef=$(BUILD_ROOT)/echo_channel/$(FLAT_STAGE)_%corner%.spef; \
 	fi; \
 	status=0; \
-	for mode in func shift; do \
-	    MODE=$$mode REPORT=$(FLAT)/$$mode.rpt PLATFORM=$(PLATFORM) TOP_NETLIST=$(FLAT)/echo_tracker.v \
+	for mode in func shift; do for corner in slow fast; do \
+	    MODE=$$mode CORNER=$$corner REPORT=$(FLAT)/$$mode.$$corner.rpt PLATFORM=$(PLATFORM) TOP_NETLIST=$(FLAT)/echo_tracker.v \
 	        PARTITION_NETLIST=$(FLAT)/echo_channel.v TOP_SPEF=$$spef PARTITION_SPEF=$$partition_spef \
 	        PROPAGATED=$$( [ -n "$$spef" ] && echo 1 || echo 0 ) \
-	        sta -no_init -exit scripts/flat_timing.tcl > $(FLAT)/$$mode.log 2>&1 || status=1; \
-	    head -n 9 $(FLAT)/$$mode.rpt || { tail -n 5 $(FLAT)/$$mode.log; status=1; }; \
-	done; \
+	        sta -no_init -exit scripts/flat_timing.tcl > $(FLAT)/$$mode.$$corner.log 2>&1 || status=1; \
+	    head -n 11 $(FLAT)/$$mode.$$corner.rpt || { tail -n 5 $(FLAT)/$$mode.$$corner.log; status=1; }; \
+	done; done; \
 	exit $$status
 
 # design description, bench and mutants on the RTL; mutants repeat the bench

@@ -1,46 +1,91 @@
 # Flat timing of the whole die in OpenSTA: the top's netlist with every partition's netlist in place of
-# its timing model, at SS and FF, in one mode. Parasitics are read where SPEF files are given; without
+# its timing model, in one mode at one corner. Parasitics are read where SPEF files are given; without
 # them the report says so, and its figures are those of ideal wires.
 
 set platform $::env(PLATFORM)
 source $platform/platform.tcl
 set mode $::env(MODE)
+set corner $::env(CORNER)
 set report $::env(REPORT)
 set partitions {u_channel0 u_channel1 u_channel2 u_channel3 u_channel4 u_channel5}
 
-define_corners slow fast
-foreach lib $libs_slow {
-  read_liberty -corner slow $lib
+# One corner a session, as sign-off times it. With both loaded, a clock's latency mixes them.
+if {$corner ni {slow fast}} {
+  error "CORNER must be slow or fast, not $corner"
 }
-foreach lib $libs_fast {
-  read_liberty -corner fast $lib
+foreach lib [set libs_$corner] {
+  read_liberty $lib
 }
 
 read_verilog $::env(PARTITION_NETLIST)
 read_verilog $::env(TOP_NETLIST)
 link_design echo_tracker
 
-# sign-off's view of the test controls, and the partition's SRAM derate, which the top's SDC does not carry
-set ::env(SIGNOFF_MODE) 1
-read_sdc constraints/echo_tracker.$mode.sdc
-set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x128]
-set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x128]
-
 set parasitics "none, ideal wires"
+set propagated [expr {[info exists ::env(PROPAGATED)] && $::env(PROPAGATED)}]
 if {[info exists ::env(TOP_SPEF)] && $::env(TOP_SPEF) ne ""} {
-  foreach corner {slow fast} {
-    read_spef -corner $corner [string map [list %corner% $corner] $::env(TOP_SPEF)]
-    foreach partition $partitions {
-      read_spef -corner $corner -path $partition [string map [list %corner% $corner] $::env(PARTITION_SPEF)]
-    }
+  read_spef [string map [list %corner% $corner] $::env(TOP_SPEF)]
+  foreach partition $partitions {
+    read_spef -path $partition [string map [list %corner% $corner] $::env(PARTITION_SPEF)]
   }
   set parasitics "extracted"
 }
-if {[info exists ::env(PROPAGATED)] && $::env(PROPAGATED)} {
+
+# sign-off's view of the test controls, and the partition's SRAM derate, which the top's SDC does not carry
+# With the tree built, the SDC counts the port budgets from the register nearest the mean clock arrival, as
+# sign-off does after the tree. Here that mean is taken over every register of the die, so the report
+# gives the top's and the partitions' mean arrivals beside it.
+set ::env(SIGNOFF_MODE) 1
+if {$propagated} {
+  set ::clock_tree_built 1
+}
+read_sdc constraints/echo_tracker.$mode.sdc
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x128]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x128]
+if {$propagated} {
   set_propagated_clock [all_clocks]
   set clocks propagated
 } else {
   set clocks ideal
+}
+
+# annotation
+# Every driven net must carry parasitics once SPEF is read, or the figures would mix wires and ideal nets.
+set annotation "not checked"
+if {$parasitics eq "extracted"} {
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set text [sta::redirect_string_end]
+  if {![regexp {Found (\d+) unannotated drivers} $text] || ![regexp {Found (\d+) partially unannotated drivers} $text]} {
+    error "cannot read report_parasitic_annotation: $text"
+  }
+
+  # Drivers whose net has no load, such as the clock tree's dummy loads, need no parasitics.
+  set missing {}
+  set unloaded 0
+  suppress_msg 101
+  foreach line [split $text \n] {
+    set name [string trim $line]
+    if {$name eq "" || [string match Found* $name]} {
+      continue
+    }
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL"} {
+      set pin [sta::find_pin [string map {\\ {}} $name]]
+    }
+    if {$pin eq "NULL"} {
+      error "cannot find the driver $name of report_parasitic_annotation"
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq "" || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0} {
+      incr unloaded
+      continue
+    }
+    lappend missing $name
+  }
+  unsuppress_msg 101
+  set unannotated [llength $missing]
+  set annotation "$unannotated unannotated drivers of loaded nets ($unloaded without loads left out)"
 }
 
 proc slack_ps {value} {
@@ -54,36 +99,67 @@ set inputs [get_pins -of_objects [get_cells $partitions] -filter "direction == i
 set outputs [get_pins -of_objects [get_cells $partitions] -filter "direction == output"]
 
 set stream [open $report w]
-puts $stream "flat timing of echo_tracker, mode $mode, parasitics $parasitics, $clocks clocks"
-puts $stream [format "%-6s %-28s %10s %10s" corner paths "setup ps" "hold ps"]
+puts $stream "flat timing of echo_tracker, mode $mode, corner $corner, parasitics $parasitics, $clocks clocks"
+puts $stream [format "%-28s %10s %10s" paths "setup ps" "hold ps"]
 set failing {}
-foreach corner {slow fast} {
-  set rows [list [list all [worst_slack -corner $corner -max] [worst_slack -corner $corner -min]]]
-  foreach {name pins} [list "top to partition pins" $inputs "partition pins to top" $outputs] {
-    set setup [get_property [lindex [find_timing_paths -corner $corner -path_delay max -through $pins] 0] slack]
-    set hold [get_property [lindex [find_timing_paths -corner $corner -path_delay min -through $pins] 0] slack]
-    lappend rows [list $name $setup $hold]
-  }
-  foreach row $rows {
-    lassign $row name setup hold
-    puts $stream [format "%-6s %-28s %10s %10s" $corner $name [slack_ps $setup] [slack_ps $hold]]
-    foreach {kind value} [list setup $setup hold $hold] {
-      if {[slack_ps $value] ne "none" && $value < 0} {
-        lappend failing "$corner $kind $name [slack_ps $value] ps"
-      }
+if {$parasitics eq "extracted" && $unannotated > 0} {
+  lappend failing "$annotation"
+}
+set rows [list [list all [worst_slack -max] [worst_slack -min]]]
+foreach {name pins} [list "top to partition pins" $inputs "partition pins to top" $outputs] {
+  set setup [get_property [lindex [find_timing_paths -path_delay max -through $pins] 0] slack]
+  set hold [get_property [lindex [find_timing_paths -path_delay min -through $pins] 0] slack]
+  lappend rows [list $name $setup $hold]
+}
+foreach row $rows {
+  lassign $row name setup hold
+  puts $stream [format "%-28s %10s %10s" $name [slack_ps $setup] [slack_ps $hold]]
+  foreach {kind value} [list setup $setup hold $hold] {
+    if {[slack_ps $value] ne "none" && $value < 0} {
+      lappend failing "$kind $name [slack_ps $value] ps"
     }
   }
 }
 puts $stream [expr {[llength $failing] ? "FAIL [join $failing {, }]" : "PASS"}]
+puts $stream "parasitics: $annotation"
+
+# clock balance
+# Mean clock arrival at the top's own registers and at the partitions', late and early.
+if {$propagated} {
+  foreach clock {core_clk ring_clk} {
+    set sums [dict create top {0 0 0} partitions {0 0 0}]
+    foreach pin [get_pins [all_registers -clock $clock -clock_pins]] {
+      set side [expr {[regexp {^u_channel[0-9]/} [get_full_name $pin]] ? "partitions" : "top"}]
+      lassign [dict get $sums $side] count late early
+      dict set sums $side [list [incr count] [expr {$late + [get_property $pin arrival_max_rise]}] \
+        [expr {$early + [get_property $pin arrival_min_rise]}]]
+    }
+    dict for {side sum} $sums {
+      lassign $sum count late early
+      if {$count == 0} {
+        error "no $clock register found at the $side"
+      }
+      puts $stream [format "%-8s clock arrival at the %-10s %6d registers  late %7.1f ps  early %7.1f ps" \
+        $clock $side $count [expr {$late / $count}] [expr {$early / $count}]]
+    }
+  }
+}
+if {$parasitics eq "extracted" && $unannotated > 0} {
+  puts $stream "first drivers without parasitics:"
+  foreach name [lrange $missing 0 19] {
+    puts $stream "  $name"
+  }
+}
 close $stream
 
-report_checks -corner slow -path_delay max -group_path_count 3 -digits 1 >> $report
-report_checks -corner fast -path_delay min -group_path_count 3 -digits 1 >> $report
-report_checks -corner slow -path_delay max -through $inputs -digits 1 >> $report
-report_checks -corner fast -path_delay min -through $outputs -digits 1 >> $report
+report_checks -path_delay max -group_path_count 3 -digits 1 >> $report
+report_checks -path_delay min -group_path_count 3 -digits 1 >> $report
+report_checks -path_delay max -through $inputs -digits 1 >> $report
+report_checks -path_delay min -through $outputs -digits 1 >> $report
+report_checks -path_delay min -through $inputs -format full_clock_expanded -digits 1 >> $report
 
 if {[llength $failing]} {
-  puts "flat timing, mode $mode: FAIL [join $failing {, }]"
+  puts "flat timing, mode $mode, corner $corner: FAIL [join $failing {, }]"
   exit 1
 }
-puts "flat timing, mode $mode: PASS"
+puts "flat timing, mode $mode, corner $corner: PASS"

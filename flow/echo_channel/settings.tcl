@@ -60,11 +60,3 @@ set hold_margin 15
 set route_adjustments {M2 0.5 M3 0.3 M4 0.25 M5 0.2 M6 0.2}
 set antenna_iterations 3
 
-# ECO
-# The ECO routes every net again after its repair, so its setup repair keeps a margin for the new wires.
-set eco_setup_margin 10
-
-# ECO
-# Sign-off limits clock slew to 60 ps at the typical corner. The ECO judges it at the slow corner, with
-# some room for the wires that it routes again.
-set clock_slew_limit 55

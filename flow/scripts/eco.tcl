@@ -4,6 +4,7 @@ source flow/scripts/common.tcl
 set level $::env(LEVEL)
 set build $::env(BUILD)
 source flow/$level/settings.tcl
+source flow/$level/eco_settings.tcl
 
 read_db $build/6_final.odb
 design_settings
@@ -160,8 +161,24 @@ repair_design -slew_margin 3
 # new ones, taking one out left its driver over the slew limit.
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffering -skip_gate_cloning \
   -skip_buffer_removal
+# SRAM inputs
+# The SRAM clock branches are routed again after the repair and came out later than their placement
+# estimates, which took 28 ps of hold from the bank 3 write data at FF. Their clock pins get extra hold
+# uncertainty for the repair alone. A pin's uncertainty replaces the clock's, so the SDC's 8 ps is added in.
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend sram_clock_pins [sta::find_pin "[$inst getName]/clk"]
+  }
+}
+if {[llength $sram_clock_pins] > 0} {
+  set_clock_uncertainty -hold [expr {8 + $sram_hold_margin}] $sram_clock_pins
+}
 repair_timing -hold -hold_margin $hold_margin
 report_slack $stream "repaired, estimated"
+if {[llength $sram_clock_pins] > 0} {
+  unset_clock_uncertainty -hold $sram_clock_pins
+}
 
 # Cells that the repair left alone are locked while the new and resized ones are legalized.
 set locked {}

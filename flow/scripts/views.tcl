@@ -28,13 +28,14 @@ set_wire_rc -clock -layer M5
 # With a clock tree in the database, the model carries its insertion delay.
 set ::clock_tree_built [expr {[llength [get_cells -quiet clkbuf_*]] > 0}]
 
-# The SDC leaves out its driving cell here, which would otherwise be counted into every arc of the model.
-set ::env(WRITE_VIEWS) 1
-read_sdc constraints/$level.func.sdc
-
+# Parasitics come ahead of the SDC, whose port budgets follow the clock arrivals that they give.
 if {[info exists ::env(VIEW_SPEF)]} {
   read_spef $::env(VIEW_SPEF)
 } else {
   estimate_parasitics -placement
 }
+
+# The SDC leaves out its driving cell here, which would otherwise be counted into every arc of the model.
+set ::env(WRITE_VIEWS) 1
+read_sdc constraints/$level.func.sdc
 write_timing_model -library_name ${level}_$view -cell_name $level $build/views/${level}_$view.lib

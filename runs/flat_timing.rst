@@ -4,10 +4,13 @@ Flat timing of the die
 ``make flat-timing`` writes each level's netlist from the databases of
 ``FLAT_STAGE`` and times the whole die in OpenSTA (``scripts/flat_timing.tcl``):
 the top's netlist with all six partitions' netlists in place of their timing
-models, at SS and FF, in each mode, with sign-off's case analysis on the test
-controls and the partition's SRAM derate. It reads SPEF where the stage wrote
-it and then propagates the clocks. It fails on any negative setup or hold
-slack, and when a netlist can't be read (seen with a missing top netlist).
+models, in each mode, one corner (SS or FF) in each session, with sign-off's
+case analysis on the test controls and the partition's SRAM derate. It reads
+SPEF where the stage wrote it, and then reads the SDC with the tree built, so
+that the port budgets count from the register nearest the mean clock arrival
+of the die. It fails on any negative setup or hold slack, on a loaded net
+without parasitics, and when a netlist can't be read (seen with a missing top
+netlist).
 
 First run, on the placed databases of place-7 and top-place-7 (commit
 92a733e), with no parasitics and ideal clocks, since neither level has a
@@ -36,32 +39,51 @@ figures have no wires and no clock tree, so they show only that the script
 runs end to end and where the boundary paths lie. A run on final databases
 of both levels made by the committed scripts has not been made.
 
-Trial with parasitics
----------------------
+Trials with parasitics
+----------------------
 
-A second run read the routed partition of r2 (``6_final`` with its SPEF) and
+Two trials read the routed partition of r2 (``6_final`` with its SPEF) and
 the top of the trial top-route-1 (``6_eco`` with its SPEF), linked under one
-stage name in a scratch build folder, ``make flat-timing FLAT_STAGE=6_eco``.
-The top of that trial was not made by the committed scripts. Mode func::
+stage name in a scratch build folder (``build/ftrial2``). Neither top was made
+by the committed scripts, so these runs test the script, not the die.
 
-    flat timing of echo_tracker, mode func, parasitics extracted, propagated clocks
-    corner paths                          setup ps    hold ps
-    slow   all                              -341.9     -778.9
-    slow   top to partition pins             721.9     -618.7
-    slow   partition pins to top            -336.6      -42.8
-    fast   all                                78.9     -426.0
-    fast   top to partition pins             907.5     -329.8
-    fast   partition pins to top             236.1      -38.9
+The first (flat-2) loaded both corners in one session and counted the port
+budgets from the ideal clock edge. It missed hold by 778.9 ps at SS and by
+426.0 ps at FF. Both figures were wrong, for two reasons. The external delays
+counted from the ideal edge while the registers saw the propagated tree, and
+with both corners loaded the clock arrivals at FF came out far too early: the
+top's registers had a mean of 280.6 ps, where a session with only the fast
+corner gives 532.7 ps, and the top's own timing with the partition's views
+gives 549.9 ps at ``g_channel[0].u_input_edge.out_valid``.
 
-Mode shift misses hold by 605.5 ps at SS and 338.1 ps at FF in the same way.
-The worst paths start or end at the top's ports, for example at FF::
+The script now reads one corner per session, as sign-off does, reads the
+SPEF ahead of the SDC, and sets the tree as built, so that the SDC's
+``at_mean_arrival`` picks the reference register from the propagated tree.
+It also counts the drivers that report_parasitic_annotation finds without
+parasitics, leaving out those whose net has no load (454 dummy clock loads
+at the top). On a copy of the top's SPEF cut in half, the count was 20,849,
+and the run failed as it should.
 
-    scan_in[2] input external delay 0.0 ps, arrival at u_channel0/u_noise.scale[96]/SI 92.8 ps
-    u_channel0/u_noise.scale[96]/CLK clock arrival 407.9 ps               hold -329.8 ps
+flat-3, mode func, FF, on the same databases::
 
-The external delays count from the ideal clock edge here, while the registers
-see the propagated tree, so these figures say more about how the script sets
-the port budgets than about the die. The script needs the port budgets that
-sign-off uses after the tree (at the registers' mean arrival) before its
-figures can be judged. The paths inside the partitions and between the top's
-and the partitions' registers have not been read yet.
+    flat timing of echo_tracker, mode func, corner fast, parasitics extracted, propagated clocks
+    paths                          setup ps    hold ps
+    all                                16.9      -29.6
+    top to partition pins             264.7        7.8
+    partition pins to top              62.9        6.4
+    core_clk clock arrival at the top          4439 registers  late   612.1 ps  early   532.7 ps
+    core_clk clock arrival at the partitions  42684 registers  late   574.7 ps  early   498.5 ps
+    ring_clk clock arrival at the top           378 registers  late   587.4 ps  early   513.5 ps
+    ring_clk clock arrival at the partitions   2046 registers  late   604.8 ps  early   526.0 ps
+
+The paths across the partition boundary keep 6.4 ps of hold and 62.9 ps of
+setup at FF. The hold misses are at the top's input ports (``scan_in[30]``
+to ``g_channel[0].u_input_edge.in_data[61]`` -29.6 ps, ``rx5_valid`` to a
+clock gate -22.2 ps), whose budgets count here from the die's mean arrival.
+The partitions' registers are clocked 34 ps before the top's on average. This
+run listed 5,446 unannotated drivers, all dummy clock loads without a net
+load, before the count left those out. The SS corner and the shift mode were
+not run on these databases.
+
+Open: a run on the final databases of both levels made by the committed
+scripts.

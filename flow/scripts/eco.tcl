@@ -23,7 +23,7 @@ foreach corner {slow fast} {
 
 set reports $build/reports
 set stream [open $reports/6_eco_timing.rpt w]
-proc report_slack {stream label} {
+proc slack_summary {stream label} {
   foreach corner {slow fast} {
     set scene [sta::find_scene $corner]
     puts $stream [format "%-22s %-4s setup WNS %8.1f TNS %10.1f   hold WNS %8.1f TNS %9.1f ps" $label $corner \
@@ -32,7 +32,7 @@ proc report_slack {stream label} {
   }
   flush $stream
 }
-report_slack $stream "before, extracted"
+slack_summary $stream "before, extracted"
 
 # Each instance's master and place, and each net's pins, so that what the repair touches can be found.
 set block [ord::get_db_block]
@@ -148,7 +148,7 @@ estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner $build/6_final_$corner.spef
 }
-report_slack $stream "clock slew repaired"
+slack_summary $stream "clock slew repaired"
 
 # data slew
 # A few pins sat 1 ps over the slew limit at the slow corner on the extracted wires, so the repair keeps a
@@ -175,7 +175,7 @@ if {[llength $sram_clock_pins] > 0} {
   set_clock_uncertainty -hold [expr {8 + $sram_hold_margin}] $sram_clock_pins
 }
 repair_timing -hold -hold_margin $hold_margin
-report_slack $stream "repaired, estimated"
+slack_summary $stream "repaired, estimated"
 if {[llength $sram_clock_pins] > 0} {
   unset_clock_uncertainty -hold $sram_clock_pins
 }
@@ -297,6 +297,5 @@ foreach corner {slow fast} {
   write_spef $build/6_eco_$corner.spef
   read_spef -corner $corner $build/6_eco_$corner.spef
 }
-report_slack $stream "routed, extracted"
+slack_summary $stream "routed, extracted"
 close $stream
-report_design_area

@@ -1,4 +1,4 @@
-# ECO, second session: threshold swaps on the extracted wires, and the nets that they unroute
+# ECO, second session: threshold swaps and hold on the extracted wires, and the nets that they unroute
 
 source flow/scripts/common.tcl
 set level $::env(LEVEL)
@@ -30,6 +30,9 @@ set masters_before [dict create]
 foreach inst [$block getInsts] {
   dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
+# The resizer's edits reach the global router, which must be set up first: without it the first swap
+# crashed in the router's net callback. It routes no net that has wires.
+global_route
 repair_timing -setup -setup_margin 0 -repair_tns 100 -sequence vt_swap
 set swapped 0
 foreach inst [$block getInsts] {
@@ -44,6 +47,68 @@ foreach inst [$block getInsts] {
 }
 puts $stream "ECO: $swapped cells swapped to their threshold twin"
 
+# hold on the extracted wires
+# Pins whose hold the first session met on placement estimates can miss once routed (the SRAM write data
+# lost 28 to 56 ps that way), so hold is repaired once more here. Only the new buffers move, and the nets
+# whose pins changed are routed again below with those that the swaps unrouted.
+set nets_before [dict create]
+foreach net [$block getNets] {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  dict set nets_before [$net getName] [lsort $pins]
+}
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] 1
+}
+repair_timing -hold -hold_margin 10
+set added {}
+foreach inst [$block getInsts] {
+  if {![dict exists $cells_before [$inst getName]]} {
+    lappend added $inst
+  }
+}
+puts $stream "ECO: [llength $added] hold buffers on the extracted wires"
+if {[llength $added] > 0} {
+  remove_fillers
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  set fillers {}
+  foreach cell $fill_cells {
+    lappend fillers $cell
+    set twin [regsub {_R$} $cell _L]
+    if {[[ord::get_db] findMaster $twin] ne "NULL"} {
+      lappend fillers $twin
+    }
+  }
+  filler_placement $fillers
+  check_placement
+  global_connect
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    if {![dict exists $nets_before [$net getName]] || [dict get $nets_before [$net getName]] ne [lsort $pins]} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+
 # The resizer's trial moves take the wires off every net of a cell they touch, even where the cell ends as
 # it was (112 nets in one run).
 set unrouted 0
@@ -52,7 +117,7 @@ foreach net [$block getNets] {
     incr unrouted
   }
 }
-puts $stream "ECO: $unrouted nets without wires after the threshold swaps"
+puts $stream "ECO: $unrouted nets without wires after the threshold swaps and hold buffers"
 flush $stream
 
 if {$unrouted > 0} {

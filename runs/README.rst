@@ -232,6 +232,26 @@ standard-cell and macro area, with its share of the core.
      - 0
      - 29,255 (patches missing)
      - 22,393 (57.8%)
+   * - eco-4
+     - 4e89331 with the ECO changes of 9b35b87
+     - echo_channel (r2)
+     - ECO first session (swap session not routed)
+     - -15.3
+     - -0.19
+     - -11.2
+     - 0
+     - 0 (detailed route)
+     - not recorded
+   * - rtl-1
+     - 47f7c81
+     - echo_channel
+     - synthesis and floorplan of the changed RTL, placement
+     - +0.3 (placed)
+     - 0
+     - not run
+     - n/a
+     - not routed
+     - 20,658 (53%, floorplan)
 
 Records
 -------

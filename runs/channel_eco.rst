@@ -132,6 +132,59 @@ A first try at routing the 112 nets on eco-3's saved database (the draft of
 the second session, four threads) was stopped after 31 minutes, still in the
 router's first pass at 29.5 GB, since that database already lacked the patches.
 
-Because of these faults, eco-3 is not the final partition. r2's routed
-database (``6_final``) stays the final one, with its views, and its misses
-stay in ``signoff/pending``.
+Because of these faults, eco-3 is not the final partition.
+
+eco-4
+-----
+
+eco-4 ran the fixed first session on a fresh copy of r2 in ``build/eco4``
+(eight threads, 1 h 16 min, peak 30.1 GB). For the hold repair alone, the
+SRAM clock pins carried 30 ps of hold uncertainty on top of the SDC's 8 ps,
+to cover what eco-3 lost on rerouting (``sram_hold_margin``, now in
+``flow/echo_channel/eco_settings.tcl``, which only the ECO stage reads)::
+
+    repaired, estimated    slow setup WNS  +10.1 TNS    0.0   hold WNS  31.5 ps
+    repaired, estimated    fast setup WNS +241.2 TNS    0.0   hold WNS  15.0 ps
+    ECO: 653 cells new, resized or moved, 83289 nets routed again
+    detailed route: 0 DRC markers, 0 antenna violations
+    routed, extracted      slow setup WNS  -15.3 TNS -192.4   hold WNS  28.7 ps
+    routed, extracted      fast setup WNS +241.9 TNS    0.0   hold WNS -11.2 ps
+
+The extra margin did not help. The worst pin is again a write data pin of
+bank 3, behind two of the new hold buffers::
+
+    u_state_bank.write_word_c18[88]/CLK      clock arrival 221.6 ps at FF
+    sram_clock_buffer_3/Y                    229.5 ps
+    g_bank[3].u_sram.u_ram/clk               315.8 ps (86.3 ps of wire), hold 50.0 ps
+    wd_in[88] data arrival 339.9 ps, required 351.1 ps       -11.2 ps
+
+The extra uncertainty had no visible effect in this session. The hold
+repair's worst endpoint before repair was -8.7 ps (``out_q[3]/SI``), where
+the bank 3 pins should have stood near -35 ps, and it added 92 hold buffers
+against eco-3's 91. The same commands on r2's database in a session of their
+own did move those pins by 30 ps (``wd_in[88]`` from +12.2 to -17.8 ps at
+FF). Why they did not act here is not known. Either way, placement estimates
+near the SRAM pins can't carry this repair. Hold is therefore repaired once more in
+the second session, on the extracted wires, where the estimate only covers
+the new buffers' short nets. The session stopped with an error in
+``report_design_area`` after it had written every output. The script now
+ends after its report and no longer defines a proc named ``report_slack``,
+which shadowed the timer's command of that name.
+
+The second session, up to its routing, was tried on eco-4's database in a
+scratch folder. Its first threshold swap crashed in the global router's net
+callback, so the session now sets up the global router first, as the first
+session does. Then::
+
+    ECO: 23 cells swapped to their threshold twin
+    ECO: 71 hold buffers on the extracted wires
+    ECO: 216 nets without wires after the threshold swaps and hold buffers
+    slow setup WNS +1.8 ps   fast hold WNS +9.2 ps (new nets estimated)
+
+The routing of those nets and the extraction after it were not run on eco-4:
+the detailed-routing slots (30 GB each on this machine) went to the
+partition built from the changed RTL, which uses the same scripts. eco-4's
+first-session database is not a final partition. Its views, written one
+corner per session with the SPEF read ahead of the SDC, serve the top's
+trials. They give the ``rx_valid`` input a hold constraint of 132.2 ps at FF,
+against 106.5 ps in r2's views.

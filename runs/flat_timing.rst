@@ -76,14 +76,32 @@ flat-3, mode func, FF, on the same databases::
     ring_clk clock arrival at the top           378 registers  late   587.4 ps  early   513.5 ps
     ring_clk clock arrival at the partitions   2046 registers  late   604.8 ps  early   526.0 ps
 
-The paths across the partition boundary keep 6.4 ps of hold and 62.9 ps of
-setup at FF. The hold misses are at the top's input ports (``scan_in[30]``
-to ``g_channel[0].u_input_edge.in_data[61]`` -29.6 ps, ``rx5_valid`` to a
-clock gate -22.2 ps), whose budgets count here from the die's mean arrival.
-The partitions' registers are clocked 34 ps before the top's on average. This
-run listed 5,446 unannotated drivers, all dummy clock loads without a net
-load, before the count left those out. The SS corner and the shift mode were
-not run on these databases.
+All four runs on the same databases (``build/ftrial3``), in ps:
+
+======  ======  ==========  =========  ==================  ==================
+mode    corner  setup, all  hold, all  top to partition,   partition to top,
+                                       setup / hold        setup / hold
+======  ======  ==========  =========  ==================  ==================
+func    SS      -269.1      +15.5      +10.9 / +83.2       -179.3 / +51.2
+func    FF      +16.9       -29.6      +264.7 / +7.8       +62.9 / +6.4
+shift   SS      +4,456.7    +49.8      +7,915.7 / +131.5   +9,044.3 / +116.1
+shift   FF      +5,012.5    -12.0      +8,548.0 / +91.6    +9,497.0 / +8.9
+======  ======  ==========  =========  ==================  ==================
+
+Every miss starts or ends at a top port. At SS in func the worst are the
+scan inputs into the partitions' first scan flops (``scan_in[28]`` to
+``u_channel5/u_noise.nis_sum_c12[28]`` -269.1 ps) and a partition's scan
+output to the top's ``scan_out[23]`` (-179.3 ps), all under the 250 ps scan
+budgets of func mode, on the long scan wires that the trial top routed
+round the partitions. At FF the worst are input ports into the top's input
+registers and clock gates (``scan_in[30]`` to
+``g_channel[0].u_input_edge.in_data[61]`` -29.6 ps, ``rx5_valid`` to a clock
+gate -22.2 ps in func and -12.0 ps in shift), whose budgets count here from
+the die's mean arrival. Paths between the top's registers and the
+partitions' registers meet setup and hold in all four runs. The partitions'
+registers are clocked 34 ps before the top's on average at FF and 5 ps after
+them at SS. The first run listed 5,446 unannotated drivers, all dummy clock
+loads without a net load, before the count left those out.
 
 Open: a run on the final databases of both levels made by the committed
 scripts.

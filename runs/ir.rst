@@ -121,27 +121,33 @@ cuts.
 Top
 ---
 
-The top has not been analysed. The check needs the routed top, whose
-parasitics it extracts and whose final netlist it simulates, and the placed
-top cannot stand in. On ``build/echo_tracker/4_place.odb`` the run stops
-before power (out folder ``build/signoff/ir-top-placed``)::
+The top was analysed on the routed trial top-route-1 (``build/topbe/d``,
+``6_final`` and its GDS, with r2's views and GDS inside). On the placed top
+the check cannot run, since it extracts parasitics from routed wires. The
+partition's sign-off configuration now names its own run's report
+(``$build/signoff/echo_channel/report.json``), which is where ``make
+signoff`` writes it. For the trial that folder was ir-channel-final, the run
+``--only power,ir,lvs`` on r2's GDS, which is byte-identical to the GDS in the
+top's views. The top counts a partition's power only from a run on the same
+GDS: with eco-3's run there (another GDS), every partition counted at the
+zero power of its Liberty views, and the top read 0.53%, which says nothing.
 
-    ERROR ir           0 of 1 items passed, 7 s
-            error run: yosys exited with 1: .../layout/final.v:25050: ERROR: Cannot add cell
-            `\_14198__tree0_0273' because a signal with the same name was already created at .../layout/final.v:16840.7-16840.25!
+top-ir-1 (``signoff run signoff/echo_tracker.toml --only power,ir -D
+build=build/topbe/d -D stage=6_final``)::
 
-The finish stage renames such nets, and the check extracts its parasitics
-from routed wires, which a placed database does not have. The feed points do
-not wait for routing, because the grid is built before placement: generated
-again from the rebuilt top's placement (``build/topbe/d``), both files came
-out unchanged.
+    PASS  power        4 of 4 items passed, 90 s
+            note: each echo_channel counts with the 60.26 mW of its own run
+    PASS  ir           2 of 2 items passed, 342 s
+            note: static, with ideal supplies: VDD at the 1800 points of power.sources;
+                  VSS at the 1600 points of power.sources
+    drop/VDD  1.2427 % (at most 2), 8.7 mV at u_channel1 (110.964, 110.091)
+    drop/VSS  1.1123 % (at most 2), 7.79 mV at u_channel5 (538.836, 110.475)
 
-The top counts each partition at the power of the partition's own sign-off
-run on the same GDS, and only a run with ``drc`` or ``lvs`` records the GDS.
-ir-4 is such a run for the r2 GDS. The top's run must show the note that
-each ``echo_channel`` counts with the 60.26 mW of its own run. Without that
-run they would count at what their Liberty views state, which is no power
-at all.
+The die takes 367.7 mW, 361.5 mW of it in the six partitions. The worst
+drop of each rail lies over a partition, so with the partition's own 0.316%
+(VDD) and 0.281% (VSS) the drop to a cell is about 1.56% and 1.39%, within
+the specification's 2.5% per rail. The top of this trial was not made by the
+committed scripts, so the figure must be measured again on the final top.
 
 What was not checked
 --------------------

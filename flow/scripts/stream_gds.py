@@ -146,7 +146,10 @@ def main():
     if errors:
         sys.exit(f"{errors} errors, {args.gds_file} not written")
 
-    streamed.write(args.gds_file)
+    # Without timestamps, the same layout streams to the same bytes, which sign-off's GDS comparisons need.
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    streamed.write(args.gds_file, options)
     print(f"{args.gds_file}: {sum(1 for _ in streamed.each_cell())} cells")
 
 

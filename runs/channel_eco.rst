@@ -188,3 +188,26 @@ first-session database is not a final partition. Its views, written one
 corner per session with the SPEF read ahead of the SDC, serve the top's
 trials. They give the ``rx_valid`` input a hold constraint of 132.2 ps at FF,
 against 106.5 ps in r2's views.
+
+Sign-off on eco-4's first session
+---------------------------------
+
+The layout and timing checks on eco-4's first-session database and its GDS
+(``signoff run signoff/echo_channel.toml --only routing,drc,lvs,parasitics,
+power,ir,slack,clocks,electrical -D build=build/eco4 -D stage=6_eco -j 6``,
+out folder ``build/signoff/eco4``)::
+
+    PASS  drc, lvs, parasitics (their only item was the eco-3 pending row)
+    PASS  electrical, clocks, power (60.3 mW), ir (VDD 0.316%, VSS 0.281%)
+    FAIL  routing   rules/Metal_Spacing/M5: 8, net8466 and sram_clock_5 at 133.284 181.344 um
+                    and 7 more, all on sram_clock_5
+    FAIL  slack     setup/func/SS -15.3 ps, 29 of 16,020 endpoints
+                    hold/func/FF and hold/shift/FF -11.2 ps, 12 of 15,822 endpoints
+
+So the database written ahead of extraction keeps the router's patches, and
+nothing is left unrouted. The 8 routing markers lie along the bank 5 SRAM's
+clock net, which has a wide non-default rule and kept its wires, next to
+data nets that the ECO routed again. The router held them to the rule's
+spacing, and sign-off holds them to the LEF's. The slack misses are those of
+the first session alone, before the threshold swaps and the hold repair on
+extracted wires of the second session.

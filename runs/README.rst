@@ -252,6 +252,16 @@ standard-cell and macro area, with its share of the core.
      - n/a
      - not routed
      - 20,658 (53%, floorplan)
+   * - p5
+     - 9b35b87
+     - echo_channel (changed RTL)
+     - clock tree, setup and hold repair
+     - -0.5
+     - -0.0007
+     - +14.5
+     - not routed
+     - not routed
+     - not recorded
 
 Records
 -------

@@ -75,3 +75,26 @@ SS on ``core_clk`` (``stat_data[13]`` the latest) and -19 to +9 ps on
 the port registers, so it is a target for the ECO stage. The latency report's
 375 ps of skew mixes the fast corner's earliest arrival with the slow
 corner's latest and is not a skew at one corner.
+
+p5: the changed RTL
+-------------------
+
+After the RTL change that sign-off's rtl check called for, the partition is
+built again by ``make`` in ``build/echo_channel`` with eight threads, at
+commit 9b35b87. Synthesis gives 74,971 cells (75,171 before) and 7,432 flops,
+placement +0.3 ps at SS with ideal clocks, and the clock tree stage took 10
+minutes::
+
+    clock tree, no repair  slow setup WNS    -74.0 TNS   -16234.4   hold WNS    -79.1 ps
+    setup repaired         slow setup WNS      0.0 TNS        0.0   hold WNS    -79.1 ps
+    hold repaired          slow setup WNS      0.0 TNS        0.0   hold WNS     29.4 ps
+    legalized              slow setup WNS     -0.5 TNS       -0.7   hold WNS     29.4 ps
+    legalized              fast setup WNS    245.4 TNS        0.0   hold WNS     14.5 ps
+    [INFO RSZ-0032] Inserted 6089 hold buffers.
+
+    SRAM clock pins against the mean arrival of the core_clk registers, slow corner
+    bank      0      1      2      3      4      5      6      7
+    ps    +24.2  +22.9   -4.7   -6.0  -13.6  -13.3  +10.8  +23.6
+
+Routing waits for the machine's memory, since the partition's detailed
+router needs about 30 GB and the top's 16 GB, and has not run yet.

@@ -197,7 +197,8 @@ The layout and timing checks on eco-4's first-session database and its GDS
 power,ir,slack,clocks,electrical -D build=build/eco4 -D stage=6_eco -j 6``,
 out folder ``build/signoff/eco4``)::
 
-    PASS  drc, lvs, parasitics (their only item was the eco-3 pending row)
+    PASS  drc, lvs, parasitics (their only item was the eco-3 pending row; drc on
+          84 of the 420 windows that sign-off draws)
     PASS  electrical, clocks, power (60.3 mW), ir (VDD 0.316%, VSS 0.281%)
     FAIL  routing   rules/Metal_Spacing/M5: 8, net8466 and sram_clock_5 at 133.284 181.344 um
                     and 7 more, all on sram_clock_5

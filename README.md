@@ -13,57 +13,55 @@ registers are in `doc/interface.rst`.
 
 The picture is the routed partition after its ECO stage (run eco-3): the
 eight state-bank SRAMs in four face-to-face pairs along the north edge, and
-the logic band below, coloured by unit, under the power straps. The final
-partition is still run r2, routed with no DRC marker and streamed to GDS,
-which misses setup by 22 ps at SS. The ECO stage met setup, clock slew and
-data slew on it, but left hold at FF 12.6 ps short at one SRAM and had two
-script faults that broke its routing (`runs/channel_eco.rst`). The top has
-been routed once, as a trial (`runs/top_route.rst`). The design is **not
-signed off**.
+the logic band below, coloured by unit, under the power straps. The partition
+of the frozen RTL was routed clean (r2) and put through the ECO stage (eco-3,
+eco-4). Sign-off's rtl check then called for one RTL change, which wires the
+register bits that the RTL holds constant (RTL freeze in `doc/plan.rst`), and
+the partition is being built again from it (p5, through the clock tree so
+far). The top has been routed in trials (`runs/top_route.rst`). The design is
+**not signed off**.
 
 The RTL is frozen (see RTL freeze in `doc/plan.rst`), with the partition
 outline fixed at 201.960 x 196.560 um and the die at 679.914 x 423.360 um.
 After the freeze an RTL change needs a reason from a report, a review or a
-failing test.
+failing test. The one change since came from sign-off's rtl check.
 
 ## Targets
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| setup, `core_clk`, partition | 1,111 ps at SS with OCV | -22.4 ps WNS routed and extracted, 152 of 16,020 endpoints (sign-off's slack); +1.9 ps after the ECO stage, on a database with 112 unrouted nets | r2, 002759c (`runs/channel_route.rst`); eco-3, 93310ef (`runs/channel_eco.rst`) |
+| setup, `core_clk`, partition | 1,111 ps at SS with OCV | -22.4 ps routed (r2); -15.3 ps after the ECO's first session (eco-4), +1.8 ps on its second session's trial before routing; -0.5 ps after the clock tree of the changed RTL (p5) | r2, 002759c; eco-4, 4e89331 with the ECO changes of 9b35b87 (`runs/channel_eco.rst`); p5, 9b35b87 (`runs/channel_cts.rst`) |
 | setup, `core_clk` and `ring_clk`, top | 1,111 ps and 20 ns at SS | +73.6 ps WNS after placement, ideal clocks, partitions by their placed views; -151.6 ps routed and extracted after the ECO of a trial | top-place-7, d5e3581 (`runs/top_place.rst`); top-route-1, trial (`runs/top_route.rst`) |
-| hold, SS and FF | met | partition: met at SS and TT, -5.1 ps at FF at two SRAM write data pins (sign-off's slack); -12.6 ps at 19 pins of one SRAM after the ECO stage | r2; eco-3 |
-| DRC and LVS | no class of error beyond a stock block's | partition: 0 detailed-route markers, sign-off's lvs passes, drc see `runs/channel_route.rst` | r2 |
+| hold, SS and FF | met | partition: -11.2 ps at FF at 12 SRAM write data pins after the ECO's first session (sign-off's slack), +9.2 ps on its second session's trial before routing; met at SS | eco-4 |
+| DRC and LVS | no class of error beyond a stock block's | partition: drc and lvs pass on r2 and eco-4; routing on eco-4 has 8 M5 spacing markers on one SRAM clock net | r2; eco-4 (`runs/channel_eco.rst`) |
 | SLVT cells | 0 at every level | 0 in the partition's netlist, DEF and GDS (no shape on 97/0), 0 in the top's netlist | `scripts/check_slvt.py`, r2 and top-place-7 |
 | RVT share of cells | at least 30% per level | 94.8% in the routed partition, 87.5% in its netlist; top 78.0% netlist, 81.6% placed | `scripts/vt_census.py`, r2 and top-place-7 |
-| static IR drop | 2.5% per rail (partition 0.5%, top 2.0%) | partition VDD 0.316%, VSS 0.281% from the top's V6 cuts (the same on eco-3); top not measured | ir-4 on r2 (`runs/ir.rst`); eco-3 |
+| static IR drop | 2.5% per rail (partition 0.5%, top 2.0%) | partition VDD 0.316%, VSS 0.281% (r2, eco-3, eco-4); top VDD 1.24%, VSS 1.11% on the trial top with r2 inside, about 1.56% and 1.39% to a partition's cells | ir-4 on r2, top-ir-1 on top-route-1 (`runs/ir.rst`) |
 | cancel latency | 12 cycles | 11 | bench on RTL, `bench_cancel_latency_cycles` |
 | noise loop | 16 cycles | 15 (visibility at D >= 15) | bench run `noise_loop` on RTL |
 | throughput | 1 bin per 4 cycles | 4 cycles | bench on RTL, `bench_cycles_per_bin` |
 | outline | about 1.6 : 1 | 679.914 x 423.360 um, 1.61 : 1 | top-place-7 |
 | starting utilization | 53% | 53.3% (partition floorplan) | place-7 |
 | channels between partitions | at most 12 um | 12 um, held by `scripts/check_floorplan.py` | top-place-7 |
-| cells | about 26,000 per partition, 12,000 top | 75,171 and 20,563 | place-7 and top-place-7 synthesis |
+| cells | about 26,000 per partition, 12,000 top | 74,971 (changed RTL) and 20,563 | p5 and top-place-7 synthesis |
 
 The cell counts are far above the estimates, with NOISE_GROUPS at 16, the end
 of its range nearest to them. `runs/synthesis.rst` explains why.
 
 ## Open items
 
-Open items are listed in `signoff/pending`. The main ones: the final
-partition (run r2) misses setup by 22.4 ps at SS and hold by 5.1 ps at FF.
-The ECO stage took setup, clock slew and data slew on it (eco-3), but made
-hold at one SRAM's write pins worse (-12.6 ps), and wrote a database that
-lacked the router's patches and left 112 nets unrouted. Both script faults
-are fixed and the fixed stage has not run. Sign-off's rtl check finds 146
-registers whose next state differs from the RTL: synthesis made constant
-some unreset register bits that the RTL holds constant after one clock, and
-the check starts them from any value; gatesim passes on the final netlist.
-The top has been routed only in a trial whose clock tree script was edited
-afterwards. It misses setup by 152 ps at SS after its ECO, and has no sign-off
-run, IR analysis or flat timing with parasitics yet. The locked limits give
-cell figures (52,000 and 24,000) twice the specification's estimates; the lock
-is kept unchanged.
+Open items are listed in `signoff/pending`. The main ones: the partition
+from the changed RTL (p5) has reached its clock tree, and its routing, ECO
+and sign-off run are still to come. The ECO's second session, which swaps
+thresholds and repairs hold on extracted wires, has only run up to its
+routing, on eco-4, where setup came to +1.8 ps and hold to +9.2 ps before
+its new nets were routed. The top has been routed only in trials, and its
+sign-off, flat timing on final databases and scan shift of a top from the
+committed scripts are still to come. The flat timing trials meet setup and
+hold on every path between the top's registers and the partitions' and miss
+only at the top's ports (`runs/flat_timing.rst`). The locked limits give cell
+figures (52,000 and 24,000) twice the specification's estimates, and the
+lock is kept unchanged.
 
 ## Tools
 

@@ -103,5 +103,37 @@ registers are clocked 34 ps before the top's on average at FF and 5 ps after
 them at SS. The first run listed 5,446 unannotated drivers, all dummy clock
 loads without a net load, before the count left those out.
 
-Open: a run on the final databases of both levels made by the committed
-scripts.
+flat-4: top-route-3 and eco-4
+-----------------------------
+
+The first top routed by the committed-ready top scripts (top-route-3,
+``build/top4``, ``6_final`` before its ECO) with the partition whose views it
+read (eco-4's first-session database), linked under one stage name in
+``build/flat4``, ``make flat-timing BUILD_ROOT=build/flat4 FLAT_STAGE=6_final``
+(four sessions, 35 minutes), in ps:
+
+======  ======  ==========  =========  ==================  ==================
+mode    corner  setup, all  hold, all  top to partition,   partition to top,
+                                       setup / hold        setup / hold
+======  ======  ==========  =========  ==================  ==================
+func    SS      -247.7      +20.5      -32.0 / +50.3       -109.5 / +50.5
+func    FF      +117.4      -29.3      +223.5 / +17.1      +177.3 / +8.8
+shift   SS      +4,758.0    +39.1      +7,899.5 / +50.3    +9,005.0 / +82.2
+shift   FF      +5,143.2    +7.6       +8,535.9 / +22.1    +9,451.7 / +14.7
+======  ======  ==========  =========  ==================  ==================
+
+    core_clk clock arrival at the top          4439 registers  late   958.3 ps  early   832.9 ps
+    core_clk clock arrival at the partitions  42684 registers  late  1013.4 ps  early   874.6 ps
+
+Every miss is one that the levels' own timing shows too. At SS in func:
+``scan_in[28]`` into ``u_channel5``'s first scan flop (-247.7 ps, under the
+250 ps scan budget), the top's own ``g_channel[1].record_data[15]`` to
+``u_stats.field[15]`` (-200.8 ps, as in the top's sign-off trial), a
+partition's scan output to ``scan_out[23]`` (-109.5 ps), and ``ring_rst_n``
+into two partitions' reset synchronizers (-32.0 ps against its maximum
+delay). At FF in func: the top's scan path ``g_channel[1].u_stats.fraction[35]``
+to ``g_channel[5].record_valid/SI`` (-29.3 ps) and eco-4's bank 3 write data
+(-11.2 ps, the partition's own miss). Register paths across the boundary meet
+setup and hold in all four runs. The partitions' registers are clocked 42 to
+55 ps after the top's. Neither database is final: the top's ECO and the
+partition's second ECO session had not run.

@@ -149,6 +149,11 @@ drop of each rail lies over a partition, so with the partition's own 0.316%
 the specification's 2.5% per rail. The top of this trial was not made by the
 committed scripts, so the figure must be measured again on the final top.
 
+The same check in the sign-off trial of top-route-3 (``build/signoff/top4-final``,
+``6_final`` of the top routed by its own scripts, eco-4 inside, each partition
+at eco-4's 60.32 mW) gave VDD 1.2437% (8.71 mV at ``u_channel1``) and VSS
+1.1134% (7.79 mV at ``u_channel5``) for 367.3 mW in all.
+
 What was not checked
 --------------------
 

@@ -18,8 +18,10 @@ of the frozen RTL was routed clean (r2) and put through the ECO stage (eco-3,
 eco-4). Sign-off's rtl check then called for one RTL change, which wires the
 register bits that the RTL holds constant (RTL freeze in `doc/plan.rst`), and
 the partition is being built again from it (p5, through the clock tree so
-far). The top has been routed in trials (`runs/top_route.rst`). The design is
-**not signed off**.
+far). The top was routed from its committed scripts with the views of eco-4
+(top-route-3, `runs/top_route.rst`), and its sign-off trial passes routing,
+lvs, IR and gatesim but misses setup by 201 ps at SS. The design is **not
+signed off**.
 
 The RTL is frozen (see RTL freeze in `doc/plan.rst`), with the partition
 outline fixed at 201.960 x 196.560 um and the die at 679.914 x 423.360 um.
@@ -31,12 +33,12 @@ failing test. The one change since came from sign-off's rtl check.
 | target | limit | measured | run, commit |
 |---|---|---|---|
 | setup, `core_clk`, partition | 1,111 ps at SS with OCV | -22.4 ps routed (r2); -15.3 ps after the ECO's first session (eco-4), +1.8 ps on its second session's trial before routing; -0.5 ps after the clock tree of the changed RTL (p5) | r2, 002759c; eco-4, 4e89331 with the ECO changes of 9b35b87 (`runs/channel_eco.rst`); p5, 9b35b87 (`runs/channel_cts.rst`) |
-| setup, `core_clk` and `ring_clk`, top | 1,111 ps and 20 ns at SS | +73.6 ps WNS after placement, ideal clocks, partitions by their placed views; -151.6 ps routed and extracted after the ECO of a trial | top-place-7, d5e3581 (`runs/top_place.rst`); top-route-1, trial (`runs/top_route.rst`) |
+| setup, `core_clk` and `ring_clk`, top | 1,111 ps and 20 ns at SS | -200.8 ps routed and extracted, before the top's ECO, 62 of 10,200 endpoints (sign-off's slack) | top-route-3, trial top4-final (`runs/top_route.rst`) |
 | hold, SS and FF | met | partition: -11.2 ps at FF at 12 SRAM write data pins after the ECO's first session (sign-off's slack), +9.2 ps on its second session's trial before routing; met at SS | eco-4 |
-| DRC and LVS | no class of error beyond a stock block's | partition: drc and lvs pass on r2 and eco-4; routing on eco-4 has 8 M5 spacing markers on one SRAM clock net | r2; eco-4 (`runs/channel_eco.rst`) |
+| DRC and LVS | no class of error beyond a stock block's | partition: drc and lvs pass on r2 and eco-4, routing on eco-4 has 8 M5 spacing markers on one SRAM clock net; top: routing and lvs pass on top-route-3 | r2; eco-4 (`runs/channel_eco.rst`); top-route-3 |
 | SLVT cells | 0 at every level | 0 in the partition's netlist, DEF and GDS (no shape on 97/0), 0 in the top's netlist | `scripts/check_slvt.py`, r2 and top-place-7 |
 | RVT share of cells | at least 30% per level | 94.8% in the routed partition, 87.5% in its netlist; top 78.0% netlist, 81.6% placed | `scripts/vt_census.py`, r2 and top-place-7 |
-| static IR drop | 2.5% per rail (partition 0.5%, top 2.0%) | partition VDD 0.316%, VSS 0.281% (r2, eco-3, eco-4); top VDD 1.24%, VSS 1.11% on the trial top with r2 inside, about 1.56% and 1.39% to a partition's cells | ir-4 on r2, top-ir-1 on top-route-1 (`runs/ir.rst`) |
+| static IR drop | 2.5% per rail (partition 0.5%, top 2.0%) | partition VDD 0.316%, VSS 0.281% (r2, eco-3, eco-4); top VDD 1.24%, VSS 1.11% with each partition at its own run's 60.3 mW, about 1.56% and 1.39% to a partition's cells | ir-4 on r2, eco-4; top-ir-1 and top-route-3 (`runs/ir.rst`) |
 | cancel latency | 12 cycles | 11 | bench on RTL, `bench_cancel_latency_cycles` |
 | noise loop | 16 cycles | 15 (visibility at D >= 15) | bench run `noise_loop` on RTL |
 | throughput | 1 bin per 4 cycles | 4 cycles | bench on RTL, `bench_cycles_per_bin` |
@@ -57,9 +59,10 @@ thresholds and repairs hold on extracted wires, has only run up to its
 routing, on eco-4, where setup came to +1.8 ps and hold to +9.2 ps before
 its new nets were routed. The top has been routed only in trials, and its
 sign-off, flat timing on final databases and scan shift of a top from the
-committed scripts are still to come. The flat timing trials meet setup and
-hold on every path between the top's registers and the partitions' and miss
-only at the top's ports (`runs/flat_timing.rst`). The locked limits give cell
+committed scripts are still to come. The flat timing of top-route-3 with
+eco-4 meets setup and hold on every register path across the partition
+boundary and misses only where the levels' own timing misses
+(`runs/flat_timing.rst`). The locked limits give cell
 figures (52,000 and 24,000) twice the specification's estimates, and the
 lock is kept unchanged.
 

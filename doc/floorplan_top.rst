@@ -274,8 +274,14 @@ channel and the ring controller in the east strip.
 
 Each stream stage has its own clock gate, opened by the stage's valid bit or
 by ``test_mode`` and ``scan_en``. The partitions' clock pins reach their own
-trees, whose insertion delay the partitions' timing views carry, and the
-top's tree is balanced against them.
+trees, whose insertion delay the partitions' timing views carry. Each
+column's trunk tap gets the delay that makes the hold slack of the paths out
+of its partitions equal to that of the paths into them, at either corner,
+while the outputs keep 100 ps of setup. A column lined up with the mean of
+all top registers instead left the partitions' clock pins 340 to 380 ps
+ahead of the middle channel's edge registers at FF, far more than the
+partitions' own insertion delay, and the clock tree stage then needed 7,718
+hold buffers.
 
 Scan chains
 ~~~~~~~~~~~

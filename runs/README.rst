@@ -252,6 +252,16 @@ standard-cell and macro area, with its share of the core.
      - n/a
      - not routed
      - 20,658 (53%, floorplan)
+   * - top-route-3
+     - ad27e4a with the top scripts of the next commit
+     - echo_tracker (eco-4 views)
+     - final, GDS; ECO first session
+     - -200.8 (final), -176.6 (ECO)
+     - -3.6 (final)
+     - -29.3 (final), +8.6 (ECO)
+     - 0 (global route)
+     - 0
+     - not recorded
    * - p5
      - 9b35b87
      - echo_channel (changed RTL)

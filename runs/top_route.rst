@@ -2,21 +2,22 @@ Clock tree and routing of the top
 =================================
 
 The top's clock tree feeds the six partitions' ``core_clk`` pins from a trunk
-of repeaters along the middle channel and lines each column up with the top's
-own registers by delay buffers. The tree builder makes the register tree, and
-the stage moves or delays the clock gates and leaves of port registers that
-sit more than 2.5% of the period from the mean arrival. The scripts are
+of repeaters along the middle channel. The tree builder makes the register
+tree, the stage lines up the port registers with the mean arrival, and a
+delay in front of each column lines its partitions up with the edge registers
+that they exchange bins and records with. The scripts are
 ``flow/echo_tracker/cts.tcl``, ``route.tcl`` and ``eco.tcl`` with the top's
-settings, and the shared finish stage. Two runs count.
+settings, and the shared finish stage and swap session. Three runs count.
 
 =============  ==============  =======  ===========================================
 run            folder          threads  inputs
 =============  ==============  =======  ===========================================
-top-route-1    build/topbe/d   4        trial: views of the routed partition (r2),
-                                        an earlier ``cts.tcl``, ECO run by hand
-top-route-2    build/top3      6        the scripts of this record, views of r2,
-                                        synthesis copied from top-route-1, every
-                                        stage by ``make``
+top-route-1    build/topbe/d   4        trial: views of r2, an earlier
+                                        ``cts.tcl``, ECO run by hand
+top-route-2    build/top3      6        committed scripts of 691848e and dcc881d,
+                                        views of r2, every stage by ``make``
+top-route-3    build/top4      4        the scripts of this record, views of the
+                                        partition's eco-4, every stage by ``make``
 =============  ==============  =======  ===========================================
 
 top-route-1 (trial)
@@ -29,16 +30,10 @@ top-route-1 (trial)
         openroad -no_init -threads 4 -exit flow/echo_tracker/eco.tcl
 
 The clock tree stage ran with a ``cts.tcl`` that was changed afterwards, so
-this run cannot be made again from the files. Global routing had no overflow
-(M2 27%, M3 23%, M7 2% of capacity, 773,088 um), and detailed routing and the
-ECO each left 0 DRC markers and 0 antenna violations. The GDS step of ``make
-finish`` failed, because the stream script read no partition::
-
-    error: echo_channel has no layout
-
-Stage times were 1:11 for the floorplan, 2:20 for the grid, 4:04 for
-placement, 12:17 for the clock tree, 2:01:00 for routing (detailed routing
-1:29:31, 16.1 GB), 2:23 for finish and 1:25:21 for the ECO.
+the run cannot be made again from the files. It inserted 5,387 hold buffers
+in the clock tree stage and 1,680 at global route. Global routing had no
+overflow, and detailed routing and the ECO each left 0 DRC markers. Routing
+took 2:01:00 (detailed routing 1:29:31, 16.1 GB) and the ECO 1:25:21.
 
 ==============================  =========  =========  ========  ========
 stage                           SS setup   SS TNS     SS hold   FF hold
@@ -50,151 +45,277 @@ final, extracted                -371.9     -3.56      -5.1      -25.4
 ECO, extracted                  -151.6     -0.63      +34.6     +1.2
 ==============================  =========  =========  ========  ========
 
-The ECO's figures come from its ``6_eco_timing.rpt``. ``6_eco_electrical.rpt`` lists 40 pins over the 320 ps
-slew limit (worst ``wire4085/A``, 586 ps). The worst paths at SS::
-
-    u_channel4 scan_out[3] to scan_out[23]                      -151.6 ps
-      wire9564/Y 36.7 fF, then wire9563/Y 197.1 ps
-    u_control.u_status_crossing.snapshot[379] to scan_out[30]   -141.8 ps
-    scan_in[31] to u_control.u_status_crossing.snapshot[375]    -139.6 ps
-    g_channel[1].record_data[22] to g_channel[1].u_stats.field[22]  -65.4 ps
-
-The sign-off trial (``build/signoff/topbe-1``, on ``6_final`` before the
-ECO) read::
-
-    FAIL  electrical   slew/func/SS: 100 pins over; worst g_channel[0].north_valid$_SDFF_PN0_/SI 2.01 ns (at most 0.32)
-    FAIL  slack        setup/func/SS: -0.37191 ns, core_reset_n$_DFF_P_/QN to out1_sym_start$_SDFF_PN0_/D
-                       output_setup/func/SS: -0.32952 ns, snapshot[379] to scan_out[30]
-                       hold/func/FF: -0.025429 ns, channel_stats[378] to g_channel[5].u_stats.field[7]/SI
-    FAIL  clocks       port_skew/func/SS/core_clk: 75.7 ps (at most 55.6), out0_valid$_SDFF_PN0_/CLK; 4 of 687
-                       slew/func/TT: 208.24 ps (at most 60), g_channel[1].u_input_edge.out_valid$_SDFF_PN0_/CLK; 64 of 4817
-
-Causes and fixes
-----------------
-
-The long nets between the strips ran on M2 and M3. A scan net from the north
-pins down the channel beside ``u_channel4`` took 68 um of M2 and 132 um of M3
-(``net9590``), and at 46 and 36 ohm/um against 12 on M6 and M7 such a run of
-200 um gave 350 to 450 ps of slew behind a BUFx24. The worst reset and scan
-nets also took detours in detailed routing (``net3865``: 182 um of half
-perimeter, 646 um routed), which gave the 2 ns slews. We now let the global
-router weigh wire resistance (``-resistance_aware``) in the clock tree stage,
-for the detailed router's guides in the routing stage and in the ECO. On a
-resistance-aware global route ``repair_design`` ran for over 30 minutes and
-legalized three times without finishing, so the routing stage repairs on an
-ordinary global route and then routes globally again by resistance. On
-top-route-1's clock tree database that sequence gave:
-
-==================================  =========  =========  ========  ========
-global route of top-route-1's tree  SS setup   SS TNS     SS hold   FF hold
-                                    (ps)       (ns)       (ps)      (ps)
-==================================  =========  =========  ========  ========
-ordinary, before repair             -1,101.8   -10.03     -242.2    -260.1
-by resistance, before repair        -333.2     -1.01      -39.8     -88.1
-ordinary, repaired (as routed)      -615.2     -4.40      +33.9     +13.9
-by resistance, after the repairs    -35.6      -0.04      +11.6     -3.3
-==================================  =========  =========  ========  ========
-
-The ungated registers (valid bits, symbol starts, the reset register) hang on
-leaves that the tree builder spread over strips and channels. In top-route-1
-``g_channel[0].u_input_edge.in_valid`` and its neighbours saw 216 ps of clock
-slew at SS behind a BUFx12 (``clknet_3_2_1_core_clk_regs``). The clock tree
-stage now gives every group of register clock pins over 55 ps at SS, within
-20 um of each other, a BUFx8 of its own fed from the old leaf, before the
-port line-up, and a split buffer moves with the leaf above it in the line-up.
-Feeding it from the net above the old leaf was tried and made the south
-strip's valid bits 425 ps late, because that net is a chain of long-wire
-repeaters. The stage now prints the port registers that it could not move.
-
-The routing stage renames nets that share an instance's name before it writes
-its database, as the finish stage does, so that its own extracted figures
-hold.
-
-``flow/scripts/stream_gds.py`` now takes every master that no platform LEF
-defines as a hardened block and reads its ``views/BLOCK.lef`` and
-``BLOCK.gds`` from the build folder above the DEF's (or ``--views``). Cells of
-the block's layout that share a name with the top's must draw the same
-shapes, or the script stops. Streamed with the old and the new script,
-``build/r2/echo_channel/6_final.def`` gave byte-identical GDS files, and the
-new script's GDS of top-route-1 matched the trial copy's under ``strmcmp``.
-With a view folder that lacks the partition, and with a partition GDS whose
-``INVx1_ASAP7_75t_R`` had an extra shape, it stopped with an error.
-
-top-route-2
------------
+top-route-2 (stopped)
+---------------------
 
 ::
 
     make synth floorplan pdn place cts route finish eco LEVEL=echo_tracker BUILD_ROOT=build/top3 THREADS=6
 
-Synthesis was up to date (``1_synth.v`` and its stamp copied from
-top-route-1, with ``1_synth.stat``, which the make rule prints). The
-partition's ECO views were not ready at 01:15, so the views are those of r2.
-The routing stage waited 10 minutes for 20 GB of free memory.
+The stages took 1:31 (floorplan), 2:14 (grid), 3:59 (placement) and 13:14
+(clock tree). The clock tree stage inserted 7,718 hold buffers (BUFx2), and
+setup fell from +16.8 to -51.6 ps when they were legalized. The first routing
+attempt needed 45 extra iterations to clear the overflow of its first global
+route and then stopped in the hold repair's incremental routes::
 
-==========  =========================================================
-stage       wall time
-==========  =========================================================
-floorplan   1:31
-power grid  2:14
-placement   3:59
-clock tree  13:14
-routing     first attempt failed after 30:15, second stopped after 1:44:31
-==========  =========================================================
+    [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
 
-Clock tree::
-
-    clock leaves: 11 split into 27 local buffers
-    core_clk: 688 port registers from -13.5 to +62.0 ps of the mean after 5 rounds, 10 stuck
-      g_channel[4].u_input_edge.in_valid$_SDFF_PN0_/CLK stuck at +62.0 ps
-    core_clk: 15 delay buffers
-    [INFO RSZ-0032] Inserted 7718 hold buffers.
+The second attempt was stopped by hand at 04:11 after 1:44:31, in its
+resistance-aware global route, at extra iteration 69 of 100. All 157
+congested gcells of its report lie in the middle channel (y 200 to 220 um),
+at its west end (x 0 to 40 um, the edge stages of channels 0 and 1) and where
+the first column channel crosses it (x 180 to 210 um), where the edge stages
+took the hold buffers of the partitions' outputs (below).
 
 =====================================  =========  =========  ========  ========
 stage                                  SS setup   SS TNS     SS hold   FF hold
                                        (ps)       (ns)       (ps)      (ps)
 =====================================  =========  =========  ========  ========
 clock tree, legalized (estimates)      -51.6      -0.63      +16.7     +15.0
-global route by resistance (trial)     -305.3     -4.16      -43.6     -90.5
 global route, ordinary                 -1,239.7   -9.87      -222.0    -244.1
 global route, repaired                 -2,011.0   -11.10     +16.7     -127.3
 =====================================  =========  =========  ========  ========
 
-Setup fell from +16.8 to -51.6 ps when the 7,718 hold buffers were
-legalized. The trial row is a resistance-aware global route of ``5_cts.odb``
-outside the flow. It had no register clock pin over 55 ps at SS (53 on
-top-route-1's tree), and two port registers 57.0 ps from the mean at SS
-(``g_channel[5].u_input_edge.in_valid``, against 55.6), where top-route-1's
-tree had none over at global route.
+Where the hold buffers went
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The first routing attempt stopped in hold repair at global route, on the
-resizer's own incremental routes, after the first global route had needed 45
-extra iterations to clear overflow::
+We took the 7,718 buffers out of a copy of top-route-2's ``5_cts.odb`` and
+timed it on placement estimates, the parasitics that the stage repaired on.
+936 endpoints missed hold at SS (worst -162.7 ps) and 985 at FF (-127.9 ps):
 
-    [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+======================================================  =========  ========  ========
+paths                                                   endpoints  worst SS  worst FF
+                                                        (FF)       (ps)      (ps)
+======================================================  =========  ========  ========
+partition outputs to the middle channel's edge stages   483        -162.7    -115.0
+west pins to the pin stage                              411        -147.5    -127.9
+shift paths between top registers (SI pins)             82         -155.8    -111.0
+functional paths inside the top                         9          -56.4     -66.5
+======================================================  =========  ========  ========
 
-The routing stage now lets the repairs' incremental routes overflow and
-leaves the decision to the full global route that follows. In the second
-attempt the repaired figures above rest on those overflowing routes.
+Of the partition outputs, 240 were ``stat_data`` bits and 192 ``out_i`` and
+``out_q`` bits. Of the west pins, channel 5 alone missed by 128 ps at FF, the
+others by 37 to 45 ps.
+
+The partitions were clocked early against their edge registers. At FF the
+trunk reached the partitions' ``core_clk`` pins at 222 to 237 ps, while the
+middle channel's gated edge registers sat at 574 to 605 ps, behind a register
+tree whose mean arrival was 543 ps (918 ps at SS). The old line-up had put
+each column at the registers' mean, at SS only, and it had taken the view's
+``max_clock_tree_path`` (281 ps at FF, 450 ps at SS) for the partition's
+registers. That figure is the latest sink, an SRAM clock pin (295 ps at FF in
+r2's extracted timing), while r2's ``out_i[0]`` register is clocked at 197 to
+230 ps.
+
+The fast view itself is sound. Its clock-to-output (280 to 511 ps) and input
+hold (102 to 152 ps) are 0.5 to 0.65 times the slow view's, as the corners'
+cells are, and its ``out_i[0]`` arc (284.6 ps at 1.44 fF) lies between r2's
+extracted early and late arrivals at FF (259.9 and 303.3 ps).
+
+The port misses come from the tree's depth. The input budget's -min 0 counts
+from the mean register, and with 5% early and late derates and no common
+clock path credited to the reference pin, every pin register pays about a
+tenth of its insertion delay (about 90 ps at SS).
+
+The ordinary global route took the clock nets down to M2 and M3. Its guides
+for the clock nets held 19,516 um on M2 and M3 and 629 um on M6 and M7,
+against 9,881 and 18,744 um in a resistance-aware route of the same tree,
+although the clock's layers are set to M4 to M7. The -222 ps at SS were 20
+``ring_clk`` endpoints in the ring controller (``u_control.stats_ring`` to
+``u_control.u_node.byte_hold``).
+
+Fixes
+~~~~~
+
+* The column line-up now times the partition boundary through the views:
+  delay goes in front of a column until the worst hold slack of the paths out
+  of its partitions equals that of the paths into them, at either corner,
+  while setup at the outputs keeps 100 ps. The boundary check stops the stage
+  when it finds no timed path (tried on an instance without partition pins,
+  which ended in ``STA-0511``).
+* Hold repair in all three stages may use the kit's HB1xp67 to HB4xp67 delay
+  cells, which give 2.6 times the delay of a BUFx2 at FF for 1.4 times its
+  area.
+* The routing stage's first global route weighs resistance, as the clock tree
+  stage's does, and clears the option for the repairs' incremental routes.
+
+Repair on a fresh resistance-aware global route in the clock tree stage was
+tried too (``build/top4xb``). The resizer stopped with ``EST-0104``, so the
+stage still repairs on placement estimates.
+
+We first ran the new clock tree stage on top-route-2's placement with r2's
+views (``build/top4xa``, 2 threads), which inserted 1,669 HB4xp67 cells, and
+then judged the fixes at global route in top-route-3. Its first round found
+the column boundaries at -282.1/+242.5, -199.8/+156.1 and -97.0/+71.9 ps
+(hold out/in), and after four rounds and 30 delay buffers they stood at
++1.0/+43.5, +10.9/+11.3 and -3.0/+18.5 ps, with setup at the outputs 118 to
+280 ps.
+
+==========================================  ====================  ========================
+figure                                      top-route-2           top-route-3
+==========================================  ====================  ========================
+clock tree stage hold cells                 7,718 BUFx2           1,685 HB4xp67
+clock tree, legalized: SS setup, FF hold    -51.6, +15.0          -26.4, -22.3
+first global route                          ordinary, 45 extra    by resistance, 41
+                                            iterations            extra iterations
+  SS setup (ps)                             -1,239.7              -323.7
+  SS hold, FF hold (ps)                     -222.0, -244.1        -40.5, -88.9
+hold cells added at global route            not finished          162
+repaired: SS setup (ps)                     -2,011.0              -94.7
+  SS hold, FF hold (ps)                     +16.7, -127.3         +27.6, +14.9
+global route for the detailed router        stopped at            0 overflow after 18
+                                            iteration 69          iterations, 751,863 um
+  SS setup (ps)                             not reached           -93.9
+  SS hold, FF hold (ps)                     not reached           +27.3, +13.8
+==========================================  ====================  ========================
+
+top-route-3
+-----------
+
+::
+
+    make floorplan pdn place cts route finish eco LEVEL=echo_tracker BUILD_ROOT=build/top4 THREADS=4
+
+The partition's views come from eco-4 (``build/eco4/echo_channel/6_eco.odb``
+and its SPEF), written with ``flow/scripts/views.tcl`` one corner a session,
+and its GDS with ``flow/scripts/stream_gds.py``. The eco-4 session had ended
+with ``invalid command name "d"`` after writing its database, so its own view
+step did not run. The LEF is byte-identical to r2's. Synthesis ran again,
+because the RTL changed in 47f7c81 (partition modules only), and gave a
+netlist byte-identical to top-route-2's. The partition's detailed routing
+had finished before the top's began, with 41 GB available.
+
+==========  =======  ==========================================================
+stage       time     notes
+==========  =======  ==========================================================
+synthesis   0:24
+floorplan   0:53
+power grid  1:45
+placement   2:53
+clock tree  9:54     1,685 hold cells (HB4xp67), 30 column delay buffers
+routing     1:30:58  162 hold cells, 112 repair buffers; detailed routing
+                     1:05:47 (peak 16.9 GB), 0 DRC markers, 0 antenna
+                     violations
+finish      0:54     GDS 0:18
+ECO         1:23:55  first session 1:22:00: 231 nets over 250 ps of slew
+                     rerouted, 23 hold cells, 444 nets touched, 0 DRC
+                     markers, 0 antenna violations; the swap session failed
+==========  =======  ==========================================================
+
+=====================================  =========  =========  ========  ========
+stage                                  SS setup   SS TNS     SS hold   FF hold
+                                       (ps)       (ns)       (ps)      (ps)
+=====================================  =========  =========  ========  ========
+clock tree, legalized (estimates)      -26.4      -0.14      +16.6     -22.3
+global route by resistance             -323.7     -3.52      -40.5     -88.9
+global route, repaired                 -94.7      -2.92      +27.6     +14.9
+global route for the detailed router   -93.9      -3.02      +27.3     +13.8
+final, extracted                       -200.8     -3.61      +0.5      -29.3
+ECO, repaired (estimates)              -225.2     -0.58      +20.5     +15.1
+ECO, extracted                         -176.6     -0.83      +19.9     +8.6
+=====================================  =========  =========  ========  ========
+
+The ECO's second session, the shared threshold swap, stopped on its own check
+after its repair had also sized registers up::
+
+    [INFO RSZ-0051] Resized 53 instances: 8 up, 0 up match, 0 down, 45 VT
+    Error: eco_swap.tcl, 47 g_channel\[1\].record_data\[22\]$_DFF_P_ changed from SDFHx1_ASAP7_75t_R to SDFHx4_ASAP7_75t_R, which is not a threshold twin
+
+So ``make eco`` failed, and ``6_eco.odb`` is the first session's database,
+with no stamp. Its GDS was streamed by hand with ``stream_gds.py`` for the
+sign-off trial, and the layout picture was made from it.
+
+Both global routes ended without overflow, after 41 and 18 extra iterations.
+The port line-up left 10 port registers stuck, the valid registers of the
+input edge stages of channels 4 and 5 at +79.9 ps of the mean at SS.
+
+The worst paths at SS, in the final database and after the ECO's first
+session::
+
+    6_final  g_channel[1].record_data[15] to g_channel[1].u_stats.field[15]   -200.8 ps
+             launch clock 991.4 ps, capture 816.9 ps, QN slew 352.6 ps into 22.5 fF
+    6_final  u_channel4 scan_out[3] to scan_out[23]                           -153.1 ps
+    6_final  (FF hold) g_channel[1].u_stats.field[133] to figure_due          -29.3 ps
+    6_eco    g_channel[1].record_data[22] to g_channel[1].u_stats.field[22]   -176.6 ps
+    6_eco    u_control.u_status_crossing.snapshot[379] to scan_out[30]       -98.3 ps
+
+The ECO left 57 pins over the 320 ps slew limit (``6_eco_electrical.rpt``,
+worst ``wire1447/A`` 583.9 ps).
+
+The sign-off trial on the final database (``build/signoff/top4-0``, stage
+``6_final``, 2 jobs, with the configuration before ad27e4a) read::
+
+    PASS  placement, grid, macros, parasitics, corners, routing, constrained, exceptions, sdc
+    FAIL  crossings    reset/core_rst_n: core_rst_n reaches u_channel0.core_rst_n, which is no flip-flop, ... and 9 more
+    OPEN  slack        setup/func/SS: -0.20083 ns, g_channel[1].record_data[15] to g_channel[1].u_stats.field[15]; 62 of 10200 endpoints miss
+                       output_setup/func/SS: -0.16271 ns, u_channel4/scan_out[3] to scan_out[23]; 6 of 312
+                       hold/func/FF: -0.02928 ns, g_channel[1].u_stats.fraction[35] to g_channel[5].record_valid/SI; 4 of 9841
+    OPEN  clocks       port_skew/func/SS/core_clk: 78.6 ps (at most 55.6), g_channel[1].u_input_edge.in_valid; 4 of 687
+    OPEN  electrical   slew/func/SS: 126 pins over; worst wire1447/A 0.6288 ns (at most 0.32)
+
+Clock slew at the typical corner passed, which the leaf splits had aimed at.
+
+The sign-off trial on the ECO's first-session database
+(``build/signoff/top4-1``, stage ``6_eco``, 4 jobs) read::
+
+    PASS  placement, crossings, grid, parasitics, macros, corners, constrained, exceptions, sdc, routing
+    OPEN  slack        setup/func/SS: -0.17661 ns, g_channel[1].record_data[22] to g_channel[1].u_stats.field[22]; 9 of 10200 endpoints miss, by 0.6644 ns in all
+                       output_setup/func/SS: -0.10713 ns, u_control.u_status_crossing.snapshot[379] to scan_out[30]; 2 of 312
+    OPEN  clocks       port_skew/func/SS/core_clk: 0.071031 ns (at most 0.05555), g_channel[1].u_input_edge.in_valid; 4 of 687
+                       port_skew/func/TT/core_clk: 0.057853 ns; 2 of 687
+    OPEN  electrical   slew/func/SS: 57 pins over; worst wire1447/A 0.5839 ns (at most 0.32)
+    figures: setup_slack_ns=-0.17661 hold_slack_ns=0.008347 wire_length_um=6.9138e+05
+    SIGNOFF PARTIAL echo_tracker (not signed off): 10 passed; open: slack, clocks, electrical
+
+Hold passes at every corner and in both modes.
+
+Sign-off trials of top-route-3
+------------------------------
+
+Every check ran on top-route-3's ``6_final`` and its GDS, in three runs
+(``signoff run signoff/echo_tracker.toml -D build=build/top4 -D
+stage=6_final --only ...``, out folders ``build/signoff/top4-final``,
+``top4-drc`` and ``top4-rest``), with eco-4's views and GDS inside and
+eco-4's own sign-off subset as the partition's run. Bench, coverage and
+mutants run on the RTL in CI::
+
+    PASS  size, structure, placement, equiv, grid, parasitics, macros, corners,
+          constrained, exceptions, sdc, power (367.3 mW), lvs, routing,
+          ir (VDD 1.2437%, VSS 1.1134%), gatesim (20 of 20), drc (585 of 2,924
+          windows), rtl, lock, design
+    FAIL  slack        setup/func/SS -200.8 ps, g_channel[1].record_data[15] to
+                       g_channel[1].u_stats.field[15], 62 of 10,200 endpoints;
+                       output_setup/func/SS -162.7 ps, u_channel4/scan_out[3] to scan_out[23];
+                       hold/func/FF -29.3 ps, 4 of 9,841 endpoints
+    FAIL  clocks       port_skew/func/SS/core_clk 78.6 ps (at most 55.6),
+                       g_channel[1].u_input_edge.in_valid, 4 of 687
+    FAIL  electrical   slew/func/SS 126 pins over, worst wire1447/A 0.629 ns
+    FAIL  crossings    core_rst_n and ring_rst_n reach the partitions' reset pins,
+                       which are no flip-flops (passes with the partitions listed, below)
+    FAIL  levels       the partition's run says FAIL
+    ERROR goals, record  no bench figures in these runs
+
+The check can't see the reset synchronizers inside a hardened partition, so
+the top's configuration now lists the raw resets into the partitions as
+checked there, with that reason. The partition's own crossings check proves
+those chains. On the same database crossings then passed (``top4-cross``, 6
+of 6 items, with the note that the entry is not verified).
 
 Open items
 ----------
 
-top-route-2 was stopped by hand at 04:11 UTC, in the routing stage's second,
-resistance-aware global route, which was still removing overflow (extra
-iteration 69 of 100). It reached no detailed routing, so it has no
-routed or final database, no GDS, no ECO and no sign-off trial, and the
-changed ECO script has not run. Open, from the figures above:
-
-* Overflow after the repairs. The 7,718 hold buffers of the clock tree stage
-  (5,387 in top-route-1) and the hold repair at global route fill the
-  channels, and whether the final global route clears it is not known.
-* Setup lost in the clock tree stage's legalization (-51.6 ps on placement
-  estimates) and the scan paths to ``scan_out[30]``, whose chain ends in the
-  east strip while its pin is at the north-west corner.
-* Port skew of the split leaves: two input-edge valid registers at 57.0 ps
-  against 55.6 at global route.
-* The sign-off configuration takes its final stage from ``stage`` (default
-  ``6_eco``), and ``make eco`` now runs the shared swap session
-  (``flow/scripts/eco_swap.tcl``) after the top's own ECO script. The two have
-  not run together.
+* Setup at SS: channel 1's record edge registers are clocked 175 ps after
+  the statistics registers that they feed in the east strip (991.4 against
+  816.9 ps), and the scan path to ``scan_out[30]`` misses its 250 ps budget.
+* Port skew: the valid registers of the input edge stages (4 of 687 port
+  registers) sit 60 to 80 ps after the mean, and the port line-up finds no
+  earlier net within reach for them.
+* Data slew over 320 ps: 126 pins in the final database and 57 after the
+  ECO's first session, most of them at the inputs of long-wire buffers.
+* The swap session's repair sized registers up as well as swapping their
+  threshold, which its twin check stopped (the first time that check was
+  seen to fail, on ``g_channel[1].record_data[22]``, SDFHx1 to SDFHx4), so
+  ``make eco`` failed and the ECO stage has no stamp. The session now skips
+  the repair's last gasp and keeps each cell's footprint. That change has
+  not run.
+* DRC, LVS and IR ran on ``6_final`` only (above), not on the ECO's database.

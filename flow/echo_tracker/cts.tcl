@@ -139,18 +139,35 @@ proc pin_arrival {pin clock corner} {
   return [expr {[dict get $arrival $clock $corner] * 1e12}]
 }
 
-# Where each column's partitions see their registers clocked, against the top registers' mean arrival, in ps.
-proc column_offsets {clock corner columns latency} {
-  set mean [mean_clock_arrival $clock $corner]
-  set offsets {}
-  dict for {x insts} $columns {
-    set total 0.0
-    foreach inst $insts {
-      set total [expr {$total + [pin_arrival [get_pins [$inst getName]/$clock] $clock $corner]}]
-    }
-    lappend offsets [expr {$total / [llength $insts] + $latency - $mean}]
+# Worst hold slack at a column's partition boundary, at either corner, in ps: of the paths from the
+# partitions' bin and record outputs, and of the paths into their bin inputs. The setup slack of the
+# outputs at the slow corner comes third.
+proc boundary_slacks {insts} {
+  set outputs {}
+  set inputs {}
+  foreach inst $insts {
+    set name [$inst getName]
+    lappend outputs {*}[get_pins $name/out_*] {*}[get_pins $name/stat_*]
+    lappend inputs {*}[get_pins $name/rx_*] {*}[get_pins $name/ref_*]
   }
-  return $offsets
+  set output_hold 1e9
+  set input_hold 1e9
+  foreach corner {slow fast} {
+    foreach path [find_timing_paths -path_delay min -scenes $corner -through $outputs] {
+      set output_hold [expr {min($output_hold, [get_property $path slack])}]
+    }
+    foreach path [find_timing_paths -path_delay min -scenes $corner -to $inputs] {
+      set input_hold [expr {min($input_hold, [get_property $path slack])}]
+    }
+  }
+  set output_setup 1e9
+  foreach path [find_timing_paths -path_delay max -scenes slow -through $outputs] {
+    set output_setup [expr {min($output_setup, [get_property $path slack])}]
+  }
+  if {max($output_hold, $input_hold, $output_setup) >= 1e9} {
+    error "no timed path at the boundary of [lmap inst $insts {$inst getName}]"
+  }
+  return [list $output_hold $input_hold $output_setup]
 }
 
 # A buffer in front of the given clock loads, which leave their net for the buffer's own.
@@ -399,10 +416,14 @@ foreach clock {core_clk ring_clk} {
 }
 puts "port registers: $moves clock inputs moved or delayed"
 
-# Delay goes in at the root of the register tree while some column's partitions are later than the
-# registers, and in front of a column's partitions while they are earlier. Both only add delay, so the
-# columns meet the latest of them. It is set at the slow corner, where setup binds.
-set latency [partition_latency slow core_clk]
+# Partition boundaries
+# A column's partitions are lined up, through their views, with the edge registers that they exchange bins
+# and records with. Lined up with the mean of the top's registers at SS, as in top-route-2, the paths out
+# of the partitions still missed hold by 173 ps at SS and 90 ps at FF on global routes, because the middle
+# channel's gated edge registers are clocked well after the mean, while the paths into them had slack to
+# spare. Delay goes in front of a column until both sides have the same worst hold slack at either corner,
+# within the tolerance, as long as setup at its outputs keeps setup_guard. The register tree's root is
+# delayed instead while some column's inputs are the worse side.
 set register_root NULL
 foreach iterm [$port_net getITerms] {
   if {[$iterm isInputSignal] && ![string match core_clk_trunk_* [[$iterm getInst] getName]]} {
@@ -414,11 +435,19 @@ if {$register_root eq "NULL"} {
 }
 set inserted 0
 for {set round 0} {$round < 40} {incr round} {
-  set offsets [column_offsets core_clk slow $columns $latency]
-  puts "round $round: columns [join [lmap offset $offsets {format %+.1f $offset}] { }] ps against the registers"
-  set latest [tcl::mathfunc::max {*}$offsets]
-  if {$latest > $balance_tolerance} {
-    set count [expr {max(1, int($latest / $delay_step / 2))}]
+  set gaps {}
+  set room {}
+  set figures {}
+  dict for {x insts} $columns {
+    lassign [boundary_slacks $insts] output_hold input_hold output_setup
+    lappend gaps [expr {($input_hold - $output_hold) / 2.0}]
+    lappend room [expr {$output_setup - $setup_guard}]
+    lappend figures [format "%.1f/%.1f/%.1f" $output_hold $input_hold $output_setup]
+  }
+  puts "round $round: column hold out/in, setup out [join $figures { }] ps"
+  set worst_gap [tcl::mathfunc::min {*}$gaps]
+  if {$worst_gap < -$balance_tolerance} {
+    set count [expr {max(1, int(-$worst_gap / $delay_step))}]
     begin_edit
     for {set step 0} {$step < $count} {incr step} {
       insert_delay [list $register_root] $delay_master core_clk_register_delay_$inserted
@@ -429,13 +458,16 @@ for {set round 0} {$round < 40} {incr round} {
   }
   set changed 0
   begin_edit
-  foreach insts [dict values $columns] offset $offsets {
-    if {$offset < -$balance_tolerance} {
-      set count [expr {max(1, int(-$offset / $delay_step / 2))}]
-      for {set step 0} {$step < $count} {incr step} {
-        insert_delay [list [dict get $leaves [lindex $insts 0]]] $delay_master core_clk_column_delay_$inserted
-        incr inserted
-      }
+  foreach insts [dict values $columns] gap $gaps margin $room {
+    set count [expr {min(int($gap / $delay_step), int($margin / $delay_step))}]
+    if {$gap > $balance_tolerance && $count < 1 && $margin > $delay_step} {
+      set count 1
+    }
+    for {set step 0} {$step < $count} {incr step} {
+      insert_delay [list [dict get $leaves [lindex $insts 0]]] $delay_master core_clk_column_delay_$inserted
+      incr inserted
+    }
+    if {$count > 0} {
       incr changed
     }
   }
@@ -484,7 +516,9 @@ report_slack $stream "clock tree, no repair"
 # setup and hold repair at both corners
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 report_slack $stream "setup repaired"
+unset_dont_use [get_lib_cells $hold_buffers]
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use [get_lib_cells $hold_buffers]
 report_slack $stream "hold repaired"
 
 # legal placement

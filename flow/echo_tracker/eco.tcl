@@ -88,7 +88,9 @@ foreach corner {slow fast} {
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering -skip_gate_cloning \
   -skip_buffer_removal
+unset_dont_use [get_lib_cells $hold_buffers]
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use [get_lib_cells $hold_buffers]
 report_slack $stream "repaired, estimated"
 
 # Cells that the repair left alone are locked while the new and resized ones are legalized. Resized clock

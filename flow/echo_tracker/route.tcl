@@ -29,7 +29,13 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_m
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -congestion_iterations 100 -congestion_report_file $reports/5_route_congestion.rpt -verbose
+# The route weighs wire resistance, as in the clock tree stage, where the tree was lined up. Without it the
+# clock nets of top-route-2 took about 9,600 um more of M2 and M3, at 46 and 36 ohm/um, and hold at SS
+# read -222 ps on ring_clk paths of the ring controller. The option is then cleared, so that the
+# resizer's incremental routes below are ordinary ones.
+global_route -congestion_iterations 100 -congestion_report_file $reports/5_route_congestion.rpt -verbose \
+  -resistance_aware
+grt::set_resistance_aware 0
 estimate_parasitics -global_routing
 report_slack $stream "global route"
 
@@ -46,7 +52,9 @@ global_route -end_incremental -allow_congestion -congestion_report_file $reports
 # slack, so setup is left to the ECO, which works on extracted parasitics.
 estimate_parasitics -global_routing
 grt::set_allow_congestion 1
+unset_dont_use [get_lib_cells $hold_buffers]
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use [get_lib_cells $hold_buffers]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/5_route_congestion_repair.rpt
@@ -55,10 +63,10 @@ estimate_parasitics -global_routing
 report_slack $stream "global route, repaired"
 
 # Layers by resistance
-# The detailed router follows a second global route that weighs wire resistance, as in the clock tree
-# stage. The first one took the long runs through the strips and channels on M2 and M3, at 46 ohm/um
-# against 12 on M6 and M7. The repairs above run on it all the same, because on a resistance-aware
-# global route repair_design took over 30 minutes and legalized three times without finishing.
+# The detailed router follows a second full global route by resistance, because the repairs' incremental
+# routes are ordinary ones, which take long runs through the strips and channels on M2 and M3, at 46
+# ohm/um against 12 on M6 and M7. With the option left on, repair_design took over 30 minutes and
+# legalized three times without finishing.
 global_route -congestion_iterations 100 -congestion_report_file $reports/5_route_congestion_layers.rpt -verbose \
   -resistance_aware
 estimate_parasitics -global_routing

@@ -57,6 +57,7 @@ set trunk_spacing 110.0
 set delay_buffer BUFx2_ASAP7_75t_R
 set delay_step 20.0
 set balance_tolerance 12.0
+set setup_guard 100.0
 set port_tolerance_pct 2.5
 set clock_reach 60.0
 set clock_min_routing_layer M4
@@ -68,6 +69,11 @@ set clock_leaf_buffer BUFx8_ASAP7_75t_R
 set clock_leaf_reach 20.0
 set setup_margin 0
 set hold_margin 15
+
+# Hold repair may use the kit's delay cells, which the shared dont-use list bars with the other
+# fractional sizes. HB4xp67 gives 2.6 times the delay of a BUFx2 at FF for 1.4 times its area. With BUFx2
+# alone the clock tree stage of top-route-2 inserted 7,718 buffers.
+set hold_buffers {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R}
 
 # routing
 # Only M2 and M3 give up a share in global routing. Without it the long runs went to M2 and M3 and the

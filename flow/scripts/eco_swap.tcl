@@ -33,7 +33,8 @@ foreach inst [$block getInsts] {
 # The resizer's edits reach the global router, which must be set up first: without it the first swap
 # crashed in the router's net callback. It routes no net that has wires.
 global_route
-repair_timing -setup -setup_margin 0 -repair_tns 100 -sequence vt_swap
+# The last gasp of the repair sizes cells too (SDFHx1 to SDFHx4 at the top), which needs new routes.
+repair_timing -setup -setup_margin 0 -repair_tns 100 -sequence vt_swap -skip_last_gasp -match_cell_footprint
 set swapped 0
 foreach inst [$block getInsts] {
   set before [dict get $masters_before [$inst getName]]

@@ -253,7 +253,7 @@ standard-cell and macro area, with its share of the core.
      - not routed
      - 20,658 (53%, floorplan)
    * - top-route-3
-     - ad27e4a with the top scripts of the next commit
+     - d355ef9
      - echo_tracker (eco-4 views)
      - final, GDS; ECO first session
      - -200.8 (final), -176.6 (ECO)

@@ -20,7 +20,7 @@ register bits that the RTL holds constant (RTL freeze in `doc/plan.rst`), and
 the partition is being built again from it (p5, through the clock tree so
 far). The top was routed from its committed scripts with the views of eco-4
 (top-route-3, `runs/top_route.rst`), and its sign-off trial passes routing,
-lvs, IR and gatesim but misses setup by 201 ps at SS. The design is **not
+lvs, drc, IR and gatesim but misses setup by 177 ps at SS after the first session of its ECO. The design is **not
 signed off**.
 
 The RTL is frozen (see RTL freeze in `doc/plan.rst`), with the partition
@@ -33,8 +33,8 @@ failing test. The one change since came from sign-off's rtl check.
 | target | limit | measured | run, commit |
 |---|---|---|---|
 | setup, `core_clk`, partition | 1,111 ps at SS with OCV | -22.4 ps routed (r2); -15.3 ps after the ECO's first session (eco-4), +1.8 ps on its second session's trial before routing; -0.5 ps after the clock tree of the changed RTL (p5) | r2, 002759c; eco-4, 4e89331 with the ECO changes of 9b35b87 (`runs/channel_eco.rst`); p5, 9b35b87 (`runs/channel_cts.rst`) |
-| setup, `core_clk` and `ring_clk`, top | 1,111 ps and 20 ns at SS | -200.8 ps routed and extracted, before the top's ECO, 62 of 10,200 endpoints (sign-off's slack) | top-route-3, trial top4-final (`runs/top_route.rst`) |
-| hold, SS and FF | met | partition: -11.2 ps at FF at 12 SRAM write data pins after the ECO's first session (sign-off's slack), +9.2 ps on its second session's trial before routing; met at SS | eco-4 |
+| setup, `core_clk` and `ring_clk`, top | 1,111 ps and 20 ns at SS | -200.8 ps routed and extracted (62 of 10,200 endpoints), -176.6 ps after the ECO's first session (9 endpoints), sign-off's slack | top-route-3, d355ef9, trials top4-final and top4-1 (`runs/top_route.rst`) |
+| hold, SS and FF | met | partition: -11.2 ps at FF at 12 SRAM write data pins after the ECO's first session (sign-off's slack), +9.2 ps on its second session's trial before routing; top: met at every corner after the ECO's first session (+8.3 ps), -29.3 ps at FF on its final database | eco-4; top-route-3 |
 | DRC and LVS | no class of error beyond a stock block's | partition: drc and lvs pass on r2 and eco-4, routing on eco-4 has 8 M5 spacing markers on one SRAM clock net; top: routing, lvs and drc (585 of 2,924 windows) pass on top-route-3 | r2; eco-4 (`runs/channel_eco.rst`); top-route-3 |
 | SLVT cells | 0 at every level | 0 in the partition's netlist, DEF and GDS (no shape on 97/0), 0 in the top's netlist | `scripts/check_slvt.py`, r2 and top-place-7 |
 | RVT share of cells | at least 30% per level | 94.8% in the routed partition, 87.5% in its netlist; top 78.0% netlist, 81.6% placed | `scripts/vt_census.py`, r2 and top-place-7 |

@@ -87,4 +87,19 @@ netlists, in 68 minutes of Icarus::
     scan shift: PASS, 33 of 33 chains shift their pattern after their length, inverted where the length is odd
 
 That top is the trial top-route-1, whose clock tree script was changed after
-the run, so a routed top from the committed scripts has not been simulated.
+the run.
+
+Top from the committed scripts (top-route-3)
+--------------------------------------------
+
+``make scan-sim BUILD_ROOT=build/top4 SCAN_STAGE=6_final
+SCAN_PARTITION=build/eco4/echo_channel/6_eco.odb`` on top-route-3's final
+database (scripts of d355ef9), with eco-4's first-session database as the
+partition whose views the top read. The partition passed 5 of 5 chains, and
+the top 33 of 33 in 69 minutes of Icarus::
+
+       32  ring_clk     378      378  no       PASS
+    scan shift: PASS, 33 of 33 chains shift their pattern after their length, inverted where the length is odd
+
+The ECO's database of that top and the partition from the changed RTL have
+not been simulated.

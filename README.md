@@ -36,8 +36,8 @@ failing test. The one change since came from sign-off's rtl check.
 | setup, `core_clk` and `ring_clk`, top | 1,111 ps and 20 ns at SS | -200.8 ps routed and extracted (62 of 10,200 endpoints), -176.6 ps after the ECO's first session (9 endpoints), sign-off's slack | top-route-3, d355ef9, trials top4-final and top4-1 (`runs/top_route.rst`) |
 | hold, SS and FF | met | partition: -11.2 ps at FF at 12 SRAM write data pins after the ECO's first session (sign-off's slack), +9.2 ps on its second session's trial before routing; top: met at every corner after the ECO's first session (+8.3 ps), -29.3 ps at FF on its final database | eco-4; top-route-3 |
 | DRC and LVS | no class of error beyond a stock block's | partition: drc and lvs pass on r2 and eco-4, routing on eco-4 has 8 M5 spacing markers on one SRAM clock net; top: routing, lvs and drc (585 of 2,924 windows) pass on top-route-3 | r2; eco-4 (`runs/channel_eco.rst`); top-route-3 |
-| SLVT cells | 0 at every level | 0 in the partition's netlist, DEF and GDS (no shape on 97/0), 0 in the top's netlist | `scripts/check_slvt.py`, r2 and top-place-7 |
-| RVT share of cells | at least 30% per level | 94.8% in the routed partition, 87.5% in its netlist; top 78.0% netlist, 81.6% placed | `scripts/vt_census.py`, r2 and top-place-7 |
+| SLVT cells | 0 at every level | 0 in every netlist, DEF and GDS of the partition (eco-4) and the top (top-route-3), no shape on 97/0 | `scripts/check_slvt.py`, eco-4 and top-route-3 |
+| RVT share of cells | at least 30% per level | partition 94.7% (eco-4), top 83.6% (top-route-3), netlist and DEF | `scripts/vt_census.py`, eco-4 and top-route-3 |
 | static IR drop | 2.5% per rail (partition 0.5%, top 2.0%) | partition VDD 0.316%, VSS 0.281% (r2, eco-3, eco-4); top VDD 1.24%, VSS 1.11% with each partition at its own run's 60.3 mW, about 1.56% and 1.39% to a partition's cells | ir-4 on r2, eco-4; top-ir-1 and top-route-3 (`runs/ir.rst`) |
 | cancel latency | 12 cycles | 11 | bench on RTL, `bench_cancel_latency_cycles` |
 | noise loop | 16 cycles | 15 (visibility at D >= 15) | bench run `noise_loop` on RTL |
@@ -57,14 +57,16 @@ from the changed RTL (p5) has reached its clock tree, and its routing, ECO
 and sign-off run are still to come. The ECO's second session, which swaps
 thresholds and repairs hold on extracted wires, has only run up to its
 routing, on eco-4, where setup came to +1.8 ps and hold to +9.2 ps before
-its new nets were routed. The top has been routed only in trials, and its
-sign-off, flat timing on final databases and scan shift of a top from the
-committed scripts are still to come. The flat timing of top-route-3 with
-eco-4 meets setup and hold on every register path across the partition
-boundary and misses only where the levels' own timing misses
-(`runs/flat_timing.rst`). The locked limits give cell
-figures (52,000 and 24,000) twice the specification's estimates, and the
-lock is kept unchanged.
+its new nets were routed. The top was routed from its committed scripts
+(top-route-3), shifts all 33 scan chains and passes routing, lvs, drc and
+IR, but misses setup by 177 ps at SS, port skew and data slew, and its ECO's
+second session stopped on a cell that the threshold swaps resized (fixed,
+not run again). A sign-off of the top with the partition from the changed
+RTL inside is still to come. The flat timing of top-route-3 with eco-4 meets
+setup and hold on every register path across the partition boundary and
+misses only where the levels' own timing misses (`runs/flat_timing.rst`).
+The locked limits give cell figures (52,000 and 24,000) twice the
+specification's estimates, and the lock is kept unchanged.
 
 ## Tools
 

@@ -316,6 +316,10 @@ Open items
   threshold, which its twin check stopped (the first time that check was
   seen to fail, on ``g_channel[1].record_data[22]``, SDFHx1 to SDFHx4), so
   ``make eco`` failed and the ECO stage has no stamp. The session now skips
-  the repair's last gasp and keeps each cell's footprint. That change has
-  not run.
+  the repair's last gasp and keeps each cell's footprint. Run again by hand
+  on the ECO's first-session database (eight threads), it swapped 44 cells
+  to their threshold twins and sized none, added no hold buffer and left 59
+  nets to route. Its detailed routing had 1,771 markers after the first pass
+  (22 minutes) and 835 at 70% of the second, and was stopped there for lack
+  of time, so nothing was written.
 * DRC, LVS and IR ran on ``6_final`` only (above), not on the ECO's database.

@@ -113,11 +113,11 @@ ports                                   edge   place
 ``scan_out[5c..5c+4]``                         partition's scan pins
 ``ring_in_*``, ``ring_out_*``,          north  centred over the channel between the second
 ``scan_in[31..32]``,                           and third columns
-``scan_out[31..32]``
+``scan_out[30..32]``
 ``ring_clk``, ``ring_rst_n``,           north  just west of the middle column's scan pins
 ``core_rst_n``, ``scan_en``,
 ``test_mode``
-``scan_in[30]``, ``scan_out[30]``       north  2 um east of the west end of ``u_channel0``
+``scan_in[30]``                         north  2 um east of the west end of ``u_channel0``
 ======================================  =====  ===========================================
 
 The 415 west pins take 84 um of the edge. Centring them on the middle channel
@@ -169,10 +169,10 @@ statistics, ring           east strip below the keep-out, one     3,195
 
 The statistics and ring registers have no pins of their own to follow, so
 they are spread evenly over the east strip in bands. From south to north the
-bands hold the statistics of channels 5, 3, 1, 0, 2 and 4, and then the ring
+bands hold the statistics of channels 5, 4, 3, 1, 0 and 2, and then the ring
 controller. The group records of channels 0 and 1 travel furthest, from the
-west end of the middle channel, so their bands lie level with it, and the ring
-controller lies at the north end. The placer then brings the logic to the
+west end of the middle channel, so their bands lie just south of it and level
+with it, and the ring controller lies at the north end. The placer then brings the logic to the
 registers. We do not use placement regions for these, because the legalizer
 treats a region as a fence and would push the repair buffers of the region's
 nets out of it.
@@ -273,7 +273,12 @@ middle column. Its loads are the partitions' ``ring_clk`` pins at the middle
 channel and the ring controller in the east strip.
 
 Each stream stage has its own clock gate, opened by the stage's valid bit or
-by ``test_mode`` and ``scan_en``. The partitions' clock pins reach their own
+by ``test_mode`` and ``scan_en``. The registers on port paths and the record
+edge registers, which feed the statistics registers over the longest paths of
+the die, are lined up with the mean arrival of the top's registers. A late
+register moves with its clock gate or leaf buffer to an earlier net nearby, and
+an ungated register that finds none, such as an input edge stage's valid bit,
+gets a leaf buffer of its own. The partitions' clock pins reach their own
 trees, whose insertion delay the partitions' timing views carry. Each
 column's trunk tap gets the delay that makes the hold slack of the paths out
 of its partitions equal to that of the paths into them, at either corner,
@@ -291,6 +296,7 @@ global placement: chains 30 and 31 on ``core_clk``, shared between them
 west to east, and chain 32 on ``ring_clk``. Chain 30 starts at the west end
 of the north edge and chain 31 with the ring pins, over the channel between
 the second and third columns, so the west half of the top's ``core_clk``
-registers goes to chain 30. The partitions' chains pass
+registers goes to chain 30. Both chains end in the east strip, so
+``scan_out[30]`` sits with the ring pins. The partitions' chains pass
 through the top unchanged, from their north pins to the partitions' scan
 pins at the middle channel.

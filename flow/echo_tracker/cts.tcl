@@ -6,6 +6,12 @@ source flow/echo_tracker/settings.tcl
 
 read_db $build/4_place.odb
 design_settings
+
+# global-route estimates with the extracted wire capacitance of the long layers, as in the routing stage
+foreach {layer resistance capacitance} $extracted_layer_rc {
+  set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
+}
+
 read_sdc constraints/echo_tracker.func.sdc
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_routing_layer-$max_routing_layer
 set_dont_use [get_lib_cells {*/SDF*_L */ICG*_L}]
@@ -252,6 +258,15 @@ proc port_clock_pins {clock} {
   foreach pin [get_fanin -to [all_outputs] -startpoints_only -flat] {
     dict set pins [get_full_name [$pin instance]]/CLK 1
   }
+
+  # The record edge registers are lined up too, since they feed the statistics registers in the east strip
+  # over the die's longest register paths. In top-route-3 channel 1's were clocked 175 ps after those
+  # statistics registers at SS.
+  foreach inst $::partitions {
+    foreach pin [get_fanout -from [get_pins [$inst getName]/stat_*] -endpoints_only -flat] {
+      dict set pins [get_full_name [$pin instance]]/CLK 1
+    }
+  }
   lassign [::clock_arrival::measure $clock] name latencies
   set found {}
   dict for {pin corners} $latencies {
@@ -263,16 +278,13 @@ proc port_clock_pins {clock} {
 }
 
 # The clock input that moves for a register is its clock gate's where it is gated, and else that of the
-# tree buffer driving it, so that a leaf's registers move together. A split leaf's buffer moves with the
-# leaf above it, since nothing within reach of it is earlier.
+# buffer driving it, so that a leaf's registers move together. A split leaf's buffer moves on its own,
+# since it sits beside its registers, away from the long leaf that feeds it.
 proc clock_handle {pin_name} {
   set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
   set leaf [[$iterm getNet] getFirstOutput]
   if {$leaf eq "NULL"} {
     return $iterm
-  }
-  while {[string match clock_leaf_* [[$leaf getInst] getName]]} {
-    set leaf [[[[$leaf getInst] findITerm A] getNet] getFirstOutput]
   }
   set driver $leaf
   while {$driver ne "NULL"} {
@@ -346,7 +358,52 @@ proc earlier_nets {handle clock reach} {
   return [lsort -unique $found]
 }
 
-# Each round moves every clock input that holds a register out of line, once.
+# Nets that an ungated register can take a leaf of its own from: outputs of tree buffers within reach of it
+# with no clock gate above them. The trunk and the columns' leaves are left out, because the partition
+# line-up below delays them.
+proc ungated {net} {
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 1
+    }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]] || [$inst findITerm A] eq "NULL"} {
+      return 0
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return 0
+}
+
+proc leaf_nets {inst reach} {
+  set found {}
+  foreach buffer [[ord::get_db_block] getInsts] {
+    if {![string match BUF* [[$buffer getMaster] getName]] || [string match core_clk_trunk_* [$buffer getName]] ||
+        [string match core_clk_column_* [$buffer getName]] || [distance $inst $buffer] > $reach} {
+      continue
+    }
+    set net [[$buffer findITerm Y] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || ![ungated $net]} {
+      continue
+    }
+    set feeds_partition 0
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getInst] isBlock]} {
+        set feeds_partition 1
+      }
+    }
+    if {!$feeds_partition} {
+      lappend found $net
+    }
+  }
+  return $found
+}
+
+# Each round moves every clock input that holds a register out of line, once. An ungated register whose
+# clock input finds no earlier net gets a leaf buffer of its own, fed from an earlier tree net near the
+# register. In top-route-3 the input edge stages' valid registers were stuck 61 to 80 ps late, because
+# their leaves of the ungated registers' tree had no earlier net within reach.
 set moves 0
 foreach clock {core_clk ring_clk} {
   set port_pins [port_clock_pins $clock]
@@ -380,8 +437,32 @@ foreach clock {core_clk ring_clk} {
       set current [driver_arrival $net $clock]
       set best NULL
       foreach candidate [earlier_nets $handle $clock $clock_reach] {
-        set predicted [expr {$offset - ($current - [driver_arrival $candidate $clock])}]
+        if {[catch {driver_arrival $candidate $clock} arrival]} {
+          continue
+        }
+        set predicted [expr {$offset - ($current - $arrival)}]
         if {$predicted < $offset && ($best eq "NULL" || abs($predicted) < abs($best_offset))} {
+          set best $candidate
+          set best_offset $predicted
+        }
+      }
+      if {$best ne "NULL"} {
+        lappend edits [list move $handle $best]
+        continue
+      }
+      set register [sta::sta_to_db_pin [get_pins $pin]]
+      if {[string match ICG* [[[$handle getInst] getMaster] getName]] || $register eq $handle} {
+        lappend stuck $pin
+        continue
+      }
+      set current [driver_arrival [$register getNet] $clock]
+      foreach candidate [leaf_nets [$register getInst] $port_leaf_reach] {
+        if {[catch {driver_arrival $candidate $clock} arrival]} {
+          continue
+        }
+        set predicted [expr {$offset - ($current - $arrival)}]
+        if {$predicted < $offset && $predicted > -$port_leaf_early &&
+            ($best eq "NULL" || abs($predicted) < abs($best_offset))} {
           set best $candidate
           set best_offset $predicted
         }
@@ -389,7 +470,7 @@ foreach clock {core_clk ring_clk} {
       if {$best eq "NULL"} {
         lappend stuck $pin
       } else {
-        lappend edits [list move $handle $best]
+        lappend edits [list leaf $register $best]
       }
     }
     begin_edit
@@ -397,6 +478,13 @@ foreach clock {core_clk ring_clk} {
       lassign $edit kind handle target
       if {$kind eq "delay"} {
         insert_delay [list $handle] $delay_master ${clock}_port_delay_$moves
+      } elseif {$kind eq "leaf"} {
+        set net [$handle getNet]
+        insert_delay [list $handle] $leaf_master ${clock}_port_leaf_$moves
+        set input [[$block findInst ${clock}_port_leaf_$moves] findITerm A]
+        $input disconnect
+        $input connect $target
+        prune $net
       } else {
         set net [$handle getNet]
         $handle disconnect

@@ -327,11 +327,16 @@ place_in_box core_reset [concat [named_registers "u_core_reset_sync.*"] [named_r
   [expr {$die_middle + $guide_margin}] [expr {$north_row_bottom - $partition_halo}]] x
 
 # East strip below the keep-out: the channel statistics and the ring controller. Each channel's statistics
-# registers get a band of their own. The west column's bands lie level with the middle channel, because
-# their group records come furthest along it, and the ring controller's band is at the north end. The placer
-# brings the logic to its registers.
+# registers get a band of their own, and the ring controller's band is at the north end. The placer brings
+# the logic to its registers.
+# From south to north the bands hold channels 5, 4, 3, 1, 0 and 2, so that the bands of channels 1 and 0,
+# whose group records come furthest along the middle channel, lie just south of it and level with it. The
+# long-wire buffers of placement follow the straight line from a record edge register to its statistics
+# register. With channel 1's band 60 to 100 um south of the channel in top-route-3, they were legalized into
+# the column channels, each hop ran up to the middle channel and back, and the record paths missed setup by
+# 177 ps at SS.
 set registers {}
-foreach channel {5 3 1 0 2 4} {
+foreach channel {5 4 3 1 0 2} {
   set band [concat [gated_cells "g_channel?$channel?.u_stats.*"] [named_registers "g_channel?$channel?.u_stats.*"]]
   lappend registers {*}[by_name $band]
 }

@@ -159,9 +159,12 @@ for {set column 0} {$column < 3} {incr column} {
 }
 
 # The keep-out cuts the north strip off from the east strip, so the ring pins sit over the channel between
-# the second and third columns, whose rows carry their buffers down to the middle channel.
+# the second and third columns, whose rows carry their buffers down to the middle channel. Chain 30 ends in
+# the east strip as chain 31 does, so its scan_out pin is here too. Beside its scan_in pin at the west end,
+# the output ran back along the whole middle channel and missed its 250 ps budget by 107 ps at SS in
+# top-route-3.
 set names [concat [bus_bits ring_in_data 8] ring_in_valid [bus_bits ring_out_data 8] ring_out_valid \
-  "scan_in\[31\]" "scan_out\[31\]" "scan_in\[32\]" "scan_out\[32\]"]
+  "scan_in\[31\]" "scan_out\[31\]" "scan_out\[30\]" "scan_in\[32\]" "scan_out\[32\]"]
 lassign [partition_box $partition(2)] - - west_x1
 lassign [partition_box $partition(4)] east_x0
 set centre [expr {($west_x1 + $east_x0) / 2}]
@@ -176,7 +179,7 @@ place_edge_pins $names north $pin_layer_north $x 1 $north_step
 
 lassign [partition_box $partition(0)] west_x0
 set x [snap_to_track [expr {$west_x0 + 2.0}] $north_grid]
-place_edge_pins [list "scan_in\[30\]" "scan_out\[30\]"] north $pin_layer_north $x 1 $north_step
+place_edge_pins [list "scan_in\[30\]"] north $pin_layer_north $x 1 $north_step
 
 # every port placed
 foreach bterm [$block getBTerms] {

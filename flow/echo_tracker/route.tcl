@@ -7,6 +7,14 @@ source flow/echo_tracker/settings.tcl
 
 read_db $build/5_cts.odb
 design_settings
+
+# The long runs lie on M6 and M7, where the kit's correlation values give 28% and 14% less capacitance
+# than top-route-3's extracted wires. The global-route estimates below take the extracted values, so that
+# repair sees the slew of the detailed routes.
+foreach {layer resistance capacitance} $extracted_layer_rc {
+  set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
+}
+
 set ::clock_tree_built 1
 read_sdc constraints/$level.func.sdc
 set_dont_use [get_lib_cells {*/SDF*_L */ICG*_L}]
@@ -69,8 +77,37 @@ report_slack $stream "global route, repaired"
 # legalized three times without finishing.
 global_route -congestion_iterations 100 -congestion_report_file $reports/5_route_congestion_layers.rpt -verbose \
   -resistance_aware
+grt::set_resistance_aware 0
 estimate_parasitics -global_routing
 report_slack $stream "global route by resistance"
+
+# Slew repair on the final routes
+# The full route above moves nets off the routes that the first repair saw, so slew is repaired again, with
+# a margin for the detailed routes. Drivers that the resizer leaves over the limit drive nets that no buffer
+# can split, such as the north strip's input buffers, whose nets run on M7 over a partition to its scan
+# inputs. They get the strongest buffer or inverter of their threshold.
+set block [ord::get_db_block]
+repair_design -slew_margin $route_slew_margin
+set sized 0
+foreach inst [$block getInsts] {
+  if {![regexp {^(BUF|INV)x[0-9a-z]+_ASAP7_75t_([RL])$} [[$inst getMaster] getName] -> kind flavor]} {
+    continue
+  }
+  set output [$inst findITerm Y]
+  if {[$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "SIGNAL" ||
+      [get_property [get_pins [$inst getName]/Y] slew_max] <= $max_data_slew} {
+    continue
+  }
+  replace_cell [get_cells [$inst getName]] [dict get $strongest_driver $kind]_ASAP7_75t_$flavor
+  incr sized
+}
+puts $stream "slew repair on the final routes: $sized drivers sized up"
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/5_route_congestion_slew.rpt
+check_placement
+estimate_parasitics -global_routing
+report_slack $stream "global route, slew repaired"
 
 # antennas
 set antenna_violations [check_antennas -report_file $reports/5_route_antenna_global.rpt]

@@ -47,6 +47,15 @@ set scan_chains {
   32 ring_clk
 }
 
+# global-route estimates in the clock tree and routing stages
+# Wire resistance (kohm/um) and capacitance (fF/um) of M4, M6 and M7, fitted to top-route-3's extracted
+# parasitics over its 4,071 nets longer than 50 um.
+set extracted_layer_rc {
+  M4 2.08e-2 0.200
+  M6 1.235e-2 0.244
+  M7 1.239e-2 0.170
+}
+
 # clock tree
 # RVT buffers only, as in the partitions. The partitions' clock pins are fed by a trunk of repeaters along
 # the middle channel, and delay buffers then line up each column's partitions with the top's registers.
@@ -60,6 +69,8 @@ set balance_tolerance 12.0
 set setup_guard 100.0
 set port_tolerance_pct 2.5
 set clock_reach 60.0
+set port_leaf_reach 100.0
+set port_leaf_early 100.0
 set clock_min_routing_layer M4
 
 # Sign-off allows 60 ps of clock slew at the typical corner. A register slower than 55 ps at SS on global
@@ -80,5 +91,12 @@ set hold_buffers {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75
 # detailed router began with 19,807 violations there, and with the partition's shares on every layer the
 # global router was still clearing overflow after 45 minutes, since the channels' M4 to M7 are scarce.
 set route_adjustments {M2 0.5 M3 0.3}
+
+# Slew repair on the last global route. The detailed routes of top-route-3 left 126 pins over the kit's
+# 320 ps limit at SS, where that route's estimates had shown 56.
+set route_slew_margin 20
+set max_data_slew 300
+set strongest_driver {BUF BUFx16f INV INVx13}
+
 set antenna_iterations 3
 

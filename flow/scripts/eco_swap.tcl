@@ -96,35 +96,49 @@ if {[llength $added] > 0} {
   filler_placement $fillers
   check_placement
   global_connect
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
-      continue
-    }
-    set pins {}
-    foreach iterm [$net getITerms] {
-      lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-    }
-    if {![dict exists $nets_before [$net getName]] || [dict get $nets_before [$net getName]] ne [lsort $pins]} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
 }
 
 # The resizer's trial moves take the wires off every net of a cell they touch, even where the cell ends as
 # it was (112 nets in one run).
 set unrouted 0
+set changed_nets [dict create]
 foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+  if {[$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+    continue
+  }
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  if {[$net getWire] eq "NULL" || ![dict exists $nets_before [$net getName]] ||
+      [dict get $nets_before [$net getName]] ne [lsort $pins]} {
     incr unrouted
+    dict set changed_nets [$net getName] 1
   }
 }
-puts $stream "ECO: $unrouted nets without wires after the threshold swaps and hold buffers"
+puts $stream "ECO: $unrouted nets to route after the threshold swaps and hold buffers"
 flush $stream
 
+# Every signal net is routed again, as in the first session, and the clock nets that changed. Routing only
+# the changed nets stopped at a scan enable pin without an access point (DRT-1231) on p5, as it had in the
+# first session.
 if {$unrouted > 0} {
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    if {[$net getSigType] ne "CLOCK" || [dict exists $changed_nets [$net getName]]} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
   global_route -congestion_iterations 100 -congestion_report_file $reports/6_eco_congestion.rpt -verbose
   detailed_route -output_drc $reports/6_eco_drc.rpt -verbose 1
   set antenna_violations [check_antennas -report_file $reports/6_eco_antenna.rpt]
+  for {set round 0} {$antenna_violations > 0 && $round < $antenna_iterations} {incr round} {
+    repair_antennas -iterations 5 -ratio_margin 10
+    detailed_route -output_drc $reports/6_eco_drc.rpt -verbose 1
+    set antenna_violations [check_antennas -report_file $reports/6_eco_antenna.rpt]
+  }
   puts $stream "detailed route: [drt::detailed_route_num_drvs] DRC markers, $antenna_violations antenna violations"
 }
 if {![design_is_routed]} {

@@ -9,7 +9,6 @@ source flow/$level/eco_settings.tcl
 read_db $build/6_final.odb
 design_settings
 set ::clock_tree_built 1
-read_sdc constraints/$level.func.sdc
 set_dont_use [get_lib_cells {*/SDF*_L */ICG*_L}]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_routing_layer-$max_routing_layer
 foreach {layer adjustment} $route_adjustments {
@@ -17,6 +16,14 @@ foreach {layer adjustment} $route_adjustments {
 }
 # Nets that the ECO changes are estimated from placement, the rest keep their extracted parasitics.
 estimate_parasitics -placement
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/6_final_$corner.spef
+}
+
+# The SDC follows the SPEF, because its port budgets take the reference register nearest the mean clock
+# arrival as timed when it is read. Read ahead of the SPEF, it left rx_valid at -3.1 ps of hold at FF in
+# p5's swap session, where sign-off found hold met. Its port loads are timed only once the SPEF is read again.
+read_sdc constraints/$level.func.sdc
 foreach corner {slow fast} {
   read_spef -corner $corner $build/6_final_$corner.spef
 }

@@ -8,7 +8,6 @@ source flow/$level/settings.tcl
 read_db $build/6_eco.odb
 design_settings
 set ::clock_tree_built 1
-read_sdc constraints/$level.func.sdc
 set_dont_use [get_lib_cells {*/SDF*_L */ICG*_L}]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_routing_layer-$max_routing_layer
 foreach {layer adjustment} $route_adjustments {
@@ -21,8 +20,18 @@ foreach corner {slow fast} {
   read_spef -corner $corner $build/6_eco_$corner.spef
 }
 
+# The SDC follows the SPEF, because its port budgets take the reference register nearest the mean clock
+# arrival as timed when it is read. Read ahead of the SPEF, it left rx_valid at -3.1 ps of hold at FF in
+# p5's swap session, where sign-off found hold met. Its port loads are timed only once the SPEF is read again.
+read_sdc constraints/$level.func.sdc
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/6_eco_$corner.spef
+}
+
 # threshold swaps
-# What the new wires left of setup is taken by RVT to LVT swaps alone, since the twins share their layout.
+# What the new wires left of setup is taken by RVT to LVT swaps alone. The twins share their layout, so a
+# cell is swapped in place and keeps its wires. The resizer's own swap pass took the wires off every net of
+# each cell that it tried, and those nets then needed a detailed route of the whole block.
 set block [ord::get_db_block]
 set reports $build/reports
 set stream [open $reports/6_eco_timing.rpt a]
@@ -30,28 +39,55 @@ set masters_before [dict create]
 foreach inst [$block getInsts] {
   dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
-# The resizer's edits reach the global router, which must be set up first: without it the first swap
-# crashed in the router's net callback. It routes no net that has wires.
-global_route
-# The last gasp of the repair sizes cells too (SDFHx1 to SDFHx4 at the top), which needs new routes.
-repair_timing -setup -setup_margin 0 -repair_tns 100 -sequence vt_swap -skip_last_gasp -match_cell_footprint
 set swapped 0
-foreach inst [$block getInsts] {
-  set before [dict get $masters_before [$inst getName]]
-  set after [[$inst getMaster] getName]
-  if {$before ne $after} {
-    if {[regsub {_[RL]$} $before {}] ne [regsub {_[RL]$} $after {}]} {
-      error "[$inst getName] changed from $before to $after, which is not a threshold twin"
+for {set round 0} {$round < 30} {incr round} {
+  set chosen [dict create]
+  foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 1000 -endpoint_path_count 1 \
+                  -slack_max 0] {
+    set slowest ""
+    set slowest_delay 0
+    set previous 0
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      set arrival [get_property $point arrival]
+      if {![$pin is_top_level_port] && [get_property $pin direction] eq "output"} {
+        set inst [$pin instance]
+        set master [[[sta::sta_to_db_inst $inst] getMaster] getName]
+        set twin [regsub {_R$} $master _L]
+        if {$twin ne $master && ![regexp {^(SDF|DFF|ICG)} $master] && [[ord::get_db] findMaster $twin] ne "NULL" &&
+            ![dict exists $chosen $inst] && $arrival - $previous > $slowest_delay} {
+          set slowest $inst
+          set slowest_delay [expr {$arrival - $previous}]
+        }
+      }
+      set previous $arrival
     }
+    if {$slowest ne ""} {
+      dict set chosen $slowest 1
+    }
+  }
+  if {![dict size $chosen]} {
+    break
+  }
+  foreach inst [dict keys $chosen] {
+    replace_cell $inst [regsub {_R$} [[[sta::sta_to_db_inst $inst] getMaster] getName] _L]
     incr swapped
   }
 }
-puts $stream "ECO: $swapped cells swapped to their threshold twin"
+foreach inst [$block getInsts] {
+  set before [dict get $masters_before [$inst getName]]
+  set after [[$inst getMaster] getName]
+  if {$before ne $after && [regsub {_[RL]$} $before {}] ne [regsub {_[RL]$} $after {}]} {
+    error "[$inst getName] changed from $before to $after, which is not a threshold twin"
+  }
+}
+puts $stream "ECO: $swapped cells swapped to their threshold twin in $round rounds"
+flush $stream
 
 # hold on the extracted wires
 # Pins whose hold the first session met on placement estimates can miss once routed (the SRAM write data
-# lost 28 to 56 ps that way), so hold is repaired once more here. Only the new buffers move, and the nets
-# whose pins changed are routed again below with those that the swaps unrouted.
+# lost 28 to 56 ps that way), so hold is repaired once more here where it misses. Its buffers need the
+# whole block routed again, so hold that is met is left alone. Only the new buffers move.
 set nets_before [dict create]
 foreach net [$block getNets] {
   set pins {}
@@ -64,7 +100,19 @@ set cells_before [dict create]
 foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] 1
 }
-repair_timing -hold -hold_margin 10
+set worst_hold [expr {min([sta::worst_slack_scene [sta::find_scene slow] min],
+                           [sta::worst_slack_scene [sta::find_scene fast] min]) * 1e12}]
+puts $stream [format "worst hold after the threshold swaps: %.1f ps" $worst_hold]
+if {$worst_hold < 0} {
+  # The resizer's edits reach the global router, which must be set up first: without it the resizer
+  # crashed in the router's net callback. It routes no net that has wires.
+  global_route
+  estimate_parasitics -placement
+  foreach corner {slow fast} {
+    read_spef -corner $corner $build/6_eco_$corner.spef
+  }
+  repair_timing -hold -hold_margin 10
+}
 set added {}
 foreach inst [$block getInsts] {
   if {![dict exists $cells_before [$inst getName]]} {

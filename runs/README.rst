@@ -272,6 +272,26 @@ standard-cell and macro area, with its share of the core.
      - not routed
      - not routed
      - not recorded
+   * - route-3 (p5)
+     - ddbfac8
+     - echo_channel (changed RTL)
+     - final, GDS
+     - -28.7
+     - -0.73
+     - +7.3
+     - 0
+     - 0
+     - not recorded
+   * - p5 ECO
+     - ddbfac8 (first session), 92ce243 (second, by hand)
+     - echo_channel (changed RTL)
+     - ECO, GDS, sign-off (SIGNOFF PASS)
+     - +0.4
+     - 0
+     - +3.6
+     - 0
+     - 0 (sign-off routing and drc)
+     - 11,131 cells (sign-off)
 
 Records
 -------

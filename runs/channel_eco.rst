@@ -212,3 +212,72 @@ data nets that the ECO routed again. The router held them to the rule's
 spacing, and sign-off holds them to the LEF's. The slack misses are those of
 the first session alone, before the threshold swaps and the hold repair on
 extracted wires of the second session.
+
+p5: the changed RTL
+-------------------
+
+The ECO stage ran by ``make eco LEVEL=echo_channel THREADS=8`` on route-3's
+final database (``channel_route.rst``), at commit ddbfac8. Its first session
+took 68 minutes, 58 of them in detailed routing (peak 29.8 GB)::
+
+    before, extracted      slow setup WNS  -28.7 TNS -732.1   hold WNS  28.7 ps
+    before, extracted      fast setup WNS +241.4 TNS    0.0   hold WNS   7.3 ps
+    repaired, estimated    slow setup WNS   +0.5 TNS    0.0   hold WNS  28.7 ps
+    repaired, estimated    fast setup WNS +241.4 TNS    0.0   hold WNS  15.0 ps
+    ECO: 692 cells new, resized or moved, 83510 nets routed again
+    detailed route: 0 DRC markers, 0 antenna violations
+    routed, extracted      slow setup WNS  -15.7 TNS -118.8   hold WNS  29.8 ps
+    routed, extracted      fast setup WNS +241.2 TNS    0.0   hold WNS   3.6 ps
+
+The repair sized 97 cells up, swapped 190 to LVT and added 9 slew buffers
+and 48 hold buffers. Five clock loads moved to leaves of their own. Hold at
+the SRAM write pins, which eco-3 and eco-4 missed, is met.
+
+The second session of that commit swapped 14 cells through the resizer and,
+with its hold margin of 10 ps over the +3.6 ps that it read, added 15 hold
+buffers. Its detailed route of the whole block, started because guides
+remained on every net, then stopped in the third pass (178 markers left)::
+
+    [ERROR DRT-1231] Pin u_update.p22p\[169\]$_DFF_P_/SE does not have access point
+
+So ``make eco`` failed after the first session, and the stage has no stamp.
+The second session was rewritten (commit 92ce243). It now swaps cells to
+their LVT twins in place with ``replace_cell``, one cell per failing path and
+round, the slowest RVT cell on each path, so every wire stays. It repairs hold
+only where hold misses, and reads the SDC after the SPEF. Read before the
+SPEF, the SDC took a port reference register that left ``rx_valid`` at
+-3.1 ps of hold at FF, where sign-off found +3.6 ps. The new session ran by
+hand on the first session's database (``build/p5swap``, four threads,
+3 min 37 s)::
+
+    ECO: 21 cells swapped to their threshold twin in 2 rounds
+    worst hold after the threshold swaps: 3.6 ps
+    ECO: 0 hold buffers on the extracted wires
+    ECO: 0 nets to route after the threshold swaps and hold buffers
+    final, extracted       slow setup WNS   +0.4 TNS    0.0   hold WNS  29.8 ps
+    final, extracted       fast setup WNS +246.7 TNS    0.0   hold WNS   3.6 ps
+
+Its views are those of the first session, apart from the order of two
+timing groups in the fast Liberty (same values). Its database, SPEF and GDS
+now stand in ``build/echo_channel`` as ``6_eco``, and the GDS in the views
+folder.
+
+Sign-off on p5
+--------------
+
+``signoff run signoff/echo_channel.toml -D build=build/p5swap -D stage=6_eco
+--out build/signoff/echo_channel -j 6 --record`` (20 minutes)::
+
+    PASS  lock, design, placement, size, structure, grid, equiv, rtl, lvs,
+          crossings, parasitics, electrical, slack, corners, coverage, bench,
+          macros, routing, constrained, clocks, exceptions, sdc, power (60.2 mW),
+          gatesim (20 of 20), ir, mutants, drc (84 of 420 windows), goals
+    N/A   levels, frozen, antenna, rebuilt, faults, record
+    figures: setup_slack_ns=0.000375 hold_slack_ns=0.003648 wire_length_um=505635
+    SIGNOFF PASS echo_channel: 28 passed
+
+The run wrote ``runs/signoff.csv``. The same checks on the first session's
+database alone, in the same out folder before it, failed only setup at
+SS, -15.7 ps at 20 endpoints. The partition was made by ``make`` up to the
+first session of its ECO stage, and its second session was run by hand. A
+``make eco`` will run both sessions again, since the stage has no stamp.

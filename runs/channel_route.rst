@@ -1,6 +1,26 @@
 Routing of the partition
 ========================
 
+route-3 (run p5, the changed RTL)
+---------------------------------
+
+The partition built from the RTL change described under RTL freeze in the
+plan (``channel_cts.rst``, p5) was routed by ``make route finish
+LEVEL=echo_channel THREADS=8`` at commit ddbfac8. Routing took 61
+minutes, and finish with its GDS 2. Global routing left no overflow (M2
+41.1%, M3 36.7%, M4 25.4%, 646,847 um), and detailed routing took 51
+minutes (peak 28.1 GB) in six iterations (16,907 markers
+after the first, then 4,307, 3,501, 155, 9 and 0)::
+
+    global route, repaired       slow setup WNS    -46.9 TNS  -11622.6   hold WNS   35.0 ps
+    global route, repaired       fast setup WNS    235.2 TNS       0.0   hold WNS   11.1 ps
+    detailed route: 0 DRC markers, 0 antenna violations
+    detailed route, extracted    slow setup WNS    -28.7 TNS    -732.1   hold WNS   28.7 ps
+    detailed route, extracted    fast setup WNS    241.4 TNS       0.0   hold WNS    7.3 ps
+
+Against r2, setup is 6 ps worse and hold at FF 12 ps better, which is
+within what the ECO stage takes. No sign-off run has read this database.
+
 route-2 (run r2, the final netlist)
 -----------------------------------
 

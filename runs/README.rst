@@ -291,7 +291,18 @@ standard-cell and macro area, with its share of the core.
      - +3.6
      - 0
      - 0 (sign-off routing and drc)
-     - 11,131 cells (sign-off)
+     - not recorded
+
+   * - top-route-4
+     - a4fa5dd
+     - echo_tracker (p5 views)
+     - final, GDS (no ECO yet)
+     - -203.3 (final, at a scan output); -71.3 at the rx5_i inputs (sign-off)
+     - -2.6
+     - -11.2
+     - 0 (global route)
+     - 0
+     - not recorded
 
 Records
 -------

@@ -16,8 +16,10 @@ top-route-1    build/topbe/d   4        trial: views of r2, an earlier
                                         ``cts.tcl``, ECO run by hand
 top-route-2    build/top3      6        committed scripts of 691848e and dcc881d,
                                         views of r2, every stage by ``make``
-top-route-3    build/top4      4        the scripts of this record, views of the
+top-route-3    build/top4      4        the scripts of d355ef9, views of the
                                         partition's eco-4, every stage by ``make``
+top-route-4    build           8        the scripts of a4fa5dd, views of p5, every
+                                        stage by ``make`` up to its final database
 =============  ==============  =======  ===========================================
 
 top-route-1 (trial)
@@ -301,8 +303,8 @@ checked there, with that reason. The partition's own crossings check proves
 those chains. On the same database crossings then passed (``top4-cross``, 6
 of 6 items, with the note that the entry is not verified).
 
-Open items
-----------
+Open items after top-route-3
+----------------------------
 
 * Setup at SS: channel 1's record edge registers are clocked 175 ps after
   the statistics registers that they feed in the east strip (991.4 against
@@ -323,3 +325,90 @@ Open items
   (22 minutes) and 835 at 70% of the second, and was stopped there for lack
   of time, so nothing was written.
 * DRC, LVS and IR ran on ``6_final`` only (above), not on the ECO's database.
+
+top-route-4
+-----------
+
+::
+
+    make synth floorplan pdn place cts route finish LEVEL=echo_tracker THREADS=8
+
+The scripts carry four fixes for top-route-3's misses, each judged on a
+global-route trial with eco-4's views (``build/top5x``):
+
+* The record edge registers join the port registers in the line-up with the
+  mean clock arrival. In top-route-3 they sat on a branch with 14 of the tree
+  builder's delay buffers, 65 to 175 ps after the statistics registers.
+* The statistics bands run 5, 4, 3, 1, 0 and 2 from south to north, so that
+  channels 1 and 0 lie level with the middle channel. Channel 1's band had
+  been 58 to 101 um south of it, and the long-wire buffers of its record
+  paths were legalized into the column channels.
+* ``scan_out[30]`` moved to the ring pins, since chain 30 ends in the east
+  strip.
+* An ungated port register that finds no earlier clock net gets a leaf
+  buffer of its own. The global-route estimates of M4, M6 and M7 use wire
+  capacitance fitted to top-route-3's extracted nets (0.244 and 0.170 fF/um
+  on M6 and M7, against the kit's 0.176 and 0.147), and slew is repaired
+  again after the last global route.
+
+On the trial, the record paths went from +139.9 to +242.8 ps at the last
+global route, ``scan_out[30]`` from -13.5 to +95.9 ps, and the pins over the
+slew limit from 56 to 2.
+
+The partition's views come from p5's ECO first session, one corner a
+session. The views of the signed-off p5 database give the same LEF, slow and
+typical Liberty byte for byte, and the same fast Liberty but for the order of
+two timing groups, so the top was not built again for them. Its GDS is p5's
+signed-off GDS.
+
+==========  =======  ==========================================================
+stage       time     notes
+==========  =======  ==========================================================
+synthesis   0:30     netlist as in top-route-3
+floorplan   1:02
+power grid  1:49
+placement   2:58
+clock tree  12:06    146 hold cells, 41 column delay buffers, 53 port clock
+                     inputs moved or delayed, port registers from -26.9 to
+                     +27.8 ps of the mean, none stuck
+routing     1:15:51  121 hold cells, 234 repair buffers, 0 overflow after 18
+                     extra iterations (M2 25.5%, M3 23.8%); detailed routing
+                     40:20 (peak 18.0 GB), 0 DRC markers, 0 antenna violations
+finish      about 10 with the GDS
+==========  =======  ==========================================================
+
+=====================================  =========  =========  ========  ========
+stage                                  SS setup   SS TNS     SS hold   FF hold
+                                       (ps)       (ns)       (ps)      (ps)
+=====================================  =========  =========  ========  ========
+clock tree, legalized (estimates)      -19.0      -0.06      +16.8     -49.1
+global route, repaired                 -100.0     -2.77      +38.6     +15.0
+global route, slew repaired            -90.6      -2.68      +36.6     +6.9
+final, extracted                       -203.3     -2.57      -5.6      -11.2
+=====================================  =========  =========  ========  ========
+
+The worst paths of the final database at SS are no longer register paths::
+
+    u_channel4/scan_out[3] to scan_out[23]                        -203.3 ps
+    u_channel5 to scan_out[28]                                    -147.0 ps
+    u_control.u_status_crossing.snapshot[381] to scan_out[31]     -106.1 ps
+    rx5_i[11] to g_channel[5].u_input_edge.in_data[51]             -79.9 ps
+
+The path to ``scan_out[23]`` leaves the partition 526 ps after its clock pin
+and then runs through six long-wire buffers, three of them BUFx24 cells of
+180 to 200 ps each on about 55 fF, to the north edge. The ECO stage has not
+run on this database.
+
+Sign-off trial on the final database (``build/signoff/top5-final``, stage
+``6_final``, eight jobs; drc, ir, power and the function checks left out)::
+
+    PASS  placement, parasitics, grid, corners, crossings, macros, clocks
+          (port skew met), constrained, exceptions, sdc
+    OPEN  slack        setup/func/SS -71.3 ps, rx5_i[11] to
+                       g_channel[5].u_input_edge.in_data[51], 45 of 10,200 endpoints;
+                       output_setup/func/SS -211.8 ps, u_channel4/scan_out[3] to
+                       scan_out[23], 3 of 312;
+                       hold/func/FF -11.2 ps, g_channel[3].u_input_edge.out_valid
+                       to u_channel3/rx_valid, 9 of 9,841
+    OPEN  electrical   slew/func/SS 15 pins over, worst wire4038/A 0.458 ns
+

@@ -19,10 +19,11 @@ freeze in `doc/plan.rst`), was built by `make` through the first session of
 its ECO stage (p5), and the stage's second session then ran by hand on that
 database. Sign-off on it reads **SIGNOFF PASS echo_channel** (28 checks,
 `runs/channel_eco.rst`). The top was routed from its committed scripts with
-the views of eco-4 (top-route-3, `runs/top_route.rst`), and its sign-off
-trial passes routing, lvs, drc, IR and gatesim but misses setup by 177 ps at
-SS after the first session of its ECO. The top is being built again on p5's
-views with fixes for those misses. The design is **not signed off**.
+p5's views (top-route-4, `runs/top_route.rst`). On its final database,
+before the top's ECO stage, sign-off's trial passes clocks, routing, lvs and
+levels, and misses setup at the `rx5_i` inputs (-71 ps) and three scan
+outputs (-212 ps), hold at nine valid paths into the partitions (-11 ps) and
+data slew at 15 pins. The design is **not signed off**.
 
 The RTL is frozen (see RTL freeze in `doc/plan.rst`), with the partition
 outline fixed at 201.960 x 196.560 um and the die at 679.914 x 423.360 um.
@@ -34,11 +35,11 @@ failing test. The one change since came from sign-off's rtl check.
 | target | limit | measured | run, commit |
 |---|---|---|---|
 | setup, `core_clk`, partition | 1,111 ps at SS with OCV | +0.4 ps (sign-off's slack, SIGNOFF PASS); -28.7 ps routed, -15.7 ps after the ECO's first session | p5: route-3 and ECO first session by `make` at ddbfac8, second session by hand at 92ce243 (`runs/channel_eco.rst`) |
-| setup, `core_clk` and `ring_clk`, top | 1,111 ps and 20 ns at SS | -200.8 ps routed and extracted (62 of 10,200 endpoints), -176.6 ps after the ECO's first session (9 endpoints), sign-off's slack | top-route-3, d355ef9, trials top4-final and top4-1 (`runs/top_route.rst`) |
-| hold, SS and FF | met | partition: +3.6 ps at FF (sign-off's slack, p5); top: met at every corner after the ECO's first session (+8.3 ps), -29.3 ps at FF on its final database | p5; top-route-3 |
-| DRC and LVS | no class of error beyond a stock block's | partition: routing, drc (84 of 420 windows) and lvs pass on p5; top: routing, lvs and drc (585 of 2,924 windows) pass on top-route-3 | p5 (`runs/channel_eco.rst`); top-route-3 |
-| SLVT cells | 0 at every level | 0 in every netlist, DEF and GDS of the partition (p5) and the top (top-route-3), no shape on 97/0 | `scripts/check_slvt.py`, p5 and top-route-3 |
-| RVT share of cells | at least 30% per level | partition 93.6% (p5), top 83.6% (top-route-3), netlist and DEF | `scripts/vt_census.py`, p5 and top-route-3 |
+| setup, `core_clk` and `ring_clk`, top | 1,111 ps and 20 ns at SS | -71.3 ps at 45 input paths from `rx5_i`, and -211.8 ps at 3 scan outputs (sign-off's slack on the final database, before any ECO); register paths met; top-route-3 had -200.8 ps | top-route-4, a4fa5dd, trial top5-final (`runs/top_route.rst`) |
+| hold, SS and FF | met | partition: +3.6 ps at FF (sign-off's slack, p5); top: -11.2 ps at FF at 9 valid paths into the partitions' `rx_valid` pins on the final database, before any ECO | p5; top-route-4 |
+| DRC and LVS | no class of error beyond a stock block's | partition: routing, drc (84 of 420 windows) and lvs pass on p5; top: routing and lvs pass on top-route-4, drc (585 of 2,924 windows) passed on top-route-3 | p5 (`runs/channel_eco.rst`); top-route-4, top-route-3 |
+| SLVT cells | 0 at every level | 0 in every netlist, DEF and GDS of the partition (p5) and the top (top-route-4), no shape on 97/0 | `scripts/check_slvt.py`, p5 and top-route-4 |
+| RVT share of cells | at least 30% per level | partition 93.6% (p5), top 83.4% (top-route-4), netlist and DEF | `scripts/vt_census.py`, p5 and top-route-4 |
 | static IR drop | 2.5% per rail (partition 0.5%, top 2.0%) | partition VDD 0.316%, VSS 0.281% (r2, eco-3, eco-4, p5); top VDD 1.24%, VSS 1.11% with each partition at its own run's 60.3 mW, about 1.56% and 1.39% to a partition's cells | ir-4 on r2, eco-4, p5; top-ir-1 and top-route-3 (`runs/ir.rst`) |
 | cancel latency | 12 cycles | 11 | bench on RTL, `bench_cancel_latency_cycles` |
 | noise loop | 16 cycles | 15 (visibility at D >= 15) | bench run `noise_loop` on RTL |
@@ -56,14 +57,11 @@ of its range nearest to them. `runs/synthesis.rst` explains why.
 Open items are listed in `signoff/pending`. The main ones: the partition
 passes sign-off (p5), but its ECO stage has no stamp, since the stage's
 second session failed under make and its rewrite ran by hand, so a `make
-eco` runs both sessions again. The top was routed from its committed scripts
-(top-route-3), shifts all 33 scan chains and passes routing, lvs, drc and
-IR, but misses setup by 177 ps at SS, port skew and data slew. Its scripts
-now carry fixes for those misses, judged at global route, and a top built
-with them on p5's views has not been signed off yet. The flat timing of top-route-3 with eco-4 meets
-setup and hold on every register path across the partition boundary and
-misses only where the levels' own timing misses (`runs/flat_timing.rst`).
-The locked limits give cell figures (52,000 and 24,000) twice the
+eco` runs both sessions again. The top (top-route-4) has its final database
+and GDS, but its ECO stage has not run, and it misses setup at the `rx5_i`
+inputs and three scan outputs, hold at nine valid paths and slew at 15 pins.
+Its drc, ir, power and gatesim on this database and a `make signoff` from a
+clean checkout are still to come. The locked limits give cell figures (52,000 and 24,000) twice the
 specification's estimates, and the lock is kept unchanged.
 
 ## Tools

@@ -103,25 +103,23 @@ foreach inst [$block getInsts] {
 set worst_hold [expr {min([sta::worst_slack_scene [sta::find_scene slow] min],
                            [sta::worst_slack_scene [sta::find_scene fast] min]) * 1e12}]
 puts $stream [format "worst hold after the threshold swaps: %.1f ps" $worst_hold]
+set added {}
 if {$worst_hold < 0} {
   # The resizer's edits reach the global router, which must be set up first: without it the resizer
-  # crashed in the router's net callback. It routes no net that has wires.
+  # crashed in the router's net callback. It routes no net that has wires. The resizer places its buffers
+  # itself, and with the fill cells in place that failed at the top (DPL-0036).
   global_route
   estimate_parasitics -placement
   foreach corner {slow fast} {
     read_spef -corner $corner $build/6_eco_$corner.spef
   }
-  repair_timing -hold -hold_margin 10
-}
-set added {}
-foreach inst [$block getInsts] {
-  if {![dict exists $cells_before [$inst getName]]} {
-    lappend added $inst
-  }
-}
-puts $stream "ECO: [llength $added] hold buffers on the extracted wires"
-if {[llength $added] > 0} {
   remove_fillers
+  repair_timing -hold -hold_margin 10
+  foreach inst [$block getInsts] {
+    if {![dict exists $cells_before [$inst getName]]} {
+      lappend added $inst
+    }
+  }
   set locked {}
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before [$inst getName]]} {
@@ -145,6 +143,7 @@ if {[llength $added] > 0} {
   check_placement
   global_connect
 }
+puts $stream "ECO: [llength $added] hold buffers on the extracted wires"
 
 # The resizer's trial moves take the wires off every net of a cell they touch, even where the cell ends as
 # it was (112 nets in one run).

@@ -137,3 +137,40 @@ to ``g_channel[5].record_valid/SI`` (-29.3 ps) and eco-4's bank 3 write data
 setup and hold in all four runs. The partitions' registers are clocked 42 to
 55 ps after the top's. Neither database is final: the top's ECO and the
 partition's second ECO session had not run.
+
+flat-5: top-route-4 and p5
+--------------------------
+
+top-route-4's final database (before the top's ECO) with the signed-off
+partition p5, linked under one stage name in ``build/flat5``, ``make
+flat-timing BUILD_ROOT=build/flat5 FLAT_STAGE=6_final`` (four sessions, 33
+minutes, every loaded net annotated), in ps:
+
+======  ======  ==========  =========  ==================  ==================
+mode    corner  setup, all  hold, all  top to partition,   partition to top,
+                                       setup / hold        setup / hold
+======  ======  ==========  =========  ==================  ==================
+func    SS      -166.1      -34.2      +235.9 / -34.2      -114.8 / +87.9
+func    FF      +154.7      -26.5      +478.9 / -26.5      +171.1 / +7.8
+shift   SS      +4,718.7    -34.2      +8,108.1 / -34.2    +8,987.9 / +188.4
+shift   FF      +5,130.5    -26.5      +8,754.3 / -26.5    +9,457.5 / +7.8
+======  ======  ==========  =========  ==================  ==================
+
+    core_clk clock arrival at the top          4439 registers  late   953.0 ps  early   828.3 ps
+    core_clk clock arrival at the partitions  42594 registers  late  1063.2 ps  early   917.6 ps
+
+The setup misses at SS in func are the ones that the top's own timing shows:
+the ``rx5_i`` inputs into channel 5's input edge registers (-166.1 ps here,
+-71.3 ps at sign-off, where the port budget counts from the top's registers
+alone) and the partitions' scan outputs (-114.8 ps). The hold miss is new to
+flat timing in its size: the input edge stage's ``out_valid`` register
+(clocked at 838 ps at SS) into the partition's ``u_sequencer.valid_c0``
+(clocked at 1,107 ps) misses by 34.2 ps at SS and 26.5 ps at FF, where the
+top's timing through the partition's view gives -5.6 and -11.2 ps. In the
+partition alone, ``valid_c0`` is clocked 99 ps (SS) and 59 ps (FF) after the
+register that its port budget counts from. Where the 20 to 30 ps between the
+flat and the view-based figures come from was not traced in this run. The
+top's hold repair works against the view, so the ECO stage's hold margin on
+the ``rx_valid`` pins must cover the difference. All other register paths
+across the boundary meet setup and hold.
+

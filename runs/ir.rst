@@ -154,6 +154,11 @@ The same check in the sign-off trial of top-route-3 (``build/signoff/top4-final`
 at eco-4's 60.32 mW) gave VDD 1.2437% (8.71 mV at ``u_channel1``) and VSS
 1.1134% (7.79 mV at ``u_channel5``) for 367.3 mW in all.
 
+In the trial of top-route-4 (``build/signoff/top5-rest``, ``6_final`` with
+p5 inside, each partition at the 60.25 mW of p5's own sign-off run) the check
+passed again at 1.24% on each rail (8.7 mV), for 367 mW in all, and p5's own
+run gave 0.316% (VDD) and 0.281% (VSS).
+
 What was not checked
 --------------------
 

@@ -103,3 +103,21 @@ the top 33 of 33 in 69 minutes of Icarus::
 
 The ECO's database of that top and the partition from the changed RTL have
 not been simulated.
+
+Partition p5 and top-route-4
+----------------------------
+
+``scripts/scan_shift.py echo_channel --odb build/echo_channel/6_eco.odb`` on
+the signed-off partition (p5) passed 5 of 5 chains in 5 minutes::
+
+        0  core_clk    1771     1771  yes      PASS
+        1  core_clk    1773     1773  yes      PASS
+        2  core_clk    1772     1772  no       PASS
+        3  core_clk    1775     1775  yes      PASS
+        4  ring_clk     341      341  yes      PASS
+    scan shift: PASS, 5 of 5 chains shift their pattern after their length, inverted where the length is odd
+
+The same script on top-route-4's final database with p5 inside
+(``scripts/scan_shift.py echo_tracker --odb build/echo_tracker/6_final.odb
+--partition-odb build/echo_channel/6_eco.odb``) was still in Icarus when this
+record was written, so the top's chains have no result on this database yet.

@@ -412,3 +412,18 @@ Sign-off trial on the final database (``build/signoff/top5-final``, stage
                        to u_channel3/rx_valid, 9 of 9,841
     OPEN  electrical   slew/func/SS 15 pins over, worst wire4038/A 0.458 ns
 
+
+A second trial on the same database (``build/signoff/top5-rest``, ``--only
+ir,power,drc,gatesim,equiv,rtl,size,structure``) passes size, structure,
+equiv, gatesim (20 of 20), power (367 mW, each partition at the 60.25 mW of
+p5's own run), rtl and ir (1.24% on VDD and on VSS, 8.7 mV).
+
+The rewritten swap session was tried on a copy of the final database
+(``build/top5swap``, four threads, stopped after the swaps). It swapped 92
+cells to LVT in 7 rounds, which took setup at SS from -203.3 to -81.5 ps
+(TNS -0.11 ns): only ``scan_out[23]`` (-81.5 ps) and ``scan_out[28]``
+(-31.7 ps) still miss, and the ``rx5_i`` inputs meet. Hold at FF stays at
+-11.2 ps, so the session's hold repair and the routing after it would run.
+The first try of that repair stopped with DPL-0036 on cells next to fill,
+and the session now takes the fill out first. Neither the ECO stage nor the
+fixed session has run on this database.

@@ -40,7 +40,7 @@ failing test. The one change since came from sign-off's rtl check.
 | DRC and LVS | no class of error beyond a stock block's | partition: routing, drc (84 of 420 windows) and lvs pass on p5; top: routing and lvs pass on top-route-4, drc (585 of 2,924 windows) passed on top-route-3 | p5 (`runs/channel_eco.rst`); top-route-4, top-route-3 |
 | SLVT cells | 0 at every level | 0 in every netlist, DEF and GDS of the partition (p5) and the top (top-route-4), no shape on 97/0 | `scripts/check_slvt.py`, p5 and top-route-4 |
 | RVT share of cells | at least 30% per level | partition 93.6% (p5), top 83.4% (top-route-4), netlist and DEF | `scripts/vt_census.py`, p5 and top-route-4 |
-| static IR drop | 2.5% per rail (partition 0.5%, top 2.0%) | partition VDD 0.316%, VSS 0.281% (r2, eco-3, eco-4, p5); top VDD 1.24%, VSS 1.11% with each partition at its own run's 60.3 mW, about 1.56% and 1.39% to a partition's cells | ir-4 on r2, eco-4, p5; top-ir-1 and top-route-3 (`runs/ir.rst`) |
+| static IR drop | 2.5% per rail (partition 0.5%, top 2.0%) | partition VDD 0.316%, VSS 0.281% (p5, as on r2, eco-3 and eco-4); top 1.24% on each rail with each partition at p5's 60.25 mW (top-route-4), about 1.56% and 1.52% to a partition's cells | p5; top-route-4, trial top5-rest (`runs/ir.rst`) |
 | cancel latency | 12 cycles | 11 | bench on RTL, `bench_cancel_latency_cycles` |
 | noise loop | 16 cycles | 15 (visibility at D >= 15) | bench run `noise_loop` on RTL |
 | throughput | 1 bin per 4 cycles | 4 cycles | bench on RTL, `bench_cycles_per_bin` |

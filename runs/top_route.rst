@@ -414,9 +414,10 @@ Sign-off trial on the final database (``build/signoff/top5-final``, stage
 
 
 A second trial on the same database (``build/signoff/top5-rest``, ``--only
-ir,power,drc,gatesim,equiv,rtl,size,structure``) passes size, structure,
-equiv, gatesim (20 of 20), power (367 mW, each partition at the 60.25 mW of
-p5's own run), rtl and ir (1.24% on VDD and on VSS, 8.7 mV).
+ir,power,drc,gatesim,equiv,rtl,size,structure``, 39 minutes) passes size,
+structure, equiv, gatesim (20 of 20), power (367 mW, each partition at the
+60.25 mW of p5's own run), rtl, ir (1.24% on VDD and on VSS, 8.7 mV) and drc
+(585 of 2,924 windows).
 
 The rewritten swap session was tried on a copy of the final database
 (``build/top5swap``, four threads, stopped after the swaps). It swapped 92

@@ -322,3 +322,5 @@ Records
 * ``top_route.rst``: the top's first clock tree and routing.
 * ``channel_eco.rst``: the partition's ECO stage and its sign-off run.
 * ``ir.rst``: static IR drop.
+* ``signoff.csv``: the figures that ``signoff run --record`` wrote from
+  the partition's sign-off run on p5 (``channel_eco.rst``).

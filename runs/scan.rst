@@ -119,5 +119,9 @@ the signed-off partition (p5) passed 5 of 5 chains in 5 minutes::
 
 The same script on top-route-4's final database with p5 inside
 (``scripts/scan_shift.py echo_tracker --odb build/echo_tracker/6_final.odb
---partition-odb build/echo_channel/6_eco.odb``) was still in Icarus when this
-record was written, so the top's chains have no result on this database yet.
+--partition-odb build/echo_channel/6_eco.odb``) passed 33 of 33 chains in 63
+minutes of Icarus::
+
+       31  core_clk    2220     2220  no       PASS
+       32  ring_clk     378      378  no       PASS
+    scan shift: PASS, 33 of 33 chains shift their pattern after their length, inverted where the length is odd

@@ -119,7 +119,7 @@ the signed-off partition (p5) passed 5 of 5 chains in 5 minutes::
 
 The same script on top-route-4's final database with p5 inside
 (``scripts/scan_shift.py echo_tracker --odb build/echo_tracker/6_final.odb
---partition-odb build/echo_channel/6_eco.odb``) passed 33 of 33 chains in 63
+--partition-odb build/echo_channel/6_eco.odb``) passed 33 of 33 chains in 61
 minutes of Icarus::
 
        31  core_clk    2220     2220  no       PASS

@@ -137,3 +137,16 @@ tester leaves a whole shift period before the next clock edge. This bound is
 the flow's alone, since sign-off holds both pins constant in every mode. In the shift mode both are held
 at 1, which selects the scan input of every flip-flop and opens every clock
 gate.
+
+Hold margin at the partitions' pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition's timing view carries its hold checks without the 5% derate of
+its own clock tree and input logic, which flat timing of the whole die applies
+cell by cell. On the top's routed database with the signed-off partition
+inside (flat-5 in the flat timing record), flat timing found hold at the
+partitions' ``rx_valid`` pins 28.6 ps worse at SS and 15.3 ps worse at FF than
+the top's timing on the views. The top's ECO stage therefore repairs hold with
+30 ps more hold uncertainty at the six partitions' ``core_clk`` pins, 38 ps in
+all (``flow/echo_tracker/eco_settings.tcl``). This addition is the flow's
+alone: the SDC and sign-off keep the clock's own 8 ps.

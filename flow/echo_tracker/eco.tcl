@@ -3,17 +3,25 @@
 source flow/scripts/common.tcl
 set build $::env(BUILD)
 source flow/echo_tracker/settings.tcl
+source flow/echo_tracker/eco_settings.tcl
+source flow/echo_tracker/eco_chains.tcl
 
 read_db $build/6_final.odb
 design_settings
 set ::clock_tree_built 1
-read_sdc constraints/echo_tracker.func.sdc
 set_dont_use [get_lib_cells {*/SDF*_L */ICG*_L}]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_routing_layer-$max_routing_layer
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 estimate_parasitics -placement
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/6_final_$corner.spef
+}
+
+# The SDC follows the SPEF, because its port budgets take the reference register nearest the mean clock
+# arrival as timed when it is read. Its port loads are timed only once the SPEF is read again.
+read_sdc constraints/echo_tracker.func.sdc
 foreach corner {slow fast} {
   read_spef -corner $corner $build/6_final_$corner.spef
 }
@@ -29,6 +37,9 @@ proc report_slack {stream label} {
   }
   flush $stream
 }
+report_slack $stream "before, extracted"
+eco_constraints
+puts $stream "ECO: hold from here on with $partition_hold_extra ps more uncertainty at the partitions' core clock pins"
 report_slack $stream "before, extracted"
 
 # Each instance's master and place, and each net's pins, so that what the repair touches can be found.
@@ -72,6 +83,13 @@ dict for {name net} $long_nets {
   odb::dbWire_destroy [$net getWire]
 }
 puts $stream "ECO: [dict size $long_nets] nets over $long_net_slew ps of slew rerouted"
+
+# Chains that wander are rebuilt, and the resizer leaves their new nets as they are.
+set chain_nets [straighten_chains $block $chain_buffer $chain_spacing $chain_detour $chain_slack $stream]
+if {[llength $chain_nets]} {
+  set_dont_touch [get_nets $chain_nets]
+}
+puts $stream "ECO: [llength $chain_nets] nets in rebuilt chains"
 
 # The resizer's edits reach the global router, which must be set up first. It routes no net that has wires,
 # and it weighs resistance as in the routing stage, which also clears the option for the resizer.
@@ -117,6 +135,28 @@ foreach inst $freed {
   $inst setPlacementStatus FIRM
 }
 puts $stream "ECO: [llength $freed] resized clock cells legalized"
+
+# Chains that the repair and the legalizer left wandering are rebuilt once more, and their new buffers
+# legalized, with everything else in place.
+set more_nets [straighten_chains $block $chain_buffer $chain_spacing $chain_detour $chain_slack $stream]
+puts $stream "ECO: [llength $more_nets] nets in chains rebuilt after legalization"
+if {[llength $more_nets]} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![string match eco_chain_* [$inst getName]] &&
+        [lsearch -exact $chain_heads [$inst getName]] < 0} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+if {[llength $chain_nets]} {
+  unset_dont_touch [get_nets $chain_nets]
+}
 check_placement
 
 # Wires of every net whose pins changed or moved go, so that the router draws them again.
@@ -137,10 +177,15 @@ dict for {name place} $cells_after {
     }
   }
 }
+# Every other signal net loses its wires too. With only the touched ones taken off, the detailed router of
+# the first run on top-route-4 stopped seven minutes in at a scan enable pin without an access point
+# (DRT-1231), on a net that the repair had not touched; the clock nets keep theirs unless touched.
 set destroyed 0
-foreach name [dict keys $touched] {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+    continue
+  }
+  if {[$net getSigType] ne "CLOCK" || [dict exists $touched [$net getName]]} {
     odb::dbWire_destroy [$net getWire]
     incr destroyed
   }

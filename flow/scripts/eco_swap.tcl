@@ -4,6 +4,7 @@ source flow/scripts/common.tcl
 set level $::env(LEVEL)
 set build $::env(BUILD)
 source flow/$level/settings.tcl
+source flow/$level/eco_settings.tcl
 
 read_db $build/6_eco.odb
 design_settings
@@ -26,6 +27,10 @@ foreach corner {slow fast} {
 read_sdc constraints/$level.func.sdc
 foreach corner {slow fast} {
   read_spef -corner $corner $build/6_eco_$corner.spef
+}
+# a level's own additions to the SDC for its ECO's repair
+if {[info procs eco_constraints] ne ""} {
+  eco_constraints
 }
 
 # threshold swaps

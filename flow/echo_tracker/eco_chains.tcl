@@ -1,0 +1,327 @@
+# Buffer chains that wander, rebuilt along a straight route
+#
+# The resizer places long-wire buffers along the net's route, and where that route runs over a partition
+# on M7 the legalizer moves each buffer to the nearest free row, which can lie a partition's width away.
+# On top-route-4 the chains to scan_out[23], [28] and [31] zig-zagged over 650 um between channels for a
+# distance of 270 um, and missed setup by 115 to 212 ps. A chain is a run of buffers in which each drives
+# the next alone. Its first and last buffers stay where they are; the ones between are removed, and new
+# buffers go along the shortest route of three legs between the two whose horizontal leg keeps off the
+# partitions (only M7, which runs vertically, crosses them) and whose legs all keep out of the keep-out
+# (no routing on M1 to M7): one at each edge where the route meets or leaves a partition, one at each bend,
+# and one every chain_spacing um in the open.
+
+# the partitions' outlines, um, each grown by the halo
+proc partition_boxes {block halo} {
+  set dbu [$block getDbUnitsPerMicron]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend boxes [list [expr {[$box xMin] / double($dbu) - $halo}] [expr {[$box yMin] / double($dbu) - $halo}] \
+                          [expr {[$box xMax] / double($dbu) + $halo}] [expr {[$box yMax] / double($dbu) + $halo}]]
+    }
+  }
+  return $boxes
+}
+
+proc inside_partition {boxes x y} {
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc inst_centre {inst} {
+  set box [$inst getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+# the single buffer that a buffer's output drives alone, or NULL
+proc next_in_chain {inst} {
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL" || [llength [$net getBTerms]] > 0 || [$net getSigType] ne "SIGNAL"} {
+    return NULL
+  }
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks $iterm
+    }
+  }
+  if {[llength $sinks] != 1} {
+    return NULL
+  }
+  set sink [lindex $sinks 0]
+  set next [$sink getInst]
+  if {![is_chain_buffer $next]} {
+    return NULL
+  }
+  return $next
+}
+
+proc is_chain_buffer {inst} {
+  set master [[$inst getMaster] getName]
+  return [expr {[regexp {^BUFx} $master] && [$inst getPlacementStatus] ne "FIRM" &&
+                [[$inst findITerm A] getNet] ne "NULL" && [[[$inst findITerm A] getNet] getSigType] eq "SIGNAL"}]
+}
+
+# every maximal chain of two buffers or more, first to last
+proc buffer_chains {block} {
+  set has_previous [dict create]
+  foreach inst [$block getInsts] {
+    if {[is_chain_buffer $inst]} {
+      set next [next_in_chain $inst]
+      if {$next ne "NULL"} {
+        dict set has_previous [$next getName] 1
+      }
+    }
+  }
+  set chains {}
+  foreach inst [$block getInsts] {
+    if {![is_chain_buffer $inst] || [dict exists $has_previous [$inst getName]]} {
+      continue
+    }
+    set chain [list $inst]
+    set next [next_in_chain $inst]
+    while {$next ne "NULL" && [llength $chain] < 100} {
+      lappend chain $next
+      set next [next_in_chain $next]
+    }
+    if {[llength $chain] > 2} {
+      lappend chains $chain
+    }
+  }
+  return $chains
+}
+
+# the die's placement blockages, um: the keep-out, where nothing is placed or routed below M8
+proc blockage_boxes {block} {
+  set dbu [$block getDbUnitsPerMicron]
+  set boxes {}
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend boxes [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+                        [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+  }
+  return $boxes
+}
+
+# points along the legs through the corners, one um apart or less
+proc leg_points {corners} {
+  set points [list [lindex $corners 0]]
+  for {set i 1} {$i < [llength $corners]} {incr i} {
+    lassign [lindex $corners $i-1] ax ay
+    lassign [lindex $corners $i] bx by
+    set length [expr {abs($bx - $ax) + abs($by - $ay)}]
+    set steps [expr {max(1, int(ceil($length)))}]
+    for {set step 1} {$step <= $steps} {incr step} {
+      lappend points [list [expr {$ax + ($bx - $ax) * $step / double($steps)}] \
+                           [expr {$ay + ($by - $ay) * $step / double($steps)}]]
+    }
+  }
+  return $points
+}
+
+# A route may cross a partition only on a vertical leg, and nothing may cross a blockage.
+proc route_clear {partitions blockages corners} {
+  for {set i 1} {$i < [llength $corners]} {incr i} {
+    lassign [lindex $corners $i-1] ax ay
+    lassign [lindex $corners $i] bx by
+    set horizontal [expr {$ay == $by && $ax != $bx}]
+    foreach point [leg_points [list [lindex $corners $i-1] [lindex $corners $i]]] {
+      lassign $point x y
+      if {[inside_partition $blockages $x $y] || ($horizontal && [inside_partition $partitions $x $y])} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
+# The shortest clear route of three legs from (x0, y0) to (x1, y1): vertical, horizontal, vertical through
+# a horizontal corridor, or horizontal, vertical, horizontal through a vertical one. The corridors are the
+# ends' own lines and the lines just outside each partition's edges. Returns its corners, or "".
+proc three_leg_route {partitions blockages x0 y0 x1 y1} {
+  set rows [list $y0 $y1]
+  set columns [list $x0 $x1]
+  foreach box $partitions {
+    lassign $box bx0 by0 bx1 by1
+    lappend rows [expr {$by0 - 2.0}] [expr {$by1 + 2.0}]
+    lappend columns [expr {$bx0 - 2.0}] [expr {$bx1 + 2.0}]
+  }
+  set best ""
+  set best_length 1e12
+  set candidates {}
+  foreach y $rows {
+    lappend candidates [list [list $x0 $y0] [list $x0 $y] [list $x1 $y] [list $x1 $y1]]
+  }
+  foreach x $columns {
+    lappend candidates [list [list $x0 $y0] [list $x $y0] [list $x $y1] [list $x1 $y1]]
+  }
+  foreach corners $candidates {
+    set length 0.0
+    for {set i 1} {$i < [llength $corners]} {incr i} {
+      lassign [lindex $corners $i-1] ax ay
+      lassign [lindex $corners $i] bx by
+      set length [expr {$length + abs($bx - $ax) + abs($by - $ay)}]
+    }
+    if {$length < $best_length - 1e-6 && [route_clear $partitions $blockages $corners]} {
+      set best $corners
+      set best_length $length
+    }
+  }
+  return $best
+}
+
+# buffer places along a route: at each partition edge that it meets or leaves, at each bend in the open,
+# and every spacing um in the open, none nearer than gap um to an end or to another
+proc buffer_places {partitions corners spacing gap} {
+  set bends {}
+  foreach corner [lrange $corners 1 end-1] {
+    lappend bends $corner
+  }
+  set points [leg_points $corners]
+  set total 0.0
+  for {set i 1} {$i < [llength $points]} {incr i} {
+    lassign [lindex $points $i-1] ax ay
+    lassign [lindex $points $i] bx by
+    set total [expr {$total + abs($bx - $ax) + abs($by - $ay)}]
+  }
+  set places {}
+  set travelled 0.0
+  set since 0.0
+  set was_inside 0
+  set last_open [lindex $points 0]
+  for {set i 1} {$i < [llength $points]} {incr i} {
+    lassign [lindex $points $i-1] ax ay
+    lassign [lindex $points $i] x y
+    set step [expr {abs($x - $ax) + abs($y - $ay)}]
+    set travelled [expr {$travelled + $step}]
+    set since [expr {$since + $step}]
+    set inside [inside_partition $partitions $x $y]
+    set bend 0
+    foreach corner $bends {
+      lassign $corner cx cy
+      if {abs($cx - $x) < 1e-6 && abs($cy - $y) < 1e-6} {
+        set bend 1
+      }
+    }
+    set place ""
+    if {$inside && !$was_inside} {
+      set place [list {*}$last_open [expr {$travelled - $step}]]
+    } elseif {!$inside && ($was_inside || $bend || $since >= $spacing)} {
+      set place [list $x $y $travelled]
+    }
+    if {$place ne ""} {
+      set at [lindex $place 2]
+      set last_at [expr {[llength $places] ? [lindex $places end 2] : 0.0}]
+      if {$at - $last_at >= $gap && $total - $at >= $gap} {
+        lappend places $place
+        set since [expr {$travelled - $at}]
+      }
+    }
+    if {!$inside} {
+      set last_open [list $x $y]
+    }
+    set was_inside $inside
+  }
+  return $places
+}
+
+# Rebuilds the chains that run longer than detour times the distance of their ends plus slack um, where a
+# clear route is shorter than the chain by the same measure, and
+# returns the names of the new nets, which the resizer must leave as they are: it would buffer their runs
+# over the partitions again, where its buffers can't stay.
+proc straighten_chains {block buffer_master spacing detour slack stream} {
+  set new_nets {}
+  set dbu [$block getDbUnitsPerMicron]
+  set boxes [partition_boxes $block 1.0]
+  set blockages [blockage_boxes $block]
+  set master [[ord::get_db] findMaster $buffer_master]
+  global chain_count chain_heads
+  if {![info exists chain_count]} {
+    set chain_count 0
+    set chain_heads {}
+  }
+  foreach chain [buffer_chains $block] {
+    set hops 0.0
+    for {set i 1} {$i < [llength $chain]} {incr i} {
+      lassign [inst_centre [lindex $chain $i-1]] ax ay
+      lassign [inst_centre [lindex $chain $i]] bx by
+      set hops [expr {$hops + abs($bx - $ax) + abs($by - $ay)}]
+    }
+    set first [lindex $chain 0]
+    set last [lindex $chain end]
+    lassign [inst_centre $first] x0 y0
+    lassign [inst_centre $last] x1 y1
+    set distance [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    if {$hops <= $detour * $distance + $slack} {
+      continue
+    }
+    set corners [three_leg_route $boxes $blockages $x0 $y0 $x1 $y1]
+    if {$corners eq ""} {
+      puts $stream [format "ECO: chain %s to %s (%.0f um from (%.0f, %.0f) to (%.0f, %.0f)) has no clear route, left as it is" \
+        [$first getName] [$last getName] $hops $x0 $y0 $x1 $y1]
+      continue
+    }
+    set length 0.0
+    for {set i 1} {$i < [llength $corners]} {incr i} {
+      lassign [lindex $corners $i-1] ax ay
+      lassign [lindex $corners $i] bx by
+      set length [expr {$length + abs($bx - $ax) + abs($by - $ay)}]
+    }
+    if {$hops <= $detour * $length + $slack} {
+      puts $stream [format "ECO: chain %s to %s (%.0f um from (%.0f, %.0f) to (%.0f, %.0f)) has no clear route much shorter than %.0f um, left as it is" \
+        [$first getName] [$last getName] $hops $x0 $y0 $x1 $y1 $length]
+      continue
+    }
+    # The buffers between go, with every net between the first buffer and the last, whose extracted
+    # parasitics would otherwise still be read for them. New nets join the two.
+    set nets {}
+    foreach inst [lrange $chain 0 end-1] {
+      lappend nets [[$inst findITerm Y] getNet]
+    }
+    foreach inst [lrange $chain 1 end-1] {
+      odb::dbInst_destroy $inst
+    }
+    set head_pin [$first findITerm Y]
+    set tail_pin [$last findITerm A]
+    $head_pin disconnect
+    $tail_pin disconnect
+    foreach net $nets {
+      odb::dbNet_destroy $net
+    }
+    # A weak first buffer would drive the first run, up to a partition's height of M7, so it takes the
+    # chain's buffer, and the legalizer's next pass places it again.
+    if {[regexp {^BUFx(\d+)} [[$first getMaster] getName] - drive] && $drive < 12} {
+      $first swapMaster $master
+      lappend ::chain_heads [$first getName]
+    }
+    set driver_net [odb::dbNet_create $block "eco_chain_${chain_count}_head_net"]
+    $head_pin connect $driver_net
+    lappend new_nets [$driver_net getName]
+    set names {}
+    foreach place [buffer_places $boxes $corners $spacing 15.0] {
+      lassign $place x y
+      set name "eco_chain_${chain_count}_[llength $names]"
+      set inst [odb::dbInst_create $block $master $name]
+      $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+      $inst setPlacementStatus PLACED
+      [$inst findITerm A] connect $driver_net
+      set driver_net [odb::dbNet_create $block "${name}_net"]
+      [$inst findITerm Y] connect $driver_net
+      lappend new_nets [$driver_net getName]
+      lappend names $name
+    }
+    $tail_pin connect $driver_net
+    puts $stream [format "ECO: chain %s to %s, %d buffers over %.0f um for %.0f um, rebuilt with %d over %.0f um" \
+      [$first getName] [$last getName] [expr {[llength $chain] - 2}] $hops $distance [llength $names] $length]
+    incr chain_count
+  }
+  flush $stream
+  return $new_nets
+}

@@ -1,0 +1,24 @@
+# echo_tracker ECO settings, read by the ECO stage alone so that a change here leaves the earlier stages as built
+
+# Buffer chains that wander between channels are rebuilt along an L-shaped route (eco_chains.tcl): those
+# whose hops add up to more than chain_detour times the distance of their ends plus chain_slack um.
+set chain_buffer BUFx12f_ASAP7_75t_R
+set chain_spacing 100.0
+set chain_detour 1.3
+set chain_slack 40.0
+
+# Hold at the partitions' pins
+# The partition's timing view carries its hold checks without the 5% derate of its own clock tree and input
+# logic. Flat timing of top-route-4 with p5 (flat-5) found hold at the partitions' rx_valid pins 28.6 ps
+# worse at SS and 15.3 ps worse at FF than the top's timing on the views, so hold repair in the ECO adds
+# that much uncertainty at the partitions' core clock pins, over the clock's own 8 ps. Sign-off's SDC is
+# left as it is.
+set partition_hold_extra 30
+proc eco_constraints {} {
+  global partition_hold_extra
+  set pins [get_pins -quiet u_channel*/core_clk]
+  if {[llength $pins] != 6} {
+    error "expected the core clock pins of six partitions, found [llength $pins]"
+  }
+  set_clock_uncertainty -hold [expr {8 + $partition_hold_extra}] $pins
+}

@@ -40,6 +40,14 @@ if {$propagated} {
   set ::clock_tree_built 1
 }
 read_sdc constraints/echo_tracker.$mode.sdc
+# In shift mode the SDC holds scan_en and test_mode at 1, which holds the clock gates' test enables at 1,
+# and OpenSTA then passes no rising edge through a gate: the registers behind it would go untimed (45,990
+# of the die's core_clk registers on top-eco-1). Both are left free here instead, so the gates pass the
+# clock, and the functional and the shift paths are both timed at the shift period. FLAT_HOLD_TEST_MODE=1
+# keeps the SDC's values, for the check below to be seen to fail.
+if {$mode eq "shift" && !([info exists ::env(FLAT_HOLD_TEST_MODE)] && $::env(FLAT_HOLD_TEST_MODE))} {
+  unset_case_analysis [get_ports {scan_en test_mode}]
+}
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x128]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x128]
 if {$propagated} {
@@ -120,7 +128,6 @@ foreach row $rows {
     }
   }
 }
-puts $stream [expr {[llength $failing] ? "FAIL [join $failing {, }]" : "PASS"}]
 puts $stream "parasitics: $annotation"
 
 # clock balance
@@ -128,11 +135,22 @@ puts $stream "parasitics: $annotation"
 if {$propagated} {
   foreach clock {core_clk ring_clk} {
     set sums [dict create top {0 0 0} partitions {0 0 0}]
+    set unclocked 0
     foreach pin [get_pins [all_registers -clock $clock -clock_pins]] {
       set side [expr {[regexp {^u_channel[0-9]/} [get_full_name $pin]] ? "partitions" : "top"}]
+      set late_arrival [get_property $pin arrival_max_rise]
+      set early_arrival [get_property $pin arrival_min_rise]
+      if {![string is double -strict $late_arrival] || ![string is double -strict $early_arrival] ||
+          abs($late_arrival) > 1e9 || abs($early_arrival) > 1e9} {
+        incr unclocked
+        continue
+      }
       lassign [dict get $sums $side] count late early
-      dict set sums $side [list [incr count] [expr {$late + [get_property $pin arrival_max_rise]}] \
-        [expr {$early + [get_property $pin arrival_min_rise]}]]
+      dict set sums $side [list [incr count] [expr {$late + $late_arrival}] [expr {$early + $early_arrival}]]
+    }
+    if {$unclocked > 0} {
+      puts $stream "$clock: $unclocked registers without a rising clock arrival"
+      lappend failing "$unclocked $clock registers without a clock arrival"
     }
     dict for {side sum} $sums {
       lassign $sum count late early
@@ -144,6 +162,7 @@ if {$propagated} {
     }
   }
 }
+puts $stream [expr {[llength $failing] ? "FAIL [join $failing {, }]" : "PASS"}]
 if {$parasitics eq "extracted" && $unannotated > 0} {
   puts $stream "first drivers without parasitics:"
   foreach name [lrange $missing 0 19] {

@@ -84,8 +84,11 @@ dict for {name net} $long_nets {
 }
 puts $stream "ECO: [dict size $long_nets] nets over $long_net_slew ps of slew rerouted"
 
-# Chains that wander are rebuilt, and the resizer leaves their new nets as they are.
+# Chains that wander are rebuilt, and nets into the partitions' pins buffered. The resizer's design repair
+# leaves their new nets as they are, since it would buffer them along routes over the partitions again; its
+# timing repair may size and buffer them.
 set chain_nets [straighten_chains $block $chain_buffer $chain_spacing $chain_detour $chain_slack $stream]
+lappend chain_nets {*}[buffer_partition_pin_nets $block $chain_buffer $chain_spacing $pin_slew_limit $stream]
 if {[llength $chain_nets]} {
   set_dont_touch [get_nets $chain_nets]
 }
@@ -104,6 +107,9 @@ foreach corner {slow fast} {
 # Setup is repaired by sizing, threshold swaps and pin swaps alone, since the resizer builds buffer trees
 # only on global routes, and the nets that keep their wires have none.
 repair_design
+if {[llength $chain_nets]} {
+  unset_dont_touch [get_nets $chain_nets]
+}
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering -skip_gate_cloning \
   -skip_buffer_removal
 unset_dont_use [get_lib_cells $hold_buffers]
@@ -153,9 +159,6 @@ if {[llength $more_nets]} {
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
-}
-if {[llength $chain_nets]} {
-  unset_dont_touch [get_nets $chain_nets]
 }
 check_placement
 

@@ -5,10 +5,10 @@
 # On top-route-4 the chains to scan_out[23], [28] and [31] zig-zagged over 650 um between channels for a
 # distance of 270 um, and missed setup by 115 to 212 ps. A chain is a run of buffers in which each drives
 # the next alone. Its first and last buffers stay where they are; the ones between are removed, and new
-# buffers go along the shortest route of three legs between the two whose horizontal leg keeps off the
-# partitions (only M7, which runs vertically, crosses them) and whose legs all keep out of the keep-out
-# (no routing on M1 to M7): one at each edge where the route meets or leaves a partition, one at each bend,
-# and one every chain_spacing um in the open.
+# buffers go along the shortest route of three legs between the two that keeps off the partitions and out
+# of the keep-out (no routing on M1 to M7): one at each bend and one every chain_spacing um. The global
+# router takes no M7 over the partitions, although their views obstruct only M1 to M6, so a route crosses
+# a partition only where chain_cross_partitions allows it, on a vertical leg, with a buffer at each edge.
 
 # the partitions' outlines, um, each grown by the halo
 proc partition_boxes {block halo} {
@@ -126,15 +126,18 @@ proc leg_points {corners} {
   return $points
 }
 
-# A route may cross a partition only on a vertical leg, and nothing may cross a blockage.
+# A route may cross a partition only on a vertical leg where the router takes M7 over the partitions, and
+# nothing may cross a blockage.
 proc route_clear {partitions blockages corners} {
+  global chain_cross_partitions
   for {set i 1} {$i < [llength $corners]} {incr i} {
     lassign [lindex $corners $i-1] ax ay
     lassign [lindex $corners $i] bx by
     set horizontal [expr {$ay == $by && $ax != $bx}]
     foreach point [leg_points [list [lindex $corners $i-1] [lindex $corners $i]]] {
       lassign $point x y
-      if {[inside_partition $blockages $x $y] || ($horizontal && [inside_partition $partitions $x $y])} {
+      if {[inside_partition $blockages $x $y] ||
+          (($horizontal || !$chain_cross_partitions) && [inside_partition $partitions $x $y])} {
         return 0
       }
     }
@@ -322,6 +325,117 @@ proc straighten_chains {block buffer_master spacing detour slack stream} {
       [$first getName] [$last getName] [expr {[llength $chain] - 2}] $hops $distance [llength $names] $length]
     incr chain_count
   }
+  flush $stream
+  return $new_nets
+}
+
+# Nets into the partitions' pins
+
+# a partition pin's point, moved 2.5 um out of the partition across its nearest edge
+proc pin_outside_point {iterm} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set box [$iterm getBBox]
+  set px [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set py [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  set ibox [[$iterm getInst] getBBox]
+  set ix0 [expr {[$ibox xMin] / double($dbu)}]
+  set iy0 [expr {[$ibox yMin] / double($dbu)}]
+  set ix1 [expr {[$ibox xMax] / double($dbu)}]
+  set iy1 [expr {[$ibox yMax] / double($dbu)}]
+  set distances [list [expr {$px - $ix0}] [expr {$ix1 - $px}] [expr {$py - $iy0}] [expr {$iy1 - $py}]]
+  switch [lsearch -exact $distances [tcl::mathfunc::min {*}$distances]] {
+    0 {return [list [expr {$ix0 - 2.5}] $py]}
+    1 {return [list [expr {$ix1 + 2.5}] $py]}
+    2 {return [list $px [expr {$iy0 - 2.5}]]}
+    3 {return [list $px [expr {$iy1 + 2.5}]]}
+  }
+}
+# The partition's timing view sets no slew limit on its pins, so neither the resizer nor sign-off's slew
+# check sees the nets that reach them, and on top-route-4 89 of them had over 250 ps at the pin, up to 2 ns
+# (ring data and scan inputs that run unbuffered round a partition). Each such net with a single load is
+# buffered along the shortest clear route of three legs from its driver to a point just outside the pin's
+# edge, every spacing um and at each bend, with the last buffer at that point. Returns the new nets.
+proc buffer_partition_pin_nets {block buffer_master spacing slew_limit stream} {
+  global chain_count
+  if {![info exists chain_count]} {
+    set chain_count 0
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  set boxes [partition_boxes $block 1.0]
+  set blockages [blockage_boxes $block]
+  set master [[ord::get_db] findMaster $buffer_master]
+  set new_nets {}
+  set rebuilt 0
+  foreach inst [$block getInsts] {
+    if {![$inst isBlock]} {
+      continue
+    }
+    foreach sink [$inst getITerms] {
+      set net [$sink getNet]
+      if {![$sink isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isSpecial]} {
+        continue
+      }
+      set pin_name [$inst getName]/[[$sink getMTerm] getName]
+      set slew [get_property [get_pins $pin_name] slew_max]
+      if {$slew <= $slew_limit} {
+        continue
+      }
+      set drivers {}
+      set loads 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          lappend drivers $iterm
+        } elseif {[$iterm isInputSignal]} {
+          incr loads
+        }
+      }
+      if {[llength $drivers] != 1 || $loads != 1 || [llength [$net getBTerms]] > 0} {
+        puts $stream [format "ECO: %s at %.0f ps of slew is not a net from one driver to this pin alone, left as it is" \
+          $pin_name $slew]
+        continue
+      }
+      set driver [lindex $drivers 0]
+      if {[[$driver getInst] isBlock]} {
+        lassign [pin_outside_point $driver] x0 y0
+      } else {
+        lassign [inst_centre [$driver getInst]] x0 y0
+      }
+      lassign [pin_outside_point $sink] x1 y1
+      set corners [three_leg_route $boxes $blockages $x0 $y0 $x1 $y1]
+      if {$corners eq ""} {
+        puts $stream [format "ECO: %s at %.0f ps of slew has no clear route from (%.0f, %.0f), left as it is" \
+          $pin_name $slew $x0 $y0]
+        continue
+      }
+      set places [buffer_places $boxes $corners $spacing 15.0]
+      lappend places [list $x1 $y1 0]
+      $driver disconnect
+      $sink disconnect
+      odb::dbNet_destroy $net
+      set driver_net [odb::dbNet_create $block "eco_pin_${chain_count}_head_net"]
+      $driver connect $driver_net
+      lappend new_nets [$driver_net getName]
+      set index 0
+      foreach place $places {
+        lassign $place x y
+        set name "eco_pin_${chain_count}_$index"
+        set buffer [odb::dbInst_create $block $master $name]
+        $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $driver_net
+        set driver_net [odb::dbNet_create $block "${name}_net"]
+        [$buffer findITerm Y] connect $driver_net
+        lappend new_nets [$driver_net getName]
+        incr index
+      }
+      $sink connect $driver_net
+      puts $stream [format "ECO: %s at %.0f ps of slew, buffered with %d from (%.0f, %.0f)" $pin_name $slew \
+        [llength $places] $x0 $y0]
+      incr chain_count
+      incr rebuilt
+    }
+  }
+  puts $stream "ECO: $rebuilt nets into partition pins buffered"
   flush $stream
   return $new_nets
 }

@@ -7,6 +7,17 @@ set chain_spacing 100.0
 set chain_detour 1.3
 set chain_slack 40.0
 
+# The global router blocks M7 over the partitions, the layer above the highest one that their views
+# obstruct: with the partitions' M6 obstruction left out of a copy of the view, its M7 capacity rose from
+# 1.14 to 6.92 million tracks' worth. The first chains rebuilt over the partitions on top-route-4 were
+# routed through the column channels instead, 190 to 270 um longer on M6 than planned, and one input path
+# missed by 96 ps. Chains are therefore rebuilt along the channels.
+set chain_cross_partitions 0
+
+# Nets into the partitions' pins with more slew than this, ps, are buffered along the channels
+# (eco_chains.tcl), since the views set no slew limit at their pins.
+set pin_slew_limit 250
+
 # Hold at the partitions' pins
 # The partition's timing view carries its hold checks without the 5% derate of its own clock tree and input
 # logic. Flat timing of top-route-4 with p5 (flat-5) found hold at the partitions' rx_valid pins 28.6 ps

@@ -112,13 +112,14 @@ set added {}
 if {$worst_hold < 0} {
   # The resizer's edits reach the global router, which must be set up first: without it the resizer
   # crashed in the router's net callback. It routes no net that has wires. The resizer places its buffers
-  # itself, and with the fill cells in place that failed at the top (DPL-0036).
+  # itself, and with the fill cells in place that failed at the top (DPL-0036). The fill goes first: taken
+  # out after the parasitics were read, it stopped the repair with EST-0104 on top-eco-2.
+  remove_fillers
   global_route
   estimate_parasitics -placement
   foreach corner {slow fast} {
     read_spef -corner $corner $build/6_eco_$corner.spef
   }
-  remove_fillers
   repair_timing -hold -hold_margin 10
   foreach inst [$block getInsts] {
     if {![dict exists $cells_before [$inst getName]]} {

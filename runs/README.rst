@@ -303,6 +303,26 @@ standard-cell and macro area, with its share of the core.
      - 0 (global route)
      - 0
      - not recorded
+   * - top-eco-1
+     - 9c248d1
+     - echo_tracker (p5 views)
+     - ECO, GDS, sign-off of every check
+     - -93.8 (sign-off, scan_in[31]); 40 slew misses up to 2.0 ns
+     - -0.10 (flow)
+     - +6.4 with 30 ps added at the partition pins (flow)
+     - 0 (global route)
+     - 0
+     - not recorded
+   * - top-eco-2
+     - 252134f
+     - echo_tracker (p5 views)
+     - ECO, GDS, sign-off of every check
+     - -24.4 (sign-off, output scan_out[22]); register paths met
+     - -0.03 (flow)
+     - +6.8 with 30 ps added at the partition pins (flow); met in sign-off
+     - 0 (global route)
+     - 0
+     - not recorded
 
 Records
 -------
@@ -321,6 +341,9 @@ Records
 * ``channel_route.rst``: the routed partition, with sign-off's trial runs.
 * ``top_route.rst``: the top's first clock tree and routing.
 * ``channel_eco.rst``: the partition's ECO stage and its sign-off run.
+* ``top_eco.rst``: the top's ECO stage (top-eco-1 and top-eco-2) and their
+  sign-off runs; ``echo_tracker_eco.png`` is the top after top-eco-2.
 * ``ir.rst``: static IR drop.
 * ``signoff.csv``: the figures that ``signoff run --record`` wrote from
-  the partition's sign-off run on p5 (``channel_eco.rst``).
+  the partition's sign-off run on p5 (``channel_eco.rst``) and the top's on
+  top-eco-2 (``top_eco.rst``).

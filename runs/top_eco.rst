@@ -100,3 +100,96 @@ On top-route-4, 89 partition input pins had over 250 ps, up to 2.0 ns (ring
 data and scan inputs). Hold was met into the partitions (+33.1 ps at SS,
 +25.5 ps at FF), and missed by 2.1 ps at FF from partition pins to the top's
 registers.
+
+top-eco-2 (252134f)
+-------------------
+
+Changes
+~~~~~~~
+
+* Chains are rebuilt along the channels only (``chain_cross_partitions 0``).
+  11 chains qualified, among them those to ``scan_out[23]``, ``[28]`` and
+  ``[31]`` (780, 777 and 815 um of hops, rebuilt over 477, 477 and 486 um).
+  The chains rebuilt across the partitions in top-eco-1 now stay as the
+  routing stage left them, whose channel routes were about as short.
+* Each net from one driver to one partition input pin with over 250 ps of
+  slew at the pin is buffered along the channels, with its last buffer just
+  outside the pin: 78 nets, the ring data between partitions and the scan
+  inputs among them. 11 such pins sit on nets with several loads (the resets,
+  ``scan_en`` and ``test_mode``, from 279 to 730 ps) and were left as they are.
+* The swap session takes the fill out before it reads the parasitics. Its first
+  try on this database stopped in the hold repair::
+
+    [ERROR EST-0104] inconsistent parasitics state
+
+Runs
+~~~~
+
+The first session ran as ``make`` runs it, in a folder of its own beside the
+build (``build/eco2``, since the sign-off of top-eco-1 was still reading the
+build's ``6_eco``), 58 minutes at eight threads; the swap session with the fix
+then ran on its output, 51 minutes. The outputs were moved into the build, the
+stage's stamp written as ``make`` computes it from the same inputs, and ``make
+eco`` then streamed the GDS. The figures::
+
+    ECO: 104 nets over 250 ps of slew rerouted
+    ECO: 78 nets into partition pins buffered
+    ECO: 457 nets in rebuilt chains
+    repaired, estimated    slow setup WNS     26.3 TNS        0.0   hold WNS     19.3 TNS       0.0 ps
+    after, extracted       slow setup WNS    -16.6 TNS      -16.6   hold WNS     21.2 TNS       0.0 ps
+    after, extracted       fast setup WNS    230.5 TNS        0.0   hold WNS     -1.8 TNS      -1.8 ps
+    ECO: 2 cells swapped to their threshold twin in 1 rounds
+    ECO: 26 hold buffers on the extracted wires
+    detailed route: 0 DRC markers, 0 antenna violations
+    final, extracted       slow setup WNS    -17.6 TNS      -30.1   hold WNS     10.5 TNS       0.0 ps
+    final, extracted       fast setup WNS    270.3 TNS        0.0   hold WNS      6.8 TNS       0.0 ps
+
+(hold with the 30 ps added at the partitions' clock pins). The worst path left
+in the flow's timing is ``u_channel4/scan_out[2]`` to ``scan_out[22]``,
+-17.6 ps, then ``scan_out[27]``, -12.5 ps. The chain to ``scan_out[22]`` runs
+450 um against 417 um for the shortest channel route, so it stayed as it was;
+its segment from (435, 325) in the channel west of ``u_channel4`` to (548, 416)
+in the north strip takes 244.9 ps. The partition's own path from its clock pin
+to ``scan_out[2]`` takes 592.4 ps of the 1,111.
+
+Sign-off
+~~~~~~~~
+
+Sign-off of every check on the final stage (``signoff run
+signoff/echo_tracker.toml -D stage=6_eco --record``, eight jobs, 35 minutes,
+``build/signoff/echo_tracker``) reads::
+
+    SIGNOFF OPEN echo_tracker (not signed off): 27 passed; open: slack, electrical;
+    not applicable: frozen, antenna, rebuilt, faults, record
+    OPEN  electrical   slew/func/SS: 12 pins over; worst wire4038/A 0.4957 ns (at most 0.32), wire3733/A 0.4032 ns
+    OPEN  slack        output_setup/func/SS: -0.024368 ns, u_channel4/scan_out[2] to scan_out[22];
+                       2 of 312 endpoints miss, by 0.04366 ns in all
+    PASS  drc          3 of 3 items passed (585 of the die's 2,924 windows)
+    figures: setup_slack_ns=-0.024368 hold_slack_ns=0.005048 power_mw=366.98 cell_area_um2=4825.1
+
+Every register and input path meets setup, and every path meets hold at
+every corner. lvs, routing, ir, power, clocks, crossings, gatesim, equiv,
+mutants and the rest pass. ``--record`` wrote the figures to
+``runs/signoff.csv``.
+
+Own checks on the final stage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* ``make check-slvt vt-census``: no SLVT instance in any netlist or DEF, no
+  shape on 97/0 in any GDS; RVT 83.7% of the top's cells in ``6_eco``.
+* ``make floorplan-check`` on both levels and ``make xcheck``: pass. Sign-off's
+  ir reads 1.29% (9.0 mV) on the worst rail.
+* ``make flat-timing FLAT_STAGE=6_eco`` (the partition at p5)::
+
+    func  SS  all -117.6 / 10.5   top to partition pins 98.4 / 32.6   partition pins to top 75.9 / 75.8   FAIL
+    func  FF  all  243.3 /  3.6   top to partition pins 356.5 / 33.9  partition pins to top 319.6 / 13.5  PASS
+    shift SS  all 4732.7 /  6.9   (every register clocked)                                                PASS
+    shift FF  all 5154.7 /  3.6                                                                           PASS
+
+  (setup / hold, ps). Hold across the boundary now meets with 32.6 ps and more
+  into the partitions, against -34.2 ps on flat-5. The setup misses are the
+  scan inputs ``scan_in[28]``, ``[23]`` and ``[27]`` into the partitions of
+  the third column, in the functional mode: the port's 250 ps budget, about
+  580 ps on the top's buffered channel route, then 185 ps of the partition's
+  own hold buffers before its first scan flip-flop, whose clock arrives 150 ps
+  before the top's mean. The top's timing on the views shows these paths met.

@@ -19,11 +19,13 @@ freeze in `doc/plan.rst`), was built by `make` through the first session of
 its ECO stage (p5), and the stage's second session then ran by hand on that
 database. Sign-off on it reads **SIGNOFF PASS echo_channel** (28 checks,
 `runs/channel_eco.rst`). The top was routed from its committed scripts with
-p5's views (top-route-4, `runs/top_route.rst`). On its final database,
-before the top's ECO stage, sign-off's trials pass clocks, routing, lvs, drc,
-ir and levels, and miss setup at the `rx5_i` inputs (-71 ps) and three scan
-outputs (-212 ps), hold at nine valid paths into the partitions (-11 ps) and
-data slew at 15 pins. The design is **not signed off**.
+p5's views (top-route-4, `runs/top_route.rst`), and its ECO stage then ran
+on that database (top-eco-2, `runs/top_eco.rst`): it rebuilds buffer chains
+that wandered between channels, buffers the nets into the partitions' pins
+and repairs hold with a margin for what the views leave out. Sign-off on
+the top's final stage reads SIGNOFF OPEN: 27 checks pass, drc and lvs among
+them, and two stay open, output setup at two scan outputs (-24.4 ps at
+`scan_out[22]`) and data slew at 12 pins. The design is **not signed off**.
 
 The RTL is frozen (see RTL freeze in `doc/plan.rst`), with the partition
 outline fixed at 201.960 x 196.560 um and the die at 679.914 x 423.360 um.
@@ -35,12 +37,12 @@ failing test. The one change since came from sign-off's rtl check.
 | target | limit | measured | run, commit |
 |---|---|---|---|
 | setup, `core_clk`, partition | 1,111 ps at SS with OCV | +0.4 ps (sign-off's slack, SIGNOFF PASS); -28.7 ps routed, -15.7 ps after the ECO's first session | p5: route-3 and ECO first session by `make` at ddbfac8, second session by hand at 92ce243 (`runs/channel_eco.rst`) |
-| setup, `core_clk` and `ring_clk`, top | 1,111 ps and 20 ns at SS | -71.3 ps at 45 input paths from `rx5_i`, and -211.8 ps at 3 scan outputs (sign-off's slack on the final database, before any ECO); register paths met; top-route-3 had -200.8 ps | top-route-4, a4fa5dd, trial top5-final (`runs/top_route.rst`) |
-| hold, SS and FF | met | partition: +3.6 ps at FF (sign-off's slack, p5); top: -11.2 ps at FF at 9 valid paths into the partitions' `rx_valid` pins on the final database, before any ECO | p5; top-route-4 |
-| DRC and LVS | no class of error beyond a stock block's | partition: routing, drc (84 of 420 windows) and lvs pass on p5; top: routing, lvs and drc (585 of 2,924 windows) pass on top-route-4 | p5 (`runs/channel_eco.rst`); top-route-4, trials top5-final and top5-rest (`runs/top_route.rst`) |
-| SLVT cells | 0 at every level | 0 in every netlist, DEF and GDS of the partition (p5) and the top (top-route-4), no shape on 97/0 | `scripts/check_slvt.py`, p5 and top-route-4 |
-| RVT share of cells | at least 30% per level | partition 93.6% (p5), top 83.4% (top-route-4), netlist and DEF | `scripts/vt_census.py`, p5 and top-route-4 |
-| static IR drop | 2.5% per rail (partition 0.5%, top 2.0%) | partition VDD 0.316%, VSS 0.281% (p5, as on r2, eco-3 and eco-4); top 1.24% on each rail with each partition at p5's 60.25 mW (top-route-4), about 1.56% and 1.52% to a partition's cells | p5; top-route-4, trial top5-rest (`runs/ir.rst`) |
+| setup, `core_clk` and `ring_clk`, top | 1,111 ps and 20 ns at SS | -24.4 ps at 2 of 312 output endpoints (`scan_out[22]` and `[27]`, sign-off's slack); every register and input path met; -211.8 ps at a scan output and -71.3 ps at the `rx5_i` inputs before the ECO | top-eco-2, ECO stage of 252134f on top-route-4 (`runs/top_eco.rst`) |
+| hold, SS and FF | met | partition: +3.6 ps at FF (sign-off's slack, p5); top: +5.0 ps (sign-off's slack, every corner; -11.2 ps at FF before the ECO) | p5; top-eco-2 |
+| DRC and LVS | no class of error beyond a stock block's | partition: routing, drc (84 of 420 windows) and lvs pass on p5; top: routing, lvs and drc (585 of 2,924 windows) pass on top-eco-2 | p5 (`runs/channel_eco.rst`); top-eco-2 (`runs/top_eco.rst`) |
+| SLVT cells | 0 at every level | 0 in every netlist, DEF and GDS of the partition (p5) and the top (top-route-4 and top-eco-2), no shape on 97/0 | `scripts/check_slvt.py`, p5 and top-eco-2 |
+| RVT share of cells | at least 30% per level | partition 93.6% (p5), top 83.7% (top-eco-2), netlist and DEF | `scripts/vt_census.py`, p5 and top-eco-2 |
+| static IR drop | 2.5% per rail (partition 0.5%, top 2.0%) | partition VDD 0.316%, VSS 0.281% (p5, as on r2, eco-3 and eco-4); top 1.29% (9.0 mV, sign-off's worst rail) on top-eco-2 and 1.24% on top-route-4, each partition at p5's 60.25 mW, about 1.56% and 1.52% to a partition's cells on top-route-4 | p5; top-eco-2 (`runs/top_eco.rst`); top-route-4, trial top5-rest (`runs/ir.rst`) |
 | cancel latency | 12 cycles | 11 | bench on RTL, `bench_cancel_latency_cycles` |
 | noise loop | 16 cycles | 15 (visibility at D >= 15) | bench run `noise_loop` on RTL |
 | throughput | 1 bin per 4 cycles | 4 cycles | bench on RTL, `bench_cycles_per_bin` |
@@ -57,11 +59,11 @@ of its range nearest to them. `runs/synthesis.rst` explains why.
 Open items are listed in `signoff/pending`. The main ones: the partition
 passes sign-off (p5), but its ECO stage has no stamp, since the stage's
 second session failed under make and its rewrite ran by hand, so a `make
-eco` runs both sessions again. The top (top-route-4) has its final database
-and GDS, but its ECO stage has not run, and it misses setup at the `rx5_i`
-inputs and three scan outputs, hold at nine valid paths and slew at 15 pins.
-A sign-off run of every check on the top's final stage and a `make signoff`
-from a clean checkout are still to come. The locked limits give cell figures (52,000 and 24,000) twice the
+eco` runs both sessions again. The top's final stage (top-eco-2) misses
+output setup at two scan outputs by up to 24.4 ps and the data slew limit at
+12 pins. Flat timing of the whole die (own script) misses setup by up to
+117.6 ps in the functional mode on the scan inputs into the partitions, which
+the views show met. A `make signoff` from a clean checkout has not run. The locked limits give cell figures (52,000 and 24,000) twice the
 specification's estimates, and the lock is kept unchanged.
 
 ## Tools

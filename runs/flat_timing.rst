@@ -174,3 +174,43 @@ top's hold repair works against the view, so the ECO stage's hold margin on
 the ``rx_valid`` pins must cover the difference. All other register paths
 across the boundary meet setup and hold.
 
+
+The top's ECO stage
+-------------------
+
+The difference between flat and view-based hold is the views' missing derate:
+the partition's timing view carries its hold checks without the 5% of its own
+clock tree and input logic, which flat timing applies cell by cell. The top's
+ECO stage therefore repairs hold with 30 ps more uncertainty at the
+partitions' clock pins (Hold margin at the partitions' pins in
+``doc/constraints.rst``).
+
+Flat timing of top-eco-1 showed two more things:
+
+* The shift mode held ``scan_en`` and ``test_mode`` at 1 as the SDC does, and
+  OpenSTA then passed no rising edge through the clock gates: 45,990
+  ``core_clk`` and 2,118 ``ring_clk`` registers had no clock arrival, and the
+  mean arrivals read -inf. The script now leaves both controls free in shift
+  mode and fails on any register without a clock arrival. With the SDC's
+  values kept (``FLAT_HOLD_TEST_MODE=1``) it failed on top-eco-1 with those
+  counts; with both free every register was clocked and the run passed.
+* A net from ``input735`` in the north strip to ``u_channel4``'s
+  ``scan_in[3]`` ran unbuffered round the partition, 818.8 ps, and missed setup
+  by 363.1 ps at SS. The views set no slew limit at the partition pins, so
+  neither the resizer nor sign-off saw it.
+
+On top-eco-2 (``runs/top_eco.rst``), with the nets into the partition pins
+buffered, in ps:
+
+======  ======  ==========  =========  ==================  ==================
+mode    corner  setup, all  hold, all  top to partition,   partition to top,
+                                       setup / hold        setup / hold
+======  ======  ==========  =========  ==================  ==================
+func    SS      -117.6      +10.5      +98.4 / +32.6       +75.9 / +75.8
+func    FF      +243.3      +3.6       +356.5 / +33.9      +319.6 / +13.5
+shift   SS      +4,732.7    +6.9       +8,036.6 / +32.6    +5,225.4 / +75.8
+shift   FF      +5,154.7    +3.6       +8,669.8 / +33.9    +5,467.0 / +13.5
+======  ======  ==========  =========  ==================  ==================
+
+The setup misses are the scan inputs ``scan_in[28]``, ``[23]`` and ``[27]``
+into the third column's partitions in the functional mode (``runs/top_eco.rst``).

@@ -125,3 +125,16 @@ minutes of Icarus::
        31  core_clk    2220     2220  no       PASS
        32  ring_clk     378      378  no       PASS
     scan shift: PASS, 33 of 33 chains shift their pattern after their length, inverted where the length is odd
+
+top-eco-2
+---------
+
+``make scan-sim SCAN_STAGE=6_eco`` on the top's final stage (top-eco-2, with
+its rebuilt chains and buffered partition pins) and p5 passed both levels, in
+55 minutes of Icarus::
+
+    scan shift: PASS, 5 of 5 chains shift their pattern after their length, inverted where the length is odd
+       30  core_clk    2219     2219  yes      PASS
+       31  core_clk    2220     2220  no       PASS
+       32  ring_clk     378      378  no       PASS
+    scan shift: PASS, 33 of 33 chains shift their pattern after their length, inverted where the length is odd

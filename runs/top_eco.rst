@@ -177,6 +177,8 @@ Own checks on the final stage
 
 * ``make check-slvt vt-census``: no SLVT instance in any netlist or DEF, no
   shape on 97/0 in any GDS; RVT 83.7% of the top's cells in ``6_eco``.
+* ``make scan-sim SCAN_STAGE=6_eco``: 5 of 5 chains in the partition and 33 of
+  33 at the top shift their pattern (``runs/scan.rst``).
 * ``make floorplan-check`` on both levels and ``make xcheck``: pass. Sign-off's
   ir reads 1.29% (9.0 mV) on the worst rail.
 * ``make flat-timing FLAT_STAGE=6_eco`` (the partition at p5)::

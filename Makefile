@@ -124,29 +124,52 @@ eco: finish
 # Sign-off: both levels from a clean checkout to GDS, the ECO stage included,
 # the partition's views from its final database and parasitics, then the
 # sign-off command on each level (every check, both modes, every corner) and
-# the project's own scripts. It takes hours and runs outside CI. A failing
-# step does not stop the others, and the target fails if any step failed.
+# the project's own scripts. It takes hours and runs outside CI. Steps that
+# don't depend on each other run side by side: the partition's sign-off while
+# the top is built, and the top's sign-off beside the scan shift and flat
+# timing runs. A failing step stops only the steps that need its result
+# (make -k), and the target fails if any step failed.
 # SIGNOFF_FLAGS=--record writes the figures to runs/signoff.csv.
 FINAL_STAGE := 6_eco
 SIGNOFF_FLAGS ?=
+SIGNOFF_RUN_JOBS ?= 6
+SIGNOFF_STEPS := signoff-channel signoff-tracker signoff-xcheck signoff-scan signoff-flat signoff-vt signoff-floorplan
+.PHONY: final-channel final-tracker $(SIGNOFF_STEPS)
 signoff:
-	@status=0; \
-	$(MAKE) eco LEVEL=echo_channel || status=1; \
+	$(MAKE) -k -j 4 $(SIGNOFF_STEPS)
+
+final-channel:
+	$(MAKE) eco LEVEL=echo_channel
 	$(MAKE) views LEVEL=echo_channel VIEW_STAGE=$(FINAL_STAGE) \
-	    VIEW_ENV="VIEW_DB=$(BUILD_ROOT)/echo_channel/$(FINAL_STAGE).odb VIEW_SPEF=$(BUILD_ROOT)/echo_channel/$(FINAL_STAGE)_slow.spef" || status=1; \
-	cp $(BUILD_ROOT)/echo_channel/$(FINAL_STAGE).gds $(BUILD_ROOT)/echo_channel/views/echo_channel.gds || status=1; \
-	$(MAKE) eco LEVEL=echo_tracker || status=1; \
+	    VIEW_ENV="VIEW_DB=$(BUILD_ROOT)/echo_channel/$(FINAL_STAGE).odb VIEW_SPEF=$(BUILD_ROOT)/echo_channel/$(FINAL_STAGE)_slow.spef"
+	cp $(BUILD_ROOT)/echo_channel/$(FINAL_STAGE).gds $(BUILD_ROOT)/echo_channel/views/echo_channel.gds
+
+final-tracker: final-channel
+	$(MAKE) eco LEVEL=echo_tracker
+
+signoff-channel: final-channel
 	signoff run signoff/echo_channel.toml -D build=$(BUILD_ROOT) -D stage=$(FINAL_STAGE) $(SIGNOFF_FLAGS) \
-	    --out $(BUILD_ROOT)/signoff/echo_channel -j $(THREADS) || status=1; \
+	    --out $(BUILD_ROOT)/signoff/echo_channel -j $(SIGNOFF_RUN_JOBS)
+
+signoff-tracker: final-tracker
 	signoff run signoff/echo_tracker.toml -D build=$(BUILD_ROOT) -D stage=$(FINAL_STAGE) $(SIGNOFF_FLAGS) \
-	    --out $(BUILD_ROOT)/signoff/echo_tracker -j $(THREADS) || status=1; \
-	$(MAKE) xcheck || status=1; \
-	$(MAKE) scan-sim SCAN_STAGE=$(FINAL_STAGE) || status=1; \
-	$(MAKE) flat-timing FLAT_STAGE=$(FINAL_STAGE) || status=1; \
-	$(MAKE) check-slvt vt-census || status=1; \
-	$(MAKE) floorplan-check LEVEL=echo_channel || status=1; \
-	$(MAKE) floorplan-check LEVEL=echo_tracker || status=1; \
-	exit $$status
+	    --out $(BUILD_ROOT)/signoff/echo_tracker -j $(SIGNOFF_RUN_JOBS)
+
+signoff-xcheck:
+	$(MAKE) xcheck
+
+signoff-scan: final-tracker
+	$(MAKE) scan-sim SCAN_STAGE=$(FINAL_STAGE)
+
+signoff-flat: final-tracker
+	$(MAKE) flat-timing FLAT_STAGE=$(FINAL_STAGE)
+
+signoff-vt: final-tracker
+	$(MAKE) check-slvt vt-census
+
+signoff-floorplan: final-tracker
+	$(MAKE) floorplan-check LEVEL=echo_channel
+	$(MAKE) floorplan-check LEVEL=echo_tracker
 
 # layout picture of a placed level
 picture:

@@ -106,7 +106,11 @@ foreach corner {slow fast} {
 # repair
 # Setup is repaired by sizing, threshold swaps and pin swaps alone, since the resizer builds buffer trees
 # only on global routes, and the nets that keep their wires have none.
-repair_design
+# Design repair bounds each wire's length. On top-eco-2 it left long-wire buffers about 200 um apart, which
+# top-route-4's detailed routes had carried on M6 and M7; the ECO's routes put them on M2 to M4, where
+# sign-off read up to 403 ps of slew at the next buffer and the chain to scan_out[22] took 415 ps over two
+# such runs.
+repair_design -max_wire_length $eco_max_wire_length -slew_margin $eco_slew_margin
 if {[llength $chain_nets]} {
   unset_dont_touch [get_nets $chain_nets]
 }

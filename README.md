@@ -94,7 +94,7 @@ Everything is built from the repository root into `build/`.
 | `make check-slvt vt-census` | the project's own Vt checks on whatever is built |
 | `make flat-timing FLAT_STAGE=...` | flat timing of the whole die in OpenSTA from both levels' databases of one stage |
 | `make ir-sources` | the IR analysis's feed points of both levels, from the placed top |
-| `make signoff` | both levels from a clean checkout through the ECO stage, then `signoff run` on each level and the project's own scripts (hours, outside CI) |
+| `make signoff` | both levels from a clean checkout through the ECO stage, then `signoff run` on each level (`SIGNOFF_RUN_JOBS` jobs each, 6 by default) and the project's own scripts; independent steps run side by side (hours, outside CI) |
 | `make ci` | everything that runs on every landing |
 
 `LEVEL` is `echo_channel` (the default) or `echo_tracker`. OpenROAD stages run

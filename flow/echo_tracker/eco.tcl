@@ -89,6 +89,7 @@ puts $stream "ECO: [dict size $long_nets] nets over $long_net_slew ps of slew re
 # timing repair may size and buffer them.
 set chain_nets [straighten_chains $block $chain_buffer $chain_spacing $chain_detour $chain_slack $stream]
 lappend chain_nets {*}[buffer_partition_pin_nets $block $chain_buffer $chain_spacing $pin_slew_limit $stream]
+lappend chain_nets {*}[buffer_long_clock_nets $block $chain_buffer $chain_spacing $eco_clock_slew_limit $stream]
 if {[llength $chain_nets]} {
   set_dont_touch [get_nets $chain_nets]
 }

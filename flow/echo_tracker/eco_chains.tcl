@@ -439,3 +439,115 @@ proc buffer_partition_pin_nets {block buffer_master spacing slew_limit stream} {
   flush $stream
   return $new_nets
 }
+
+# Long clock nets
+#
+# The clock tree stage's wire repair leaves some clock nets long: on top-route-4 a register tree's buffer
+# drove a 206 um run, routed over 324 um of M6 and M7, to a long-wire buffer in the west strip, whose input
+# sign-off read at 0.458 ns of slew (0.496 ns on top-eco-2). Each clock net with one driver, no partition
+# pin and no port, whose loads lie within spacing um of each other, and whose slew at a load exceeds
+# slew_limit ps on the extracted wires, is buffered along the shortest clear route of three legs from its
+# driver to its loads' centre, every spacing um and at each bend. Returns the new nets.
+proc buffer_long_clock_nets {block buffer_master spacing slew_limit stream} {
+  global chain_count
+  if {![info exists chain_count]} {
+    set chain_count 0
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  set boxes [partition_boxes $block 1.0]
+  set blockages [blockage_boxes $block]
+  set master [[ord::get_db] findMaster $buffer_master]
+  set new_nets {}
+  set rebuilt 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net isSpecial] || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    set drivers {}
+    set loads {}
+    set block_load 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend drivers $iterm
+      } elseif {[$iterm isInputSignal]} {
+        lappend loads $iterm
+        if {[[$iterm getInst] isBlock]} {
+          set block_load 1
+        }
+      }
+    }
+    if {[llength $drivers] != 1 || ![llength $loads] || $block_load || [[[lindex $drivers 0] getInst] isBlock]} {
+      continue
+    }
+    set slew 0.0
+    foreach load $loads {
+      set slew [expr {max($slew, [get_property [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]] slew_max])}]
+    }
+    if {$slew <= $slew_limit} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach load $loads {
+      lassign [inst_centre [$load getInst]] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set spread [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] -
+                      [tcl::mathfunc::min {*}$ys]}]
+    set driver [lindex $drivers 0]
+    if {$spread > $spacing} {
+      puts $stream [format "ECO: clock net %s at %.0f ps of slew has loads spread over %.0f um, left as it is" \
+        [$net getName] $slew $spread]
+      continue
+    }
+    lassign [inst_centre [$driver getInst]] x0 y0
+    set x1 [expr {([tcl::mathfunc::max {*}$xs] + [tcl::mathfunc::min {*}$xs]) / 2.0}]
+    set y1 [expr {([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys]) / 2.0}]
+    set corners [three_leg_route $boxes $blockages $x0 $y0 $x1 $y1]
+    if {$corners eq ""} {
+      puts $stream [format "ECO: clock net %s at %.0f ps of slew has no clear route, left as it is" [$net getName] $slew]
+      continue
+    }
+    set places [buffer_places $boxes $corners $spacing 15.0]
+    if {![llength $places]} {
+      puts $stream [format "ECO: clock net %s at %.0f ps of slew runs too short for a buffer, left as it is" \
+        [$net getName] $slew]
+      continue
+    }
+    set name [$net getName]
+    $driver disconnect
+    foreach load $loads {
+      $load disconnect
+    }
+    odb::dbNet_destroy $net
+    set driver_net [odb::dbNet_create $block "eco_clock_${chain_count}_head_net"]
+    $driver_net setSigType CLOCK
+    $driver connect $driver_net
+    lappend new_nets [$driver_net getName]
+    set index 0
+    foreach place $places {
+      lassign $place x y
+      set buffer_name "eco_clock_${chain_count}_$index"
+      set buffer [odb::dbInst_create $block $master $buffer_name]
+      $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm A] connect $driver_net
+      set driver_net [odb::dbNet_create $block "${buffer_name}_net"]
+      $driver_net setSigType CLOCK
+      [$buffer findITerm Y] connect $driver_net
+      lappend new_nets [$driver_net getName]
+      incr index
+    }
+    foreach load $loads {
+      $load connect $driver_net
+    }
+    puts $stream [format "ECO: clock net %s at %.0f ps of slew, buffered with %d from (%.0f, %.0f) to (%.0f, %.0f)" \
+      $name $slew [llength $places] $x0 $y0 $x1 $y1]
+    incr chain_count
+    incr rebuilt
+  }
+  puts $stream "ECO: $rebuilt clock nets buffered"
+  flush $stream
+  return $new_nets
+}

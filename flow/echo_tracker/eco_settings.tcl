@@ -14,6 +14,10 @@ set chain_slack 40.0
 # missed by 96 ps. Chains are therefore rebuilt along the channels.
 set chain_cross_partitions 0
 
+# Clock nets from one driver to loads close together with more slew than this, ps, are buffered along the
+# channels (eco_chains.tcl). The resizer's design repair leaves clock nets alone.
+set eco_clock_slew_limit 250
+
 # Design repair in the ECO: the longest wire, um, and the slew margin, percent. 120 um of M2, the most
 # resistive routing layer (46 ohm/um, about 0.2 fF/um), gives under 0.1 ns of Elmore delay, where the
 # 200 um runs that the resizer chose unbounded reached 0.40 ns of slew on M2 to M4 at SS.

@@ -292,6 +292,16 @@ standard-cell and macro area, with its share of the core.
      - 0
      - 0 (sign-off routing and drc)
      - not recorded
+   * - p6 (ECO)
+     - 0f200f0 (``make signoff`` from a clean checkout)
+     - echo_channel (changed RTL)
+     - ECO by ``make``, both sessions, GDS, views, sign-off (SIGNOFF PASS)
+     - +0.7 (sign-off +0.67)
+     - 0
+     - +5.0 (sign-off +4.96)
+     - 0
+     - 0 (sign-off routing and drc)
+     - not recorded
 
    * - top-route-4
      - a4fa5dd
@@ -340,10 +350,11 @@ Records
 * ``channel_cts.rst``: the partition's clock trees.
 * ``channel_route.rst``: the routed partition, with sign-off's trial runs.
 * ``top_route.rst``: the top's first clock tree and routing.
-* ``channel_eco.rst``: the partition's ECO stage and its sign-off run.
+* ``channel_eco.rst``: the partition's ECO stage and its sign-off runs (p5,
+  and p6 from ``make signoff``); ``echo_channel_route.png`` is p6.
 * ``top_eco.rst``: the top's ECO stage (top-eco-1 and top-eco-2) and their
   sign-off runs; ``echo_tracker_eco.png`` is the top after top-eco-2.
 * ``ir.rst``: static IR drop.
 * ``signoff.csv``: the figures that ``signoff run --record`` wrote from
-  the partition's sign-off run on p5 (``channel_eco.rst``) and the top's on
+  the partition's sign-off run on p6 (``channel_eco.rst``) and the top's on
   top-eco-2 (``top_eco.rst``).

@@ -281,3 +281,47 @@ database alone, in the same out folder before it, failed only setup at
 SS, -15.7 ps at 20 endpoints. The partition was made by ``make`` up to the
 first session of its ECO stage, and its second session was run by hand. A
 ``make eco`` will run both sessions again, since the stage has no stamp.
+
+p6: the stage by make
+---------------------
+
+``make signoff`` on a clean checkout of 0f200f0 (the build folder kept)
+made the partition's ECO stage by ``make``, both sessions, since p5's stage
+had no stamp. The first session's SDC now follows the SPEF, which p5's first
+session had not yet done. Stages up to the final database were up to date
+(route-3). The stage took 72 minutes at eight threads, and the views four
+more::
+
+    before, extracted      slow setup WNS  -28.7 TNS -732.1   hold WNS  28.7 ps
+    before, extracted      fast setup WNS +247.4 TNS    0.0   hold WNS   7.3 ps
+    repaired, estimated    slow setup WNS   +0.5 TNS    0.0   hold WNS  28.7 ps
+    ECO: 693 cells new, resized or moved, 83510 nets routed again
+    detailed route: 0 DRC markers, 0 antenna violations
+    routed, extracted      slow setup WNS  -19.4 TNS  -93.4   hold WNS  29.0 ps
+    routed, extracted      fast setup WNS +247.9 TNS    0.0   hold WNS   5.0 ps
+    ECO: 22 cells swapped to their threshold twin in 2 rounds
+    ECO: 0 hold buffers on the extracted wires
+    ECO: 0 nets to route after the threshold swaps and hold buffers
+    final, extracted       slow setup WNS   +0.7 TNS    0.0   hold WNS  29.0 ps
+    final, extracted       fast setup WNS +246.3 TNS    0.0   hold WNS   5.0 ps
+
+The LEF view is the same as p5's; the slow and fast Liberty views differ, so
+the top was made again from its floorplan in the same run.
+
+Sign-off on p6, in the same ``make signoff`` (``signoff run
+signoff/echo_channel.toml -D build=build -D stage=6_eco --record -j 6``,
+19 minutes beside the top's build)::
+
+    PASS  lock, design, size, placement, structure, grid, bench, crossings,
+          coverage, lvs, equiv, parasitics, electrical, slack, corners, macros,
+          constrained, clocks, exceptions, sdc, rtl, routing, power (60.25 mW),
+          gatesim (20 of 20), ir (VDD 0.316%, VSS 0.281%), mutants, drc, goals
+    N/A   frozen, antenna, rebuilt, levels, faults, record
+    figures: setup_slack_ns=0.000673 hold_slack_ns=0.004956 wire_length_um=505621
+    SIGNOFF PASS echo_channel: 28 passed
+
+Worst setup is u_update.p11_c17[7] at SS, worst hold bank 3's SRAM write data
+(wd_in[65]) at FF; the worst data slew is 0.302 ns at place8778/A (limit 0.32). p6
+is now the partition in ``build/echo_channel``; p5's outputs were kept apart
+and are not used by the top.
+

@@ -428,3 +428,27 @@ cells to LVT in 7 rounds, which took setup at SS from -203.3 to -81.5 ps
 The first try of that repair stopped with DPL-0036 on cells next to fill,
 and the session now takes the fill out first. Neither the ECO stage nor the
 fixed session has run on this database.
+
+top-route-5: the top again, on p6's views
+------------------------------------------
+
+``make signoff`` on a clean checkout of 0f200f0 made the top again from its
+floorplan, since p6's slow and fast Liberty views differ from p5's. The
+top's scripts up to the final database are those of top-route-4 (a4fa5dd);
+synthesis was up to date. Eight threads: placement 3 minutes, clock tree 10,
+routing 73 (detailed routing 40, peak 18.2 GB), final database and GDS 2::
+
+    clock tree, legalized    slow setup WNS   -18.2 ps               fast hold WNS  -49.1 ps
+    global route             slow setup WNS  -524.9 ps               fast hold WNS -111.5 ps
+    global route, repaired   slow setup WNS   -99.7 ps               fast hold WNS  +15.0 ps
+    global route, slew rep.  slow setup WNS   -98.3 ps TNS -2.68 ns  fast hold WNS   +7.7 ps
+    detailed route: 0 DRC markers, 0 antenna violations; global route 0 overflow
+    final, extracted         slow setup WNS  -150.6 ps TNS -1.86 ns  hold WNS -20.0 ps (SS), -19.5 ps (FF)
+
+The worst paths of the final database at SS are the same kinds as on
+top-route-4: ``u_channel4`` to ``scan_out[23]`` (-150.6 ps), ``u_channel5``
+to ``scan_out[28]`` (-97.2 ps), the status snapshot to ``scan_out[31]``
+(-90.1 ps) and the ``rx5_i`` and ``rx5_q`` inputs into channel 5's input
+edge (-65.1 ps). The flow's own slew report has 14 pins over 320 ps, worst
+``wire4038/A`` at 496 ps, again the long register-tree net from the clock
+tree stage.

@@ -42,4 +42,8 @@ proc eco_constraints {} {
     error "expected the core clock pins of six partitions, found [llength $pins]"
   }
   set_clock_uncertainty -hold [expr {8 + $partition_hold_extra}] $pins
+  # A pin's own uncertainty replaces the clock's for both checks, so the SDC's 30 ps of setup uncertainty is
+  # set again here. With the hold value alone, setup at these pins was timed with none: top-eco-3's flow read
+  # +11.0 ps at scan_in[27] into u_channel5, where sign-off read -21.4 ps.
+  set_clock_uncertainty -setup 30 $pins
 }

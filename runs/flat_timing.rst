@@ -214,3 +214,12 @@ shift   FF      +5,154.7    +3.6       +8,669.8 / +33.9    +5,467.0 / +13.5
 
 The setup misses are the scan inputs ``scan_in[28]``, ``[23]`` and ``[27]``
 into the third column's partitions in the functional mode (``runs/top_eco.rst``).
+
+The two boundary columns up to top-eco-2 are not the least slack through the
+partition pins: the script took the first path that ``find_timing_paths``
+returned, which is the worst of the first path group, the max-delay group of
+``ring_rst_n``. On top-eco-2 the scan inputs' misses above lie on such pins.
+The script now takes the least slack of every group's worst path. Run again
+on top-eco-3's func SS data, it reports ``top to partition pins`` at
+-121.7 ps setup and +23.5 ps hold (the first-path version: +89.1 ps and
++23.5 ps), and fails on both rows.

@@ -195,3 +195,72 @@ Own checks on the final stage
   580 ps on the top's buffered channel route, then 185 ps of the partition's
   own hold buffers before its first scan flip-flop, whose clock arrives 150 ps
   before the top's mean. The top's timing on the views shows these paths met.
+
+top-eco-3 (0f200f0, in ``make signoff``)
+-----------------------------------------
+
+The ECO stage ran by ``make`` on top-route-5 (``top_route.rst``), inside
+``make signoff`` on a clean checkout of 0f200f0, with p6's views. Two changes
+since top-eco-2:
+
+* Design repair bounds each wire at 120 um with a 20% slew margin. On
+  top-eco-2 the resizer had left long-wire buffers about 200 um apart, whose
+  runs top-route-4 had routed on M6 and M7 and the ECO's full reroute put on
+  M2 to M4 (``net5701``: 93 um of M2 and 113 um of M3); sign-off read up to
+  403 ps of slew at the next buffer there, and the chain to ``scan_out[22]``
+  spent 415 ps in two such runs. The bound added 644 buffers in 605 nets.
+* Clock nets from one driver to loads close together, with over 250 ps of
+  slew at a load, are buffered along the channels; the resizer leaves clock
+  nets alone. Three such nets of the register tree were buffered, among them
+  ``clknet_3_0_1_core_clk_regs`` (496 ps at ``wire4038/A``, 206 um to the
+  west strip).
+
+The stage took 67 minutes at eight threads (detailed routing 52, peak
+18.4 GB)::
+
+    before, extracted      slow setup WNS   -152.9 TNS    -1762.9   hold WNS    -18.3 ps
+    before, extracted      fast setup WNS    182.1 TNS        0.0   hold WNS    -19.5 ps
+    ECO: 96 nets over 250 ps of slew rerouted
+    ECO: 76 nets into partition pins buffered
+    ECO: 3 clock nets buffered
+    ECO: 462 nets in rebuilt chains
+    repaired, estimated    slow setup WNS      2.8 TNS        0.0   hold WNS     16.2 ps
+    detailed route: 0 DRC markers, 0 antenna violations
+    after, extracted       slow setup WNS    -25.2 TNS      -49.0   hold WNS     22.2 ps
+    after, extracted       fast setup WNS    314.2 TNS        0.0   hold WNS      3.4 ps
+    ECO: 3 cells swapped to their threshold twin in 2 rounds
+    ECO: 0 hold buffers on the extracted wires
+    final, extracted       slow setup WNS     11.0 TNS        0.0   hold WNS     22.2 ps
+    final, extracted       fast setup WNS    316.7 TNS        0.0   hold WNS      4.3 ps
+
+The flow's slew report on the final stage has no pin over the limit.
+
+Sign-off of top-eco-3 ran in the same ``make signoff`` and was stopped after
+23 of its checks had reported, once the cause of its one miss was found
+(``build/signoff/top-eco-3-partial``, no ``report.json``)::
+
+    PASS  lock, design, size, structure, placement, equiv, grid, parasitics,
+          crossings, corners, macros, bench, clocks, constrained, exceptions,
+          sdc, coverage, power, gatesim (20 of 20), routing, lvs, rtl, ir
+    FAIL  electrical   every slew, capacitance and port-buffer item passes
+                       (worst data slew 0.315 ns at SS, limit 0.32); the one
+                       failing item is the pending row, under which nothing fails
+    OPEN  slack        setup/func/SS -21.4 ps, scan_in[27] to u_channel5/scan_in[2],
+                       and scan_in[23] (-20.8 ps) and scan_in[26] (-11.7 ps)
+
+drc, mutants and the checks after them had not reported. The flow had timed
+the same path at +11.0 ps. Its report shows no clock uncertainty at the
+capture pin ``u_channel5/core_clk``: the ECO's 38 ps of hold uncertainty at
+the partitions' clock pins, set with ``set_clock_uncertainty -hold`` on the
+pins, replaced the clock's 30 ps of setup uncertainty there as well. In one
+STA session on the final stage the path reads -19.0 ps with the SDC alone,
++11.0 ps after the ECO's constraints and -19.0 ps once the setup
+uncertainty is set at the pins too. The ECO now sets both (39aae73). The
+path carries a hold buffer (HB4xp67, 113 ps at SS) from the first session's
+hold repair, and its hold at FF is +295 ps.
+
+The partition's scan shift in the same run passed (5 of 5 chains); the top's
+was stopped with the rest. The flat timing run had finished func at SS only:
+setup -121.7 ps on the same three scan inputs into the partitions (the views
+read -21.4 ps), hold +23.5 ps, 89.1 ps of setup and 23.5 ps of hold on the
+other paths into the partitions.

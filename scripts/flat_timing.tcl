@@ -113,10 +113,26 @@ set failing {}
 if {$parasitics eq "extracted" && $unannotated > 0} {
   lappend failing "$annotation"
 }
+# find_timing_paths returns the worst path of each path group, in the groups' order: the least slack of
+# them all is the row's. Taking the first alone gave the max-delay group's ring_rst_n path (+89.1 ps on
+# top-eco-3) where a scan input into a partition missed by 121.7 ps.
+proc least_slack {paths} {
+  set least INF
+  foreach path $paths {
+    set slack [get_property $path slack]
+    if {$slack eq "INF" || $slack > 1e30} {
+      continue
+    }
+    if {$least eq "INF" || $slack < $least} {
+      set least $slack
+    }
+  }
+  return $least
+}
 set rows [list [list all [worst_slack -max] [worst_slack -min]]]
 foreach {name pins} [list "top to partition pins" $inputs "partition pins to top" $outputs] {
-  set setup [get_property [lindex [find_timing_paths -path_delay max -through $pins] 0] slack]
-  set hold [get_property [lindex [find_timing_paths -path_delay min -through $pins] 0] slack]
+  set setup [least_slack [find_timing_paths -path_delay max -through $pins]]
+  set hold [least_slack [find_timing_paths -path_delay min -through $pins]]
   lappend rows [list $name $setup $hold]
 }
 foreach row $rows {

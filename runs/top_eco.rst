@@ -262,5 +262,6 @@ hold repair, and its hold at FF is +295 ps.
 The partition's scan shift in the same run passed (5 of 5 chains); the top's
 was stopped with the rest. The flat timing run had finished func at SS only:
 setup -121.7 ps on the same three scan inputs into the partitions (the views
-read -21.4 ps), hold +23.5 ps, 89.1 ps of setup and 23.5 ps of hold on the
-other paths into the partitions.
+read -21.4 ps) and hold +23.5 ps. Its boundary row read +89.1 ps of setup
+into the partitions, the first path group's worst path; the script now takes
+the least slack of every group (``runs/flat_timing.rst``).

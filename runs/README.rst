@@ -333,6 +333,36 @@ standard-cell and macro area, with its share of the core.
      - 0 (global route)
      - 0
      - not recorded
+   * - top-route-5
+     - 0f200f0 (``make signoff``; top scripts of a4fa5dd)
+     - echo_tracker (p6 views)
+     - final, GDS
+     - -150.6 (final, at scan_out[23])
+     - -1.86
+     - -20.0 at SS, -19.5 at FF (final)
+     - 0 (global route)
+     - 0
+     - not recorded
+   * - top-eco-3
+     - 0f200f0 (``make signoff``)
+     - echo_tracker (p6 views)
+     - ECO, GDS, sign-off stopped after 23 checks
+     - -21.4 (sign-off, scan_in[27]); +11.0 in the flow, which timed no setup uncertainty at the partition pins
+     - 0 (flow)
+     - +4.3 with 30 ps added at the partition pins (flow)
+     - 0 (global route)
+     - 0
+     - not recorded
+   * - top-eco-4
+     - 39aae73
+     - echo_tracker (p6 views)
+     - ECO, GDS, sign-off of every check
+     - +10.8 (flow)
+     - 0 (flow)
+     - +4.3 with 30 ps added at the partition pins (flow)
+     - 0 (global route)
+     - 0
+     - not recorded
 
 Records
 -------
@@ -352,8 +382,8 @@ Records
 * ``top_route.rst``: the top's first clock tree and routing.
 * ``channel_eco.rst``: the partition's ECO stage and its sign-off runs (p5,
   and p6 from ``make signoff``); ``echo_channel_route.png`` is p6.
-* ``top_eco.rst``: the top's ECO stage (top-eco-1 and top-eco-2) and their
-  sign-off runs; ``echo_tracker_eco.png`` is the top after top-eco-2.
+* ``top_eco.rst``: the top's ECO stage (top-eco-1 to top-eco-4) and their
+  sign-off runs; ``echo_tracker_eco.png`` is the top after top-eco-4.
 * ``ir.rst``: static IR drop.
 * ``signoff.csv``: the figures that ``signoff run --record`` wrote from
   the partition's sign-off run on p6 (``channel_eco.rst``) and the top's on

@@ -265,3 +265,30 @@ setup -121.7 ps on the same three scan inputs into the partitions (the views
 read -21.4 ps) and hold +23.5 ps. Its boundary row read +89.1 ps of setup
 into the partitions, the first path group's worst path; the script now takes
 the least slack of every group (``runs/flat_timing.rst``).
+
+top-eco-4 (39aae73)
+-------------------
+
+``make eco LEVEL=echo_tracker THREADS=8`` on a clean checkout of 39aae73, on
+top-route-5's final database, with the setup uncertainty kept at the
+partitions' clock pins. The first session's repair found the same 44 setup
+endpoints and 533 hold endpoints as top-eco-3 and made the same edits (644
+long-wire buffers in 605 nets, 44 threshold swaps, 96 hold buffers): its
+estimates showed no miss at the partition pins. The routed database now
+reads the scan inputs' misses, and the second session swapped them away.
+The stage took 58 minutes (detailed routing 51, peak 18.1 GB)::
+
+    repaired, estimated    slow setup WNS      2.8 TNS        0.0   hold WNS     16.2 ps
+    detailed route: 0 DRC markers, 0 antenna violations
+    after, extracted       slow setup WNS    -53.8 TNS     -114.2   hold WNS     22.2 ps
+    after, extracted       fast setup WNS    285.3 TNS        0.0   hold WNS      3.4 ps
+    ECO: 7 cells swapped to their threshold twin in 3 rounds
+    ECO: 0 hold buffers on the extracted wires
+    ECO: 0 nets to route after the threshold swaps and hold buffers
+    final, extracted       slow setup WNS     10.8 TNS        0.0   hold WNS     22.2 ps
+    final, extracted       fast setup WNS    304.9 TNS        0.0   hold WNS      4.3 ps
+
+The worst setup paths at SS are now the scan inputs into the third column
+(``scan_in[25]`` +10.8 ps, ``scan_in[22]`` +12.1 ps, ``scan_in[27]``
++12.8 ps), each with the 30 ps of setup uncertainty at the capture pin. The
+flow's slew report has no pin over the limit.

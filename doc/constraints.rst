@@ -149,4 +149,8 @@ partitions' ``rx_valid`` pins 28.6 ps worse at SS and 15.3 ps worse at FF than
 the top's timing on the views. The top's ECO stage therefore repairs hold with
 30 ps more hold uncertainty at the six partitions' ``core_clk`` pins, 38 ps in
 all (``flow/echo_tracker/eco_settings.tcl``). This addition is the flow's
-alone: the SDC and sign-off keep the clock's own 8 ps.
+alone: the SDC and sign-off keep the clock's own 8 ps. An uncertainty set on
+a pin replaces the clock's for both checks there, so the ECO sets the SDC's
+30 ps of setup uncertainty on the same pins as well; with the hold value
+alone, the flow timed setup into the partitions with none (top-eco-3 in the
+top's ECO record).

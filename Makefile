@@ -126,8 +126,8 @@ eco: finish
 # sign-off command on each level (every check, both modes, every corner) and
 # the project's own scripts. It takes hours and runs outside CI. Steps that
 # don't depend on each other run side by side: the partition's sign-off while
-# the top is built, and the top's sign-off beside the scan shift and flat
-# timing runs. A failing step stops only the steps that need its result
+# the top is built, and the top's sign-off, after the partition's, beside the
+# scan shift and flat timing runs. A failing step stops only the steps that need its result
 # (make -k), and the target fails if any step failed.
 # SIGNOFF_FLAGS=--record writes the figures to runs/signoff.csv.
 FINAL_STAGE := 6_eco
@@ -151,7 +151,9 @@ signoff-channel: final-channel
 	signoff run signoff/echo_channel.toml -D build=$(BUILD_ROOT) -D stage=$(FINAL_STAGE) $(SIGNOFF_FLAGS) \
 	    --out $(BUILD_ROOT)/signoff/echo_channel -j $(SIGNOFF_RUN_JOBS)
 
-signoff-tracker: final-tracker
+# The top's power, ir and levels checks read the partition's sign-off report, which the partition's own
+# run rewrites: run beside it, the top's run found none and those checks failed.
+signoff-tracker: final-tracker signoff-channel
 	signoff run signoff/echo_tracker.toml -D build=$(BUILD_ROOT) -D stage=$(FINAL_STAGE) $(SIGNOFF_FLAGS) \
 	    --out $(BUILD_ROOT)/signoff/echo_tracker -j $(SIGNOFF_RUN_JOBS)
 

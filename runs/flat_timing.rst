@@ -223,3 +223,21 @@ The script now takes the least slack of every group's worst path. Run again
 on top-eco-3's func SS data, it reports ``top to partition pins`` at
 -121.7 ps setup and +23.5 ps hold (the first-path version: +89.1 ps and
 +23.5 ps), and fails on both rows.
+
+On top-eco-4 with p6 (``make signoff`` at cb06483, the boundary rows by least
+slack), in ps:
+
+======  ======  ==========  =========  ==================  ==================
+mode    corner  setup, all  hold, all  top to partition,   partition to top,
+                                       setup / hold        setup / hold
+======  ======  ==========  =========  ==================  ==================
+func    SS      -89.4       +23.5      -89.4 / +23.5       +102.0 / +59.1
+func    FF      +272.0      +5.0       +272.0 / +27.2      +416.6 / +21.0
+shift   SS      +4,781.9    +23.5      +5,039.9 / +23.5    +4,943.9 / +59.1
+shift   FF      +5,199.7    +5.0       +5,403.8 / +27.2    +5,373.0 / +21.0
+======  ======  ==========  =========  ==================  ==================
+
+The setup misses are the scan inputs ``scan_in[25]``, ``[22]`` and ``[23]``
+into the third column's partitions in the functional mode, where the top's
+sign-off on the views reads +8.4 ps: flat timing reads about 98 ps less on
+these paths.

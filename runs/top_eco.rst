@@ -292,3 +292,34 @@ The worst setup paths at SS are now the scan inputs into the third column
 (``scan_in[25]`` +10.8 ps, ``scan_in[22]`` +12.1 ps, ``scan_in[27]``
 +12.8 ps), each with the 30 ps of setup uncertainty at the capture pin. The
 flow's slew report has no pin over the limit.
+
+Sign-off of top-eco-4 in ``make signoff`` (cb06483)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff THREADS=8 SIGNOFF_RUN_JOBS=6 SIGNOFF_FLAGS=--record`` on a
+clean checkout of cb06483 found every stage of both levels up to date and
+ran the sign-off command on each level and the own checks. The partition's
+run reads SIGNOFF PASS echo_channel again (28 checks, 27 minutes). The top's
+ran beside it (49 minutes, ``build/signoff/top-eco-4-race``)::
+
+    PASS  lock, design, size, structure, placement, equiv, grid, parasitics,
+          electrical, slack, crossings, corners, macros, bench, clocks,
+          constrained, exceptions, sdc, coverage, gatesim, routing, lvs, rtl,
+          drc (585 of 2,924 windows), mutants, goals
+    FAIL  power, ir, levels   macro.report: there is no file
+                              build/signoff/echo_channel/report.json
+    figures: setup_slack_ns=0.008408 hold_slack_ns=0.004397 cell_area_um2=4963.4
+    SIGNOFF FAIL echo_tracker (not signed off): 26 passed; failed: power, ir, levels
+
+Setup at SS is +8.4 ps (``scan_in[25]`` to ``u_channel5/scan_in[0]``), output
+setup +62.2 ps, hold at FF +4.4 ps (``ref5_q[1]`` into channel 5's input
+edge), and the worst data slew 0.315 ns (limit 0.32). The three failed checks
+read the partition's sign-off report, which the partition's run, started at
+the same time, empties first and writes at its end. The target now runs the
+top's sign-off after the partition's (a01a34e).
+
+Own checks in the same run: ``make xcheck`` 4 of 4, ``make check-slvt
+vt-census`` pass (top RVT 84.0% in ``6_eco``), ``make floorplan-check`` on
+both levels pass, the partition's scan shift 5 of 5 chains, and
+``make flat-timing FLAT_STAGE=6_eco`` (``runs/flat_timing.rst``) fails on
+func at SS only.

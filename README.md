@@ -11,21 +11,26 @@ registers are in `doc/interface.rst`.
 
 ![routed echo_channel](runs/echo_channel_route.png)
 
-The picture is the routed partition after its ECO stage (run p5): the eight
+The picture is the routed partition after its ECO stage (run p6): the eight
 state-bank SRAMs in four face-to-face pairs along the north edge, and the logic
-band below, coloured by unit, under the power straps. The partition of the
-frozen RTL, with the one change that sign-off's rtl check called for (RTL
-freeze in `doc/plan.rst`), was built by `make` through the first session of
-its ECO stage (p5), and the stage's second session then ran by hand on that
-database. Sign-off on it reads **SIGNOFF PASS echo_channel** (28 checks,
-`runs/channel_eco.rst`). The top was routed from its committed scripts with
-p5's views (top-route-4, `runs/top_route.rst`), and its ECO stage then ran
-on that database (top-eco-2, `runs/top_eco.rst`): it rebuilds buffer chains
-that wandered between channels, buffers the nets into the partitions' pins
-and repairs hold with a margin for what the views leave out. Sign-off on
-the top's final stage reads SIGNOFF OPEN: 27 checks pass, drc and lvs among
-them, and two stay open, output setup at two scan outputs (-24.4 ps at
-`scan_out[22]`) and data slew at 12 pins. The design is **not signed off**.
+band below, coloured by unit, under the power straps. `make signoff` ran on a
+clean checkout (the build folder kept, so stages whose inputs were unchanged
+stood): it made the partition's ECO stage by `make`, both sessions, and its
+views (p6), and sign-off on it reads **SIGNOFF PASS echo_channel** (28
+checks, `runs/channel_eco.rst`). p6's Liberty views differ from p5's, so the
+same run made the top again from its floorplan (top-route-5,
+`runs/top_route.rst`) and its ECO stage (top-eco-3, `runs/top_eco.rst`). That
+sign-off missed setup at three scan inputs by up to 21.4 ps, because the
+ECO's hold uncertainty at the partitions' clock pins had replaced the setup
+uncertainty there. With that fixed, the top's ECO stage ran again by `make`
+(top-eco-4), and a second `make signoff` on a clean checkout of the fix
+(cb06483) signed the partition off again (SIGNOFF PASS). The top's sign-off
+in it passed 26 checks, slack (setup +8.4 ps at SS, hold +4.4 ps at FF),
+electrical, drc, lvs and routing among them, but power, ir and levels could
+not run: the partition's sign-off beside it was rewriting the report that
+they read. The target now runs the top's sign-off after the partition's
+(a01a34e). A run of every check on top-eco-4 in that order has not finished
+at this commit, so the design is **not signed off**.
 
 The RTL is frozen (see RTL freeze in `doc/plan.rst`), with the partition
 outline fixed at 201.960 x 196.560 um and the die at 679.914 x 423.360 um.
@@ -36,13 +41,13 @@ failing test. The one change since came from sign-off's rtl check.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| setup, `core_clk`, partition | 1,111 ps at SS with OCV | +0.4 ps (sign-off's slack, SIGNOFF PASS); -28.7 ps routed, -15.7 ps after the ECO's first session | p5: route-3 and ECO first session by `make` at ddbfac8, second session by hand at 92ce243 (`runs/channel_eco.rst`) |
-| setup, `core_clk` and `ring_clk`, top | 1,111 ps and 20 ns at SS | -24.4 ps at 2 of 312 output endpoints (`scan_out[22]` and `[27]`, sign-off's slack); every register and input path met; -211.8 ps at a scan output and -71.3 ps at the `rx5_i` inputs before the ECO | top-eco-2, ECO stage of 252134f on top-route-4 (`runs/top_eco.rst`) |
-| hold, SS and FF | met | partition: +3.6 ps at FF (sign-off's slack, p5); top: +5.0 ps (sign-off's slack, every corner; -11.2 ps at FF before the ECO) | p5; top-eco-2 |
-| DRC and LVS | no class of error beyond a stock block's | partition: routing, drc (84 of 420 windows) and lvs pass on p5; top: routing, lvs and drc (585 of 2,924 windows) pass on top-eco-2 | p5 (`runs/channel_eco.rst`); top-eco-2 (`runs/top_eco.rst`) |
-| SLVT cells | 0 at every level | 0 in every netlist, DEF and GDS of the partition (p5) and the top (top-route-4 and top-eco-2), no shape on 97/0 | `scripts/check_slvt.py`, p5 and top-eco-2 |
-| RVT share of cells | at least 30% per level | partition 93.6% (p5), top 83.7% (top-eco-2), netlist and DEF | `scripts/vt_census.py`, p5 and top-eco-2 |
-| static IR drop | 2.5% per rail (partition 0.5%, top 2.0%) | partition VDD 0.316%, VSS 0.281% (p5, as on r2, eco-3 and eco-4); top 1.29% (9.0 mV, sign-off's worst rail) on top-eco-2 and 1.24% on top-route-4, each partition at p5's 60.25 mW, about 1.56% and 1.52% to a partition's cells on top-route-4 | p5; top-eco-2 (`runs/top_eco.rst`); top-route-4, trial top5-rest (`runs/ir.rst`) |
+| setup, `core_clk`, partition | 1,111 ps at SS with OCV | +0.67 ps (sign-off's slack, SIGNOFF PASS, in both `make signoff` runs); +0.7 ps in the flow after the ECO | p6: ECO stage by `make` in `make signoff` at 0f200f0, sign-off again at cb06483 (`runs/channel_eco.rst`) |
+| setup, `core_clk` and `ring_clk`, top | 1,111 ps and 20 ns at SS | +8.4 ps (sign-off's slack, `scan_in[25]` into `u_channel5`); -150.6 ps before the ECO; -21.4 ps on top-eco-3 | top-eco-4, ECO stage by `make` at 39aae73 on top-route-5, sign-off in `make signoff` at cb06483 (`runs/top_eco.rst`) |
+| hold, SS and FF | met | partition: +4.96 ps at FF (sign-off's slack, p6); top: +4.4 ps at FF (sign-off's slack; -20.0 ps before the ECO) | p6; top-eco-4 |
+| DRC and LVS | no class of error beyond a stock block's | partition: routing, drc and lvs pass on p6; top: routing, drc (585 of 2,924 windows) and lvs pass on top-eco-4 | p6 (`runs/channel_eco.rst`); top-eco-4 (`runs/top_eco.rst`) |
+| SLVT cells | 0 at every level | 0 in every netlist, DEF and GDS of the partition (p6) and the top (top-route-5 and top-eco-4), no shape on 97/0 | `scripts/check_slvt.py` in `make signoff` at cb06483 |
+| RVT share of cells | at least 30% per level | partition 93.6% (p6), top 84.0% (top-eco-4), netlist and DEF | `scripts/vt_census.py` in `make signoff` at cb06483 |
+| static IR drop | 2.5% per rail (partition 0.5%, top 2.0%) | partition VDD 0.316%, VSS 0.281% (p6, as on p5); top 1.24% on VDD (8.7 mV) and 1.11% on VSS on top-eco-3, each partition at its own sign-off's 60.25 mW | p6; top-eco-3's stopped sign-off (`runs/top_eco.rst`) |
 | cancel latency | 12 cycles | 11 | bench on RTL, `bench_cancel_latency_cycles` |
 | noise loop | 16 cycles | 15 (visibility at D >= 15) | bench run `noise_loop` on RTL |
 | throughput | 1 bin per 4 cycles | 4 cycles | bench on RTL, `bench_cycles_per_bin` |
@@ -56,14 +61,12 @@ of its range nearest to them. `runs/synthesis.rst` explains why.
 
 ## Open items
 
-Open items are listed in `signoff/pending`. The main ones: the partition
-passes sign-off (p5), but its ECO stage has no stamp, since the stage's
-second session failed under make and its rewrite ran by hand, so a `make
-eco` runs both sessions again. The top's final stage (top-eco-2) misses
-output setup at two scan outputs by up to 24.4 ps and the data slew limit at
-12 pins. Flat timing of the whole die (own script) misses setup by up to
-117.6 ps in the functional mode on the scan inputs into the partitions, which
-the views show met. A `make signoff` from a clean checkout has not run. The locked limits give cell figures (52,000 and 24,000) twice the
+Open items are listed in `signoff/pending`. The main ones: the top's
+sign-off of every check on top-eco-4 has not given its verdict, since power,
+ir and levels could not run in `make signoff`; a run in the fixed order has not finished at this commit. Flat timing of the
+whole die (own script) misses setup by up to 89.4 ps in the functional mode
+on the scan inputs into the partitions, which the views show met by 8.4 ps.
+The locked limits give cell figures (52,000 and 24,000) twice the
 specification's estimates, and the lock is kept unchanged.
 
 ## Tools

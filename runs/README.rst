@@ -356,8 +356,8 @@ standard-cell and macro area, with its share of the core.
    * - top-eco-4
      - 39aae73
      - echo_tracker (p6 views)
-     - ECO, GDS, sign-off of every check
-     - +10.8 (flow)
+     - ECO, GDS, sign-off of every check (SIGNOFF PASS)
+     - +8.4 (sign-off, scan_in[25]); +10.8 in the flow
      - 0 (flow)
      - +4.3 with 30 ps added at the partition pins (flow)
      - 0 (global route)
@@ -387,4 +387,4 @@ Records
 * ``ir.rst``: static IR drop.
 * ``signoff.csv``: the figures that ``signoff run --record`` wrote from
   the partition's sign-off run on p6 (``channel_eco.rst``) and the top's on
-  top-eco-2 (``top_eco.rst``).
+  top-eco-4 (``top_eco.rst``).

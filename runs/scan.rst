@@ -138,3 +138,17 @@ its rebuilt chains and buffered partition pins) and p5 passed both levels, in
        31  core_clk    2220     2220  no       PASS
        32  ring_clk     378      378  no       PASS
     scan shift: PASS, 33 of 33 chains shift their pattern after their length, inverted where the length is odd
+
+top-eco-4
+---------
+
+``make scan-sim SCAN_STAGE=6_eco`` inside ``make signoff`` at cb06483, on the
+top's final stage (top-eco-4) and p6, passed both levels, in about an hour
+of Icarus beside the sign-off runs::
+
+    scan shift: PASS, 5 of 5 chains shift their pattern after their length, inverted where the length is odd
+    echo_tracker: 33 chains, 2476 shift cycles, build/scan_shift/echo_tracker/echo_tracker.v
+       30  core_clk    2219     2219  yes      PASS
+       31  core_clk    2220     2220  no       PASS
+       32  ring_clk     378      378  no       PASS
+    scan shift: PASS, 33 of 33 chains shift their pattern after their length, inverted where the length is odd

@@ -323,3 +323,22 @@ vt-census`` pass (top RVT 84.0% in ``6_eco``), ``make floorplan-check`` on
 both levels pass, the partition's scan shift 5 of 5 chains, and
 ``make flat-timing FLAT_STAGE=6_eco`` (``runs/flat_timing.rst``) fails on
 func at SS only.
+
+Sign-off of top-eco-4 after the partition's (a01a34e)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The target's top sign-off step, ``signoff run signoff/echo_tracker.toml -D
+build=build -D stage=6_eco --record -j 10``, on a clean checkout of a01a34e,
+after the partition's run of cb06483 had written its report (32 minutes)::
+
+    PASS  lock, design, size, structure, placement, crossings, equiv, grid,
+          bench, parasitics, electrical, slack, corners, macros, gatesim,
+          power (367.1 mW), coverage, constrained, clocks, exceptions, sdc,
+          routing, rtl, ir (VDD 1.24%, 8.7 mV; VSS 1.11%), lvs, mutants,
+          drc (585 of 2,924 windows), levels, goals
+    N/A   frozen, antenna, rebuilt, faults, record
+    figures: setup_slack_ns=0.008408 hold_slack_ns=0.004397 cell_area_um2=4963.4
+    SIGNOFF PASS echo_tracker: 29 passed
+
+The slack and electrical figures are those of the run beside the
+partition's. ``--record`` wrote the top's figures to ``runs/signoff.csv``.

@@ -249,7 +249,7 @@ flat-timing:
 	        PARTITION_NETLIST=$(FLAT)/echo_channel.v TOP_SPEF=$$spef PARTITION_SPEF=$$partition_spef \
 	        PROPAGATED=$$( [ -n "$$spef" ] && echo 1 || echo 0 ) \
 	        sta -no_init -exit scripts/flat_timing.tcl > $(FLAT)/$$mode.$$corner.log 2>&1 || status=1; \
-	    head -n 14 $(FLAT)/$$mode.$$corner.rpt || { tail -n 5 $(FLAT)/$$mode.$$corner.log; status=1; }; \
+	    head -n 16 $(FLAT)/$$mode.$$corner.rpt || { tail -n 5 $(FLAT)/$$mode.$$corner.log; status=1; }; \
 	done; done; \
 	exit $$status
 

@@ -39,7 +39,58 @@ set ::env(SIGNOFF_MODE) 1
 if {$propagated} {
   set ::clock_tree_built 1
 }
+
+# Port budgets as sign-off counts them at the top
+# Sign-off times the top with the partitions as macros, whose registers the SDC's at_mean_arrival leaves out,
+# so the port budgets count from the top register nearest the mean arrival of the top's own registers. In
+# this session the partitions' registers are registers too, and the same SDC would count the budgets from
+# the die's mean instead: 78 ps later at SS on top-eco-4, which moves the port contract itself. The reference
+# inputs then read -40.8 ps here where sign-off reads +37.1 ps, and the top's port registers lie 78 ps from
+# that mean, where sign-off's clocks check allows them 30. The partitions' registers are therefore left out of
+# the mean and of the choice of the reference register, as at sign-off, each time the SDC loads sign-off's
+# helper. FLAT_DIE_MEAN=1 counts them, for comparison.
+set die_mean [expr {[info exists ::env(FLAT_DIE_MEAN)] && $::env(FLAT_DIE_MEAN)}]
+proc top_registers_only {command code result op} {
+  if {![string match */signoff/sdc.tcl [lindex $command end]]} {
+    return
+  }
+  if {[info commands ::clock_arrival::latencies_die] ne ""} {
+    rename ::clock_arrival::latencies_die {}
+  }
+  rename ::clock_arrival::latencies ::clock_arrival::latencies_die
+  proc ::clock_arrival::latencies {{skip {}}} {
+    set found {}
+    dict for {clock pins} [latencies_die $skip] {
+      dict for {pin corners} $pins {
+        if {![regexp {^u_channel[0-9]/} [sta::get_full_name $pin]]} {
+          dict set found $clock $pin $corners
+        }
+      }
+    }
+    return $found
+  }
+}
+if {!$die_mean} {
+  trace add execution source leave top_registers_only
+}
 read_sdc constraints/echo_tracker.$mode.sdc
+if {!$die_mean} {
+  trace remove execution source leave top_registers_only
+}
+# the reference registers that the SDC's budgets count from
+set references {}
+if {$propagated} {
+  foreach key [lsort [array names ::clock_arrival::chosen]] {
+    set label [join [lrange [split $key ,] 1 end] ,]
+    if {!$die_mean && [regexp {^u_channel[0-9]/} $label]} {
+      error "the port budgets count from $label, a partition's register"
+    }
+    lappend references "[lindex [split $key ,] 0] $label"
+  }
+  if {![llength $references]} {
+    error "the SDC chose no reference register for its port budgets"
+  }
+}
 # In shift mode the SDC holds scan_en and test_mode at 1, which holds the clock gates' test enables at 1,
 # and OpenSTA then passes no rising edge through a gate: the registers behind it would go untimed (45,990
 # of the die's core_clk registers on top-eco-1). Both are left free here instead, so the gates pass the
@@ -108,6 +159,12 @@ set outputs [get_pins -of_objects [get_cells $partitions] -filter "direction == 
 
 set stream [open $report w]
 puts $stream "flat timing of echo_tracker, mode $mode, corner $corner, parasitics $parasitics, $clocks clocks"
+if {$propagated} {
+  puts $stream "port budgets from the mean clock arrival at [expr {$die_mean ? {every register of the die} : {the top's registers, as at sign-off}}]:"
+  foreach reference $references {
+    puts $stream "  reference register of [lindex $reference 0]: [lindex $reference 1]"
+  }
+}
 puts $stream [format "%-28s %10s %10s" paths "setup ps" "hold ps"]
 set failing {}
 if {$parasitics eq "extracted" && $unannotated > 0} {

@@ -154,3 +154,20 @@ a pin replaces the clock's for both checks there, so the ECO sets the SDC's
 30 ps of setup uncertainty on the same pins as well; with the hold value
 alone, the flow timed setup into the partitions with none (top-eco-3 in the
 top's ECO record).
+
+The views leave out the same derate for setup. Flat timing of top-eco-4 read
+the partitions' part of the paths from the core scan inputs 20 ps slower at
+SS than the views give (the first scan flip-flop lies 311 ps down the
+partition's clock tree, behind 175 ps of input buffers), so the ECO sets
+50 ps of setup uncertainty on those pins, 20 ps over the SDC's 30. Sign-off
+keeps 30.
+
+Port budgets in flat timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The SDC counts the port budgets from the register nearest the mean clock
+arrival at the registers. At the top, sign-off leaves the partitions'
+registers out, since it sees the partitions as macros, and so picks a top
+register. Flat timing of the whole die does the same, so that it times the
+contract that the top signs off against: with the partitions' registers
+counted, the reference moved 78 ps later at SS (``runs/flat_timing.rst``).

@@ -241,3 +241,42 @@ The setup misses are the scan inputs ``scan_in[25]``, ``[22]`` and ``[23]``
 into the third column's partitions in the functional mode, where the top's
 sign-off on the views reads +8.4 ps: flat timing reads about 98 ps less on
 these paths.
+
+The port budgets' reference register
+------------------------------------
+
+The SDC counts every port budget from the register nearest the mean clock
+arrival (sign-off's ``at_mean_arrival``). Sign-off times the top with the
+partitions as macros and leaves their registers out, so there the reference
+is a top register: ``g_channel[3].u_input_edge.in_data[34]`` at SS in func
+on top-eco-4. In the flat session the partitions' 42,594 registers count
+too, and the same SDC picked ``u_channel3/u_update.g_i[107]``, clocked 78 ps
+later at SS. That moves the port contract itself: every input budget lost
+78 ps and every output budget gained as much. The reference inputs missed
+setup there by up to 40.8 ps (``ref1_i[8]``) where sign-off meets them by
+37.1 ps, and the top's port registers lay 78 ps from that mean, where
+sign-off's clocks check allows them 30 ps.
+
+The script now leaves the partitions' registers out of the mean and of the
+choice, as at sign-off, each time the SDC loads sign-off's helper, and
+writes the reference registers into the report. ``FLAT_DIE_MEAN=1`` counts
+them, for comparison. Run on top-eco-4's data (the netlists and SPEF of
+``make signoff`` at cb06483, in a scratch folder), in ps:
+
+======  ======  ==========  =========  ==================  ==================
+mode    corner  setup, all  hold, all  top to partition,   partition to top,
+                                       setup / hold        setup / hold
+======  ======  ==========  =========  ==================  ==================
+func    SS      -11.5       +23.5      -11.5 / +23.5       +65.4 / +59.1
+func    FF      +291.9      +4.4       +291.9 / +27.2      +396.8 / +21.0
+shift   SS      +4,646.6    +23.5      +5,092.0 / +23.5    +5,079.1 / +59.1
+======  ======  ==========  =========  ==================  ==================
+
+With ``FLAT_DIE_MEAN=1``, func at SS gives -89.4 ps as before, and fails.
+The reference register is now the one that sign-off's own report names.
+What is left at SS is the 20 ps by which the views read the partitions'
+part of the scan input paths faster than their netlists do (the 5% derate
+that the views leave out), on paths that sign-off meets by 8.4 to 12.6 ps.
+The top's ECO stage now times setup at the partitions' pins with 20 ps more
+uncertainty for that (``runs/top_eco.rst``). Shift mode at FF was not run on
+these data.

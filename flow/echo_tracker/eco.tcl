@@ -103,6 +103,25 @@ estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner $build/6_final_$corner.spef
 }
+# The SPEF replaces every estimate, and leaves the chains' new nets with no wire at all and the nets whose
+# pins changed with their old wires. On top-eco-4 a BUFx12f chain to u_channel5's scan_in[0] was timed
+# with 2 fF a hop where the extracted hops have about 30, so hold into the partition looked 11.4 ps met at
+# FF (under the 15 ps margin) and the repair put an HB4 delay cell at scan_in[25], where routed wires then
+# gave 275 ps of hold slack and setup lost 104 ps; its flow read setup 2.8 ps met here and -53.8 ps once
+# extracted. Those nets get placement estimates here.
+lassign [snapshot $block] cells_changed nets_changed
+set estimated 0
+dict for {name pins} $nets_changed {
+  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
+    set net [$block findNet $name]
+    if {[$net getSigType] eq "SIGNAL"} {
+      ::est::estimate_parasitic_net [get_nets $name]
+      incr estimated
+    }
+  }
+}
+sta::delays_invalid
+puts $stream "ECO: $estimated new or changed nets given placement estimates over the SPEF"
 
 # repair
 # Setup is repaired by sizing, threshold swaps and pin swaps alone, since the resizer builds buffer trees

@@ -43,7 +43,15 @@ proc eco_constraints {} {
   }
   set_clock_uncertainty -hold [expr {8 + $partition_hold_extra}] $pins
   # A pin's own uncertainty replaces the clock's for both checks, so the SDC's 30 ps of setup uncertainty is
-  # set again here. With the hold value alone, setup at these pins was timed with none: top-eco-3's flow read
-  # +11.0 ps at scan_in[27] into u_channel5, where sign-off read -21.4 ps.
-  set_clock_uncertainty -setup 30 $pins
+  # set again here, with the extra below. With the hold value alone, setup at these pins was timed with none:
+  # top-eco-3's flow read +11.0 ps at scan_in[27] into u_channel5, where sign-off read -21.4 ps.
+  global partition_setup_extra
+  set_clock_uncertainty -setup [expr {30 + $partition_setup_extra}] $pins
 }
+
+# Setup at the partitions' pins
+# The views leave out the same derate for setup. Flat timing of top-eco-4 read the partitions' part of the
+# paths from the core scan inputs (the first scan flip-flop 311 ps down the partition's clock tree, 175 ps of
+# input buffers after the pin) 20 ps slower at SS than the views give, so the ECO times setup at the
+# partitions' core clock pins with that much more uncertainty too; sign-off's SDC keeps its 30 ps.
+set partition_setup_extra 20

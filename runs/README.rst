@@ -363,6 +363,16 @@ standard-cell and macro area, with its share of the core.
      - 0 (global route)
      - 0
      - not recorded
+   * - top-eco-5
+     - ed5ec69
+     - echo_tracker (p6 views)
+     - ECO, GDS, sign-off of every check in ``make signoff`` (SIGNOFF PASS)
+     - +13.0 (sign-off, core_reset_n to a clock gate); scan inputs +67.4; +13.0 in the flow with 20 ps added at the partition pins
+     - 0 (flow)
+     - +4.0 at FF (sign-off); +2.7 with 30 ps added at the partition pins (flow)
+     - 0 (global route)
+     - 0
+     - not recorded
 
 Records
 -------
@@ -382,9 +392,9 @@ Records
 * ``top_route.rst``: the top's first clock tree and routing.
 * ``channel_eco.rst``: the partition's ECO stage and its sign-off runs (p5,
   and p6 from ``make signoff``); ``echo_channel_route.png`` is p6.
-* ``top_eco.rst``: the top's ECO stage (top-eco-1 to top-eco-4) and their
-  sign-off runs; ``echo_tracker_eco.png`` is the top after top-eco-4.
+* ``top_eco.rst``: the top's ECO stage (top-eco-1 to top-eco-5) and their
+  sign-off runs; ``echo_tracker_eco.png`` is the top after top-eco-5.
 * ``ir.rst``: static IR drop.
 * ``signoff.csv``: the figures that ``signoff run --record`` wrote from
   the partition's sign-off run on p6 (``channel_eco.rst``) and the top's on
-  top-eco-4 (``top_eco.rst``).
+  top-eco-5 (``top_eco.rst``), both in ``make signoff`` at ed5ec69.

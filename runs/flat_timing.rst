@@ -280,3 +280,22 @@ that the views leave out), on paths that sign-off meets by 8.4 to 12.6 ps.
 The top's ECO stage now times setup at the partitions' pins with 20 ps more
 uncertainty for that (``runs/top_eco.rst``). Shift mode at FF was not run on
 these data.
+
+On top-eco-5 with p6 (``make signoff`` on a clean checkout of ed5ec69, the
+reference register from the top's registers), in ps:
+
+======  ======  ==========  =========  ==================  ==================
+mode    corner  setup, all  hold, all  top to partition,   partition to top,
+                                       setup / hold        setup / hold
+======  ======  ==========  =========  ==================  ==================
+func    SS      +0.7        +22.7      +45.0 / +22.7       +61.9 / +59.0
+func    FF      +316.9      +4.0       +329.9 / +25.2      +396.6 / +21.0
+shift   SS      +4,643.4    +22.7      +5,133.8 / +22.7    +5,079.3 / +59.0
+shift   FF      +5,143.9    +5.0       +5,443.9 / +25.2    +5,426.8 / +21.0
+======  ======  ==========  =========  ==================  ==================
+
+All four runs pass. The worst setup path at SS lies inside ``u_channel0``
+(``u_update.p11_c17[7]``, +0.7 ps, the partition's own +0.67 ps at
+sign-off), and the worst hold at FF is ``ref5_q[1]`` into channel 5's input
+edge (+4.0 ps, as at the top's sign-off). The scan inputs into the partitions
+now meet by 45.0 ps or more.

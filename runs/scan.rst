@@ -152,3 +152,12 @@ of Icarus beside the sign-off runs::
        31  core_clk    2220     2220  no       PASS
        32  ring_clk     378      378  no       PASS
     scan shift: PASS, 33 of 33 chains shift their pattern after their length, inverted where the length is odd
+
+top-eco-5
+---------
+
+``make scan-sim SCAN_STAGE=6_eco`` inside ``make signoff`` on a clean
+checkout of ed5ec69, on top-eco-5 and p6, passed both levels::
+
+    scan shift: PASS, 5 of 5 chains shift their pattern after their length, inverted where the length is odd
+    scan shift: PASS, 33 of 33 chains shift their pattern after their length, inverted where the length is odd

@@ -342,3 +342,82 @@ after the partition's run of cb06483 had written its report (32 minutes)::
 
 The slack and electrical figures are those of the run beside the
 partition's. ``--record`` wrote the top's figures to ``runs/signoff.csv``.
+
+top-eco-5 (ed5ec69)
+-------------------
+
+Two things came out of flat timing of top-eco-4 (``runs/flat_timing.rst``).
+Counted from the top's reference register, as at sign-off, the scan inputs
+into the third column still missed setup there by 11.5 ps, and 26 of the
+30 core scan inputs into the partitions carried an HB4 delay cell (104 ps
+at SS) ahead of their input buffer, with 172 to 298 ps of hold slack at FF
+on the routed wires. The delay cells came from the first session's hold
+repair. A trial of that session up to its hold repair showed why: the SPEF
+that it reads after the chains are rebuilt replaces every estimate, so the
+chains' new nets had no wire at all (2 fF a hop, where the extracted hops
+have about 30), and ``scan_in[25]`` into ``u_channel5`` looked 11.4 ps met
+at FF with 38 ps of uncertainty, under the 15 ps margin. With the chains'
+wires estimated, the same path reads 150.9 ps before the repair. The same
+gap made the session's setup look met where the routed wires then missed:
+top-eco-4 read +2.8 ps estimated and -53.8 ps extracted.
+
+The ECO now gives the 450 new or changed nets placement estimates after the
+SPEF is read, and times setup at the partitions' clock pins with 20 ps more
+uncertainty (50 ps), for the derate that the views leave out
+(``flow/echo_tracker/eco.tcl``, ``eco_settings.tcl``).
+
+``make eco LEVEL=echo_tracker THREADS=8`` on top-route-5's final database,
+in the main checkout with the files of ed5ec69, took 51 minutes (detailed
+routing 48, peak 18.2 GB). The first session found the same 44 setup
+endpoints (44 threshold swaps) and 513 hold endpoints (533 before), and
+inserted 93 hold buffers (96 before), none of them on ``scan_in[0]`` to
+``[29]``; ``scan_in[30]`` into the top's own input edge keeps its HB4::
+
+    ECO: 450 new or changed nets given placement estimates over the SPEF
+    repaired, estimated    slow setup WNS      2.8 TNS        0.0   hold WNS     16.2 ps
+    detailed route: 0 DRC markers, 0 antenna violations
+    after, extracted       slow setup WNS    -30.6 TNS      -30.6   hold WNS     20.9 ps
+    after, extracted       fast setup WNS    315.2 TNS        0.0   hold WNS      3.5 ps
+    ECO: 2 cells swapped to their threshold twin in 2 rounds
+    ECO: 0 hold buffers on the extracted wires
+    ECO: 0 nets to route after the threshold swaps and hold buffers
+    final, extracted       slow setup WNS     13.0 TNS        0.0   hold WNS     20.9 ps
+    final, extracted       fast setup WNS    316.4 TNS        0.0   hold WNS      2.7 ps
+
+The flow's figures carry the ECO's own uncertainty at the partitions' pins
+(50 ps setup, 38 ps hold). The layout picture ``runs/echo_tracker_eco.png``
+is now of top-eco-5.
+
+Sign-off of top-eco-5 in ``make signoff`` (ed5ec69)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff THREADS=8 SIGNOFF_RUN_JOBS=6 SIGNOFF_FLAGS=--record`` on a
+clean checkout of ed5ec69 (the build folder kept) found every stage of both
+levels up to date, ran the partition's sign-off (SIGNOFF PASS echo_channel,
+28 checks, as before), then the top's, and the own checks beside them. The
+whole target passed (exit 0) in 76 minutes. The top's run (48 minutes, drc
+most of it)::
+
+    PASS  lock, design, size, structure, placement, equiv, crossings,
+          electrical, parasitics, slack, corners, grid, bench, constrained,
+          clocks, exceptions, sdc, power (367.1 mW), coverage, gatesim, macros,
+          rtl, lvs, routing, ir (VDD 1.24%, 8.7 mV; VSS 1.11%), mutants,
+          drc (585 of 2,924 windows), levels, goals
+    N/A   frozen, antenna, rebuilt, faults, record
+    figures: setup_slack_ns=0.012989 hold_slack_ns=0.003969 power_mw=367.14
+    SIGNOFF PASS echo_tracker: 29 passed
+
+Setup at SS is +13.0 ps (``core_reset_n`` into the statistics snapshot's
+clock gate enable, a top path), the reference inputs +39.3 ps
+(``ref1_i[8]``), and the scan inputs into the partitions now +67.4 ps
+(``scan_in[28]``) to +96.9 ps, where top-eco-4 had +8.4 ps at
+``scan_in[25]``. Output setup is +58.7 ps (``scan_out[7]``). Hold at FF is
++4.0 ps (``ref5_q[1]`` into channel 5's input edge; +4.4 ps on top-eco-4).
+The worst data slew is 0.315 ns at SS (limit 0.32), as before.
+``--record`` wrote the figures to ``runs/signoff.csv``.
+
+Own checks in the same run: ``make xcheck`` 4 of 4; ``make check-slvt
+vt-census`` pass (top RVT 84.0% in ``6_eco``, partition 93.6%);
+``make floorplan-check`` on both levels pass; scan shift 5 of 5 chains in
+the partition and 33 of 33 at the top; ``make flat-timing FLAT_STAGE=6_eco``
+passes all four runs (``runs/flat_timing.rst``).

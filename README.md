@@ -33,6 +33,17 @@ they read. The target now runs the top's sign-off after the partition's
 sign-off of every check reads **SIGNOFF PASS echo_tracker** (29 checks). Both
 levels are signed off.
 
+Flat timing of the whole die had then missed setup by 89.4 ps on the scan
+inputs into the partitions. Most of that (78 ps) was the script's own
+reference for the port budgets, the mean over every register of the die,
+where sign-off at the top counts from the top's registers; the script now
+counts as sign-off does (`runs/flat_timing.rst`). The rest came from the
+top's ECO stage, whose hold repair had timed the chains' new nets with no
+wire and put a delay cell on 26 scan inputs. With that fixed, the ECO stage
+ran again by `make` (top-eco-5, `runs/top_eco.rst`), and `make signoff` on a
+clean checkout of ed5ec69 signed both levels off again, with every own
+check passing, flat timing included.
+
 The RTL is frozen (see RTL freeze in `doc/plan.rst`), with the partition
 outline fixed at 201.960 x 196.560 um and the die at 679.914 x 423.360 um.
 After the freeze an RTL change needs a reason from a report, a review or a
@@ -42,13 +53,13 @@ failing test. The one change since came from sign-off's rtl check.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| setup, `core_clk`, partition | 1,111 ps at SS with OCV | +0.67 ps (sign-off's slack, SIGNOFF PASS, in both `make signoff` runs); +0.7 ps in the flow after the ECO | p6: ECO stage by `make` in `make signoff` at 0f200f0, sign-off again at cb06483 (`runs/channel_eco.rst`) |
-| setup, `core_clk` and `ring_clk`, top | 1,111 ps and 20 ns at SS | +8.4 ps (sign-off's slack, `scan_in[25]` into `u_channel5`); -150.6 ps before the ECO; -21.4 ps on top-eco-3 | top-eco-4, ECO stage by `make` at 39aae73 on top-route-5, sign-off in `make signoff` at cb06483 and after the partition's at a01a34e (SIGNOFF PASS) (`runs/top_eco.rst`) |
-| hold, SS and FF | met | partition: +4.96 ps at FF (sign-off's slack, p6); top: +4.4 ps at FF (sign-off's slack; -20.0 ps before the ECO) | p6; top-eco-4 |
-| DRC and LVS | no class of error beyond a stock block's | partition: routing, drc and lvs pass on p6; top: routing, drc (585 of 2,924 windows) and lvs pass on top-eco-4 | p6 (`runs/channel_eco.rst`); top-eco-4 (`runs/top_eco.rst`) |
-| SLVT cells | 0 at every level | 0 in every netlist, DEF and GDS of the partition (p6) and the top (top-route-5 and top-eco-4), no shape on 97/0 | `scripts/check_slvt.py` in `make signoff` at cb06483 |
-| RVT share of cells | at least 30% per level | partition 93.6% (p6), top 84.0% (top-eco-4), netlist and DEF | `scripts/vt_census.py` in `make signoff` at cb06483 |
-| static IR drop | 2.5% per rail (partition 0.5%, top 2.0%) | partition VDD 0.316%, VSS 0.281% (p6, as on p5); top VDD 1.24% (8.7 mV), VSS 1.11% on top-eco-4, each partition at its own sign-off's 60.25 mW | p6; top-eco-4 (`runs/top_eco.rst`) |
+| setup, `core_clk`, partition | 1,111 ps at SS with OCV | +0.67 ps (sign-off's slack, SIGNOFF PASS, in each `make signoff` run: 0f200f0, cb06483, ed5ec69); +0.7 ps in the flow after the ECO | p6: ECO stage by `make` in `make signoff` at 0f200f0, sign-off again at cb06483 (`runs/channel_eco.rst`) |
+| setup, `core_clk` and `ring_clk`, top | 1,111 ps and 20 ns at SS | +13.0 ps (sign-off's slack, `core_reset_n` into a clock gate enable; scan inputs into the partitions +67.4 ps); -150.6 ps before the ECO; +8.4 ps on top-eco-4 | top-eco-5, ECO stage by `make` at ed5ec69 on top-route-5, sign-off in `make signoff` at ed5ec69 (SIGNOFF PASS) (`runs/top_eco.rst`) |
+| hold, SS and FF | met | partition: +4.96 ps at FF (sign-off's slack, p6); top: +4.0 ps at FF (sign-off's slack; -20.0 ps before the ECO) | p6; top-eco-5 |
+| DRC and LVS | no class of error beyond a stock block's | partition: routing, drc and lvs pass on p6; top: routing, drc (585 of 2,924 windows) and lvs pass on top-eco-5 | p6 (`runs/channel_eco.rst`); top-eco-5 (`runs/top_eco.rst`) |
+| SLVT cells | 0 at every level | 0 in every netlist, DEF and GDS of the partition (p6) and the top (top-route-5 and top-eco-5), no shape on 97/0 | `scripts/check_slvt.py` in `make signoff` at ed5ec69 |
+| RVT share of cells | at least 30% per level | partition 93.6% (p6), top 84.0% (top-eco-5), netlist and DEF | `scripts/vt_census.py` in `make signoff` at ed5ec69 |
+| static IR drop | 2.5% per rail (partition 0.5%, top 2.0%) | partition VDD 0.316%, VSS 0.281% (p6, as on p5); top VDD 1.24% (8.7 mV), VSS 1.11% on top-eco-5, each partition at its own sign-off's 60.25 mW | p6; top-eco-5 (`runs/top_eco.rst`) |
 | cancel latency | 12 cycles | 11 | bench on RTL, `bench_cancel_latency_cycles` |
 | noise loop | 16 cycles | 15 (visibility at D >= 15) | bench run `noise_loop` on RTL |
 | throughput | 1 bin per 4 cycles | 4 cycles | bench on RTL, `bench_cycles_per_bin` |
@@ -62,11 +73,16 @@ of its range nearest to them. `runs/synthesis.rst` explains why.
 
 ## Open items
 
-Open items are listed in `signoff/pending`. Flat timing of the
-whole die (own script) misses setup by up to 89.4 ps in the functional mode
-on the scan inputs into the partitions, which the views show met by 8.4 ps.
-The locked limits give cell figures (52,000 and 24,000) twice the
-specification's estimates, and the lock is kept unchanged.
+Open items are listed in `signoff/pending`. The locked limits give cell
+figures (52,000 and 24,000) twice the specification's estimates, and the
+lock is kept unchanged.
+
+Flat timing counts the port budgets from the top's registers, as sign-off
+does at the top. Counted from the mean over every register of the die
+(`FLAT_DIE_MEAN=1`), which lies 78 ps later at SS, every input budget is
+78 ps shorter: on top-eco-4 the reference inputs then missed by up to
+40.8 ps. That variant has not run on top-eco-5. Which reference the SoC's
+clock tree will give the die's ports is for its integration to confirm.
 
 ## Tools
 

@@ -299,3 +299,10 @@ All four runs pass. The worst setup path at SS lies inside ``u_channel0``
 sign-off), and the worst hold at FF is ``ref5_q[1]`` into channel 5's input
 edge (+4.0 ps, as at the top's sign-off). The scan inputs into the partitions
 now meet by 45.0 ps or more.
+
+With ``FLAT_DIE_MEAN=1`` (func at SS only, run by hand on the same data
+after ``make signoff``), the reference register is
+``u_channel2/u_predict.p22p_c4[11]`` and the run fails: setup -41.5 ps at
+``ref1_i[8]`` into channel 1's input edge, -35.8 ps at ``scan_in[28]`` into
+``u_channel5``; hold +22.7 ps. Under that reference every input budget is
+78 ps shorter than the one the top is signed off against.

@@ -80,9 +80,11 @@ lock is kept unchanged.
 Flat timing counts the port budgets from the top's registers, as sign-off
 does at the top. Counted from the mean over every register of the die
 (`FLAT_DIE_MEAN=1`), which lies 78 ps later at SS, every input budget is
-78 ps shorter: on top-eco-4 the reference inputs then missed by up to
-40.8 ps. That variant has not run on top-eco-5. Which reference the SoC's
-clock tree will give the die's ports is for its integration to confirm.
+78 ps shorter. Run so on top-eco-5 (func at SS, by hand after
+`make signoff` at ed5ec69), flat timing fails: the reference inputs miss by
+up to 41.5 ps (`ref1_i[8]`) and `scan_in[28]` into `u_channel5` by 35.8 ps.
+Which reference the SoC's clock tree will give the die's ports is for its
+integration to confirm.
 
 ## Tools
 

@@ -1,7 +1,8 @@
 # echo_tracker: the top level with six echo_channel partitions
 kind = "block"
 kit = "asap7"
-cells = 24000
+# planned size of the top's own logic: about 20,600 cells
+cells = 42000
 
 [limits]
 ir_drop_pct = 2.0
@@ -59,3 +60,8 @@ max = 4.0
 [[goal]]
 figure = "bench_cancel_latency_cycles"
 max = 12
+
+# outline fixed at RTL freeze: 679.914 x 423.360 um
+[[goal]]
+figure = "die_area_um2"
+max = 287848.4

@@ -150,11 +150,27 @@ dict for {name sinks} $slow_sinks {
   incr index
 }
 
-# Nets changed above keep their old extracted parasitics until the ECO is extracted again.
+# The SPEF replaces every estimate, and would leave the split buffers' new nets with no wire at all and the
+# leaves that lost loads with their old wires, so that the repair below timed those clock branches early.
+# Every net that the split made or changed gets a placement estimate over the SPEF, clock and signal alike,
+# as in the top's ECO.
 estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner $build/6_final_$corner.spef
 }
+lassign [snapshot $block] cells_split nets_split
+set estimated 0
+dict for {name pins} $nets_split {
+  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
+    set net [$block findNet $name]
+    if {[$net getSigType] in {SIGNAL CLOCK}} {
+      ::est::estimate_parasitic_net [get_nets $name]
+      incr estimated
+    }
+  }
+}
+sta::delays_invalid
+puts $stream "ECO: $estimated new or changed nets given placement estimates over the SPEF"
 slack_summary $stream "clock slew repaired"
 
 # data slew

@@ -39,3 +39,50 @@ if {[info exists ::env(VIEW_SPEF)]} {
 set ::env(WRITE_VIEWS) 1
 read_sdc constraints/$level.func.sdc
 write_timing_model -library_name ${level}_$view -cell_name $level $build/views/${level}_$view.lib
+
+# input transition limit
+# The partition is signed off with a BUFx2 driving every input, so the view limits every input pin to the
+# slowest edge that this driver gives at any input of the partition at the view's corner (scan_en, which
+# loads it most). A slower edge from the top would reach the input cells with more delay and transition
+# than the partition's sign-off judged, and the model's checks, which are scalar, would not show it.
+unset ::env(WRITE_VIEWS)
+read_sdc constraints/$level.func.sdc
+set inputs {}
+set limit 0
+foreach port [get_ports *] {
+  if {[get_property $port direction] eq "input"} {
+    lappend inputs [get_full_name $port]
+    set slew [get_property [sta::find_pin [get_full_name $port]] slew_max]
+    if {$slew > $limit} {
+      set limit $slew
+      set slowest [get_full_name $port]
+    }
+  }
+}
+set limit [expr {ceil($limit * 100.0) / 100.0}]
+
+set path $build/views/${level}_$view.lib
+set stream [open $path]
+set lines [split [read $stream] \n]
+close $stream
+set patched {}
+set pin ""
+set count 0
+foreach line $lines {
+  lappend patched $line
+  if {[regexp {^\s*pin\("([^"]+)"\)} $line -> name]} {
+    set pin $name
+  } elseif {[regexp {^\s*bus\(} $line]} {
+    set pin ""
+  } elseif {[regexp {^(\s*)direction : input;} $line -> indent] && $pin in $inputs} {
+    lappend patched "${indent}max_transition : [format %.2f $limit];"
+    incr count
+  }
+}
+if {$count != [llength $inputs]} {
+  error "max_transition given to $count input pins of [llength $inputs]"
+}
+set stream [open $path w]
+puts -nonewline $stream [join $patched \n]
+close $stream
+puts "max_transition [format %.2f $limit] ps on $count input pins, from $slowest"

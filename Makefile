@@ -12,7 +12,9 @@ STAGE_ENV := LEVEL=$(LEVEL) BUILD=$(BUILD) PLATFORM=$(PLATFORM) THREADS=$(THREAD
 OPENROAD := $(STAGE_ENV) openroad -no_init -threads $(THREADS) -exit
 
 # Each stage is skipped when its output exists and the stamp beside it, a
-# sha256 over the names and contents of its inputs, is unchanged.
+# sha256 over the names and contents of its inputs, is unchanged. A stage
+# with detailed routing starts only with its router's peak memory free
+# (argument 5, in GB).
 define stage
 	@mkdir -p $(BUILD)/logs $(BUILD)/reports
 	@stamp=$$(sha256sum $(3) | sha256sum | cut -d' ' -f1) || exit 1; \
@@ -20,6 +22,13 @@ define stage
 	    echo "$(1): $(2) is up to date"; \
 	else \
 	    echo "$(1): making $(2)"; \
+	    if [ -n "$(5)" ]; then \
+	        free=$$(awk '/^MemAvailable:/ {print int($$2 / 1048576)}' /proc/meminfo); \
+	        if [ "$$free" -lt "$(5)" ]; then \
+	            echo "$(1): $$free GB of memory free, and its detailed routing needs $(5) GB; not started"; \
+	            exit 1; \
+	        fi; \
+	    fi; \
 	    rm -f $(2) $(2).sha256; \
 	    if ! $(4) > $(BUILD)/logs/$(1).log 2>&1; then \
 	        tail -n 30 $(BUILD)/logs/$(1).log; \
@@ -94,6 +103,9 @@ views:
 
 .PHONY: cts route finish eco signoff
 
+# peak memory of detailed routing at eight threads (runs/channel_eco.rst, runs/top_eco.rst)
+ROUTE_MEMORY_GB := $(if $(filter echo_tracker,$(LEVEL)),19,31)
+
 # clock tree, with setup and hold repair at both corners
 cts: place
 	$(call stage,cts,$(BUILD)/5_cts.odb,$(BUILD)/4_place.odb.sha256 \
@@ -102,7 +114,7 @@ cts: place
 # global and detailed routing
 route: cts
 	$(call stage,route,$(BUILD)/5_route.odb,$(BUILD)/5_cts.odb.sha256 \
-	    $(call stage_inputs,$(call level_script,route)),$(OPENROAD) $(call level_script,route))
+	    $(call stage_inputs,$(call level_script,route)),$(OPENROAD) $(call level_script,route),$(ROUTE_MEMORY_GB))
 
 # fill, final database, DEF, netlist and SPEF, then the GDS
 GDS_STREAM = $(PYTHON_EXE) flow/scripts/stream_gds.py --platform $(PLATFORM)/platform.tcl --top $(LEVEL) --views $(BUILD_ROOT)
@@ -117,7 +129,7 @@ finish: route
 eco: finish
 	$(call stage,eco,$(BUILD)/6_eco.odb,$(BUILD)/6_final.odb.sha256 flow/scripts/eco_swap.tcl \
 	    $(call stage_inputs,$(call level_script,eco)),{ $(OPENROAD) $(call level_script,eco) && \
-	    $(OPENROAD) flow/scripts/eco_swap.tcl; })
+	    $(OPENROAD) flow/scripts/eco_swap.tcl; },$(ROUTE_MEMORY_GB))
 	$(call stage,eco_gds,$(BUILD)/6_eco.gds,$(BUILD)/6_eco.odb.sha256 flow/scripts/stream_gds.py $(PLATFORM)/platform.tcl.sha256 $(GDS_VIEWS),\
 	    $(GDS_STREAM) $(BUILD)/6_eco.def $(BUILD)/6_eco.gds)
 

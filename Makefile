@@ -30,6 +30,7 @@ define stage
 	        fi; \
 	    fi; \
 	    rm -f $(2) $(2).sha256; \
+	    start=$$(date +%s); \
 	    if ! $(4) > $(BUILD)/logs/$(1).log 2>&1; then \
 	        tail -n 30 $(BUILD)/logs/$(1).log; \
 	        echo "$(1) failed, see $(BUILD)/logs/$(1).log"; \
@@ -37,7 +38,17 @@ define stage
 	    fi; \
 	    if [ ! -f $(2) ]; then echo "$(1) wrote no $(2)"; exit 1; fi; \
 	    echo $$stamp > $(2).sha256; \
+	    seconds=$$(( $$(date +%s) - start )); \
+	    echo "$(1): made $(2) in $$seconds s"; \
+	    echo "$$(date -u +%FT%TZ) $(LEVEL) $(1) $$seconds s THREADS=$(THREADS)" >> $(BUILD_ROOT)/stage_times.log; \
 	fi
+endef
+
+# a sign-off step, with its wall time added to the same log as the stages'
+define timed
+	@start=$$(date +%s); $(2); status=$$?; \
+	echo "$$(date -u +%FT%TZ) $(1) $$(( $$(date +%s) - start )) s exit $$status" >> $(BUILD_ROOT)/stage_times.log; \
+	exit $$status
 endef
 
 stage_inputs = $(shell $(PYTHON) scripts/stage_inputs.py $(LEVEL) $(1))
@@ -160,23 +171,23 @@ final-tracker: final-channel
 	$(MAKE) eco LEVEL=echo_tracker
 
 signoff-channel: final-channel
-	signoff run signoff/echo_channel.toml -D build=$(BUILD_ROOT) -D stage=$(FINAL_STAGE) $(SIGNOFF_FLAGS) \
-	    --out $(BUILD_ROOT)/signoff/echo_channel -j $(SIGNOFF_RUN_JOBS)
+	$(call timed,signoff-channel,signoff run signoff/echo_channel.toml -D build=$(BUILD_ROOT) -D stage=$(FINAL_STAGE) \
+	    $(SIGNOFF_FLAGS) --out $(BUILD_ROOT)/signoff/echo_channel -j $(SIGNOFF_RUN_JOBS))
 
 # The top's power, ir and levels checks read the partition's sign-off report, which the partition's own
 # run rewrites: run beside it, the top's run found none and those checks failed.
 signoff-tracker: final-tracker signoff-channel
-	signoff run signoff/echo_tracker.toml -D build=$(BUILD_ROOT) -D stage=$(FINAL_STAGE) $(SIGNOFF_FLAGS) \
-	    --out $(BUILD_ROOT)/signoff/echo_tracker -j $(SIGNOFF_RUN_JOBS)
+	$(call timed,signoff-tracker,signoff run signoff/echo_tracker.toml -D build=$(BUILD_ROOT) -D stage=$(FINAL_STAGE) \
+	    $(SIGNOFF_FLAGS) --out $(BUILD_ROOT)/signoff/echo_tracker -j $(SIGNOFF_RUN_JOBS))
 
 signoff-xcheck:
-	$(MAKE) xcheck
+	$(call timed,signoff-xcheck,$(MAKE) xcheck)
 
 signoff-scan: final-tracker
-	$(MAKE) scan-sim SCAN_STAGE=$(FINAL_STAGE)
+	$(call timed,signoff-scan,$(MAKE) scan-sim SCAN_STAGE=$(FINAL_STAGE))
 
 signoff-flat: final-tracker
-	$(MAKE) flat-timing FLAT_STAGE=$(FINAL_STAGE)
+	$(call timed,signoff-flat,$(MAKE) flat-timing FLAT_STAGE=$(FINAL_STAGE))
 
 signoff-vt: final-tracker
 	$(MAKE) check-slvt vt-census

@@ -42,7 +42,7 @@ VIEWS := $(BUILD_ROOT)/echo_channel/views/echo_channel.lef $(BUILD_ROOT)/echo_ch
          $(BUILD_ROOT)/echo_channel/views/echo_channel_fast.lib $(BUILD_ROOT)/echo_channel/views/echo_channel_typical.lib
 endif
 
-.PHONY: platform synth floorplan pdn place flow-place views picture
+.PHONY: platform synth size-breakdown floorplan pdn place flow-place views picture
 .PHONY: check-slvt vt-census ir-sources early early-placed floorplan-check groute-check scan-sim flat-timing function ci test xcheck clean
 
 # technology set-up
@@ -60,6 +60,12 @@ synth: platform
 	$(call stage,synth,$(BUILD)/1_synth.v,$(RTL) flow/scripts/synth.tcl $(wildcard flow/synth/*) $(PLATFORM)/platform.tcl.sha256,\
 	    TMPDIR=/tmp $(STAGE_ENV) yosys -c flow/scripts/synth.tcl)
 	@cat $(BUILD)/1_synth.stat
+
+# Cells by unit (multipliers, registers, the rest), from a rerun of the
+# synthesis stage that must give its netlist cell for cell
+size-breakdown: synth
+	$(PYTHON) scripts/size_breakdown.py $(LEVEL) --platform $(PLATFORM) --flat-stat $(BUILD)/1_synth.stat \
+	    --out $(BUILD_ROOT)/size/$(LEVEL)
 
 # floorplan, with scan flip-flops swapped in
 floorplan: synth

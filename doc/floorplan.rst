@@ -10,6 +10,78 @@ each pair sharing a pin channel. Six partitions make the die, in three columns
 of two, with the south row mirrored so that every partition's south edge faces
 the middle channel.
 
+Planned size
+~~~~~~~~~~~~
+
+The planned size is about 75,000 cells per partition and 20,600 at the top,
+with ``NOISE_GROUPS`` at 16. The partition synthesizes to 74,971 cells and the
+top to 20,563, against the specification's estimates of about 26,000 and
+12,000. The outlines below are derived from these netlists.
+
+The difference comes from the multipliers. Every product of a bin has a
+multiplier of its own, although a bin arrives at most once every 4 cycles, so
+each multiplier is busy one cycle in four of a bin slot. The partition holds
+34 products in 25 multipliers (a complex or power product sums two terms in one
+tree), and their logic takes 50,253 cells, two thirds of the partition. The
+partition less that logic is 24,718 cells, close to the estimate.
+
+The tables split each level's synthesized netlist by unit
+(``make size-breakdown``, ``scripts/size_breakdown.py``, run at commit
+146d660). A multiplier's logic is its first stage, which feeds only its
+registered sum and carry, and its second stage, the carry-propagate add and
+whatever else those registers feed before the next register. The registers
+are every flip-flop of the unit, the multipliers' 1,604 sum and carry bits
+included. The rest is the other logic and the clock gates. A cell whose
+outputs reach more than one unit, such as a buffer of an operand that two
+units share, is counted as shared.
+
+==============================  ===========  ==========  =========  ======  ======
+partition unit                  multipliers  multiplier  registers  rest    total
+                                (products)   logic
+==============================  ===========  ==========  =========  ======  ======
+sequencer (``u_sequencer``)                                    602   1,290   1,892
+state bank (``u_state_bank``)                                  129   2,204   2,333
+cancel path (``u_cancel``)      2 (4)             3,889        453     649   4,991
+prediction (``u_predict``)      2 (3)             3,086        449   1,483   5,018
+reciprocal (``u_reciprocal``)   2 (2)             2,989        264     888   4,141
+update (``u_update``)           14 (17)          27,615      3,546   5,709  36,870
+noise estimator (``u_noise``)   2 (2)             4,904        525   2,074   7,503
+statistics (``u_statistics``)   3 (6)             7,435        620   1,065   9,120
+stage valids (``u_pipeline``)                                  301     305     606
+ring node (``u_control``)                                      539     823   1,362
+reset synchronizers                                              4       6      10
+shared between units                                335                790   1,125
+total                           25 (34)          50,253      7,432  17,286  74,971
+specification's estimate                                                    26,000
+==============================  ===========  ==========  =========  ======  ======
+
+The only multiply that synthesis infers is the constant multiply that forms
+the group number in the sequencer, and it is counted in the sequencer's rest.
+
+The top has no multiplier. Most of its cells are in the six statistics units
+(about 2,546 each), which add the five 28-bit sums of every record and turn
+them into log figures.
+
+================================  ===========  ==========  =========  ======  ======
+top unit                          multipliers  multiplier  registers  rest    total
+                                  (products)   logic
+================================  ===========  ==========  =========  ======  ======
+statistics units (6)                                           2,472  12,803  15,275
+stream stages (30)                                             1,620   1,440   3,060
+ring controller (``u_control``)                                  721   1,452   2,173
+reset synchronizers                                                4       5       9
+shared between units                                                      46      46
+total                             0                            4,817  15,746  20,563
+specification's estimate                                                      12,000
+================================  ===========  ==========  =========  ======  ======
+
+The way back toward the estimate is to share the multipliers that lie off the
+latency-critical paths over the four cycles of a bin slot. These are the
+covariance, gain and state updates and the statistics products, but not the
+cancel path or the noise loop's chain. Sharing them changes the Kalman
+update's pipeline, so it is an area-recovery job after the first release, and
+``NOISE_GROUPS`` can then return toward the planned 32.
+
 Partition outline
 ~~~~~~~~~~~~~~~~~
 

@@ -69,7 +69,9 @@ failing test. The one change since came from sign-off's rtl check.
 | cells | about 26,000 per partition, 12,000 top | 74,971 (changed RTL) and 20,563 | p5 and top-place-7 synthesis |
 
 The cell counts are far above the estimates, with NOISE_GROUPS at 16, the end
-of its range nearest to them. `runs/synthesis.rst` explains why.
+of its range nearest to them, because every product has a multiplier of its
+own. Planned size in `doc/plan.rst` splits them by unit, and
+`runs/synthesis.rst` records the run.
 
 ## Open items
 
@@ -102,6 +104,7 @@ Everything is built from the repository root into `build/`.
 |---|---|
 | `make platform` | `build/platform/`, the kit reduced to RVT and LVT |
 | `make synth LEVEL=echo_channel` | `build/echo_channel/1_synth.v` and its cell counts |
+| `make size-breakdown LEVEL=...` | the level's synthesized cells by unit (multipliers, registers, the rest) in `build/size/LEVEL/` |
 | `make flow-place LEVEL=echo_channel` | synthesis, floorplan, power grid and placement |
 | `make early LEVEL=...` | sign-off's early run on the placed partition or the top's netlist |
 | `make function` | sign-off's design, bench, coverage and mutant checks of both levels |

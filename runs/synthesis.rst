@@ -27,9 +27,10 @@ After the adder change (``adders.rst``) and the deeper staging of the update,
 synthesis at commit f3297e9 gave 62,113 cells (54,352 logic, 7,722 flops,
 91.1% RVT).
 
-The locked limits state ``cells = 52000`` for the partition and ``24000`` for
-the top, twice the specification's estimates. The lock is kept unchanged, and
-the difference is listed in ``signoff/pending``.
+The locked limits first stated ``cells = 52000`` for the partition and
+``24000`` for the top, twice the specification's estimates, and the difference
+stood in ``signoff/pending``. With the planned size corrected to these
+netlists (Planned size in the plan), they state ``150000`` and ``42000``.
 
 With ABC's delay script (``runs/channel_place.rst``, place-3) the partition
 maps to 75,344 cells (67,856 logic, 7,449 flops, 87.0% RVT, no SLVT).

@@ -283,3 +283,5 @@ ci:
 
 clean:
 	rm -rf $(BUILD)
+
+include flow/handoff.mk

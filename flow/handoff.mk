@@ -117,7 +117,7 @@ $(foreach level,echo_tracker echo_channel,$(foreach mode,func shift,$(eval $(cal
 handoff-check:
 	$(PYTHON) scripts/check_handoff.py --handoff $(HANDOFF) --platform $(PLATFORM) \
 	    --clocks "$(HANDOFF_CLOCKS)" --derate "$(HANDOFF_DERATE)" --no-hold "$(HANDOFF_NO_HOLD)" \
-	    --jobs 2 --report $(HANDOFF)/check.rpt
+	    --jobs 2 --work $(HANDOFF)/check --report $(HANDOFF)/check.rpt
 
 # die picture for the README, from the hand-off GDS
 die-picture: $(HANDOFF)/echo_tracker.gds

@@ -394,6 +394,7 @@ def main():
     parser.add_argument("--timing-corners", default="slow fast")
     parser.add_argument("--jobs", type=int, default=2)
     parser.add_argument("--report")
+    parser.add_argument("--work", help="folder for the tools' scripts and logs (default: a new one under /tmp)")
     args = parser.parse_args()
 
     handoff = Path(args.handoff)
@@ -416,7 +417,8 @@ def main():
     except OSError as error:
         result.item(False, "platform", str(error))
         return finish(result, args.report)
-    work = Path(tempfile.mkdtemp(prefix="handoff_check_"))
+    work = Path(args.work) if args.work else Path(tempfile.mkdtemp(prefix="handoff_check_"))
+    work.mkdir(parents=True, exist_ok=True)
     result.note(f"tool logs in {work}")
 
     ports = netlist_ports(handoff / f"{top}.v", top)

@@ -121,4 +121,4 @@ handoff-check:
 
 # die picture for the README, from the hand-off GDS
 die-picture: $(HANDOFF)/echo_tracker.gds
-	$(PYTHON_EXE) flow/scripts/die_picture.py $< runs/echo_tracker_die.png
+	$(PYTHON_EXE) flow/scripts/die_picture.py $< $(HANDOFF_TOP).def runs/echo_tracker_die.png

@@ -29,11 +29,11 @@ HANDOFF_COPIES = \
 HANDOFF_MODELS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/echo_tracker_$(corner).lib)
 HANDOFF_SDC = $(foreach level,echo_tracker echo_channel,$(foreach mode,func shift,\
     $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(level).$(mode).$(corner).sdc)))
-HANDOFF_FILES = $(HANDOFF_COPIES) $(HANDOFF)/echo_tracker.lef $(HANDOFF_MODELS) $(HANDOFF_SDC)
+HANDOFF_FILES = $(HANDOFF_COPIES) $(HANDOFF)/echo_tracker.lef $(HANDOFF_MODELS) $(HANDOFF_SDC) $(HANDOFF)/clocks.rpt
 
-.PHONY: handoff handoff-check die-picture
+.PHONY: handoff handoff-check die-picture pin-map
 .SECONDARY: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/echo_tracker_$(corner).nominal.lib \
-    $(HANDOFF_WORK)/echo_tracker_$(corner).figures.tsv)
+    $(HANDOFF_WORK)/echo_tracker_$(corner).figures.tsv $(HANDOFF_WORK)/clocks_$(corner).rpt)
 
 handoff: $(HANDOFF)/manifest.txt
 	$(MAKE) handoff-check
@@ -113,6 +113,18 @@ $(HANDOFF)/$(1).$(2).%.sdc: $(BUILD_ROOT)/$(1)/$(HANDOFF_STAGE).odb flow/scripts
 endef
 $(foreach level,echo_tracker echo_channel,$(foreach mode,func shift,$(eval $(call handoff_sdc,$(level),$(mode)))))
 
+# Insertion delays and the port budgets' reference register at each corner, from the views above
+$(HANDOFF_WORK)/clocks_%.rpt: $(HANDOFF)/echo_tracker.v $(HANDOFF)/echo_channel_%.lib $(HANDOFF)/echo_tracker.func.%.sdc \
+        $(HANDOFF)/echo_tracker_slow.spef $(HANDOFF)/echo_tracker_fast.spef scripts/clock_report.tcl
+	@mkdir -p $(HANDOFF_WORK) $(HANDOFF_LOG)
+	PLATFORM=$(PLATFORM) CORNER=$* LIBERTY=$(HANDOFF)/echo_channel_$*.lib NETLIST=$< TOP=echo_tracker \
+	    SPEF=$(HANDOFF)/echo_tracker_$(call handoff_spef,$*).spef SDC=$(HANDOFF)/echo_tracker.func.$*.sdc OUT=$@ \
+	    sta -no_init -exit scripts/clock_report.tcl > $(HANDOFF_LOG)/clocks_$*.log 2>&1 || \
+	    { tail -n 20 $(HANDOFF_LOG)/clocks_$*.log; exit 1; }
+
+$(HANDOFF)/clocks.rpt: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/clocks_$(corner).rpt)
+	cat $^ > $@
+
 # The check of every view in the tool that reads it, and of the models against the routed top
 handoff-check:
 	$(PYTHON) scripts/check_handoff.py --handoff $(HANDOFF) --platform $(PLATFORM) \
@@ -122,3 +134,8 @@ handoff-check:
 # die picture for the README, from the hand-off GDS
 die-picture: $(HANDOFF)/echo_tracker.gds
 	$(PYTHON_EXE) flow/scripts/die_picture.py $< $(HANDOFF_TOP).def runs/echo_tracker_die.png
+
+# pin map of the integration notes, from the top's final DEF; RUN names the run that made it
+pin-map:
+	@test -n "$(RUN)" || { echo "pin-map: give the run that made $(HANDOFF_TOP).def as RUN=..."; exit 1; }
+	$(PYTHON) scripts/pin_map.py $(HANDOFF_TOP).def doc/pin_map.rst --run $(RUN)

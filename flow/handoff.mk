@@ -20,6 +20,7 @@ handoff_spef = $(if $(filter fast,$(1)),fast,slow)
 HANDOFF_CLOCKS = core_clk 1111 ring_clk 20000
 HANDOFF_DERATE = 0.95 1.05
 HANDOFF_NO_HOLD = core_rst_n ring_rst_n
+HANDOFF_LOAD = 10
 
 HANDOFF_COPIES = \
     $(HANDOFF)/echo_tracker.gds $(HANDOFF)/echo_tracker.v $(HANDOFF)/echo_channel.v \
@@ -31,7 +32,7 @@ HANDOFF_SDC = $(foreach level,echo_tracker echo_channel,$(foreach mode,func shif
     $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(level).$(mode).$(corner).sdc)))
 HANDOFF_FILES = $(HANDOFF_COPIES) $(HANDOFF)/echo_tracker.lef $(HANDOFF_MODELS) $(HANDOFF_SDC) $(HANDOFF)/clocks.rpt
 
-.PHONY: handoff handoff-check die-picture pin-map
+.PHONY: handoff handoff-check die-picture handoff-tables
 .SECONDARY: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/echo_tracker_$(corner).nominal.lib \
     $(HANDOFF_WORK)/echo_tracker_$(corner).figures.tsv $(HANDOFF_WORK)/clocks_$(corner).rpt)
 
@@ -91,7 +92,7 @@ $(HANDOFF_WORK)/echo_tracker_%.figures.tsv: $(HANDOFF_TOP).odb $(HANDOFF_BLOCK_V
 	@mkdir -p $(HANDOFF_WORK) $(HANDOFF_LOG)
 	CORNER=$* DESIGN_DB=$< LIBERTY=$(HANDOFF_BLOCK_VIEWS)/echo_channel_$*.lib \
 	    SPEF=$(HANDOFF_TOP)_$(call handoff_spef,$*).spef CLOCKS="$(HANDOFF_CLOCKS)" DERATE="$(HANDOFF_DERATE)" \
-	    NO_HOLD="$(HANDOFF_NO_HOLD)" OUT=$@ \
+	    NO_HOLD="$(HANDOFF_NO_HOLD)" LOAD=$(HANDOFF_LOAD) OUT=$@ \
 	    $(HANDOFF_OPENROAD) scripts/port_timing.tcl > $(HANDOFF_LOG)/figures_$*.log 2>&1 || \
 	    { tail -n 20 $(HANDOFF_LOG)/figures_$*.log; exit 1; }
 
@@ -135,7 +136,10 @@ handoff-check:
 die-picture: $(HANDOFF)/echo_tracker.gds
 	$(PYTHON_EXE) flow/scripts/die_picture.py $< $(HANDOFF_TOP).def runs/echo_tracker_die.png
 
-# pin map of the integration notes, from the top's final DEF; RUN names the run that made it
-pin-map:
-	@test -n "$(RUN)" || { echo "pin-map: give the run that made $(HANDOFF_TOP).def as RUN=..."; exit 1; }
-	$(PYTHON) scripts/pin_map.py $(HANDOFF_TOP).def doc/pin_map.rst --run $(RUN)
+# Tables of the integration notes: the pin map from the top's final DEF and the port timing from the
+# models' figures. RUN names the run that made the databases.
+handoff-tables: $(HANDOFF)/manifest.txt
+	@test -n "$(RUN)" || { echo "handoff-tables: give the run that made $(HANDOFF_TOP).odb as RUN=..."; exit 1; }
+	$(PYTHON) scripts/pin_map.py $(HANDOFF_TOP).def doc/pin_map.rst --run "$(RUN)"
+	$(PYTHON) scripts/port_summary.py $(HANDOFF_WORK)/echo_tracker_slow.figures.tsv \
+	    $(HANDOFF_WORK)/echo_tracker_fast.figures.tsv doc/port_timing.rst --run "$(RUN)"

@@ -1,62 +1,372 @@
 Integration notes
 =================
 
-The echo tracker is delivered as one hard macro (``echo_tracker``) that
-contains six placed copies of the hardened partition ``echo_channel``. The
-hand-off views are the GDS, the abstract LEF, Liberty for the slow and fast
-corners, the netlist, SPEF and the SDC of each mode, all built by ``make``.
+The echo tracker reaches the SoC as one hard macro, ``echo_tracker``,
+679.914 x 423.360 um, that holds six placed copies of the hardened partition
+``echo_channel`` and the top's own stream stages, statistics and ring
+controller. It is built on ASAP7 with RVT and LVT cells only. Both levels are
+signed off (SIGNOFF PASS in ``make signoff`` on a clean checkout of ed5ec69),
+and every figure below comes from that run's databases, top-eco-5 for the top
+and p6 for the partition, unless a row names another run.
 
-Clocks and resets
------------------
+.. image:: ../runs/echo_tracker_die.png
+   :width: 100%
 
-``core_clk`` runs at 900 MHz and enters on the west edge at the middle
-channel. ``ring_clk`` runs at 50 MHz, asynchronous to ``core_clk``, and
-enters on the north edge. In shift mode both run at 100 MHz.
+The picture is the hand-off GDS of top-eco-5 (``make die-picture``): the six
+partitions in three columns and two rows, the south row mirrored, with their
+SRAM rows at the outer edges and their logic facing the middle channel, and
+the keep-out at the north-east corner. The thin red lines are the top's own
+M7 signal wires.
 
-Both resets are active low and synchronized inside the block, so the SoC can
-drive them from any domain. ``core_rst_n`` must stay low for at least 16
-``core_clk`` cycles and ``ring_rst_n`` for at least 4 ``ring_clk`` cycles.
-After a core reset each partition needs about 256 cycles and one
-configuration transfer before it accepts bins. The register ring reports
-this in ``STATUS`` bit 1.
+Hand-off views
+--------------
 
-Streams
+``make handoff`` writes every view into ``build/handoff`` from the final
+databases that the flow leaves in ``build/echo_tracker`` and
+``build/echo_channel`` (stage ``6_eco``) and from the partition's views, and
+then runs the views' check (``make handoff-check``). On this machine it took
+6 minutes of wall time with two tool sessions side by side, 1.4 GB at most
+each.
+
+=================================================  ==========================================================
+file                                               content
+=================================================  ==========================================================
+``echo_tracker.gds``                               layout of the whole block, partitions and fill included
+``echo_tracker.lef``                               abstract of the block
+``echo_tracker_{slow,typical,fast}.lib``           timing model at SS, TT and FF, functional mode
+``echo_tracker.v``, ``echo_channel.v``             netlists of the top and of the partition, without fill,
+                                                   taps and decaps
+``echo_tracker_{slow,fast}.spef``,                 parasitics of each level at SS and FF
+``echo_channel_{slow,fast}.spef``
+``LEVEL.MODE.CORNER.sdc``                          each level's SDC of each mode, as sign-off reads it,
+                                                   at SS, TT and FF
+``echo_channel.lef``, ``.gds``,                    the partition's views, as the top read them
+``echo_channel_{slow,typical,fast}.lib``
+``clocks.rpt``                                     insertion delays and balance point (next section)
+``manifest.txt``, ``check.rpt``                    SHA-256 of every view, and the check's report
+=================================================  ==========================================================
+
+The kit has one set of RC rules, so the flow's slow and fast SPEF files are
+the same extraction (they differ only in their date line). There is no TT
+SPEF. The TT model and the TT SDCs read the slow one.
+
+Layout and abstract
+~~~~~~~~~~~~~~~~~~~
+
+The flow streams the top's GDS with the partition's layout already merged in,
+so ``echo_tracker.gds`` is a copy of it. The check reads it in KLayout and
+finds ``echo_tracker`` as the only top cell, six placements of
+``echo_channel`` with its layout, and the fill cells.
+
+The abstract is written by ``write_abstract_lef -bloat_occupied_layers``, as
+for the partition. Every layer that holds a shape is obstructed over the
+whole outline, which covers M1 to M8 and the keep-out with them. That
+command also obstructs M9, where the power pins are. We take the M9
+obstruction out again, because it would cover the straps that the SoC's
+supply lands on, and M9 holds nothing else. Signal pins are on M4 (west
+edge) and M5 (north and south edges). ``VDD`` and ``VSS`` are the M9 straps,
+1.6 um wide, 63 of each.
+
+Timing models
+~~~~~~~~~~~~~
+
+Each model is written by ``write_timing_model`` in an OpenROAD session of its
+own corner, from the routed top with its SPEF and the partition's view of the
+same corner. With several corners loaded, the fast model would get the slow
+delays. The session reads the functional SDC without its driving cell and
+without its output load. ``write_timing_model`` counts the driving cell into
+every arc, and it adds the SDC's 10 fF to every load index of the output
+tables, which made a first model's clock-to-output 35 ps too late at SS on
+``out0_valid`` at its smallest load. The test controls are left free, so the
+models carry arcs for ``scan_en`` and ``test_mode``.
+
+``write_timing_model`` also leaves out the SDC's 5% on-chip variation. Its
+setup and hold checks at the inputs were optimistic by up to 110 and 102 ps
+at SS (70 and 62 ps at FF), and its minimum insertion delay of ``ring_clk``
+stopped at the partitions' clock pins. ``make handoff`` therefore measures
+every input check again on the same database with the derate
+(``scripts/port_timing.tcl``), and ``flow/scripts/handoff_model.py`` puts the
+derated figures in place of the written ones, after checking that the
+nominal figures equal what the tool wrote (within 0.5 ps, for all 1,844
+checks). The insertion delays are measured through the partitions' own
+trees. In the models:
+
+* setup and hold at the inputs include the block's OCV;
+* clock-to-output arcs are nominal, so the SoC's own derate applies to them
+  as to any cell;
+* insertion delays are nominal;
+* each output has one arc an edge, that of its late path. The SoC's early
+  derate of it lies later than the block's early path, by up to 19.7 ps at
+  FF on the stream outputs and 27.0 ps on the scan outputs (see Port
+  budgets). Hold at the SoC registers that take our outputs needs that much
+  margin on top of the model.
+
+SDCs
+~~~~
+
+The committed SDCs count the port budgets from the register nearest the mean
+clock arrival (next section), which a helper of the sign-off tool works out
+when the SDC is read. The hand-off SDCs are those constraints as read, with
+the reference register written out, one file per level, mode and corner,
+since the register differs between corners. They hold the test controls at
+0 in the functional mode, as sign-off does. Read onto the hand-off netlist
+and SPEF, they give sign-off's slacks: the top's functional setup at SS
++13.0 ps and hold at FF +4.0 ps, the partition's +0.7 and +5.0 ps.
+
+Check
+~~~~~
+
+``scripts/check_handoff.py`` reads every view in the tool that consumes it
+and compares the models with the routed top. It fails when a view is
+missing, a tool exits with an error or the comparison finds a port or arc
+on one side only.
+
+* LEF: pins on the specification's edges, in channel order, one for each
+  port of the netlist; M1 to M7 obstructed over the keep-out; ``VDD`` and
+  ``VSS`` on M9 and clear of obstructions; both abstracts read in OpenROAD.
+* Liberty: all six files read in OpenSTA.
+* GDS: top cells, partition placements and fill in KLayout.
+* Netlists: ``hierarchy -check`` of the top with six partitions in Yosys.
+* SPEF and SDC: each level's SPEF read onto its netlist in OpenSTA, with no
+  loaded net left unannotated, and its SDCs of the same corner read after it.
+* Port timing: at SS and FF, every input's setup and hold margin and every
+  output's clock-to-output at 10 fF, per clock and edge, timed once on the
+  routed top (hand-off netlist, SPEF and partition views, 5% OCV) and once
+  on the model, as a SoC reads it (the model in a wrapper, 5% derate on its
+  arcs). The tolerance is 2 ps, which leaves room for the interpolation of
+  the output tables between their load indices. The early clock-to-output
+  may lie later in the model by at most 60 ps.
+
+On top-eco-5 and p6 (``make handoff`` at 66fc3b9), in ps:
+
+=================================  ====================================  ====================================
+figure                             SS                                    FF
+=================================  ====================================  ====================================
+input setup, 924 checks            0.00                                  0.00
+input hold, 920 checks             0.00                                  0.00
+late clock-to-output, 624 arcs     -0.69 (``out2_q[7]``)                 -0.71 (``out2_q[7]``)
+insertion delay, 8 figures         0.00                                  0.00
+early clock-to-output, 624 arcs    model later by up to 46.7             model later by up to 26.7
+                                   (``scan_out[31]``)                    (``scan_out[31]``)
+=================================  ====================================  ====================================
+
+The check was seen to fail on bad copies of a small synthetic block
+(``tests/cases/handoff``, written by ``tests/cases/make_handoff_cases.py``).
+With a west pin moved 2 um into the block it fails ``lef:edges``
+(``rx1_valid on no edge``), with one setup check 30 ps larger in the slow
+model it fails ``timing:slow:setup`` (``worst +30.00 ps at rx0_valid rise``),
+and with a SPEF removed it fails ``files``. ``tests/test_handoff_check.py``
+runs all three and the good block, which passes. The TT model is read but not
+compared.
+
+Clocks and balance point
+------------------------
+
+``core_clk`` enters on the west edge at the middle channel, ``ring_clk`` on
+the north edge over the middle column. Both run through the top's trees to
+the top's registers and to the six partitions' clock pins on the middle
+channel, and through the partitions' own trees to their registers. The port
+budgets count from the balance point, the mean clock arrival at the top's own
+registers, which the SoC's tree should meet with its own launch and capture
+registers. The SDCs name the top register nearest that mean.
+
+Insertion delays of top-eco-5 with p6, from ``build/handoff/clocks.rpt`` of
+``make handoff`` at 66fc3b9 (the hand-off netlist, SPEF and SDC of each
+corner, with the SDC's 5% derate; rising edges, ps from the edge at the
+block's clock pin):
+
+========  =========================  =======  =======  =======  =======  =======  =======
+clock     sinks                      SS                         FF
+--------  -------------------------  -------------------------  -------------------------
+\                                    early    mean     late     early    mean     late
+========  =========================  =======  =======  =======  =======  =======  =======
+core_clk  4,439 top registers        721.3    901.0    1194.7   412.1    522.6    714.2
+core_clk  6 partition clock pins     557.9    624.0    701.8    317.6    342.9    371.2
+ring_clk  378 top registers          841.6    919.4    1150.4   490.2    535.1    663.4
+ring_clk  6 partition clock pins     519.8    652.5    774.7    344.7    394.3    439.1
+========  =========================  =======  =======  =======  =======  =======  =======
+
+At TT the mean arrival at the top's registers is 662.2 ps for ``core_clk``
+and 678.5 ps for ``ring_clk``. These means are the figures that sign-off
+reports for the same databases (0.901, 0.662 and 0.523 ns for ``core_clk``).
+The reference registers are ``out2_i[13]$_DFF_P_`` at SS,
+``g_channel[0].u_stats.sum[59]$_DFF_P_`` at TT and
+``g_channel[2].north_bins[17]$_DFF_P_`` at FF for ``core_clk``, and
+``u_control.stats_ring[192]$_DFF_P_``, ``[1]`` and ``[1]`` for ``ring_clk``.
+
+Inside a partition the tree adds, from its pin (p6's views, nominal):
+
+========  ===============  ===============  ===============
+clock     SS               TT               FF
+========  ===============  ===============  ===============
+core_clk  265.9 to 396.1   194.0 to 296.6   153.4 to 251.8
+ring_clk  200.4 to 244.2   147.4 to 178.5   115.4 to 140.7
+========  ===============  ===============  ===============
+
+Flat timing of the whole die in the same ``make signoff`` put the mean
+arrival at the partitions' 42,594 ``core_clk`` registers at 906.9 ps early
+and 1,051.3 ps late at SS, against 838.2 and 963.8 ps at the top's. The
+models give the insertion delay from the clock pin to the first and last
+register of the block, the partitions' registers included, without derate:
+``core_clk`` 735.4 to 1,110.4 ps at SS and 423.4 to 668.6 ps at FF.
+
+Port budgets
+------------
+
+The budgets at the pins are the specification's, counted from the balance
+point of the port's clock.
+
+=================================================  =========  ===========  ============
+ports                                              clock      input (ps)   output (ps)
+=================================================  =========  ===========  ============
+``rx<c>_*``                                        core_clk   450
+``ref<c>_*``                                       core_clk   500
+``out<c>_*``                                       core_clk                560
+``ring_in_*``, ``ring_out_*``                      ring_clk   9,000        9,000
+``scan_in``, ``scan_out`` of chains 5c+4 and 32    ring_clk   9,000        9,000
+other ``scan_in``, ``scan_out``                    core_clk   250          250
+=================================================  =========  ===========  ============
+
+Every ``-min`` delay is 0, so each input must hold its value for the
+receiving register's whole hold time after the balance point. Both clocks
+have 30 ps of setup and 8 ps of hold uncertainty. Both resets enter
+synchronizers and are bounded by one core period from the pin, with no hold
+check. In the functional mode ``scan_en`` and ``test_mode`` must stay at 0.
+
+The models give each port's timing against the edge at the block's clock
+pin. By port group, the largest setup and hold margins at the inputs (the
+time before and after the edge within which data must not change), the
+latest clock-to-output at SS and the earliest at FF at 10 fF, with the
+amount by which the model's early arc lies later than the routed top's:
+
+.. include:: port_timing.rst
+
+Pin map
 -------
 
-The receive and reference streams enter on the west edge, channel 0
-northmost, and the cancelled streams leave on the south edge, channel 0
-westmost. The budgets at the pins are those of the specification: receive
-bins 450 ps and reference bins 500 ps of input delay, cancelled bins 560 ps
-of output delay, ring ports 9 ns, all against ``core_clk`` or ``ring_clk``
-at the block's pins.
+.. include:: pin_map.rst
+
+Resets
+------
+
+Both resets are active low and asynchronous to the block. Each enters its
+own two-stage synchronizer in every partition and in the top, so the SoC can
+drive it from any domain. ``core_rst_n`` must stay low for at least 16
+``core_clk`` cycles and ``ring_rst_n`` for at least 4 ``ring_clk`` cycles.
+Either may be asserted alone, or both together in any order. After a core
+reset each partition writes its state banks for 256 cycles and loads its
+configuration from the ring before it accepts bins, and bins that arrive
+meanwhile are dropped and counted. ``STATUS`` bit 1 shows the
+initialization. What a reset of one domain alone does is given in the
+specification, section Resets.
 
 Power
 -----
 
-M8 and M9 carry power only, as a mesh that the SoC feeds at its supply bumps.
-The static IR drop of 2.5% per rail is shared out as 0.5% inside a partition,
-measured from its M6 power pins, and 2.0% in the top, measured from the bumps.
-The top's figure assumes each rail's bumps on a 50 um square grid with 16 um
-pads over the M9 straps, the sources being the strap points under each pad.
-The VSS grid is offset from the VDD grid by 25 um in both directions, and both
-grids are centred on the die. A SoC whose bumps are sparser must repeat the
-analysis.
+The block has one supply, ``VDD`` with its return ``VSS``. Sign-off's power
+check took the bench's workload run, all six channels at one bin every 4
+cycles from 700 to 34,700 ns, at TT (0.7 V), with the extracted parasitics:
 
-Every SRAM is counted at 3.5 mW, the figure for a partition's accessed bank,
-because the sign-off analysis takes one figure per macro. This bounds the idle
-banks' 0.3 mW from above.
+===============================  ===========  ==============================================
+item                             power (mW)   run
+===============================  ===========  ==============================================
+block, on ``VDD`` and ``VSS``    367.1        top-eco-5 sign-off (``report.json``, ``power``)
+each partition                   60.25        p6 sign-off
+top's own cells                  5.66         top-eco-5 sign-off
+leakage, each partition          1.05         p6 sign-off
+leakage, top's own cells         0.011        top-eco-5 sign-off
+===============================  ===========  ==============================================
+
+The block thus draws about 524 mA on ``VDD`` at 0.7 V, returned on ``VSS``,
+and leaks about 6.3 mW. Each SRAM counts at 6.06 mW, the 3.5 mW of an
+accessed bank from the specification plus the 2.56 mW that its typical
+Liberty gives for the workload, and the eight banks are 48.5 mW of a
+partition's 60.25 mW (``runs/ir.rst``).
+
+IR drop and bumps
+-----------------
+
+The specification's 2.5% of static drop per rail is shared out, because the
+levels' drops add: 0.5% inside a partition, from its M6 power pins, and 2.0%
+in the top, from the SoC's supply bumps to the partitions' pins.
+
+=====  ==================================  ==================================
+rail   top, from the bumps (top-eco-5)     partition, from its pins (p6)
+=====  ==================================  ==================================
+VDD    1.24% (8.70 mV), in ``u_channel1``  0.316% (2.21 mV), SRAM bank 0
+VSS    1.11% (7.79 mV), in ``u_channel5``  0.281% (1.96 mV), SRAM bank 1
+=====  ==================================  ==================================
+
+The top's figure assumes each rail's bumps on a 50 um square grid with 16 um
+pads over the M9 straps, the VSS grid offset from the VDD grid by 25 um in
+both directions and both grids centred on the die (first VDD pad at
+14.957, 11.68 um). The sources are the points of the M9 straps under each
+pad: 126 VDD pads (1,800 points) and 104 VSS pads (1,600 points). With the M9
+straps of a rail 10.8 um apart, every pad covers at least one strap of its
+own rail wherever it falls. A SoC whose bumps are sparser, or fed through a
+single point each, must repeat the analysis.
 
 Keep-out
 --------
 
 The 40 x 40 um square at the north-east corner holds the chip's process
 monitor and thermal sensor. The block places no cells there and routes
-nothing on M1 to M7. The SoC must not route over it on those layers either.
+nothing on M1 to M7 there, and ``u_channel4``, which abuts it, has its ring
+pins 141 um further south. M8 and M9 of the block run over it. The
+abstract obstructs M1 to M8 over the whole outline, so the SoC's router stays
+out of the keep-out too. The sensor lies inside the block's outline, so the
+SoC has to place it as a macro that overlaps the block and take its own pins
+and wires out of that corner on M1 to M7.
 
 Test
 ----
 
-Every flip-flop is on a scan chain, and ``scan_en`` with ``test_mode`` opens
-every clock gate. The 33 chains are listed in the specification, section
-Test. Chains of one partition are balanced within the partition, and no chain
-mixes clock domains.
+Every flip-flop is on one of 33 chains, and no chain mixes clock domains. In
+shift, ``scan_en`` and ``test_mode`` are held at 1, which opens every clock
+gate, and each chain shifts at 100 MHz on its own clock. Every stage inverts,
+so a chain of odd length returns its input inverted.
+
+=========  =========================  =========  =========  =======
+chains     part                       clock      flops      inverts
+=========  =========================  =========  =========  =======
+5c         channel c, chain 0         core_clk   1,771      yes
+5c+1       channel c, chain 1         core_clk   1,773      yes
+5c+2       channel c, chain 2         core_clk   1,772      no
+5c+3       channel c, chain 3         core_clk   1,775      yes
+5c+4       channel c, ring node       ring_clk   341        yes
+30         top, west half             core_clk   2,219      yes
+31         top, east half             core_clk   2,220      no
+32         top, ring controller       ring_clk   378        no
+=========  =========================  =========  =========  =======
+
+The lengths are those of the chain reports of p6 and top-eco-5. In the same
+``make signoff`` the shift simulation (``scripts/scan_shift.py``) shifted a
+pattern through all 33 chains of the top's netlist with the six partition
+netlists inside. A load of the longest chain takes 2,220 cycles, 22.2 us at
+100 MHz.
+
+Estimates from the SRAM model
+-----------------------------
+
+The state-bank SRAM (``fakeram_256x128``) has an abstract and a typical
+timing view only, with no layout. Its cell delays get a 10% derate at every
+corner instead of the 5% of the rest, so the partition's timing through the
+SRAMs at SS and FF is an estimate. No port path of the block passes through
+an SRAM (OpenSTA finds no path from an input of the partition to an SRAM pin
+or from an SRAM to an output), so the models' port arcs do not rest on it,
+but the partition's internal slack does. The power and IR figures above are
+estimates too, because they count each SRAM with its typical view's power and
+the specification's 3.5 mW. The SRAMs appear in the GDS as empty cells, so
+the SoC's DRC and LVS see them as black boxes.
+
+Partition views
+---------------
+
+The partition's views are shipped as the top read them. They share the
+model's first two faults: their input checks carry no OCV (the top's ECO
+stage covers this with added uncertainty at the partitions' clock pins, see
+the specification, section Hold margin at the partitions' pins), and their
+clock-to-output arcs include the partition SDC's 4 fF output load, which
+makes them about 14 ps late at SS (``out_i[0]`` 508.8 ps at 1.44 fF against
+494.7 ps measured on p6). Flat timing of the whole die, which does not use
+the views, passed in the sign-off run.

@@ -105,8 +105,8 @@ SDCs
 ~~~~
 
 The committed SDCs count the port budgets from the register nearest the mean
-clock arrival (next section), which a helper of the sign-off tool works out
-when the SDC is read. The hand-off SDCs are those constraints as read, with
+clock arrival (next section), which the sign-off tool's SDC library works
+out when the SDC is read. The hand-off SDCs are those constraints as read, with
 the reference register written out, one file per level, mode and corner,
 since the register differs between corners. They hold the test controls at
 0 in the functional mode, as sign-off does. Read onto the hand-off netlist
@@ -270,7 +270,7 @@ cycles from 700 to 34,700 ns, at TT (0.7 V), with the extracted parasitics:
 ===============================  ===========  ==============================================
 item                             power (mW)   run
 ===============================  ===========  ==============================================
-block, on ``VDD`` and ``VSS``    367.1        top-eco-5 sign-off (``report.json``, ``power``)
+block, on ``VDD`` and ``VSS``    367.1        top-eco-5 sign-off
 each partition                   60.25        p6 sign-off
 top's own cells                  5.66         top-eco-5 sign-off
 leakage, each partition          1.05         p6 sign-off
@@ -281,7 +281,7 @@ The block thus draws about 524 mA on ``VDD`` at 0.7 V, returned on ``VSS``,
 and leaks about 6.3 mW. Each SRAM counts at 6.06 mW, the 3.5 mW of an
 accessed bank from the specification plus the 2.56 mW that its typical
 Liberty gives for the workload, and the eight banks are 48.5 mW of a
-partition's 60.25 mW (``runs/ir.rst``).
+partition's 60.25 mW (run record Static IR drop, section Power).
 
 IR drop and bumps
 -----------------

@@ -397,7 +397,7 @@ Records
 * ``ir.rst``: static IR drop.
 * ``handoff.rst``: the hand-off views and why the top's timing models are
   corrected after ``write_timing_model``; ``echo_tracker_die.png`` is the
-  hand-off GDS of top-eco-5.
+  hand-off GDS of top-eco-5 (``make die-picture``).
 * ``signoff.csv``: the figures that ``signoff run --record`` wrote from
   the partition's sign-off run on p6 (``channel_eco.rst``) and the top's on
   top-eco-5 (``top_eco.rst``), both in ``make signoff`` at ed5ec69.

@@ -2,7 +2,7 @@ Hand-off views
 ==============
 
 ``make handoff`` writes the views of the signed-off block (top-eco-5 with p6)
-into ``build/handoff`` and checks them (``doc/integration.rst``, Hand-off
+into ``build/handoff`` and checks them (Integration notes, section Hand-off
 views). These runs read copies of the two final databases, linked where the
 flow leaves them.
 

@@ -24,9 +24,9 @@ Hand-off views
 ``make handoff`` writes every view into ``build/handoff`` from the final
 databases that the flow leaves in ``build/echo_tracker`` and
 ``build/echo_channel`` (stage ``6_eco``) and from the partition's views, and
-then runs the views' check (``make handoff-check``). On this machine it took
-6 minutes of wall time with two tool sessions side by side, 1.4 GB at most
-each.
+then runs the views' check (``make handoff-check``). From an empty
+``build/handoff``, ``make -j2 handoff`` at b95e8cb took 5 minutes 22 seconds,
+with two tool sessions side by side of 1.4 GB at most each.
 
 =================================================  ==========================================================
 file                                               content
@@ -95,7 +95,7 @@ trees. In the models:
 * clock-to-output arcs are nominal, so the SoC's own derate applies to them
   as to any cell;
 * insertion delays are nominal;
-* each output has one arc an edge, that of its late path. The SoC's early
+* each output has one arc per edge, that of its late path. The SoC's early
   derate of it lies later than the block's early path, by up to 19.7 ps at
   FF on the stream outputs and 27.0 ps on the scan outputs (see Port
   budgets). Hold at the SoC registers that take our outputs needs that much
@@ -137,7 +137,7 @@ on one side only.
   the output tables between their load indices. The early clock-to-output
   may lie later in the model by at most 60 ps.
 
-On top-eco-5 and p6 (``make handoff`` at 66fc3b9), in ps:
+On top-eco-5 and p6 (``make handoff`` at b95e8cb), in ps:
 
 =================================  ====================================  ====================================
 figure                             SS                                    FF
@@ -171,7 +171,7 @@ registers, which the SoC's tree should meet with its own launch and capture
 registers. The SDCs name the top register nearest that mean.
 
 Insertion delays of top-eco-5 with p6, from ``build/handoff/clocks.rpt`` of
-``make handoff`` at 66fc3b9 (the hand-off netlist, SPEF and SDC of each
+``make handoff`` at b95e8cb (the hand-off netlist, SPEF and SDC of each
 corner, with the SDC's 5% derate; rising edges, ps from the edge at the
 block's clock pin):
 
@@ -206,15 +206,16 @@ ring_clk  200.4 to 244.2   147.4 to 178.5   115.4 to 140.7
 Flat timing of the whole die in the same ``make signoff`` put the mean
 arrival at the partitions' 42,594 ``core_clk`` registers at 906.9 ps early
 and 1,051.3 ps late at SS, against 838.2 and 963.8 ps at the top's. The
-models give the insertion delay from the clock pin to the first and last
-register of the block, the partitions' registers included, without derate:
+models give the insertion delay from the clock pin to the earliest and the
+latest register of the block, the partitions' registers included, without derate:
 ``core_clk`` 735.4 to 1,110.4 ps at SS and 423.4 to 668.6 ps at FF.
 
 Port budgets
 ------------
 
-The budgets at the pins are the specification's, counted from the balance
-point of the port's clock.
+The receive, reference, cancelled-bin and ring budgets are the
+specification's, and the scan budgets are the design's own. Each counts from
+the balance point of the port's clock.
 
 =================================================  =========  ===========  ============
 ports                                              clock      input (ps)   output (ps)

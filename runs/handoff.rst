@@ -54,13 +54,13 @@ The first model's setup and hold columns are the derate's share measured on
 the routed top at each corner, since the first model's checks equal the
 nominal figures. Its output error at 10 fF was measured only at SS, on
 ``out0_valid`` and without derate. The hand-off columns are the check of ``make handoff`` at
-66fc3b9.
+b95e8cb.
 
 What the check does not cover
 -----------------------------
 
 The TT model is read but not compared. The models' early clock-to-output is
-not the block's: with one arc an edge the SoC's early derate of the late arc
+not the block's: with one arc per edge the SoC's early derate of the late arc
 lies up to 46.7 ps (SS) and 26.7 ps (FF) after the routed top's early path, on
 ``scan_out[31]``, and up to 19.7 ps at FF on the stream outputs. The check
 holds this to 60 ps, and the integration notes give it as a hold margin.

@@ -312,3 +312,5 @@ ci:
 
 clean:
 	rm -rf $(BUILD)
+
+include flow/handoff.mk

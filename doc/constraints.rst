@@ -113,6 +113,20 @@ Clock ports have the same drivers. The partition's timing views are written
 with ``WRITE_VIEWS`` set in the environment, which leaves out the driving cell,
 because the top times its own driver into every arc already.
 
+The views' checks at the input pins are single values, taken with an ideal
+edge at the pin, so they do not grow with a slower edge from the top. The
+partition is signed off with a BUFx2 at every input, and the slowest edge that
+this driver gives is at ``scan_en``, which loads it most (about 26 fF). Each
+view therefore gives every input pin that edge as its ``max_transition``:
+212.1 ps at SS, 133.8 ps at TT and 91.8 ps at FF on p7. The top's sign-off
+then holds its drivers to it, as it does for a cell's input. Taken pin by pin,
+the BUFx2's edge into each pin's own load would be 5 to 18 ps on most data
+pins, and 453 of the top's 534 partition input pins were slower than that on
+top-eco-5 at SS, most of them at 70 to 115 ps from the input-edge registers
+and the reset and test trees. We keep the single limit, because those pins
+drive one input buffer each inside the partition, and flat timing of the
+whole die times every such edge as it is.
+
 Resets, crossings and test controls
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

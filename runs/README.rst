@@ -374,6 +374,42 @@ standard-cell and macro area, with its share of the core.
      - 0
      - not recorded
 
+Sign-off history
+----------------
+
+How the levels reached their first SIGNOFF PASS, before the closure run below.
+
+``make signoff`` ran on a
+clean checkout (the build folder kept, so stages whose inputs were unchanged
+stood): it made the partition's ECO stage by ``make``, both sessions, and its
+views (p6), and sign-off on it reads SIGNOFF PASS echo_channel (28
+checks, ``runs/channel_eco.rst``). p6's Liberty views differ from p5's, so the
+same run made the top again from its floorplan (top-route-5,
+``runs/top_route.rst``) and its ECO stage (top-eco-3, ``runs/top_eco.rst``). That
+sign-off missed setup at three scan inputs by up to 21.4 ps, because the
+ECO's hold uncertainty at the partitions' clock pins had replaced the setup
+uncertainty there. With that fixed, the top's ECO stage ran again by ``make``
+(top-eco-4), and a second ``make signoff`` on a clean checkout of the fix
+(cb06483) signed the partition off again (SIGNOFF PASS). The top's sign-off
+in it passed 26 checks, slack (setup +8.4 ps at SS, hold +4.4 ps at FF),
+electrical, drc, lvs and routing among them, but power, ir and levels could
+not run: the partition's sign-off beside it was rewriting the report that
+they read. The target now runs the top's sign-off after the partition's
+(a01a34e). Run in that order on a clean checkout of a01a34e, the top's
+sign-off of every check reads SIGNOFF PASS echo_tracker (29 checks). Both
+levels are signed off.
+
+Flat timing of the whole die had then missed setup by 89.4 ps on the scan
+inputs into the partitions. Most of that (78 ps) was the script's own
+reference for the port budgets, the mean over every register of the die,
+where sign-off at the top counts from the top's registers; the script now
+counts as sign-off does (``runs/flat_timing.rst``). The rest came from the
+top's ECO stage, whose hold repair had timed the chains' new nets with no
+wire and put a delay cell on 26 scan inputs. With that fixed, the ECO stage
+ran again by ``make`` (top-eco-5, ``runs/top_eco.rst``), and ``make signoff`` on a
+clean checkout of ed5ec69 signed both levels off again, with every own
+check passing, flat timing included.
+
 Records
 -------
 

@@ -325,3 +325,38 @@ Worst setup is u_update.p11_c17[7] at SS, worst hold bank 3's SRAM write data
 is now the partition in ``build/echo_channel``; p5's outputs were kept apart
 and are not used by the top.
 
+
+p7: estimates for the split clock nets
+--------------------------------------
+
+The ECO's first session splits slow clock leaves (five split buffers on p6's
+final database, three of them on the SRAM clock branches) and then reads the
+SPEF again, which replaces every estimate. The split buffers' new nets were
+left with no wire and the leaves that lost loads with their old wires, so the
+hold repair that followed timed those branches early: hold read -22.9 ps at
+FF after the split, where the split nets with placement estimates read
+-1.7 ps. The session now gives every net that the split made or changed a
+placement estimate over the SPEF (15 nets), as the top's ECO does since
+top-eco-5.
+
+``make eco LEVEL=echo_channel THREADS=8`` at commit 9f91016 made the stage
+again on the unchanged final database (route-3) in 75 minutes, both sessions
+and the GDS, with detailed routing converging in five iterations (23,008
+markers after the first, then 3,822, 2,736 and 0)::
+
+    before, extracted      slow setup WNS  -28.7 TNS -732.1   hold WNS  28.7 ps
+    before, extracted      fast setup WNS +247.4 TNS    0.0   hold WNS   7.3 ps
+    ECO: 15 new or changed nets given placement estimates over the SPEF
+    clock slew repaired    slow setup WNS  -27.4 TNS -770.6   hold WNS  21.5 ps
+    clock slew repaired    fast setup WNS +247.4 TNS    0.0   hold WNS  -1.7 ps
+    repaired, estimated    slow setup WNS   +0.5 TNS    0.0   hold WNS  28.7 ps
+    ECO: 867 cells new, resized or moved, 83513 nets routed again
+    detailed route: 0 DRC markers, 0 antenna violations
+    routed, extracted      slow setup WNS  -12.0 TNS  -37.0   hold WNS  30.4 ps
+    routed, extracted      fast setup WNS +247.9 TNS    0.0   hold WNS  12.3 ps
+    ECO: 6 cells swapped to their threshold twin in 1 rounds
+    final, extracted       slow setup WNS   +0.5 TNS    0.0   hold WNS  30.4 ps
+    final, extracted       fast setup WNS +246.9 TNS    0.0   hold WNS  12.3 ps
+
+Against p6, hold at FF is 7.3 ps better in the flow (12.3 against 5.0 ps),
+and the routed database needed 6 threshold swaps instead of 22.

@@ -43,7 +43,7 @@ VIEWS := $(BUILD_ROOT)/echo_channel/views/echo_channel.lef $(BUILD_ROOT)/echo_ch
 endif
 
 .PHONY: platform synth floorplan pdn place flow-place views picture
-.PHONY: check-slvt vt-census ir-sources early early-placed floorplan-check groute-check scan-sim flat-timing function ci test xcheck clean
+.PHONY: check-slvt vt-census ir-sources early early-placed floorplan-check groute-check scan-sim flat-timing hold-cells function ci test xcheck clean
 
 # technology set-up
 platform:
@@ -252,6 +252,24 @@ flat-timing:
 	    head -n 16 $(FLAT)/$$mode.$$corner.rpt || { tail -n 5 $(FLAT)/$$mode.$$corner.log; status=1; }; \
 	done; done; \
 	exit $$status
+
+# Hold cells of one database by master and by the endpoints that they serve, at FF in the flow's view.
+# HOLD_SPEF names a routed database's parasitics with %corner% for slow and fast; without it the nets are
+# estimated from placement, and HOLD_STRIP=1 then also times the endpoints without the cells. The top's
+# settings read the partition's views from beside the level's build folder, so HOLD_VIEWS is linked there.
+HOLD_DB ?= $(BUILD)/5_cts.odb
+HOLD_SPEF ?=
+HOLD_STRIP ?= 0
+HOLD_VIEWS ?= $(BUILD_ROOT)/echo_channel/views
+HOLD_OUT ?= $(BUILD_ROOT)/hold_cells/$(LEVEL)
+hold-cells:
+	@mkdir -p $(HOLD_OUT)/echo_channel
+	@ln -sfn $(abspath $(HOLD_VIEWS)) $(HOLD_OUT)/echo_channel/views
+	@LEVEL=$(LEVEL) BUILD=$(HOLD_OUT)/$(LEVEL) PLATFORM=$(PLATFORM) HOLD_DB=$(HOLD_DB) HOLD_SPEF=$(HOLD_SPEF) \
+	    HOLD_STRIP=$(HOLD_STRIP) HOLD_OUT=$(HOLD_OUT) openroad -no_init -threads 1 -exit scripts/hold_cells.tcl \
+	    > $(HOLD_OUT)/hold_cells.log 2>&1 && grep -q "^hold cells: " $(HOLD_OUT)/hold_cells.log || \
+	    { grep -v "STA-1212\|STA-1111" $(HOLD_OUT)/hold_cells.log | tail -n 5; echo "hold-cells failed, see $(HOLD_OUT)/hold_cells.log"; exit 1; }
+	@cat $(HOLD_OUT)/hold_cells.rpt
 
 # design description, bench and mutants on the RTL; mutants repeat the bench
 # many times, so they get more cores than a flow stage

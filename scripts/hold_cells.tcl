@@ -373,6 +373,7 @@ foreach name $hold_cells {
   }
 }
 set slow [dict create]
+set slow_assigned [dict create]
 foreach path [find_timing_paths -path_delay min -scenes slow -to [dict values $served_pins] \
                 -group_path_count [expr {2 * [dict size $served_pins]}] -endpoint_path_count 1] {
   set slack [get_property $path slack]
@@ -382,6 +383,9 @@ foreach path [find_timing_paths -path_delay min -scenes slow -to [dict values $s
   set delay 0.0
   dict for {cell value} [cells_on_path [path_points $path] $hold_set] {
     set delay [expr {$delay + $value}]
+    if {![dict exists $slow_assigned $cell]} {
+      dict set slow_assigned $cell $value
+    }
   }
   dict set slow [get_full_name [get_property $path endpoint]] [list $slack $delay]
 }
@@ -404,10 +408,16 @@ proc least {values} {
 
 # Figures of a group of hold cells: their delay at FF and the endpoints that they serve.
 proc class_figures {names} {
-  global path_of path_info assigned cells_of slow
+  global path_of path_info assigned cells_of slow slow_assigned
   set sum 0.0
+  set slow_sum 0.0
+  set slow_cells 0
   set seen [dict create]
   foreach name $names {
+    if {[dict exists $slow_assigned $name]} {
+      set slow_sum [expr {$slow_sum + [dict get $slow_assigned $name]}]
+      incr slow_cells
+    }
     set index [dict get $path_of $name]
     if {$index ne ""} {
       set sum [expr {$sum + [dict get $assigned $name]}]
@@ -417,7 +427,8 @@ proc class_figures {names} {
       }
     }
   }
-  set figures [dict create sum $sum endpoints [dict size $seen] clock {} need {} data {} fast {} slow {} \
+  set figures [dict create sum $sum slow_sum $slow_sum slow_cells $slow_cells endpoints [dict size $seen] \
+    clock {} need {} data {} fast {} slow {} \
     fast_short 0 slow_short 0 spare 0]
   dict for {end_name index} $seen {
     set info [dict get $path_info $index]
@@ -454,23 +465,28 @@ puts $stream "parasitics: $parasitics; worst hold paths at FF, SDC as in the flo
 puts $stream "instances $total, hold cells [llength $hold_cells] ([format %.1f [expr {100.0 * [llength $hold_cells] / $total}]]%)"
 puts $stream "endpoints in their fanout [dict size $endpoints], paths [llength $ranked], cells found by a path through them $through"
 puts $stream ""
-puts $stream [format "%-24s %7s %12s" master cells "delay (ns)"]
+puts $stream [format "%-24s %7s %9s %9s" master cells "FF ns" "SS ns"]
 dict for {master count} $masters {
   set sum 0.0
+  set slow_sum 0.0
   foreach row $rows {
     if {[lindex $row 1] eq $master && [lindex $row 7] ne ""} {
       set sum [expr {$sum + [lindex $row 7]}]
     }
+    if {[lindex $row 1] eq $master && [dict exists $slow_assigned [lindex $row 0]]} {
+      set slow_sum [expr {$slow_sum + [dict get $slow_assigned [lindex $row 0]]}]
+    }
   }
-  puts $stream [format "%-24s %7d %12.2f" $master $count [expr {$sum / 1000.0}]]
+  puts $stream [format "%-24s %7d %9.2f %9.2f" $master $count [expr {$sum / 1000.0}] [expr {$slow_sum / 1000.0}]]
 }
 
 # Classes, heaviest first, then the same for the detail of each class.
 set ordered [lsort -integer -decreasing -index 1 [lmap {class names} $classes {list $class [llength $names]}]]
 set detail_rows [lsort -integer -decreasing -index 1 [lmap {key names} $details {list $key [llength $names]}]]
 puts $stream ""
-puts $stream "delay: the cells' own delay at FF on the worst path through each; endpoints: those that the cells serve"
-puts $stream [format "%-32s %-44s %7s %7s %10s %9s" class detail cells share "delay ns" endpoints]
+puts $stream "delay: the cells' own delay at FF on the worst path through each, and at SS on the worst SS path of the"
+puts $stream "endpoints (cells on none of these are counted apart); endpoints: those that the cells serve"
+puts $stream [format "%-32s %-44s %7s %7s %9s %9s %9s %9s" class detail cells share "FF ns" "SS ns" "SS off" endpoints]
 foreach {group entries} [list class $ordered detail $detail_rows] {
   foreach entry $entries {
     lassign $entry key count
@@ -483,8 +499,9 @@ foreach {group entries} [list class $ordered detail $detail_rows] {
       lassign $key class detail
     }
     set figures [class_figures $names]
-    puts $stream [format "%-32s %-44s %7d %6.1f%% %10.2f %9d" $class $detail $count \
-      [expr {100.0 * $count / [llength $hold_cells]}] [expr {[dict get $figures sum] / 1000.0}] [dict get $figures endpoints]]
+    puts $stream [format "%-32s %-44s %7d %6.1f%% %9.2f %9.2f %9d %9d" $class $detail $count \
+      [expr {100.0 * $count / [llength $hold_cells]}] [expr {[dict get $figures sum] / 1000.0}] \
+      [expr {[dict get $figures slow_sum] / 1000.0}] [expr {$count - [dict get $figures slow_cells]}] [dict get $figures endpoints]]
   }
   puts $stream ""
 }

@@ -184,7 +184,7 @@ proc note_path {path index} {
   dict set path_info $index [dict create start_name $start_name end_name [get_full_name [get_property $path endpoint]] \
     slack [get_property $path slack] cells [cells_on_path $points $hold_set] first [lindex $points 0 1] last [lindex $points end 1] \
     start [get_property $path startpoint] end [get_property $path endpoint] launch_pin [launch_pin $path $start_name] \
-    capture_pin [get_property $path endpoint_clock_pin] \
+    capture_pin [get_property $path endpoint_clock_pin] clock [sta::get_name [get_property $path endpoint_clock]] \
     required [expr {[lindex $points end 1] - [get_property $path slack]}]]
 }
 foreach entry $ranked {
@@ -328,6 +328,9 @@ foreach name $hold_cells {
   } else {
     set info [dict get $path_info $index]
     lassign [classify [dict get $info start_name] [dict get $info start] [dict get $info end_name]] class detail
+    if {[dict get $info clock] ne "core_clk"} {
+      append detail " ([dict get $info clock])"
+    }
     set row [list $name $master $class $detail [dict get $info start_name] [dict get $info end_name] \
       [format %.1f [dict get $info slack]] \
       [format %.2f [dict get $assigned $name]]]
@@ -541,7 +544,8 @@ foreach row $rows {
 close $stream
 
 # Representative paths
-# For each class, the path with the least slack and the one with the most hold delay, clocks expanded.
+# For each class, the path with the least slack at FF and the one with the most hold delay, clocks expanded,
+# at FF and then at SS through the same hold cell.
 set stream [open $out/hold_paths.rpt w]
 puts $stream "hold paths at FF of $level in $database ($parasitics)"
 close $stream
@@ -568,8 +572,10 @@ foreach entry $ordered {
     puts $stream "\n==== $class, $label: [dict get $info start_name] to [dict get $info end_name]"
     close $stream
     set cell [lindex [dict keys [dict get $info cells]] 0]
-    report_checks -path_delay min -scenes fast -through [sta::find_pin $cell/A] -to [dict get $info end] \
-      -format full_clock_expanded -fields {cap slew} -digits 1 >> $out/hold_paths.rpt
+    foreach corner {fast slow} {
+      report_checks -path_delay min -scenes $corner -through [sta::find_pin $cell/A] -to [dict get $info end] \
+        -format full_clock_expanded -fields {cap slew} -digits 1 >> $out/hold_paths.rpt
+    }
   }
 }
 puts "hold cells: [llength $hold_cells] in $database, report in $out/hold_cells.rpt"

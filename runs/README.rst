@@ -395,6 +395,8 @@ Records
 * ``top_eco.rst``: the top's ECO stage (top-eco-1 to top-eco-5) and their
   sign-off runs; ``echo_tracker_eco.png`` is the top after top-eco-5.
 * ``ir.rst``: static IR drop.
+* ``hold_buffers.rst``: the hold cells of both levels, at the clock tree
+  stage and in the signed-off databases, by the endpoints that they serve.
 * ``signoff.csv``: the figures that ``signoff run --record`` wrote from
   the partition's sign-off run on p6 (``channel_eco.rst``) and the top's on
   top-eco-5 (``top_eco.rst``), both in ``make signoff`` at ed5ec69.

@@ -113,6 +113,7 @@ Everything is built from the repository root into `build/`.
 | `make scan-sim` | the scan shift simulation of every chain of both levels |
 | `make check-slvt vt-census` | the project's own Vt checks on whatever is built |
 | `make flat-timing FLAT_STAGE=...` | flat timing of the whole die in OpenSTA from both levels' databases of one stage |
+| `make hold-cells HOLD_DB=...` | the hold cells of one database by master and by the endpoints that they serve (`runs/hold_buffers.rst`) |
 | `make ir-sources` | the IR analysis's feed points of both levels, from the placed top |
 | `make signoff` | both levels from a clean checkout through the ECO stage, then `signoff run` on each level (`SIGNOFF_RUN_JOBS` jobs each, 6 by default) and the project's own scripts; independent steps run side by side (hours, outside CI) |
 | `make ci` | everything that runs on every landing |

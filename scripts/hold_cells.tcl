@@ -547,26 +547,26 @@ close $stream
 # For each class, the path with the least slack at FF and the one with the most hold delay, clocks expanded,
 # at FF and then at SS through the same hold cell.
 set stream [open $out/hold_paths.rpt w]
-puts $stream "hold paths at FF of $level in $database ($parasitics)"
+puts $stream "hold paths at FF and SS of $level in $database ($parasitics)"
 close $stream
 foreach entry $ordered {
   set class [lindex $entry 0]
   if {$class eq "no timed hold path"} {
     continue
   }
-  set least ""
-  set most ""
+  set tightest ""
+  set heaviest ""
   foreach name [dict get $classes $class] {
     set index [dict get $path_of $name]
     lassign [path_figures [dict get $path_info $index]] launch capture need data delay slack
-    if {$least eq "" || $slack < [lindex $least 1]} {
-      set least [list $index $slack]
+    if {$tightest eq "" || $slack < [lindex $tightest 1]} {
+      set tightest [list $index $slack]
     }
-    if {$most eq "" || $delay > [lindex $most 1]} {
-      set most [list $index $delay]
+    if {$heaviest eq "" || $delay > [lindex $heaviest 1]} {
+      set heaviest [list $index $delay]
     }
   }
-  foreach {label pick} [list "least slack" $least "most hold delay" $most] {
+  foreach {label pick} [list "least slack" $tightest "most hold delay" $heaviest] {
     set info [dict get $path_info [lindex $pick 0]]
     set stream [open $out/hold_paths.rpt a]
     puts $stream "\n==== $class, $label: [dict get $info start_name] to [dict get $info end_name]"

@@ -47,13 +47,18 @@ grt::set_resistance_aware 0
 estimate_parasitics -global_routing
 report_slack $stream "global route"
 
-# repair on global-route parasitics
+# repair
 # The routes of the repairs may overflow for now. In top-route-2's first attempt the hold repair stopped
 # on its own incremental routes (GRT-0232) after the first global route had needed 45 extra iterations.
 # The full global route below decides on overflow.
+# Design repair works on placement estimates inside one incremental route. On global-route parasitics it
+# reroutes each net as it changes it, and on the placement of p7's views that stopped at once with
+# GRT-0183 (heap underflow in the 3D maze) on a long-wire net from the ring controller in the east strip to
+# the north strip, which can cross the partition beside the keep-out only upright on M7.
 grt::set_allow_congestion 1
-repair_design
+estimate_parasitics -placement
 global_route -start_incremental
+repair_design
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/5_route_congestion_repair.rpt
 # Only hold is repaired here. Setup repair on global-route parasitics took 20 minutes for 6 ps of worst
@@ -83,10 +88,12 @@ report_slack $stream "global route by resistance"
 
 # Slew repair on the final routes
 # The full route above moves nets off the routes that the first repair saw, so slew is repaired again, with
-# a margin for the detailed routes. Drivers that the resizer leaves over the limit drive nets that no buffer
-# can split, such as the north strip's input buffers, whose nets run on M7 over a partition to its scan
-# inputs. They get the strongest buffer or inverter of their threshold.
+# a margin for the detailed routes, on placement estimates as above. Drivers that the resizer leaves over
+# the limit drive nets that no buffer can split, such as the north strip's input buffers, whose nets run on
+# M7 over a partition to its scan inputs. They get the strongest buffer or inverter of their threshold.
 set block [ord::get_db_block]
+estimate_parasitics -placement
+global_route -start_incremental
 repair_design -slew_margin $route_slew_margin
 set sized 0
 foreach inst [$block getInsts] {
@@ -102,7 +109,6 @@ foreach inst [$block getInsts] {
   incr sized
 }
 puts $stream "slew repair on the final routes: $sized drivers sized up"
-global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/5_route_congestion_slew.rpt
 check_placement

@@ -1,19 +1,19 @@
 name,figure,value
 echo_channel,bench_cancel_latency_cycles,11
 echo_channel,bench_cycles_per_bin,4
-echo_channel,cell_area_um2,11131.3
+echo_channel,cell_area_um2,11148.1
 echo_channel,core_area_um2,38841.1
 echo_channel,die_area_um2,39697.3
 echo_channel,excepted_endpoints,792
 echo_channel,exceptions,16
-echo_channel,hold_slack_ns,0.004956
+echo_channel,hold_slack_ns,0.012268
 echo_channel,max_delays_ns,11.111
 echo_channel,period_ns,1.111
-echo_channel,power_mw,60.2471
-echo_channel,setup_slack_ns,0.000673
+echo_channel,power_mw,60.2607
+echo_channel,setup_slack_ns,0.000479
 echo_channel,synth_cells,74971
 echo_channel,timed_endpoints,32182
-echo_channel,wire_length_um,505621
+echo_channel,wire_length_um,506255
 echo_tracker,bench_cancel_latency_cycles,11
 echo_tracker,bench_cycles_per_bin,4
 echo_tracker,cell_area_um2,4961.4

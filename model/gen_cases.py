@@ -76,13 +76,31 @@ class Source:
         scale = self.reference
         return (self.random.randint(-scale, scale), self.random.randint(-scale, scale))
 
-    def bin(self, index):
-        ref = self.ref(index)
+    def bin(self, index, ref=None):
+        if ref is None:
+            ref = self.ref(index)
         echo = self.path.at(index) * complex(ref[0], ref[1]) / 2048
         upstream = self.upstream * cmath.exp(1j * self.random.uniform(0, 2 * math.pi))
         noise = complex(self.random.gauss(0, self.noise), self.random.gauss(0, self.noise))
         value = (echo + upstream + noise) * 32768
         return (round(value.real), round(value.imag)), ref
+
+
+def reference_of_power(power, generator):
+    """A reference (i, q) whose a = (i^2 + q^2) >> 8 is exactly power."""
+    low = power << 8
+    high = low + 255
+    first = generator.randint(0, 2047)
+    for step in range(2048):
+        i = (first + step) % 2048
+        if i * i > high:
+            continue
+        q = math.isqrt(max(low - i * i, 0))
+        if q * q < low - i * i:
+            q += 1
+        if q <= 2047 and q * q <= high - i * i:
+            return (i * generator.choice((-1, 1)), q * generator.choice((-1, 1)))
+    raise ScenarioError(f"no reference gives a = {power}")
 
 
 def symbol(case, channel, source, start, indices, spacing=4, sym_start=True):
@@ -513,6 +531,38 @@ def zero_ref(groups):
             cycle[channel] = symbol(case, channel, source, cycle[channel], indices,
                                     spacing=lambda position: 4 + position % 3)
     settle(case, max(cycle))
+    read_counters(case)
+    read_stats(case)
+
+    # Every bit of the threshold in every configuration bank, at both values.
+    # A case that holds one threshold shows only a bit stuck at the value that
+    # this threshold does not have, and only if some bin lies within the step.
+    # So each threshold below is put in force three times, which fills the
+    # three banks in turn, and bins sit at a = T - 1 and a = T, where any bit
+    # that is set and sticks at 0, or is clear and sticks at 1, moves one of
+    # them across. The second and third thresholds are the complement of the
+    # first in bits 14 to 0, and bit 15 is set only in the last, where every
+    # bin is low unless that bit is lost.
+    generator = random.Random(66)
+    targets = [group_first(group, groups) + 7 for group in range(groups)]
+    for threshold in (0x2AAA, 0x5555, 0x8190):
+        for bank in range(3):
+            for channel in range(CHANNELS):
+                case.write(channel + 1, REF_THRESH, threshold)
+            case.wait_ring(30)
+            first = int(case.now) + 20
+            for channel, source in enumerate(sources):
+                cycle[channel] = first + channel
+                for repeat in range(2):
+                    for position, index in enumerate(targets):
+                        if threshold < 0x8000 and repeat == 0:
+                            ref = reference_of_power(threshold - 1 + (position + bank) % 2, generator)
+                        else:
+                            ref = reference_of_power(generator.randint(2000, 30000), generator)
+                        rx, ref = source.bin(index, ref)
+                        case.send(channel, cycle[channel], position == 0, index, rx, ref)
+                        cycle[channel] += 4 + position % 2
+            settle(case, max(cycle))
     read_counters(case)
     read_stats(case)
     case.end()

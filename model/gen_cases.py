@@ -16,7 +16,7 @@ from .echo_model import (  # noqa: E402
     CHANNELS, CLOSE_DROPS, CONFIG_BY_ADDRESS, CONFIG_BY_NAME, DEFAULT_CONFIG, EARLY_STARTS, INIT_DROPS,
     MISSING_STARTS, STATUS, SYMBOLS, Config,
 )
-from .scenario import INIT_QUIET, RING, Scenario, ScenarioError, group_first  # noqa: E402
+from .scenario import INIT_QUIET, RING, PartitionScenario, Scenario, ScenarioError, group_first  # noqa: E402
 
 ROOT = Path(__file__).resolve().parent.parent
 GENERATOR = "model/gen_cases.py"
@@ -131,7 +131,7 @@ def preamble(case, configs=None):
 def read_counters(case, channels=range(CHANNELS)):
     for channel in channels:
         for address in COUNTERS:
-            case.read(channel + 1, address)
+            case.read(case.hop_of(channel), address)
     case.wait_ring(12)
 
 
@@ -779,6 +779,109 @@ def limits(groups):
     return case
 
 
+# partition runs
+
+def channel_records(groups):
+    case = PartitionScenario("channel_records", groups)
+    start = preamble(case)
+    source = Source(1100, level_db=-12, upstream=0.05)
+    firsts = [group_first(group, groups) for group in range(groups + 1)]
+    cycle = start
+
+    def run(indices, sym_start=True, spacing=lambda position: 4 + position % 3):
+        nonlocal cycle
+        cycle = symbol(case, 0, source, cycle, indices, spacing, sym_start)
+
+    # a whole symbol, then runs of many lengths, the last one ending at index 1919
+    run(ALL_INDICES)
+    lengths = [1, 2, 3, 5, 8, 13, 21, 31, 32, 33, 47, 63, 64, 65, 100, 119, 120, 4, 6, 7]
+    indices = []
+    for group in range(groups):
+        members = list(range(firsts[group], firsts[group + 1]))
+        count = min(lengths[group % len(lengths)], len(members))
+        indices += members[-count:] if group == groups - 1 else members[:count]
+    run(indices)
+
+    # closes inside a run, by a falling index and by an early start
+    run(list(range(100, 141)))
+    run(list(range(50, 61)) + list(range(firsts[1] + 3, firsts[1] + 9)), sym_start=False)
+    run(list(range(firsts[2], firsts[2] + 10)))
+    run(list(range(firsts[2] + 10, firsts[2] + 30)))
+
+    # every bin its own run, and every bin a close
+    run([firsts[group] + group for group in range(groups)])
+    run([firsts[group] + 2 * group for group in range(groups)][::-1], sym_start=False)
+
+    # indices above 1919 inside a run, which neither join nor end it
+    run([200, 201, 1990, 202, 2047, 203, 1920, 204, firsts[3], 1999, firsts[3] + 1])
+
+    # one bin ending two runs, index 1919 alone, and symbols that saw index 1919
+    run([firsts[groups - 2] + 1, firsts[groups - 2] + 2, 1919])
+    run([1919])
+    run([firsts[groups - 1] + 5, 1919, 1925])
+    run([30, 1919])
+
+    # bins 1 to 3 cycles apart are dropped and join no run
+    run(list(range(300, 330)), spacing=lambda position: (4, 1, 3, 4, 2, 5, 4, 3)[position % 8])
+
+    # low-reference bins and bypassed bins still join their runs
+    case.wait_core_until(cycle + 20)
+    case.write(0, REF_THRESH, 3000)
+    case.write(0, CTRL, 0)
+    case.wait_ring(30)
+    cycle = int(case.now) + 20
+    run(list(range(500, 1000, 7)))
+    run(list(range(1500, 1920, 3)))
+    case.wait_core_until(cycle + 20)
+    case.write(0, REF_THRESH, 16)
+    case.write(0, CTRL, 1)
+    case.wait_ring(30)
+    cycle = int(case.now) + 20
+
+    # a few sparse symbols in random order of groups
+    generator = random.Random(1101)
+    for number in range(6):
+        run(sorted(generator.sample(range(2048), 60)), sym_start=number % 2 == 0)
+    settle(case, cycle)
+    read_counters(case, [0])
+    case.end()
+    return case
+
+
+def channel_early_starts(groups):
+    # EARLY_STARTS saturates at 65,535. Every bin below starts a symbol at an
+    # index above 1919, so each one after the first is an early start, and no
+    # run or record is formed until the last symbol.
+    case = PartitionScenario("channel_early_starts", groups)
+    start = preamble(case)
+    source = Source(1200, reference=600)
+    cycle = start
+
+    def starts(count):
+        nonlocal cycle
+        for number in range(count):
+            index = 1920 + number % 128
+            rx, ref = source.bin(index)
+            case.send(0, cycle, 1, index, rx, ref)
+            cycle += 4
+
+    for count in (65535, 1, 3):
+        starts(count)
+        settle(case, cycle)
+        read_counters(case, [0])
+        cycle = int(case.now) + 20
+    symbol(case, 0, source, cycle, list(range(0, 1920, 97)) + [1919])
+    settle(case, cycle + 200)
+    read_counters(case, [0])
+    case.end()
+    return case
+
+
+PARTITION_RUNS = {
+    "channel_records": channel_records,
+    "channel_early_starts": channel_early_starts,
+}
+
 RUNS = {
     "workload": workload,
     "noise_loop": noise_loop,
@@ -790,6 +893,7 @@ RUNS = {
     "errors": errors,
     "stats": stats,
     "limits": limits,
+    **PARTITION_RUNS,
 }
 
 

@@ -35,8 +35,9 @@ def u(value, bits):
 class Frame:
     """One ring frame and what the bench expects back."""
 
-    def __init__(self, hop, address, write, data, length, start):
+    def __init__(self, hop, address, write, data, length, start, nodes=CHANNELS + 1):
         self.hop = hop
+        self.nodes = nodes
         self.address = address
         self.write = write
         self.data = data
@@ -52,10 +53,10 @@ class Frame:
 
     def encode(self):
         byte0 = (self.write << 7) | (self.hop << 4)
-        if self.hop <= CHANNELS:
+        if self.hop < self.nodes:
             expect0 = (self.write << 7) | (1 << 3)
         else:
-            expect0 = (self.write << 7) | ((self.hop - CHANNELS - 1) << 4)
+            expect0 = (self.write << 7) | ((self.hop - self.nodes) << 4)
         expect_data = self.expect_data & self.mask
         if self.probes:
             values = {value & self.mask for value in self.probes}
@@ -74,7 +75,7 @@ class Frame:
 
 
 class Scenario:
-    """One bench run as the bench plays it.
+    """One bench run of the top-level bench as the bench plays it.
 
     Bins go to the receive pins in given core cycles, and one command list
     drives resets and ring frames. The ring's phase against the core clock is
@@ -82,6 +83,10 @@ class Scenario:
     and must give the same files, and every status read is taken at three
     times inside its snapshot window and must agree.
     """
+
+    # ring nodes, and cycles from the top's pins to the bench's
+    NODES = CHANNELS + 1
+    PIN_DELAY = 0
 
     def __init__(self, name, groups, figures=False):
         self.name = name
@@ -153,7 +158,7 @@ class Scenario:
         start = self.now
         if data is None:
             data = 0xA55A if not write else 0
-        frame = Frame(hop, address, int(write), data, length, start)
+        frame = Frame(hop, address, int(write), data, length, start, self.NODES)
         frame.lost = lost
         self.frames.append(frame)
         self._command(frame, frame=True)
@@ -166,22 +171,24 @@ class Scenario:
         if length < 4 or lost:
             return frame
 
-        channel = hop - 1
+        # the model numbers the top's node 0 and channel c's node c + 1
+        target = self.model_hop(hop)
+        channel = target - 1
         lands = start + (4 + hop) * RING
         if write:
-            if 1 <= hop <= CHANNELS:
+            if 1 <= target <= CHANNELS:
                 self.ring_shadow[channel] = self.ring_shadow[channel].written(address, data) \
                     if address in CONFIG_BY_ADDRESS else self.ring_shadow[channel]
-                self._event(lands, lambda: self.model.write(hop, address, data))
+                self._event(lands, lambda: self.model.write(target, address, data))
                 if address in CONFIG_BY_ADDRESS:
                     self._event(lands + 8 * RING, lambda: self.model.channels[channel].transfer(lands),
                                 crossing=not race)
             return frame
 
-        if 1 <= hop <= CHANNELS and address in CONFIG_BY_ADDRESS:
+        if 1 <= target <= CHANNELS and address in CONFIG_BY_ADDRESS:
             frame.expect_data = self.ring_shadow[channel].register(address)
             return frame
-        if hop > CHANNELS:
+        if hop >= self.NODES:
             frame.expect_data = data
             return frame
         times = (start - 24 * RING, lands, lands + 6 * RING)
@@ -189,11 +196,18 @@ class Scenario:
             self._event(time, lambda frame=frame: self._probe(frame))
         return frame
 
+    def model_hop(self, hop):
+        return hop
+
+    def hop_of(self, channel):
+        return channel + 1
+
     def _probe(self, frame):
-        value = self.model.read(frame.hop, frame.address)
+        target = self.model_hop(frame.hop)
+        value = self.model.read(target, frame.address)
         tolerance = 0
-        if frame.hop >= 1 and frame.address == INIT_DROPS:
-            tolerance = self.model.channels[frame.hop - 1].init_slack
+        if target >= 1 and frame.address == INIT_DROPS:
+            tolerance = self.model.channels[target - 1].init_slack
         frame.probes.append(value)
         frame.probe_tolerance.append(tolerance)
 
@@ -210,7 +224,7 @@ class Scenario:
         for address, (name, _) in CONFIG_BY_ADDRESS.items():
             value = getattr(config, name)
             if self.ring_shadow[channel].register(address) != value:
-                self.write(channel + 1, address, value, race=race)
+                self.write(self.hop_of(channel), address, value, race=race)
 
     # resets
     def core_reset(self, level):
@@ -318,6 +332,7 @@ class Scenario:
             out_cycle = result.cycle + LATENCY
             optional = any(RESET_OUTPUT_WINDOW[0] <= out_cycle - x <= RESET_OUTPUT_WINDOW[1]
                            for x in self.reset_asserts)
+            out_cycle -= self.PIN_DELAY
             has_alt = alt_first = 0
             alt = (0, 0)
             for low, high in race_spans:
@@ -336,7 +351,7 @@ class Scenario:
     def stimulus_entries(self, channel):
         entries = []
         for cycle, sym_start, index, rx, ref in self.stimulus[channel]:
-            word = cycle << 96 | channel << 93 | sym_start << 92 | index << 80
+            word = (cycle + self.PIN_DELAY) << 96 | channel << 93 | sym_start << 92 | index << 80
             word |= u(rx[0], 16) << 64 | u(rx[1], 16) << 48 | u(ref[0], 12) << 36 | u(ref[1], 12) << 24
             entries.append(word)
         return entries
@@ -367,7 +382,8 @@ class Scenario:
                                         f"timing ({words[suffix][where]:032x} against {other[suffix][where]:032x})")
         self.run(0.0)
         header = f"// generated by {generator} for the run {self.name}; do not edit\n"
-        return {suffix: header + "".join(f"{word:032x}\n" for word in values)
+        digits = {"rec": 48}
+        return {suffix: header + "".join(f"{word:0{digits.get(suffix, 32)}x}\n" for word in values)
                 for suffix, values in words.items()}
 
     @staticmethod
@@ -393,4 +409,49 @@ class Scenario:
 def group_first(index_group, groups):
     """First index of a group."""
     return -(-index_group * 1920 // groups)
+
+
+
+class PartitionScenario(Scenario):
+    """One bench run of a partition on its own.
+
+    The partition stands as channel 0 of the model. Its ring has one node, at
+    hop count 0, and its pins lie one top register stage inside each of the
+    top's two stream pipelines, so bins enter 2 cycles later and leave 2 cycles
+    earlier than at the top. The run also gives every group record that the
+    partition sends.
+    """
+
+    NODES = 1
+    PIN_DELAY = 2
+
+    def model_hop(self, hop):
+        return 1 if hop == 0 else CHANNELS + 1
+
+    def hop_of(self, channel):
+        if channel != 0:
+            raise ScenarioError(f"{self.name}: a partition run drives channel 0 only")
+        return 0
+
+    def send(self, channel, cycle, sym_start, index, rx, ref):
+        if channel != 0:
+            raise ScenarioError(f"{self.name}: a partition run drives channel 0 only")
+        super().send(channel, cycle, sym_start, index, rx, ref)
+
+    def record_entries(self):
+        entries = []
+        for record in self.model.channels[0].records:
+            word = (record["cycle"] + self.PIN_DELAY) << 160
+            word |= int(record["close"]) << 159 | record["group"] << 152 | record["bins"] << 140
+            for position, total in enumerate(record["sums"]):
+                if total >= 1 << 28:
+                    raise ScenarioError(f"{self.name}: a record sum of {total} does not fit 28 bits")
+                word |= total << (28 * (4 - position))
+            entries.append(word)
+        return entries
+
+    def encode(self, skew):
+        words = super().encode(skew)
+        words["rec"] = self._blocks([self.record_entries()], [])
+        return words
 

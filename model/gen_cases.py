@@ -779,6 +779,34 @@ def limits(groups):
     return case
 
 
+def early_starts(groups):
+    # EARLY_STARTS saturates at 65,535 in every channel. Each bin starts a
+    # symbol at an index above 1919, so every bin after the first is an early
+    # start and none joins a run. All six channels take the same bins, so that
+    # the case files hold them once.
+    case = Scenario("early_starts", groups)
+    start = preamble(case)
+    source = Source(1300, reference=600)
+    cycle = start
+
+    def starts(count):
+        nonlocal cycle
+        for number in range(count):
+            index = 1920 + number % 128
+            rx, ref = source.bin(index)
+            for channel in range(CHANNELS):
+                case.send(channel, cycle, 1, index, rx, ref)
+            cycle += 4
+
+    for count in (65535, 1, 3):
+        starts(count)
+        settle(case, cycle)
+        read_counters(case)
+        cycle = int(case.now) + 20
+    case.end()
+    return case
+
+
 # partition runs
 
 def channel_records(groups):
@@ -893,6 +921,7 @@ RUNS = {
     "errors": errors,
     "stats": stats,
     "limits": limits,
+    "early_starts": early_starts,
     **PARTITION_RUNS,
 }
 

@@ -22,6 +22,7 @@ OP_RING_DRAIN = 8
 OP_END = 15
 
 HEADER_WORDS = 8
+STIMULUS_CHANNEL = 7 << 93
 
 
 class ScenarioError(Exception):
@@ -363,7 +364,8 @@ class Scenario:
     def encode(self, skew):
         self.run(skew)
         commands = [word.encode() if isinstance(word, Frame) else word for word in self.commands]
-        stimulus = self._blocks([self.stimulus_entries(channel) for channel in range(CHANNELS)], [])
+        stimulus = self._blocks([self.stimulus_entries(channel) for channel in range(CHANNELS)], [],
+                                STIMULUS_CHANNEL)
         expected = self._blocks([self.expected_entries(channel) for channel in range(CHANNELS)],
                                 [self.check_start, int(self.figures)])
         return dict(cmd=commands, stim=stimulus, exp=expected)
@@ -387,12 +389,21 @@ class Scenario:
                 for suffix, values in words.items()}
 
     @staticmethod
-    def _blocks(blocks, extra):
+    def _blocks(blocks, extra, ignore=0):
+        # Channels with the same entries share one block. Stimulus entries are
+        # compared without their channel number (ignore), and a shared block
+        # carries the first channel's number, which the bench does not read.
         header = []
         body = []
         offset = HEADER_WORDS
+        shared = {}
         for block in blocks:
+            key = tuple(word & ~ignore for word in block)
+            if block and key in shared:
+                header.append(shared[key])
+                continue
             header.append(offset << 32 | len(block))
+            shared[key] = header[-1]
             body.extend(block)
             offset += len(block)
         header.extend(extra)

@@ -6,7 +6,7 @@ module echo_tracker_tb;
   localparam int CHANNELS = 6;
   localparam int LATENCY = 11;
   localparam int HEADER = 8;
-  localparam int DEPTH = 65536;
+  localparam int DEPTH = 131072;
   localparam int COMMAND_DEPTH = 4096;
   localparam int RING_DEPTH = 1024;
   localparam int ERROR_LIMIT = 40;

@@ -256,9 +256,20 @@ flat-timing:
 # design description, bench and mutants on the RTL; mutants repeat the bench
 # many times, so they get more cores than a flow stage
 SIGNOFF_JOBS ?= 12
+.PHONY: formal
 function:
 	signoff run signoff/echo_tracker.toml --only lock,design,bench,coverage,mutants --out build/signoff/echo_tracker.function -j $(SIGNOFF_JOBS)
 	signoff run signoff/echo_channel.toml --only lock,design,bench,coverage,mutants --out build/signoff/echo_channel.function -j $(SIGNOFF_JOBS)
+
+# Proofs, in SymbiYosys, of the mutants that no bench can show. Each proof
+# compares the RTL with a copy that holds the mutant. Each file also has tasks
+# that must fail: the proof without the assumption that it rests on, or a
+# mutant that the outputs do show.
+formal:
+	$(PYTHON) tests/formal/mutants.py --out build/formal/mutants record_valid run_bins p12_bound
+	$(PYTHON) tests/formal/mutants.py --out build/formal/mutants/sum_pref --module noise_statistics_run_bins sum_pref
+	sby -j 1 --prefix build/formal/statistics -f tests/formal/statistics.sby
+	sby -j 1 --prefix build/formal/predict -f tests/formal/predict.sby
 
 test:
 	$(PYTHON) -m pytest -q tests

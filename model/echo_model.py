@@ -128,7 +128,11 @@ DEFAULT_CONFIG = Config()
 
 
 def check_covariance(word, config, where):
+    """A written word: P positive semidefinite, and p12 never negative, which the
+    prediction's bound relies on (p11' >= p22' for every bin that is not low)."""
     check_matrix(word[4], word[5], word[6], where)
+    if word[5] < 0:
+        raise ModelError(f"{where}: p12={word[5]} is negative")
 
 
 def check_matrix(p11, p12, p22, where):

@@ -337,8 +337,9 @@ def resets_core(groups):
 
     # Ring reset held over a whole core reset and initialization. The banks
     # alone end initialization, and the defaults are in force through several
-    # closes, although the core's last copy had channel 0 in bypass.
-    case.configure(0, bypass)
+    # closes, although the core's last copy had every channel in bypass.
+    for channel in range(CHANNELS):
+        case.configure(channel, bypass)
     case.wait_ring(30)
     first = int(case.now) + 40
     traffic(first, first + 400)

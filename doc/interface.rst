@@ -74,6 +74,10 @@ port             dir    bits   meaning
 
 A record is four beats on consecutive cycles. The record format and the
 rules for sending one are in the specification, section Group statistics.
+The first beat leaves 10 cycles after the bin that ends the run was at the
+partition's pins, or up to 14 cycles after it when the record waits for the
+one before it, as the second record of a bin at index 1919 does. The
+partition's own bench holds every record to 16 cycles.
 
 Register ring
 -------------

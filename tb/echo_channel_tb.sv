@@ -12,7 +12,8 @@ module echo_channel_tb;
   localparam int MISSING_GRACE = 8;
 
   // A record's first beat leaves 10 cycles after the bin that ends its run
-  // enters the partition, or 14 for the second record of one bin.
+  // reaches the partition's pins, and up to 14 when it waits for the record
+  // before it. The bench allows 16.
   localparam int RECORD_WINDOW = 16;
 
   localparam logic [7:0] OP_WAIT_CORE_ABS = 8'd1;

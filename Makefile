@@ -12,7 +12,9 @@ STAGE_ENV := LEVEL=$(LEVEL) BUILD=$(BUILD) PLATFORM=$(PLATFORM) THREADS=$(THREAD
 OPENROAD := $(STAGE_ENV) openroad -no_init -threads $(THREADS) -exit
 
 # Each stage is skipped when its output exists and the stamp beside it, a
-# sha256 over the names and contents of its inputs, is unchanged.
+# sha256 over the names and contents of its inputs, is unchanged. A stage
+# with detailed routing starts only with its router's peak memory free
+# (argument 5, in GB).
 define stage
 	@mkdir -p $(BUILD)/logs $(BUILD)/reports
 	@stamp=$$(sha256sum $(3) | sha256sum | cut -d' ' -f1) || exit 1; \
@@ -20,7 +22,15 @@ define stage
 	    echo "$(1): $(2) is up to date"; \
 	else \
 	    echo "$(1): making $(2)"; \
+	    if [ -n "$(5)" ]; then \
+	        free=$$(awk '/^MemAvailable:/ {print int($$2 / 1048576)}' /proc/meminfo); \
+	        if [ "$$free" -lt "$(5)" ]; then \
+	            echo "$(1): $$free GB of memory free, and its detailed routing needs $(5) GB; not started"; \
+	            exit 1; \
+	        fi; \
+	    fi; \
 	    rm -f $(2) $(2).sha256; \
+	    start=$$(date +%s); \
 	    if ! $(4) > $(BUILD)/logs/$(1).log 2>&1; then \
 	        tail -n 30 $(BUILD)/logs/$(1).log; \
 	        echo "$(1) failed, see $(BUILD)/logs/$(1).log"; \
@@ -28,7 +38,17 @@ define stage
 	    fi; \
 	    if [ ! -f $(2) ]; then echo "$(1) wrote no $(2)"; exit 1; fi; \
 	    echo $$stamp > $(2).sha256; \
+	    seconds=$$(( $$(date +%s) - start )); \
+	    echo "$(1): made $(2) in $$seconds s"; \
+	    echo "$$(date -u +%FT%TZ) $(LEVEL) $(1) $$seconds s THREADS=$(THREADS)" >> $(BUILD_ROOT)/stage_times.log; \
 	fi
+endef
+
+# a sign-off step, with its wall time added to the same log as the stages'
+define timed
+	@start=$$(date +%s); $(2); status=$$?; \
+	echo "$$(date -u +%FT%TZ) $(1) $$(( $$(date +%s) - start )) s exit $$status" >> $(BUILD_ROOT)/stage_times.log; \
+	exit $$status
 endef
 
 stage_inputs = $(shell $(PYTHON) scripts/stage_inputs.py $(LEVEL) $(1))
@@ -42,8 +62,8 @@ VIEWS := $(BUILD_ROOT)/echo_channel/views/echo_channel.lef $(BUILD_ROOT)/echo_ch
          $(BUILD_ROOT)/echo_channel/views/echo_channel_fast.lib $(BUILD_ROOT)/echo_channel/views/echo_channel_typical.lib
 endif
 
-.PHONY: platform synth floorplan pdn place flow-place views picture
-.PHONY: check-slvt vt-census ir-sources early early-placed floorplan-check groute-check scan-sim flat-timing function ci test xcheck clean
+.PHONY: platform synth size-breakdown floorplan pdn place flow-place views picture
+.PHONY: check-slvt vt-census ir-sources early early-placed floorplan-check groute-check scan-sim flat-timing hold-cells function ci test xcheck clean
 
 # technology set-up
 platform:
@@ -60,6 +80,12 @@ synth: platform
 	$(call stage,synth,$(BUILD)/1_synth.v,$(RTL) flow/scripts/synth.tcl $(wildcard flow/synth/*) $(PLATFORM)/platform.tcl.sha256,\
 	    TMPDIR=/tmp $(STAGE_ENV) yosys -c flow/scripts/synth.tcl)
 	@cat $(BUILD)/1_synth.stat
+
+# Cells by unit (multipliers, registers, the rest), from a rerun of the
+# synthesis stage that must give its netlist cell for cell
+size-breakdown: synth
+	$(PYTHON) scripts/size_breakdown.py $(LEVEL) --platform $(PLATFORM) --flat-stat $(BUILD)/1_synth.stat \
+	    --out $(BUILD_ROOT)/size/$(LEVEL)
 
 # floorplan, with scan flip-flops swapped in
 floorplan: synth
@@ -94,6 +120,9 @@ views:
 
 .PHONY: cts route finish eco signoff
 
+# peak memory of detailed routing at eight threads (runs/channel_eco.rst, runs/top_eco.rst)
+ROUTE_MEMORY_GB := $(if $(filter echo_tracker,$(LEVEL)),19,31)
+
 # clock tree, with setup and hold repair at both corners
 cts: place
 	$(call stage,cts,$(BUILD)/5_cts.odb,$(BUILD)/4_place.odb.sha256 \
@@ -102,7 +131,7 @@ cts: place
 # global and detailed routing
 route: cts
 	$(call stage,route,$(BUILD)/5_route.odb,$(BUILD)/5_cts.odb.sha256 \
-	    $(call stage_inputs,$(call level_script,route)),$(OPENROAD) $(call level_script,route))
+	    $(call stage_inputs,$(call level_script,route)),$(OPENROAD) $(call level_script,route),$(ROUTE_MEMORY_GB))
 
 # fill, final database, DEF, netlist and SPEF, then the GDS
 GDS_STREAM = $(PYTHON_EXE) flow/scripts/stream_gds.py --platform $(PLATFORM)/platform.tcl --top $(LEVEL) --views $(BUILD_ROOT)
@@ -117,7 +146,7 @@ finish: route
 eco: finish
 	$(call stage,eco,$(BUILD)/6_eco.odb,$(BUILD)/6_final.odb.sha256 flow/scripts/eco_swap.tcl \
 	    $(call stage_inputs,$(call level_script,eco)),{ $(OPENROAD) $(call level_script,eco) && \
-	    $(OPENROAD) flow/scripts/eco_swap.tcl; })
+	    $(OPENROAD) flow/scripts/eco_swap.tcl; },$(ROUTE_MEMORY_GB))
 	$(call stage,eco_gds,$(BUILD)/6_eco.gds,$(BUILD)/6_eco.odb.sha256 flow/scripts/stream_gds.py $(PLATFORM)/platform.tcl.sha256 $(GDS_VIEWS),\
 	    $(GDS_STREAM) $(BUILD)/6_eco.def $(BUILD)/6_eco.gds)
 
@@ -148,23 +177,23 @@ final-tracker: final-channel
 	$(MAKE) eco LEVEL=echo_tracker
 
 signoff-channel: final-channel
-	signoff run signoff/echo_channel.toml -D build=$(BUILD_ROOT) -D stage=$(FINAL_STAGE) $(SIGNOFF_FLAGS) \
-	    --out $(BUILD_ROOT)/signoff/echo_channel -j $(SIGNOFF_RUN_JOBS)
+	$(call timed,signoff-channel,signoff run signoff/echo_channel.toml -D build=$(BUILD_ROOT) -D stage=$(FINAL_STAGE) \
+	    $(SIGNOFF_FLAGS) --out $(BUILD_ROOT)/signoff/echo_channel -j $(SIGNOFF_RUN_JOBS))
 
 # The top's power, ir and levels checks read the partition's sign-off report, which the partition's own
 # run rewrites: run beside it, the top's run found none and those checks failed.
 signoff-tracker: final-tracker signoff-channel
-	signoff run signoff/echo_tracker.toml -D build=$(BUILD_ROOT) -D stage=$(FINAL_STAGE) $(SIGNOFF_FLAGS) \
-	    --out $(BUILD_ROOT)/signoff/echo_tracker -j $(SIGNOFF_RUN_JOBS)
+	$(call timed,signoff-tracker,signoff run signoff/echo_tracker.toml -D build=$(BUILD_ROOT) -D stage=$(FINAL_STAGE) \
+	    $(SIGNOFF_FLAGS) --out $(BUILD_ROOT)/signoff/echo_tracker -j $(SIGNOFF_RUN_JOBS))
 
 signoff-xcheck:
-	$(MAKE) xcheck
+	$(call timed,signoff-xcheck,$(MAKE) xcheck)
 
 signoff-scan: final-tracker
-	$(MAKE) scan-sim SCAN_STAGE=$(FINAL_STAGE)
+	$(call timed,signoff-scan,$(MAKE) scan-sim SCAN_STAGE=$(FINAL_STAGE))
 
 signoff-flat: final-tracker
-	$(MAKE) flat-timing FLAT_STAGE=$(FINAL_STAGE)
+	$(call timed,signoff-flat,$(MAKE) flat-timing FLAT_STAGE=$(FINAL_STAGE))
 
 signoff-vt: final-tracker
 	$(MAKE) check-slvt vt-census
@@ -253,6 +282,24 @@ flat-timing:
 	done; done; \
 	exit $$status
 
+# Hold cells of one database by master and by the endpoints that they serve, at FF in the flow's view.
+# HOLD_SPEF names a routed database's parasitics with %corner% for slow and fast; without it the nets are
+# estimated from placement, and HOLD_STRIP=1 then also times the endpoints without the cells. The top's
+# settings read the partition's views from beside the level's build folder, so HOLD_VIEWS is linked there.
+HOLD_DB ?= $(BUILD)/5_cts.odb
+HOLD_SPEF ?=
+HOLD_STRIP ?= 0
+HOLD_VIEWS ?= $(BUILD_ROOT)/echo_channel/views
+HOLD_OUT ?= $(BUILD_ROOT)/hold_cells/$(LEVEL)
+hold-cells:
+	@mkdir -p $(HOLD_OUT)/echo_channel
+	@ln -sfn $(abspath $(HOLD_VIEWS)) $(HOLD_OUT)/echo_channel/views
+	@LEVEL=$(LEVEL) BUILD=$(HOLD_OUT)/$(LEVEL) PLATFORM=$(PLATFORM) HOLD_DB=$(HOLD_DB) HOLD_SPEF=$(HOLD_SPEF) \
+	    HOLD_STRIP=$(HOLD_STRIP) HOLD_OUT=$(HOLD_OUT) openroad -no_init -threads 1 -exit scripts/hold_cells.tcl \
+	    > $(HOLD_OUT)/hold_cells.log 2>&1 && grep -q "^hold cells: " $(HOLD_OUT)/hold_cells.log || \
+	    { grep -v "STA-1212\|STA-1111" $(HOLD_OUT)/hold_cells.log | tail -n 5; echo "hold-cells failed, see $(HOLD_OUT)/hold_cells.log"; exit 1; }
+	@cat $(HOLD_OUT)/hold_cells.rpt
+
 # design description, bench and mutants on the RTL; mutants repeat the bench
 # many times, so they get more cores than a flow stage
 SIGNOFF_JOBS ?= 12
@@ -294,3 +341,5 @@ ci:
 
 clean:
 	rm -rf $(BUILD)
+
+include flow/handoff.mk

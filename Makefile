@@ -303,9 +303,15 @@ hold-cells:
 # design description, bench and mutants on the RTL; mutants repeat the bench
 # many times, so they get more cores than a flow stage
 SIGNOFF_JOBS ?= 12
-.PHONY: formal
+.PHONY: function-tracker function-channel formal
 function:
+	$(MAKE) function-tracker
+	$(MAKE) function-channel
+
+function-tracker:
 	signoff run signoff/echo_tracker.toml --only lock,design,bench,coverage,mutants --out build/signoff/echo_tracker.function -j $(SIGNOFF_JOBS)
+
+function-channel:
 	signoff run signoff/echo_channel.toml --only lock,design,bench,coverage,mutants --out build/signoff/echo_channel.function -j $(SIGNOFF_JOBS)
 
 # Proofs, in SymbiYosys, of the mutants that no bench can show. Each proof
@@ -325,17 +331,42 @@ test:
 xcheck:
 	$(PYTHON) scripts/reset_xcheck.py --out $(BUILD_ROOT)/xcheck
 
-# Everything that runs on each landing. The floorplan check belongs to the
-# partition's placed database.
+# Everything that runs on each landing. Steps that share nothing run side by
+# side on the machine's 15 cores: the partition's flow through placement and
+# its checks (THREADS), the top's synthesis and early run (THREADS), the
+# function checks of the top (CI_TRACKER_JOBS) and of the partition
+# (CI_CHANNEL_JOBS), and one after the other the model tests, the four-state
+# check and the proofs. The Vt checks wait for both netlists. The platform is
+# made first, since both syntheses would write it. A failing step stops only
+# the steps that need its result (make -k), and the target fails if any step
+# failed. The floorplan check belongs to the partition's placed database.
+CI_TRACKER_JOBS ?= 4
+CI_CHANNEL_JOBS ?= 2
+CI_STEPS := ci-channel ci-tracker ci-function-tracker ci-function-channel ci-checks ci-vt
+.PHONY: $(CI_STEPS)
 ci:
-	$(MAKE) test
-	$(MAKE) xcheck
-	$(MAKE) function
+	$(MAKE) platform
+	$(MAKE) -k -j $(words $(CI_STEPS)) --output-sync=target $(CI_STEPS)
+
+ci-channel:
 	$(MAKE) flow-place LEVEL=echo_channel
 	$(MAKE) early LEVEL=echo_channel
 	$(PYTHON) scripts/check_floorplan.py echo_channel
+
+ci-tracker:
 	$(MAKE) synth LEVEL=echo_tracker
 	$(MAKE) early LEVEL=echo_tracker
+
+ci-function-tracker:
+	$(MAKE) function-tracker SIGNOFF_JOBS=$(CI_TRACKER_JOBS)
+
+ci-function-channel:
+	$(MAKE) function-channel SIGNOFF_JOBS=$(CI_CHANNEL_JOBS)
+
+ci-checks:
+	$(MAKE) -j 1 -k test xcheck formal
+
+ci-vt: ci-channel ci-tracker
 	$(MAKE) check-slvt
 	$(MAKE) vt-census
 

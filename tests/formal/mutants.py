@@ -18,6 +18,13 @@ MUTANTS = {
         "    end\n",
         "    record_valid <= stat_valid && stat_last;\n",
     ),
+    # Not equivalent: it applies a copy that arrives in the cycle of the first close after
+    # initialization one symbol early. tests/test_copy_race.py fails with it (RACE_SEQUENCER).
+    "pending_init": (
+        "rtl/channel_sequencer.sv", "channel_sequencer",
+        "      pending <= (pending & ~apply) | (config_load & ~initializing);\n",
+        "      pending <= (pending & ~apply) | config_load;\n",
+    ),
     "run_bins": (
         "rtl/noise_statistics.sv", "noise_statistics",
         "      run_bins <= run_bins + COUNT_BITS'(1);\n",

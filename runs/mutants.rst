@@ -170,3 +170,199 @@ These are runs ``h5-mut-ch`` and ``h5-mut-top``. At a1c7cb3 the same draw
 left 27 of 30 and 19 of 20 at the partition, and 29 of 30 and 16 of 20 at the
 top. The survivors now are those listed under Not caught, with the
 ``EARLY_STARTS`` mutant in ``u_channel5``.
+
+Partition bench, saturation runs and proofs
+-------------------------------------------
+
+The sign-off runs of ``make signoff`` at ed5ec69 left three survivors at the
+top (``run_bins[5]`` in ``u_channel3``, the ``record_valid`` reset in
+``g_channel[2]``, the ``EARLY_STARTS`` limit in ``u_channel5``) and one at
+the partition (the ``p11'`` side of the ``p12`` bound). With the survivors of
+the earlier runs above, each now has a test that fails with it, a proof that
+it changes no output, or stands below as open.
+
+Tests were first tried with the mutant written by hand into a copy of the RTL,
+in the instance that sign-off named or, for a partition mutant, in
+``u_channel0``. Each line quoted below is the run's first error with the
+mutant in place. Without a mutant every run passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 32 40
+
+   * - survivor
+     - answer
+     - with the mutant in place
+   * - ``run_bins[5]`` inverted in ``run_bins + 1``
+     - partition bench, which compares every record on ``stat_*`` with the
+       model, all 160 bits
+     - ``records``: record 0: close 0 zero 0 group 0 bins 152 ..., expected
+       ... bins 120
+   * - ``accept && restart`` stuck at 0 as the condition of ``run_group``
+     - partition bench
+     - ``records``: record 1 started in cycle 1192, -586 cycles after the bin
+       that ended its run
+   * - ``ends_run`` without its group test, or without its close
+     - partition bench
+     - ``records``: record 0, due after cycle 1178, never came; record 36
+       (close 1, group 2, bins 10) never came
+   * - ``REF_THRESH`` bit of configuration bank 1
+     - ``zero_ref`` fixed (below)
+     - every one of the 96 stuck bits of banks 0 to 2 fails ``zero_ref``, in
+       ``u_channel0`` and in ``u_channel3``
+   * - ``early_starts != 16'hffff`` stuck at 1
+     - runs ``early_starts`` at both levels, 65,539 bins with a symbol start
+     - partition: ring frame 08 24 00 02, expected 08 24 ffff; top: sign-off
+       mutant 100 caught by ``echo_tracker_tb.test=early_starts``
+   * - ``ring_held`` stuck at 0
+     - test: the last section of ``resets_core``
+     - channel 2: bin at index 0 due in cycle 40308 never left (also in
+       ``u_channel0`` and ``u_channel4``)
+   * - ``config_load & ~initializing`` stuck at 1 in the pending flag
+     - test: ``resets_core``, now with every channel in bypass before the held
+       ring reset
+     - channel 4: index 0 out (199, 732), expected (-804, -1189); it had
+       passed in ``u_channel4`` when only channel 0 was in bypass
+   * - ``record_valid`` reset lost in the statistics unit
+     - proof, ``make formal``
+     - equivalent for core resets of 2 cycles or more; a 1-cycle reset gives
+       the mutant a symbol count of 1 where the design has 0
+   * - ``run_bins[5]`` at the top
+     - proof, ``make formal``
+     - the top's statistics unit keeps only bits 139:0 of a record, so the
+       bin count never reaches a figure
+   * - ``p11'`` side of the ``p12`` bound
+     - proof, ``make formal``, resting on the range of the stored words
+       (open below)
+     - with a free state word the mutant shows at ``p12p_c5``
+   * - ``~initializing`` stuck at 1 in the pending flag
+     - not equivalent; test ``tests/test_copy_race.py`` (below)
+     - ERROR: the symbol closed in the copy's arrival cycle is bypassed
+   * - ``pinn``
+     - none possible, see below
+     -
+
+The partition bench (``tb/echo_channel_tb.sv``) drives one ``echo_channel``
+at its own pins and is an extra bench of ``signoff/echo_channel.toml``, so the
+partition's coverage and mutant checks run it beside the top-level bench. It
+reads its own cases, ``tests/cases/channel_*``, which ``model/gen_cases.py``
+writes with a record file beside the usual three. Its ``records`` run has a
+whole symbol, runs of 1 to 120 bins, closes inside a run by a falling index
+and by an early start, indices above 1919 inside a run, a bin at 1919 that
+ends two runs, dropped bins and low or bypassed bins, 181 records in all.
+
+The threshold case did not catch its bit because it held one value. Channel 0
+of ``zero_ref`` put 400 into bank 1 and nothing else there, so a bit that
+sticks at the value it already has in 400 changes nothing. The hand mutants
+showed it: bits 0 to 3, 5, 6 and 9 to 15 stuck at 0, and bit 4 stuck at 1,
+passed all ten runs. ``zero_ref`` now ends with three thresholds on every
+channel, 0x2AAA, 0x5555 and 0x8190, each put in force three times so that it
+passes through all three banks. Bins sit at a = T - 1 and a = T, where any bit
+that moves the threshold moves one of them across it, and the same indices
+come back in the next symbol to show their updated state. The high bit is
+set only in 0x8190, above every reachable a, so that dropping it makes bins
+observed again.
+
+``EARLY_STARTS`` needs 65,536 early starts to wrap, 262,000 cycles at full
+rate. Both levels now have a run of 65,539 bins, each with a symbol start at
+an index above 1919, read before and after the limit. At the top it is an
+extra bench of ``signoff/echo_tracker.toml``, the top bench with
+``+test=early_starts``, so the ten runs of the bench stay as they were. All six
+channels take the same bins, which the case files hold once. The top run takes
+8.2 s of simulation, the partition's 1.2 s.
+
+The proofs are in ``tests/formal``, run by ``make formal`` in CI (78 s). Each
+compares the RTL with a copy that holds the mutant, written by
+``tests/formal/mutants.py``, by k-induction from a start of zeros. The
+partition's statistics unit takes free inputs, except that bins are at least 4
+cycles apart. Each file also has tasks that must fail, and do: the
+``record_valid`` proof with 1-cycle resets, the ``run_bins`` proof with a
+mutant of the reference power sum in its place, and the ``p12`` bound proof
+with a free state word.
+
+The load during initialization that also sets the pending flag was read as
+equivalent, since the first close then copies the same configuration into the
+next bank. A proof attempt (k-induction on the sequencer and pipeline beside the
+mutated copy) found the case where it is not. Until the first symbol close
+after initialization the copy keeps its extra pending flag, and if a new copy
+reaches the core in the very cycle of that close, the copy puts it in force
+from the closing bin on, while the design waits for the next close as the
+interface document asks of a copy that arrives after the closing bin. The
+sign-off benches can not place a copy's arrival on an exact core cycle without
+looking inside the partition, and the model treats that cycle as a race.
+``tests/test_copy_race.py`` does look inside: it watches the core's take of the
+copy, puts the closing bin in c0 in that cycle, and checks that the symbol
+keeps the old setting and the next one takes the copy. It passes on the RTL
+and fails with the mutant (written by ``tests/formal/mutants.py`` and given in
+``RACE_SEQUENCER``). The sign-off mutant check does not run it, so this mutant
+would still survive there if it were drawn.
+
+Not caught, and why
+~~~~~~~~~~~~~~~~~~~
+
+*The smoothed innovation power.* ``pinn`` is computed in c9 and c10 and
+written back into the state word, and the next bin of the subcarrier reads it
+only to form its own next value. No port, ring register or group record reads
+it, and ``PINN_SHIFT`` changes nothing else. So every mutant of ``pinn``, its
+update or ``PINN_SHIFT``'s use changes no output and can never be caught, and
+the sign-off check's proof does not settle them either, because the loop runs
+through the state bank. This is a weakness of the design's observability, not
+of the bench: the RTL keeps a figure that nothing reads. With the RTL frozen it
+stays. A reader, such as a ``pinn`` sum in the group record, would be an RTL
+change.
+
+*The range of the stored covariance.* The ``p12`` bound proof assumes that
+every word read from the bank has p11, p12 and p22 in 0 to 32767. The initial
+word does, and the update keeps it, since a k1 is at most 1.0 and p12' is not
+negative. The model checks it on every written word of every case (629,073
+bins), and the bench matches the RTL to the model bit for bit, but no proof
+covers the update's side. It runs through the 17 x 16 and 18 x 16 products of
+the covariance update and the gains, and we did not attempt it.
+
+Results
+~~~~~~~
+
+Each level's function check as CI runs it, ``signoff run signoff/LEVEL.toml
+--only lock,design,bench,coverage,mutants -j 4``, on commit f59e661 (runs
+``final2-ch`` and ``final2-top``). Lock, design, bench and coverage pass at
+both levels, coverage at 100% of lines and branches. Before is ``make signoff``
+at ed5ec69, the same draw.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, draw
+     - before (ed5ec69)
+     - after (f59e661)
+     - survivors after
+   * - ``echo_channel``, all
+     - 29 of 30 (96.7%)
+     - 29 of 30 (96.7%)
+     - 9, the ``p11'`` side of the ``p12`` bound (proved on the range)
+   * - ``echo_channel``, control
+     - 20 of 20
+     - 20 of 20
+     -
+   * - ``echo_tracker``, all
+     - 29 of 30 (96.7%)
+     - 29 of 30 (96.7%)
+     - 5, ``run_bins`` in ``u_channel3`` (proved)
+   * - ``echo_tracker``, control
+     - 18 of 20 (90%)
+     - 19 of 20 (95%)
+     - 98, the ``record_valid`` reset (proved)
+
+The top's mutant 100, the ``EARLY_STARTS`` limit in ``u_channel5``, is now
+caught by ``echo_tracker_tb.test=early_starts``. The sign-off figures do not
+move for the three proved survivors, since the check's own proof does not
+settle them and it does not read ours. The partition's draw holds no
+record-field mutant, so the partition bench shows in its figure only through
+the hand mutants above.
+
+Both checks took longer with the new runs. The partition's mutants took 136 s
+and the top's 691 s at 4 jobs (11 min 31 s for the top's whole check). The top
+bench's ten runs took 7.5 s of simulation in the partition's check and 12.2 s
+in the top's, on a machine shared with other jobs, against 7.1 s at ed5ec69.
+``early_starts`` adds 8.2 s at the top, and the partition bench's ``records``
+and ``early_starts`` take 0.1 s and 1.2 s.
+``make formal`` takes 78 s and ``tests/test_copy_race.py`` 25 s, on one core.

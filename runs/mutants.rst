@@ -275,7 +275,8 @@ The proofs are in ``tests/formal``, run by ``make formal`` in CI (78 s). Each
 compares the RTL with a copy that holds the mutant, written by
 ``tests/formal/mutants.py``, by k-induction from a start of zeros. The
 partition's statistics unit takes free inputs, except that bins are at least 4
-cycles apart. Each file also has tasks that must fail, and do: the
+cycles apart, and a core reset lasts 2 cycles or more (the specification asks
+for 16). Each file also has tasks that must fail, and do: the
 ``record_valid`` proof with 1-cycle resets, the ``run_bins`` proof with a
 mutant of the reference power sum in its place, and the ``p12`` bound proof
 with a free state word.
@@ -359,8 +360,8 @@ settle them and it does not read ours. The partition's draw holds no
 record-field mutant, so the partition bench shows in its figure only through
 the hand mutants above.
 
-Both checks took longer with the new runs. The partition's mutants took 136 s
-and the top's 691 s at 4 jobs (11 min 31 s for the top's whole check). The top
+The partition's mutants took 136 s and the top's 691 s at 4 jobs (11 min 31 s
+for the top's whole check). The top
 bench's ten runs took 7.5 s of simulation in the partition's check and 12.2 s
 in the top's, on a machine shared with other jobs, against 7.1 s at ed5ec69.
 ``early_starts`` adds 8.2 s at the top, and the partition bench's ``records``

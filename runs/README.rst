@@ -418,7 +418,9 @@ Records
 * ``adders.rst``: the final adders of the multipliers, and the Han-Carlson
   mapping.
 * ``channel_place.rst``: placement of the partition.
-* ``mutants.rst``: the first mutant runs of both levels.
+* ``mutants.rst``: the mutant runs of both levels, the partition bench, the
+  saturation runs and the proofs of the survivors that no bench can show.
+* ``ci.rst``: the landing checks side by side, and the time of each step.
 * ``top_place.rst``: placement of the top level.
 * ``scan.rst``: scan stitching and the shift simulation.
 * ``reset_xcheck.rst``: the four-state reset check.

@@ -1,0 +1,81 @@
+CI
+==
+
+``.ci/run`` installs the Python packages that the project imports and runs
+``make ci THREADS=4``. Before commit f59e661 the target ran its steps one
+after the other. The steps share nothing but
+the platform and the two netlists that the Vt checks read, so ``make ci`` now
+makes the platform and then runs six steps side by side with ``make -k -j 6``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - step
+     - what it runs
+     - cores
+   * - ``ci-channel``
+     - the partition's flow through placement, its early sign-off run and the
+       floorplan and scan check
+     - ``THREADS`` (4), mostly one
+   * - ``ci-tracker``
+     - the top's synthesis and its early sign-off run
+     - 1, then ``THREADS``
+   * - ``ci-function-tracker``
+     - the top's lock, design, bench, coverage and mutant checks
+     - ``CI_TRACKER_JOBS`` (4)
+   * - ``ci-function-channel``
+     - the same checks of the partition
+     - ``CI_CHANNEL_JOBS`` (2)
+   * - ``ci-checks``
+     - the model tests (pytest), the four-state reset check and the proofs,
+       one after the other
+     - 1
+   * - ``ci-vt``
+     - the SLVT and RVT checks, after both netlists
+     - 1
+
+Every command is the one that ran before, apart from the sign-off runs' job
+counts. A failing step stops only the steps that need its result, and
+``make`` still exits with an error. With ``PYTHON=false`` the three parts of
+``ci-checks`` failed and ``make -k -j 6 ci-checks`` exited with 2.
+
+Step times
+----------
+
+Each step was timed on its own at f59e661 or the commits just after it, on
+this machine while other place-and-route jobs ran beside it (load 8 to 13),
+so the figures are upper bounds for an idle machine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - command
+     - wall time
+   * - ``ci-channel``
+     - ``make ci-channel`` (empty build folder)
+     - 28 min 1 s: synthesis 190 s, floorplan 12 s, power grid 56 s,
+       placement 1,344 s, early run and check 79 s
+   * - ``ci-tracker``
+     - ``make ci-tracker``
+     - 52 s (synthesis 27 s)
+   * - ``ci-function-tracker``
+     - ``signoff run signoff/echo_tracker.toml --only lock,design,bench,coverage,mutants -j 4``
+     - 11 min 31 s (mutants 691 s)
+   * - ``ci-function-channel``
+     - the same for ``signoff/echo_channel.toml``, at 4 jobs and not at CI's 2
+     - 2 min 33 s (mutants 136 s)
+   * - ``ci-checks``
+     - ``make -k -j 6 ci-checks`` before the copy race test, and the test alone
+     - 2 min 7 s and 25 s
+
+The partition's placement sets the floor. The whole step used 35 min of
+processor time in 28 min, so more threads would gain little, and the fixed
+thread count is what keeps the flow repeatable. Side by side, a landing should
+therefore take about as long as ``ci-channel``, near 28 minutes on this loaded
+machine, where the same steps one after the other add up to 45 minutes.
+
+A full run of ``.ci/run`` on a fresh clone with an empty build folder has not
+been measured yet. It needs the machine to itself, which it did not have while
+this work was done, so the CI wall time of the parallel target is still open.

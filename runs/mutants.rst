@@ -250,6 +250,8 @@ writes with a record file beside the usual three. Its ``records`` run has a
 whole symbol, runs of 1 to 120 bins, closes inside a run by a falling index
 and by an early start, indices above 1919 inside a run, a bin at 1919 that
 ends two runs, dropped bins and low or bypassed bins, 181 records in all.
+With the bin count of one record raised by one in a copy of its record file,
+the run fails at that record (record 20: ... bins 8, expected ... bins 9).
 
 The threshold case did not catch its bit because it held one value. Channel 0
 of ``zero_ref`` put 400 into bank 1 and nothing else there, so a bit that
@@ -357,8 +359,8 @@ The top's mutant 100, the ``EARLY_STARTS`` limit in ``u_channel5``, is now
 caught by ``echo_tracker_tb.test=early_starts``. The sign-off figures do not
 move for the three proved survivors, since the check's own proof does not
 settle them and it does not read ours. The partition's draw holds no
-record-field mutant, so the partition bench shows in its figure only through
-the hand mutants above.
+record-field mutant, so the partition bench does not move its figure, and the
+hand mutants above show what it catches.
 
 The partition's mutants took 136 s and the top's 691 s at 4 jobs (11 min 31 s
 for the top's whole check). The top

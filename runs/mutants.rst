@@ -355,6 +355,12 @@ at ed5ec69, the same draw.
      - 19 of 20 (95%)
      - 98, the ``record_valid`` reset (proved)
 
+Sign-off's gate-level check, ``signoff run ... --only gatesim -j 4``, also
+passes at both levels with the changed cases (runs ``gs-ch`` and ``gs-top``,
+20 of 20 runs each), on the synthesized and final netlists of the last
+partition and top ECO databases. It runs the main bench only, not the extra
+ones.
+
 The top's mutant 100, the ``EARLY_STARTS`` limit in ``u_channel5``, is now
 caught by ``echo_tracker_tb.test=early_starts``. The sign-off figures do not
 move for the three proved survivors, since the check's own proof does not

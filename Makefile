@@ -323,6 +323,7 @@ formal:
 	$(PYTHON) tests/formal/mutants.py --out build/formal/mutants/sum_pref --module noise_statistics_run_bins sum_pref
 	sby -j 1 --prefix build/formal/statistics -f tests/formal/statistics.sby
 	sby -j 1 --prefix build/formal/predict -f tests/formal/predict.sby
+	sby -j 1 --prefix build/formal/covariance -f tests/formal/covariance.sby
 
 test:
 	$(PYTHON) -m pytest -q tests

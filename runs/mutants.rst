@@ -232,9 +232,10 @@ mutant in place. Without a mutant every run passes.
      - the top's statistics unit keeps only bits 139:0 of a record, so the
        bin count never reaches a figure
    * - ``p11'`` side of the ``p12`` bound
-     - proof, ``make formal``, resting on the range of the stored words
-       (open below)
-     - with a free state word the mutant shows at ``p12p_c5``
+     - proof, ``make formal``, with a second proof of the range of the stored
+       words that the first rests on
+     - with a free state word the mutant shows at ``p12p_c5``, and the written
+       word leaves the range
    * - ``~initializing`` stuck at 1 in the pending flag
      - not equivalent; test ``tests/test_copy_race.py`` (below)
      - ERROR: the symbol closed in the copy's arrival cycle is bypassed
@@ -273,8 +274,8 @@ extra bench of ``signoff/echo_tracker.toml``, the top bench with
 channels take the same bins, which the case files hold once. The top run takes
 8.2 s of simulation, the partition's 1.2 s.
 
-The proofs are in ``tests/formal``, run by ``make formal`` in CI (78 s). Each
-compares the RTL with a copy that holds the mutant, written by
+The proofs are in ``tests/formal``, run by ``make formal`` in CI (5 min 55 s).
+Each compares the RTL with a copy that holds the mutant, written by
 ``tests/formal/mutants.py``, by k-induction from a start of zeros. The
 partition's statistics unit takes free inputs, except that bins are at least 4
 cycles apart, and a core reset lasts 2 cycles or more (the specification asks
@@ -282,6 +283,19 @@ for 16). Each file also has tasks that must fail, and do: the
 ``record_valid`` proof with 1-cycle resets, the ``run_bins`` proof with a
 mutant of the reference power sum in its place, and the ``p12`` bound proof
 with a free state word.
+
+The ``p12`` bound proof assumes that every word read from the bank has p11,
+p12 and p22 in 0 to 32767. ``covariance.sby`` proves that the prediction, the
+reciprocal and the update write every word back in that range when they read
+it so (210 s), with bins passing the stages in order as in the pipeline. The
+initial word is in range, and the bank returns only words that were
+initialized or written, so the assumption holds for every word. The chain
+runs through the products of the gains and the covariance update: p12' is
+never negative, so k2, a k2 and every product that the update subtracts are
+not either, and S is at least 1024, so a k2 never overflows its shift. With a
+free state word the written word leaves the range at step 35. The model also
+checks the range, and p12 >= 0, on every written word of every case (629,073
+bins).
 
 The load during initialization that also sets the pending flag was read as
 equivalent, since the first close then copies the same configuration into the
@@ -314,13 +328,6 @@ of the bench: the RTL keeps a figure that nothing reads. With the RTL frozen it
 stays. A reader, such as a ``pinn`` sum in the group record, would be an RTL
 change.
 
-*The range of the stored covariance.* The ``p12`` bound proof assumes that
-every word read from the bank has p11, p12 and p22 in 0 to 32767. The initial
-word does, and the update keeps it, since a k1 is at most 1.0 and p12' is not
-negative. The model checks it on every written word of every case (629,073
-bins), and the bench matches the RTL to the model bit for bit, but no proof
-covers the update's side. It runs through the 17 x 16 and 18 x 16 products of
-the covariance update and the gains, and we did not attempt it.
 
 Results
 ~~~~~~~
@@ -341,7 +348,7 @@ at ed5ec69, the same draw.
    * - ``echo_channel``, all
      - 29 of 30 (96.7%)
      - 29 of 30 (96.7%)
-     - 9, the ``p11'`` side of the ``p12`` bound (proved on the range)
+     - 9, the ``p11'`` side of the ``p12`` bound (proved)
    * - ``echo_channel``, control
      - 20 of 20
      - 20 of 20
@@ -374,4 +381,5 @@ bench's ten runs took 7.5 s of simulation in the partition's check and 12.2 s
 in the top's, on a machine shared with other jobs, against 7.1 s at ed5ec69.
 ``early_starts`` adds 8.2 s at the top, and the partition bench's ``records``
 and ``early_starts`` take 0.1 s and 1.2 s.
-``make formal`` takes 78 s and ``tests/test_copy_race.py`` 25 s, on one core.
+``make formal`` takes 5 min 55 s and ``tests/test_copy_race.py`` 25 s, on one
+core.

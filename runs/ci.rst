@@ -43,7 +43,7 @@ counts. A failing step stops only the steps that need its result, and
 Step times
 ----------
 
-Each step was timed on its own at f59e661 or the commits just after it, on
+Each step was timed on its own at f59e661 or the commits after it, on
 this machine while other place-and-route jobs ran beside it (load 8 to 13),
 so the figures are upper bounds for an idle machine.
 
@@ -67,15 +67,14 @@ so the figures are upper bounds for an idle machine.
      - the same for ``signoff/echo_channel.toml``, at 4 jobs and not at CI's 2
      - 2 min 33 s (mutants 136 s)
    * - ``ci-checks``
-     - ``make -k -j 6 ci-checks`` before the copy race test and the range proof,
-       then the test and ``make formal`` alone
-     - 2 min 7 s, then 25 s and 5 min 55 s (the proofs were 78 s of the first)
+     - ``make -k -j 6 ci-checks`` at 3b39f02
+     - 6 min 6 s: 41 tests in 26 s, the four-state check, the proofs
 
 The partition's placement sets the floor. The whole step used 35 min of
 processor time in 28 min, so more threads would gain little, and the fixed
 thread count is what keeps the flow repeatable. Side by side, a landing should
 therefore take about as long as ``ci-channel``, near 28 minutes on this loaded
-machine, where the same steps one after the other add up to 50 minutes.
+machine, where the same steps one after the other add up to 49 minutes.
 
 A full run of ``.ci/run`` on a fresh clone with an empty build folder has not
 been measured yet. It needs the machine to itself, which it did not have while

@@ -64,8 +64,8 @@ so the figures are upper bounds for an idle machine.
      - ``signoff run signoff/echo_tracker.toml --only lock,design,bench,coverage,mutants -j 4``
      - 11 min 31 s (mutants 691 s)
    * - ``ci-function-channel``
-     - the same for ``signoff/echo_channel.toml``, at 4 jobs and not at CI's 2
-     - 2 min 33 s (mutants 136 s)
+     - the same for ``signoff/echo_channel.toml`` at 2 jobs, as in CI (4 jobs)
+     - 4 min 13 s (2 min 33 s)
    * - ``ci-checks``
      - ``make -k -j 6 ci-checks`` at 3b39f02
      - 6 min 6 s: 41 tests in 26 s, the four-state check, the proofs
@@ -74,7 +74,7 @@ The partition's placement sets the floor. The whole step used 35 min of
 processor time in 28 min, so more threads would gain little, and the fixed
 thread count is what keeps the flow repeatable. Side by side, a landing should
 therefore take about as long as ``ci-channel``, near 28 minutes on this loaded
-machine, where the same steps one after the other add up to 49 minutes.
+machine, where the same steps one after the other add up to 51 minutes.
 
 A full run of ``.ci/run`` on a fresh clone with an empty build folder has not
 been measured yet. It needs the machine to itself, which it did not have while

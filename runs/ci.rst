@@ -3,9 +3,9 @@ CI
 
 ``.ci/run`` installs the Python packages that the project imports and runs
 ``make ci THREADS=4``. Before commit f59e661 the target ran its steps one
-after the other. The steps share nothing but
-the platform and the two netlists that the Vt checks read, so ``make ci`` now
-makes the platform and then runs six steps side by side with ``make -k -j 6``:
+after the other. They share nothing but the platform and the two netlists that
+the Vt checks read, so ``make ci`` now makes the platform and then runs six
+steps side by side with ``make -k -j 6``:
 
 .. list-table::
    :header-rows: 1
@@ -35,8 +35,8 @@ makes the platform and then runs six steps side by side with ``make -k -j 6``:
      - the SLVT and RVT checks, after both netlists
      - 1
 
-Every command is the one that ran before, apart from the sign-off runs' job
-counts. A failing step stops only the steps that need its result, and
+Every check that ran before still runs with the same command, apart from the
+sign-off runs' job counts, and the proofs (``make formal``) were added. A failing step stops only the steps that need its result, and
 ``make`` still exits with an error. With ``PYTHON=false`` the three parts of
 ``ci-checks`` failed and ``make -k -j 6 ci-checks`` exited with 2.
 

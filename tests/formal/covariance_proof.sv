@@ -1,10 +1,11 @@
 // Proof bench of the covariance range: a word read in range is written back in range
 
 // The prediction, the reciprocal and the update run on free inputs, registered as in the
-// design, and a bin opens each stage's clock in turn, as in channel_pipeline. With STORED_RANGE set, the state word read from the bank holds p11, p12 and p22 in
-// 0 to 32767. q22 is loaded beside q11 from q11 >> Q_DRIFT_SHIFT, so it never exceeds q11. The
-// written word then holds them in the same range. The initial word does too, and the bank
-// returns only words that were written or initialized, so every word read is in range.
+// design, and a bin opens each stage's clock in turn, as in channel_pipeline. With
+// STORED_RANGE set, the state word read from the bank holds p11, p12 and p22 in 0 to 32767.
+// q22 is loaded beside q11 from q11 >> Q_DRIFT_SHIFT, so it never exceeds q11. The written
+// word then holds them in the same range. The initial word does too, and the bank returns
+// only words that were written or initialized, so every word read is in range.
 module covariance_proof #(
   parameter bit STORED_RANGE = 1'b1
 ) (

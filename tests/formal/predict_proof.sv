@@ -3,8 +3,7 @@
 // The word, q11, q22 and the settings come from registers in the design, so they are
 // registered here too. With STORED_RANGE set, p11, p12 and p22 of the word read from the bank
 // lie in 0 to 32767, as in the initial word and in every word that the update writes back
-// (covariance.sby).
-// q22 is loaded beside q11 from q11 >> Q_DRIFT_SHIFT, so it never exceeds q11.
+// (covariance.sby). q22 is loaded beside q11 from q11 >> Q_DRIFT_SHIFT, so it never exceeds q11.
 module predict_proof #(
   parameter bit STORED_RANGE = 1'b1
 ) (

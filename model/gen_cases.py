@@ -16,7 +16,7 @@ from .echo_model import (  # noqa: E402
     CHANNELS, CLOSE_DROPS, CONFIG_BY_ADDRESS, CONFIG_BY_NAME, DEFAULT_CONFIG, EARLY_STARTS, INIT_DROPS,
     MISSING_STARTS, STATUS, SYMBOLS, Config,
 )
-from .scenario import INIT_QUIET, RING, Scenario, ScenarioError, group_first  # noqa: E402
+from .scenario import INIT_QUIET, RING, PartitionScenario, Scenario, ScenarioError, group_first  # noqa: E402
 
 ROOT = Path(__file__).resolve().parent.parent
 GENERATOR = "model/gen_cases.py"
@@ -76,13 +76,31 @@ class Source:
         scale = self.reference
         return (self.random.randint(-scale, scale), self.random.randint(-scale, scale))
 
-    def bin(self, index):
-        ref = self.ref(index)
+    def bin(self, index, ref=None):
+        if ref is None:
+            ref = self.ref(index)
         echo = self.path.at(index) * complex(ref[0], ref[1]) / 2048
         upstream = self.upstream * cmath.exp(1j * self.random.uniform(0, 2 * math.pi))
         noise = complex(self.random.gauss(0, self.noise), self.random.gauss(0, self.noise))
         value = (echo + upstream + noise) * 32768
         return (round(value.real), round(value.imag)), ref
+
+
+def reference_of_power(power, generator):
+    """A reference (i, q) whose a = (i^2 + q^2) >> 8 is exactly power."""
+    low = power << 8
+    high = low + 255
+    first = generator.randint(0, 2047)
+    for step in range(2048):
+        i = (first + step) % 2048
+        if i * i > high:
+            continue
+        q = math.isqrt(max(low - i * i, 0))
+        if q * q < low - i * i:
+            q += 1
+        if q <= 2047 and q * q <= high - i * i:
+            return (i * generator.choice((-1, 1)), q * generator.choice((-1, 1)))
+    raise ScenarioError(f"no reference gives a = {power}")
 
 
 def symbol(case, channel, source, start, indices, spacing=4, sym_start=True):
@@ -113,7 +131,7 @@ def preamble(case, configs=None):
 def read_counters(case, channels=range(CHANNELS)):
     for channel in channels:
         for address in COUNTERS:
-            case.read(channel + 1, address)
+            case.read(case.hop_of(channel), address)
     case.wait_ring(12)
 
 
@@ -319,8 +337,9 @@ def resets_core(groups):
 
     # Ring reset held over a whole core reset and initialization. The banks
     # alone end initialization, and the defaults are in force through several
-    # closes, although the core's last copy had channel 0 in bypass.
-    case.configure(0, bypass)
+    # closes, although the core's last copy had every channel in bypass.
+    for channel in range(CHANNELS):
+        case.configure(channel, bypass)
     case.wait_ring(30)
     first = int(case.now) + 40
     traffic(first, first + 400)
@@ -513,6 +532,38 @@ def zero_ref(groups):
             cycle[channel] = symbol(case, channel, source, cycle[channel], indices,
                                     spacing=lambda position: 4 + position % 3)
     settle(case, max(cycle))
+    read_counters(case)
+    read_stats(case)
+
+    # Every bit of the threshold in every configuration bank, at both values.
+    # A case that holds one threshold shows only a bit stuck at the value that
+    # this threshold does not have, and only if some bin lies within the step.
+    # So each threshold below is put in force three times, which fills the
+    # three banks in turn, and bins sit at a = T - 1 and a = T, where any bit
+    # that is set and sticks at 0, or is clear and sticks at 1, moves one of
+    # them across. The second and third thresholds are the complement of the
+    # first in bits 14 to 0, and bit 15 is set only in the last, where every
+    # bin is low unless that bit is lost.
+    generator = random.Random(66)
+    targets = [group_first(group, groups) + 7 for group in range(groups)]
+    for threshold in (0x2AAA, 0x5555, 0x8190):
+        for bank in range(3):
+            for channel in range(CHANNELS):
+                case.write(channel + 1, REF_THRESH, threshold)
+            case.wait_ring(30)
+            first = int(case.now) + 20
+            for channel, source in enumerate(sources):
+                cycle[channel] = first + channel
+                for repeat in range(2):
+                    for position, index in enumerate(targets):
+                        if threshold < 0x8000 and repeat == 0:
+                            ref = reference_of_power(threshold - 1 + (position + bank) % 2, generator)
+                        else:
+                            ref = reference_of_power(generator.randint(2000, 30000), generator)
+                        rx, ref = source.bin(index, ref)
+                        case.send(channel, cycle[channel], position == 0, index, rx, ref)
+                        cycle[channel] += 4 + position % 2
+            settle(case, max(cycle))
     read_counters(case)
     read_stats(case)
     case.end()
@@ -729,6 +780,137 @@ def limits(groups):
     return case
 
 
+def early_starts(groups):
+    # EARLY_STARTS saturates at 65,535 in every channel. Each bin starts a
+    # symbol at an index above 1919, so every bin after the first is an early
+    # start and none joins a run. All six channels take the same bins, so that
+    # the case files hold them once.
+    case = Scenario("early_starts", groups)
+    start = preamble(case)
+    source = Source(1300, reference=600)
+    cycle = start
+
+    def starts(count):
+        nonlocal cycle
+        for number in range(count):
+            index = 1920 + number % 128
+            rx, ref = source.bin(index)
+            for channel in range(CHANNELS):
+                case.send(channel, cycle, 1, index, rx, ref)
+            cycle += 4
+
+    for count in (65535, 1, 3):
+        starts(count)
+        settle(case, cycle)
+        read_counters(case)
+        cycle = int(case.now) + 20
+    case.end()
+    return case
+
+
+# partition runs
+
+def channel_records(groups):
+    case = PartitionScenario("channel_records", groups)
+    start = preamble(case)
+    source = Source(1100, level_db=-12, upstream=0.05)
+    firsts = [group_first(group, groups) for group in range(groups + 1)]
+    cycle = start
+
+    def run(indices, sym_start=True, spacing=lambda position: 4 + position % 3):
+        nonlocal cycle
+        cycle = symbol(case, 0, source, cycle, indices, spacing, sym_start)
+
+    # a whole symbol, then runs of many lengths, the last one ending at index 1919
+    run(ALL_INDICES)
+    lengths = [1, 2, 3, 5, 8, 13, 21, 31, 32, 33, 47, 63, 64, 65, 100, 119, 120, 4, 6, 7]
+    indices = []
+    for group in range(groups):
+        members = list(range(firsts[group], firsts[group + 1]))
+        count = min(lengths[group % len(lengths)], len(members))
+        indices += members[-count:] if group == groups - 1 else members[:count]
+    run(indices)
+
+    # closes inside a run, by a falling index and by an early start
+    run(list(range(100, 141)))
+    run(list(range(50, 61)) + list(range(firsts[1] + 3, firsts[1] + 9)), sym_start=False)
+    run(list(range(firsts[2], firsts[2] + 10)))
+    run(list(range(firsts[2] + 10, firsts[2] + 30)))
+
+    # every bin its own run, and every bin a close
+    run([firsts[group] + group for group in range(groups)])
+    run([firsts[group] + 2 * group for group in range(groups)][::-1], sym_start=False)
+
+    # indices above 1919 inside a run, which neither join nor end it
+    run([200, 201, 1990, 202, 2047, 203, 1920, 204, firsts[3], 1999, firsts[3] + 1])
+
+    # one bin ending two runs, index 1919 alone, and symbols that saw index 1919
+    run([firsts[groups - 2] + 1, firsts[groups - 2] + 2, 1919])
+    run([1919])
+    run([firsts[groups - 1] + 5, 1919, 1925])
+    run([30, 1919])
+
+    # bins 1 to 3 cycles apart are dropped and join no run
+    run(list(range(300, 330)), spacing=lambda position: (4, 1, 3, 4, 2, 5, 4, 3)[position % 8])
+
+    # low-reference bins and bypassed bins still join their runs
+    case.wait_core_until(cycle + 20)
+    case.write(0, REF_THRESH, 3000)
+    case.write(0, CTRL, 0)
+    case.wait_ring(30)
+    cycle = int(case.now) + 20
+    run(list(range(500, 1000, 7)))
+    run(list(range(1500, 1920, 3)))
+    case.wait_core_until(cycle + 20)
+    case.write(0, REF_THRESH, 16)
+    case.write(0, CTRL, 1)
+    case.wait_ring(30)
+    cycle = int(case.now) + 20
+
+    # a few sparse symbols in random order of groups
+    generator = random.Random(1101)
+    for number in range(6):
+        run(sorted(generator.sample(range(2048), 60)), sym_start=number % 2 == 0)
+    settle(case, cycle)
+    read_counters(case, [0])
+    case.end()
+    return case
+
+
+def channel_early_starts(groups):
+    # EARLY_STARTS saturates at 65,535. Every bin below starts a symbol at an
+    # index above 1919, so each one after the first is an early start, and no
+    # run or record is formed until the last symbol.
+    case = PartitionScenario("channel_early_starts", groups)
+    start = preamble(case)
+    source = Source(1200, reference=600)
+    cycle = start
+
+    def starts(count):
+        nonlocal cycle
+        for number in range(count):
+            index = 1920 + number % 128
+            rx, ref = source.bin(index)
+            case.send(0, cycle, 1, index, rx, ref)
+            cycle += 4
+
+    for count in (65535, 1, 3):
+        starts(count)
+        settle(case, cycle)
+        read_counters(case, [0])
+        cycle = int(case.now) + 20
+    symbol(case, 0, source, cycle, list(range(0, 1920, 97)) + [1919])
+    settle(case, cycle + 200)
+    read_counters(case, [0])
+    case.end()
+    return case
+
+
+PARTITION_RUNS = {
+    "channel_records": channel_records,
+    "channel_early_starts": channel_early_starts,
+}
+
 RUNS = {
     "workload": workload,
     "noise_loop": noise_loop,
@@ -740,6 +922,8 @@ RUNS = {
     "errors": errors,
     "stats": stats,
     "limits": limits,
+    "early_starts": early_starts,
+    **PARTITION_RUNS,
 }
 
 

@@ -4,8 +4,8 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it,
 working concrete cases through it. Rows DR-1 to DR-9 come from that review,
 rows DR-10 to DR-15 from a second reading of the plan, rows DR-16 and DR-17
-from hazards that the specification itself raised, and DR-18 from a placed
-run that changed the state word. Each row gives the failing
+from hazards that the specification itself raised, DR-18 from a placed
+run that changed the state word, and DR-19 from the mutant runs. Each row gives the failing
 case, the fix now in the specification and the test or run that covers it.
 Bench runs are named by their ``+test=`` argument.
 
@@ -173,3 +173,12 @@ Bench runs are named by their ``+test=`` argument.
      - The model's cases regenerated under the new word are identical to the
        old ones, file for file; bench at both levels; placed timing (run
        place-5).
+   * - DR-19
+     - The smoothed innovation power ``pinn`` is computed in c9 and c10 and
+       written back into the state word, but no port, ring register or group
+       record reads it. A fault in it (``pinn[28]`` stuck at 0, say) passes
+       every bench, and its mutants survive.
+     - low
+     - None while the RTL is frozen. A reader, such as a ``pinn`` sum in the
+       group record, needs an RTL change and stays an open weakness.
+     - ``runs/mutants.rst`` (not caught).

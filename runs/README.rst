@@ -373,6 +373,26 @@ standard-cell and macro area, with its share of the core.
      - 0 (global route)
      - 0
      - not recorded
+   * - p7 (ECO)
+     - 9f91016 (stage by ``make eco``); sign-off in ``make signoff`` at 3f06694 and 5014f38
+     - echo_channel
+     - ECO with estimates for the split clock nets, GDS, views with input limits, sign-off (SIGNOFF PASS)
+     - +0.5 (sign-off +0.48)
+     - 0
+     - +12.3 (sign-off +12.27)
+     - 0
+     - 0 (sign-off routing and drc)
+     - not recorded
+   * - top-route-6
+     - 3f06694, 5014f38, f7d27e1
+     - echo_tracker (p7 views)
+     - clock tree; routing stopped (GRT-0183 in repair, then setup beyond -1 ns at global route)
+     - -18.8 (clock tree); -1,336.2 at global route (f7d27e1)
+     - -5.60 (global route)
+     - +22.6 at SS, -49.1 at FF (clock tree)
+     - 0 (global route)
+     - not routed
+     - not recorded
 
 Sign-off history
 ----------------
@@ -427,9 +447,10 @@ Records
 * ``flat_timing.rst``: flat timing of the die.
 * ``channel_cts.rst``: the partition's clock trees.
 * ``channel_route.rst``: the routed partition, with sign-off's trial runs.
-* ``top_route.rst``: the top's first clock tree and routing.
+* ``top_route.rst``: the top's clock trees and routing, to top-route-6, the
+  unfinished top on p7's views.
 * ``channel_eco.rst``: the partition's ECO stage and its sign-off runs (p5,
-  and p6 from ``make signoff``); ``echo_channel_route.png`` is p6.
+  p6 and p7 from ``make signoff``); ``echo_channel_route.png`` is p6.
 * ``top_eco.rst``: the top's ECO stage (top-eco-1 to top-eco-5) and their
   sign-off runs; ``echo_tracker_eco.png`` is the top after top-eco-5.
 * ``ir.rst``: static IR drop.
@@ -439,5 +460,6 @@ Records
 * ``hold_buffers.rst``: the hold cells of both levels, at the clock tree
   stage and in the signed-off databases, by the endpoints that they serve.
 * ``signoff.csv``: the figures that ``signoff run --record`` wrote from
-  the partition's sign-off run on p6 (``channel_eco.rst``) and the top's on
-  top-eco-5 (``top_eco.rst``), both in ``make signoff`` at ed5ec69.
+  the partition's sign-off run on p7 (``channel_eco.rst``, ``make signoff``
+  at 5014f38) and the top's on top-eco-5 (``top_eco.rst``, ``make signoff``
+  at ed5ec69).

@@ -360,3 +360,24 @@ markers after the first, then 3,822, 2,736 and 0)::
 
 Against p6, hold at FF is 7.3 ps better in the flow (12.3 against 5.0 ps),
 and the routed database needed 6 threshold swaps instead of 22.
+
+The views then took 2 minutes (46, 46 and 43 s a corner, the LEF 6 s), with
+the input limits of 212.06 ps at SS, 133.84 ps at TT and 91.84 ps at FF, all
+from ``scan_en``. Sign-off on p7 ran twice, each time as part of ``make
+signoff`` on a clean checkout (3f06694, 19 minutes beside the top's build,
+and 5014f38, with ``--record``), and read the same both times::
+
+    PASS  lock, design, size, structure, grid, bench, placement, crossings,
+          coverage, equiv, lvs, electrical, macros, parasitics, slack,
+          corners, rtl, exceptions, constrained, clocks, sdc, routing,
+          gatesim (20 of 20), power (60.26 mW), ir (VDD 0.316%, VSS 0.281%),
+          mutants, drc, goals (die area 39,697 um2 of 39,697.3)
+    N/A   frozen, antenna, rebuilt, levels, faults, record
+    figures: setup_slack_ns=0.000479 hold_slack_ns=0.012268 wire_length_um=506255
+    SIGNOFF PASS echo_channel: 28 passed
+
+Worst setup is in the statistics unit's receive-power square
+(``u_statistics.g_power[0].u_square``), worst hold at FF is
+``u_cancel.rx_i[48]`` into ``out_q[3]``'s scan input. The worst data slew
+is 0.304 ns at ``place8778/A`` (limit 0.32). The Vt census of p7's netlist
+reads 93.7% RVT and no SLVT.

@@ -452,3 +452,49 @@ to ``scan_out[28]`` (-97.2 ps), the status snapshot to ``scan_out[31]``
 edge (-65.1 ps). The flow's own slew report has 14 pins over 320 ps, worst
 ``wire4038/A`` at 496 ps, again the long register-tree net from the clock
 tree stage.
+
+top-route-6: the top on p7's views, not finished
+------------------------------------------------
+
+p7's Liberty views differ from p6's (new timing, and the input pins'
+``max_transition``), so ``make signoff`` on a clean checkout of 3f06694 made
+the top again from its floorplan, eight threads: floorplan 1 minute, power
+grid 2, placement 3, clock tree 11. The clock tree stage reads as on
+top-route-5::
+
+    legalized              slow setup WNS    -18.8 TNS     -60.5   hold WNS   22.6 ps
+    legalized              fast setup WNS   +243.8 TNS       0.0   hold WNS  -49.1 ps
+
+The routing stage stopped in its first design repair, on global-route
+parasitics, ten minutes in::
+
+    [ERROR GRT-0183] Net net3687: heap underflow during 3D maze routing.
+    Error: route.tcl, 55 GRT-0183
+
+``net3687`` joins two long-wire buffers of the ring controller's path from
+``u_control.u_node.byte_hold[2]`` in the east strip, below the keep-out, to
+``ring_out`` at the north edge (``wire3690`` at 644.6, 342.1 um to
+``wire3689`` at 577.0, 416.3 um). Between those strips a route can cross
+only upright on M7 over ``u_channel4``, whose east edge abuts the keep-out.
+The same repair run again in a session of its own stopped the same way, with
+and without ``grt::set_allow_congestion``. Three ways round it were tried:
+
+==========================================  ==================================  ===================
+route stage                                 slow setup WNS after the repairs    result
+==========================================  ==================================  ===================
+repair on global-route parasitics            stops with GRT-0183                 stage fails
+(3f06694)
+repair on placement estimates inside one     -525.4 ps, then -1,442.6 ps after   stopped in detailed
+incremental route (5014f38)                  the slew repair                     routing
+buffer-driven nets beside the keep-out held  -380.8 ps, then -1,336.2 ps after   stopped in detailed
+(20 nets), repair on global-route            the second full route               routing
+parasitics (f7d27e1)
+==========================================  ==================================  ===================
+
+On top-route-5 the same repair had taken setup from -524.9 to -99.7 ps. The
+worst path before it is the status snapshot into ``scan_out[30]``: the
+snapshot register in the east strip drives 156 fF with an 852 ps edge, and
+the long-wire buffer after it takes 982 ps. Both runs that got past the
+repair were stopped once their global routes read worse than -1 ns, since no
+ECO round closes that. The top on p7's views has no routed database yet, and
+the die with p7 inside is not signed off.

@@ -7,7 +7,10 @@ The echo tracker reaches the SoC as one hard macro, ``echo_tracker``,
 controller. It is built on ASAP7 with RVT and LVT cells only. Both levels are
 signed off (SIGNOFF PASS in ``make signoff`` on a clean checkout of ed5ec69),
 and every figure below comes from that run's databases, top-eco-5 for the top
-and p6 for the partition, unless a row names another run.
+and p6 for the partition, unless a row names another run. The partition has
+since been signed off again as p7 (``make signoff`` at 5014f38), whose views
+differ from p6's. The top has not yet been made on them, so these notes stay
+with top-eco-5 and p6 until it is.
 
 .. image:: ../runs/echo_tracker_die.png
    :width: 100%
@@ -202,6 +205,32 @@ clock     SS               TT               FF
 core_clk  265.9 to 396.1   194.0 to 296.6   153.4 to 251.8
 ring_clk  200.4 to 244.2   147.4 to 178.5   115.4 to 140.7
 ========  ===============  ===============  ===============
+
+We balance the SoC to the top's registers and not to the mean over every
+register of the die, for three reasons. The receive, reference,
+cancelled-bin and ring ports meet a top register first or last (the input
+and output edge registers and the ring controller). The scan ports of the
+partitions' chains reach the partitions' pins directly, and sign-off times
+them through the views against the same reference, while the resets are
+bounded from the pin alone. Sign-off counts the budgets from that mean and holds each of the
+687 ``core_clk`` port registers within 55.6 ps of it (37.2 ps at most on
+top-eco-5 at SS, 44.0 ps at FF). The partitions' registers lie later, and
+counted from their mean the input budgets would shrink by the difference.
+With the die's mean as the reference (``FLAT_DIE_MEAN=1``), flat timing of
+top-eco-5 in the functional mode at SS fails setup by 41.5 ps at
+``ref1_i[8]`` and 35.8 ps at ``scan_in[28]``. Counted from the top's
+registers it passes at SS and FF in both modes.
+
+Hold on the receive and reference inputs needs delay cells (933 HB4 at the
+top's clock tree stage, ``runs/hold_buffers.rst``). Each ``-min`` is 0 at the
+reference register, which sign-off takes with the early derate and no credit
+for the tree that it shares with the capture register, while the capture
+register takes the late derate: on ``ref1_i[8]`` at FF the reference is
+clocked at 486.9 ps and the capture register at 557.2 ps. The port registers
+can not be clocked earlier by that much within the 55.6 ps that sign-off
+allows them, and we expect an earlier input register to move the same need
+to the partitions' input pins, which it drives (not tried). The cells stay, and an SoC that
+gives the inputs a hold margin of its own can have them taken out.
 
 Flat timing of the whole die in the same ``make signoff`` put the mean
 arrival at the partitions' 42,594 ``core_clk`` registers at 906.9 ps early

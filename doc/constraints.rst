@@ -176,6 +176,17 @@ partition's clock tree, behind 175 ps of input buffers), so the ECO sets
 50 ps of setup uncertainty on those pins, 20 ps over the SDC's 30. Sign-off
 keeps 30.
 
+Balance point at the die's ports
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The SoC balances each clock to the mean clock arrival at the top's own
+registers, and every port budget of the top counts from it. On top-eco-5 that
+mean is 901.0 ps at SS, 662.2 ps at TT and 522.6 ps at FF for ``core_clk``,
+and 919.4, 678.5 and 535.1 ps for ``ring_clk``, from the clock pin (sign-off's
+figures). The partitions' registers are clocked later, and their clock pins
+earlier, by their own trees' delay. The reasons and the figures of each
+corner are under Clocks and balance point in the integration notes.
+
 Port budgets in flat timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

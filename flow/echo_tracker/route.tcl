@@ -31,47 +31,6 @@ proc report_slack {stream label} {
   flush $stream
 }
 
-# Nets that cross beside the keep-out
-# Between the east strip below the keep-out and the north strip, a route can cross the partition beside the
-# keep-out only upright on M7. On the placement from p7's views, design repair on global-route parasitics
-# rerouted one such net, a long-wire buffer's, and stopped with GRT-0183 (heap underflow in the 3D maze).
-# Nets there that a buffer drives are left to the ECO, which routes from scratch. Nets that a register or
-# other logic drives are still repaired, since their drivers can be too weak for the detour.
-proc crossing_nets {block} {
-  set keepout [[lindex [$block getBlockages] 0] getBBox]
-  set north 0
-  set east 0
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      set north [expr {max($north, [[$inst getBBox] yMax])}]
-      set east [expr {max($east, [[$inst getBBox] xMax])}]
-    }
-  }
-  set nets {}
-  foreach net [$block getNets] {
-    set driver [$net getFirstOutput]
-    if {[$net getSigType] ne "SIGNAL" || $driver eq "NULL" ||
-        ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-      continue
-    }
-    set below 0
-    set above 0
-    foreach iterm [$net getITerms] {
-      lassign [$iterm getAvgXY] found x y
-      if {$x >= $east && $y < [$keepout yMin]} {
-        set below 1
-      }
-      if {$y >= $north && $x < [$keepout xMin]} {
-        set above 1
-      }
-    }
-    if {$below && $above} {
-      lappend nets [$net getName]
-    }
-  }
-  return $nets
-}
-
 # global route
 # Any overflow left after the congestion iterations stops the stage here.
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_routing_layer-$max_routing_layer
@@ -93,12 +52,6 @@ report_slack $stream "global route"
 # on its own incremental routes (GRT-0232) after the first global route had needed 45 extra iterations.
 # The full global route below decides on overflow.
 grt::set_allow_congestion 1
-set crossing [crossing_nets [ord::get_db_block]]
-set held $crossing
-puts $stream "left to the ECO, beside the keep-out: [llength $crossing] nets ($crossing)"
-if {[llength $crossing]} {
-  set_dont_touch [get_nets $crossing]
-}
 repair_design
 global_route -start_incremental
 detailed_placement
@@ -134,12 +87,6 @@ report_slack $stream "global route by resistance"
 # can split, such as the north strip's input buffers, whose nets run on M7 over a partition to its scan
 # inputs. They get the strongest buffer or inverter of their threshold.
 set block [ord::get_db_block]
-set crossing [crossing_nets $block]
-lappend held {*}$crossing
-puts $stream "left to the ECO, beside the keep-out: [llength $crossing] nets ($crossing)"
-if {[llength $crossing]} {
-  set_dont_touch [get_nets $crossing]
-}
 repair_design -slew_margin $route_slew_margin
 set sized 0
 foreach inst [$block getInsts] {
@@ -184,10 +131,6 @@ set drc_count [drt::detailed_route_num_drvs]
 puts $stream "detailed route: $drc_count DRC markers, $antenna_violations antenna violations"
 if {![design_is_routed]} {
   error "nets are left unrouted"
-}
-
-foreach name [lsort -unique $held] {
-  [$block findNet $name] setDoNotTouch 0
 }
 
 # Nets named like an instance get their own name, as in the finish stage, or the SPEF reader drops the

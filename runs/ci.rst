@@ -76,6 +76,8 @@ thread count is what keeps the flow repeatable. Side by side, a landing should
 therefore take about as long as ``ci-channel``, near 28 minutes on this loaded
 machine, where the same steps one after the other add up to 51 minutes.
 
-A full run of ``.ci/run`` on a fresh clone with an empty build folder has not
-been measured yet. It needs the machine to itself, which it did not have while
-this work was done, so the CI wall time of the parallel target is still open.
+A full run of ``bash .ci/run`` on a fresh clone of a522aca, with an empty
+``HOME`` and an empty build folder, passed in 1,550 s (25 min 50 s). Another
+routing job at lower priority and a four-thread timing session shared the
+machine for most of it. The partition's placement took 1,226 s of that, so
+the aim of 20 minutes is not met, and the floor is that placement.

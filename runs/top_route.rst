@@ -500,9 +500,10 @@ ECO round closes that. In a session of its own with the nets held, the worst
 paths at the second full global route are all held nets, each a long-wire
 buffer driving a detour of about 130 fF that only their repair would split::
 
-    snapshot[381] to scan_out[31]   wire2617 (BUFx12f) on 139 fF   1,797 ps   -1,336.2 ps
-    scan_in[22] to u_channel4       wire4173 (BUFx10) on 127 fF      636 ps     -293.2 ps
-    scan_in[23] to u_channel4       wire4170 (BUFx12f) on 132 fF     602 ps     -241.6 ps
+    path                            driver on the detour       next buffer's delay   slack
+    snapshot[381] to scan_out[31]   wire2618 (BUFx12f), 139 fF   1,797 ps          -1,336.2 ps
+    scan_in[22] to u_channel4       wire4174 (BUFx10), 127 fF      636 ps            -293.2 ps
+    scan_in[23] to u_channel4       wire4171 (BUFx12f), 132 fF     602 ps            -241.6 ps
 
 The routing script was therefore left as on top-route-5. The top on p7's views has no routed database yet, and
 the die with p7 inside is not signed off.

@@ -31,6 +31,56 @@ proc report_slack {stream label} {
   flush $stream
 }
 
+# long-wire buffers beside the keep-out
+# Between the east strip below the keep-out and the north strip, a route can cross only upright on M7 over
+# the partition whose east edge abuts the keep-out, and the nets there take detours through the channels.
+# The placement's long-wire buffers lie on the straight line, so the design repair below, rerouting one of
+# their nets on p7's placement, stopped with GRT-0183 (heap underflow in the 3D maze). They are taken out
+# before global routing, and the repair buffers those nets along their routes. On p7's placement that took
+# out 38 buffers, and setup at SS read -99.8 ps after the repair, as on top-route-5.
+set block [ord::get_db_block]
+set keepout [[lindex [$block getBlockages] 0] getBBox]
+set partitions_north 0
+set partitions_east 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set partitions_north [expr {max($partitions_north, [[$inst getBBox] yMax])}]
+    set partitions_east [expr {max($partitions_east, [[$inst getBBox] xMax])}]
+  }
+}
+set long_wire_buffers {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set below 0
+  set above 0
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {$x >= $partitions_east && $y < [$keepout yMin]} {
+      set below 1
+    }
+    if {$y >= $partitions_north && $x < [$keepout xMin]} {
+      set above 1
+    }
+  }
+  if {!($below && $above)} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match wire* [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]} {
+      lappend long_wire_buffers [$inst getName]
+    }
+  }
+}
+set long_wire_buffers [lsort -unique $long_wire_buffers]
+puts $stream "long-wire buffers beside the keep-out taken out: [llength $long_wire_buffers]"
+# remove_buffers with no argument would take out every buffer.
+if {[llength $long_wire_buffers] > 0} {
+  remove_buffers {*}$long_wire_buffers
+}
+
 # global route
 # Any overflow left after the congestion iterations stops the stage here.
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_routing_layer-$max_routing_layer

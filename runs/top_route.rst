@@ -505,5 +505,21 @@ buffer driving a detour of about 130 fF that only their repair would split::
     scan_in[22] to u_channel4       wire4174 (BUFx10), 127 fF      636 ps            -293.2 ps
     scan_in[23] to u_channel4       wire4171 (BUFx12f), 132 fF     602 ps            -241.6 ps
 
-The routing script was therefore left as on top-route-5. The top on p7's views has no routed database yet, and
+Holding those nets only moves the miss, so the cause is the placement's
+long-wire buffers, which lie on the straight line between the strips. A
+trial session on the same clock tree database took out the long-wire
+buffers of every net between the east strip below the keep-out and the north
+strip (38 of them) before the first global route, so that the repair buffers
+those nets along their routes. The repair then ran on global-route
+parasitics without GRT-0183 (175 buffers in 102 nets)::
+
+    global route                 slow setup WNS  -317.3 TNS -3353.0   hold WNS  -56.9 ps
+    repaired                     slow setup WNS   -99.8 TNS -2763.0   hold WNS  -56.9 ps
+    repaired                     fast setup WNS  +262.2 TNS     0.0   hold WNS -111.4 ps
+
+The hold figures are from before the hold repair, which the trial did not
+run. The routing stage now does the same (526f31e), and ``make eco
+LEVEL=echo_tracker THREADS=8`` on a clean checkout of that commit was started
+on the clock tree database above. It had not finished when this record was
+written. The top on p7's views has no routed database yet, and
 the die with p7 inside is not signed off.

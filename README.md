@@ -65,11 +65,13 @@ Open:
 - **The top is not signed off on p7's views.** p7's views differ from p6's,
   so the top is being made again from its floorplan. Its routing stage
   stopped in design repair on global-route parasitics with GRT-0183 (heap
-  underflow in the 3D maze) on a long-wire net that can cross only upright
-  on M7 over the partition beside the keep-out. With the buffer-driven nets
-  there held (f7d27e1), the repair runs, but setup at SS read -380.8 ps after
-  it, against -99.7 ps on top-route-5 (`runs/top_route.rst`). The last top
-  signed off is top-eco-5, with p6 inside.
+  underflow in the 3D maze), on a long-wire net that can cross only upright
+  on M7 over the partition beside the keep-out. The stage now takes the
+  placement's long-wire buffers out of the nets there before global routing
+  (526f31e). In a trial session the repair then ran, and setup at SS read
+  -99.8 ps after it, as on top-route-5 (`runs/top_route.rst`). The stage and
+  the top's ECO had not finished by this commit. The last top signed off is
+  top-eco-5, with p6 inside.
 - Two kinds of hold cell at the top come from plain errors and were not
   reduced: a register-tree skew of 274 ps at FF on the way to the east strip,
   and 110 HB4 on 16 `ring_clk` endpoints that keep over 118 ps of slack

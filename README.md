@@ -88,8 +88,9 @@ Open:
   input pins had slower edges than the BUFx2 gives into each pin's own load.
 - The hand-off models' early clock-to-output lies up to 46.7 ps later than
   the routed top's at SS (`runs/handoff.rst`).
-- CI's wall time was 36 to 46 minutes, and run side by side it is expected
-  at about 28, above the aim of 20 (`runs/ci.rst`).
+- CI runs side by side in 25 min 50 s (a fresh clone of a522aca, with another
+  job beside it), above the aim of 20 minutes. Its floor is the partition's
+  placement, 1,226 s of that run (`runs/ci.rst`).
 - Release 1.0 has not been made: it needs the top on p7's views and one
   `make signoff` and `make handoff` from an empty build folder.
 

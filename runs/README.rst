@@ -404,24 +404,24 @@ runs named. Run one after the other where they depend on each other, that is
 about six and a half hours, more than one working session, so such a run
 continues across sessions from the stamps.
 
-=========================================  ===========  =========================================
-stage                                      wall time    run
-=========================================  ===========  =========================================
-partition synthesis                        3 min        CI on a522aca (185 s)
-partition floorplan, grid, placement       21 min       CI on a522aca, four threads
-partition clock tree                       10 min       p5 (``channel_cts.rst``)
-partition routing and final database       63 min       route-3 (``channel_route.rst``)
-partition ECO, both sessions, and GDS      75 min       p7 (``channel_eco.rst``)
-partition views, four                      2 min        p7, ``stage_times.log``
-top synthesis                              1 min        CI on a522aca (36 s)
-top floorplan, grid, placement             6 min        top-route-6, ``stage_times.log``
-top clock tree                             11 min       top-route-6 (672 s)
-top routing and final database             75 min       top-route-5 (``top_route.rst``)
-top ECO and GDS                            55 min       top-eco-5 (``top_eco.rst``)
-partition sign-off                         19 to 21 min p7, beside the top's build (1,122 and 1,275 s)
-top sign-off                               48 min       top-eco-5
-scan shift, flat timing                    69 and 35 min  beside the top's sign-off (``scan.rst``, ``flat_timing.rst``)
-=========================================  ===========  =========================================
+=========================================  ==============  =========================================
+stage                                      wall time       run
+=========================================  ==============  =========================================
+partition synthesis                        3 min           CI on a522aca (185 s)
+partition floorplan, grid, placement       21 min          CI on a522aca, four threads
+partition clock tree                       10 min          p5 (``channel_cts.rst``)
+partition routing and final database       63 min          route-3 (``channel_route.rst``)
+partition ECO, both sessions, and GDS      75 min          p7 (``channel_eco.rst``)
+partition views, four                      2 min           p7, ``stage_times.log``
+top synthesis                              1 min           CI on a522aca (36 s)
+top floorplan, grid, placement             6 min           top-route-6, ``stage_times.log``
+top clock tree                             11 min          top-route-6 (672 s)
+top routing and final database             75 min          top-route-5 (``top_route.rst``)
+top ECO and GDS                            55 min          top-eco-5 (``top_eco.rst``)
+partition sign-off                         19 to 21 min    p7, beside the top's build (1,122 and 1,275 s)
+top sign-off                               48 min          top-eco-5
+scan shift, flat timing                    69 and 35 min   beside the top's sign-off (``scan.rst``, ``flat_timing.rst``)
+=========================================  ==============  =========================================
 
 Sign-off history
 ----------------

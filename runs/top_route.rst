@@ -374,7 +374,7 @@ clock tree  12:06    146 hold cells, 41 column delay buffers, 53 port clock
 routing     1:15:51  121 hold cells, 234 repair buffers, 0 overflow after 18
                      extra iterations (M2 25.5%, M3 23.8%); detailed routing
                      40:20 (peak 18.0 GB), 0 DRC markers, 0 antenna violations
-finish      about 10 with the GDS
+finish               about 10 minutes, with the GDS
 ==========  =======  ==========================================================
 
 =====================================  =========  =========  ========  ========
@@ -479,17 +479,14 @@ only upright on M7 over ``u_channel4``, whose east edge abuts the keep-out.
 The same repair run again in a session of its own stopped the same way, with
 and without ``grt::set_allow_congestion``. Three ways round it were tried:
 
-==========================================  ==================================  ===================
-route stage                                 slow setup WNS after the repairs    result
-==========================================  ==================================  ===================
-repair on global-route parasitics            stops with GRT-0183                 stage fails
-(3f06694)
-repair on placement estimates inside one     -525.4 ps, then -1,442.6 ps after   stopped in detailed
-incremental route (5014f38)                  the slew repair                     routing
-buffer-driven nets beside the keep-out held  -380.8 ps, then -1,336.2 ps after   stopped in detailed
-(20 nets), repair on global-route            the second full route               routing
-parasitics (f7d27e1)
-==========================================  ==================================  ===================
+* Repair on global-route parasitics (3f06694): stops with GRT-0183, and the
+  stage fails.
+* Repair on placement estimates inside one incremental route (5014f38):
+  setup at SS -525.4 ps after it, then -1,442.6 ps after the slew repair.
+  Stopped in detailed routing.
+* The 20 buffer-driven nets beside the keep-out held, repair on global-route
+  parasitics (f7d27e1): -380.8 ps after it, then -1,336.2 ps after the second
+  full route. Stopped in detailed routing.
 
 On top-route-5 the same repair had taken setup from -524.9 to -99.7 ps. The
 worst path before it is the status snapshot into ``scan_out[30]``: the

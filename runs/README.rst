@@ -384,14 +384,14 @@ standard-cell and macro area, with its share of the core.
      - 0 (sign-off routing and drc)
      - not recorded
    * - top-route-6
-     - 3f06694, 5014f38, f7d27e1
+     - 3f06694 to 526f31e
      - echo_tracker (p7 views)
-     - clock tree; routing stopped (GRT-0183 in repair, then setup beyond -1 ns at global route)
-     - -18.8 (clock tree); -1,336.2 at global route (f7d27e1)
-     - -5.60 (global route)
-     - +22.6 at SS, -49.1 at FF (clock tree)
+     - clock tree; routing stopped three times (GRT-0183, then setup beyond -1 ns), then routed and final database at 526f31e
+     - -79.4 (extracted, 526f31e); -99.7 at global route
+     - -2.01
+     - -29.7 at FF (extracted)
      - 0 (global route)
-     - not routed
+     - 0
      - not recorded
 
 Stage times

@@ -515,8 +515,23 @@ parasitics without GRT-0183 (175 buffers in 102 nets)::
     repaired                     fast setup WNS  +262.2 TNS     0.0   hold WNS -111.4 ps
 
 The hold figures are from before the hold repair, which the trial did not
-run. The routing stage now does the same (526f31e), and ``make eco
-LEVEL=echo_tracker THREADS=8`` on a clean checkout of that commit was started
-on the clock tree database above. It had not finished when this record was
-written. The top on p7's views has no routed database yet, and
+run. The routing stage now does the same (526f31e). ``make eco
+LEVEL=echo_tracker THREADS=8`` on a clean checkout of that commit made the
+routing stage on the clock tree database above in 4,232 s (detailed routing
+about 40 minutes, 0 overflow), and the final database and GDS in 65 s::
+
+    long-wire buffers beside the keep-out taken out: 38
+    global route, repaired       slow setup WNS   -99.8 TNS -2763.0   hold WNS  36.1 ps
+    global route, repaired       fast setup WNS  +262.2 TNS     0.0   hold WNS  15.0 ps
+    global route, slew repaired  slow setup WNS   -99.7 TNS -2718.9   hold WNS  39.7 ps
+    global route, slew repaired  fast setup WNS  +254.9 TNS     0.0   hold WNS   8.9 ps
+    detailed route: 0 DRC markers, 0 antenna violations
+    detailed route, extracted    slow setup WNS   -79.4 TNS -2007.0   hold WNS   7.3 ps
+    detailed route, extracted    fast setup WNS  +276.7 TNS     0.0   hold WNS -29.7 ps
+
+Against top-route-5 (-150.6 ps at SS, -19.5 ps of hold at FF), setup is
+71 ps better and hold at FF 10 ps worse, both for the ECO stage to close. The
+ECO stage was started on this database by the same ``make`` and had not
+finished when this record was written, so the top on p7's views has no
+sign-off run yet. The top on p7's views has no routed database yet, and
 the die with p7 inside is not signed off.

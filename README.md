@@ -68,10 +68,11 @@ Open:
   underflow in the 3D maze), on a long-wire net that can cross only upright
   on M7 over the partition beside the keep-out. The stage now takes the
   placement's long-wire buffers out of the nets there before global routing
-  (526f31e). In a trial session the repair then ran, and setup at SS read
-  -99.8 ps after it, as on top-route-5 (`runs/top_route.rst`). The stage and
-  the top's ECO had not finished by this commit. The last top signed off is
-  top-eco-5, with p6 inside.
+  (526f31e). Made so by `make`, the routed top (top-route-6) has 0 DRC
+  markers and reads -79.4 ps of setup at SS and -29.7 ps of hold at FF once
+  extracted, against -150.6 and -19.5 ps on top-route-5
+  (`runs/top_route.rst`). Its ECO stage had not finished by this commit. The
+  last top signed off is top-eco-5, with p6 inside.
 - Two kinds of hold cell at the top come from plain errors and were not
   reduced: a register-tree skew of 274 ps at FF on the way to the east strip,
   and 110 HB4 on 16 `ring_clk` endpoints that keep over 118 ps of slack

@@ -118,7 +118,7 @@ views:
 	$(call stage,view_typical,$(BUILD)/views/$(LEVEL)_typical.lib,$(BUILD)/$(VIEW_STAGE).odb.sha256 flow/scripts/views.tcl constraints/$(LEVEL).func.sdc,\
 	    VIEW=typical $(VIEW_ENV) $(OPENROAD) flow/scripts/views.tcl)
 
-.PHONY: cts route finish eco signoff
+.PHONY: cts route finish eco fix signoff
 
 # peak memory of detailed routing at eight threads (runs/channel_eco.rst, runs/top_eco.rst)
 ROUTE_MEMORY_GB := $(if $(filter echo_tracker,$(LEVEL)),19,31)
@@ -150,6 +150,16 @@ eco: finish
 	$(call stage,eco_gds,$(BUILD)/6_eco.gds,$(BUILD)/6_eco.odb.sha256 flow/scripts/stream_gds.py $(PLATFORM)/platform.tcl.sha256 $(GDS_VIEWS),\
 	    $(GDS_STREAM) $(BUILD)/6_eco.def $(BUILD)/6_eco.gds)
 
+# The top's last fixes on its ECO database, a stage of its own so that the ECO stands as built: partition
+# inputs over their transition limit buffered beside the pin with only those nets routed, then setup and
+# the drivers' edges by threshold swaps in place (flow/echo_tracker/fix.tcl, fix_swap.tcl).
+FIX_SCRIPTS := flow/echo_tracker/fix.tcl flow/echo_tracker/fix_swap.tcl
+fix: eco
+	$(call stage,fix,$(BUILD)/6_fix.odb,$(BUILD)/6_eco.odb.sha256 $(call stage_inputs,$(FIX_SCRIPTS)),\
+	    { $(OPENROAD) flow/echo_tracker/fix.tcl && $(OPENROAD) flow/echo_tracker/fix_swap.tcl; },$(ROUTE_MEMORY_GB))
+	$(call stage,fix_gds,$(BUILD)/6_fix.gds,$(BUILD)/6_fix.odb.sha256 flow/scripts/stream_gds.py $(PLATFORM)/platform.tcl.sha256 $(GDS_VIEWS),\
+	    $(GDS_STREAM) $(BUILD)/6_fix.def $(BUILD)/6_fix.gds)
+
 # Sign-off: both levels from a clean checkout to GDS, the ECO stage included,
 # the partition's views from its final database and parasitics, then the
 # sign-off command on each level (every check, both modes, every corner) and
@@ -159,7 +169,9 @@ eco: finish
 # scan shift and flat timing runs. A failing step stops only the steps that need its result
 # (make -k), and the target fails if any step failed.
 # SIGNOFF_FLAGS=--record writes the figures to runs/signoff.csv.
-FINAL_STAGE := 6_eco
+# The final stage of each level: the partition ends with its ECO, the top with its fix stage.
+CHANNEL_STAGE := 6_eco
+TRACKER_STAGE := 6_fix
 SIGNOFF_FLAGS ?=
 SIGNOFF_RUN_JOBS ?= 6
 SIGNOFF_STEPS := signoff-channel signoff-tracker signoff-xcheck signoff-scan signoff-flat signoff-vt signoff-floorplan
@@ -169,31 +181,33 @@ signoff:
 
 final-channel:
 	$(MAKE) eco LEVEL=echo_channel
-	$(MAKE) views LEVEL=echo_channel VIEW_STAGE=$(FINAL_STAGE) \
-	    VIEW_ENV="VIEW_DB=$(BUILD_ROOT)/echo_channel/$(FINAL_STAGE).odb VIEW_SPEF=$(BUILD_ROOT)/echo_channel/$(FINAL_STAGE)_slow.spef"
-	cp $(BUILD_ROOT)/echo_channel/$(FINAL_STAGE).gds $(BUILD_ROOT)/echo_channel/views/echo_channel.gds
+	$(MAKE) views LEVEL=echo_channel VIEW_STAGE=$(CHANNEL_STAGE) \
+	    VIEW_ENV="VIEW_DB=$(BUILD_ROOT)/echo_channel/$(CHANNEL_STAGE).odb VIEW_SPEF=$(BUILD_ROOT)/echo_channel/$(CHANNEL_STAGE)_slow.spef"
+	cp $(BUILD_ROOT)/echo_channel/$(CHANNEL_STAGE).gds $(BUILD_ROOT)/echo_channel/views/echo_channel.gds
 
 final-tracker: final-channel
-	$(MAKE) eco LEVEL=echo_tracker
+	$(MAKE) fix LEVEL=echo_tracker
 
 signoff-channel: final-channel
-	$(call timed,signoff-channel,signoff run signoff/echo_channel.toml -D build=$(BUILD_ROOT) -D stage=$(FINAL_STAGE) \
+	$(call timed,signoff-channel,signoff run signoff/echo_channel.toml -D build=$(BUILD_ROOT) -D stage=$(CHANNEL_STAGE) \
 	    $(SIGNOFF_FLAGS) --out $(BUILD_ROOT)/signoff/echo_channel -j $(SIGNOFF_RUN_JOBS))
 
 # The top's power, ir and levels checks read the partition's sign-off report, which the partition's own
 # run rewrites: run beside it, the top's run found none and those checks failed.
 signoff-tracker: final-tracker signoff-channel
-	$(call timed,signoff-tracker,signoff run signoff/echo_tracker.toml -D build=$(BUILD_ROOT) -D stage=$(FINAL_STAGE) \
+	$(call timed,signoff-tracker,signoff run signoff/echo_tracker.toml -D build=$(BUILD_ROOT) -D stage=$(TRACKER_STAGE) \
 	    $(SIGNOFF_FLAGS) --out $(BUILD_ROOT)/signoff/echo_tracker -j $(SIGNOFF_RUN_JOBS))
 
 signoff-xcheck:
 	$(call timed,signoff-xcheck,$(MAKE) xcheck)
 
 signoff-scan: final-tracker
-	$(call timed,signoff-scan,$(MAKE) scan-sim SCAN_STAGE=$(FINAL_STAGE))
+	$(call timed,signoff-scan,$(MAKE) scan-sim SCAN_STAGE=$(TRACKER_STAGE) \
+	    SCAN_PARTITION=$(BUILD_ROOT)/echo_channel/$(CHANNEL_STAGE).odb)
 
 signoff-flat: final-tracker
-	$(call timed,signoff-flat,$(MAKE) flat-timing FLAT_STAGE=$(FINAL_STAGE))
+	$(call timed,signoff-flat,$(MAKE) flat-timing FLAT_STAGE=$(TRACKER_STAGE) \
+	    FLAT_PARTITION_STAGE=$(CHANNEL_STAGE))
 
 signoff-vt: final-tracker
 	$(MAKE) check-slvt vt-census
@@ -260,17 +274,18 @@ scan-sim:
 # Flat timing of the whole die in OpenSTA, both modes, from the netlists of
 # FLAT_STAGE at both levels, with their SPEF where the stage wrote it.
 FLAT_STAGE ?= 4_place
+FLAT_PARTITION_STAGE ?= $(FLAT_STAGE)
 FLAT := $(BUILD_ROOT)/flat_timing
 flat-timing:
 	@mkdir -p $(FLAT)
-	for level in echo_channel echo_tracker; do \
-	    NETLIST_DB=$(BUILD_ROOT)/$$level/$(FLAT_STAGE).odb NETLIST=$(FLAT)/$$level.v PLATFORM=$(PLATFORM) \
-	        openroad -no_init -exit flow/scripts/write_netlist.tcl > $(FLAT)/$$level.netlist.log 2>&1 || exit 1; \
-	done
+	NETLIST_DB=$(BUILD_ROOT)/echo_channel/$(FLAT_PARTITION_STAGE).odb NETLIST=$(FLAT)/echo_channel.v PLATFORM=$(PLATFORM) \
+	    openroad -no_init -exit flow/scripts/write_netlist.tcl > $(FLAT)/echo_channel.netlist.log 2>&1
+	NETLIST_DB=$(BUILD_ROOT)/echo_tracker/$(FLAT_STAGE).odb NETLIST=$(FLAT)/echo_tracker.v PLATFORM=$(PLATFORM) \
+	    openroad -no_init -exit flow/scripts/write_netlist.tcl > $(FLAT)/echo_tracker.netlist.log 2>&1
 	spef=""; partition_spef=""; \
 	if [ -f $(BUILD_ROOT)/echo_tracker/$(FLAT_STAGE)_slow.spef ]; then \
 	    spef=$(BUILD_ROOT)/echo_tracker/$(FLAT_STAGE)_%corner%.spef; \
-	    partition_spef=$(BUILD_ROOT)/echo_channel/$(FLAT_STAGE)_%corner%.spef; \
+	    partition_spef=$(BUILD_ROOT)/echo_channel/$(FLAT_PARTITION_STAGE)_%corner%.spef; \
 	fi; \
 	status=0; \
 	for mode in func shift; do for corner in slow fast; do \

@@ -1,9 +1,10 @@
 # Hand-off views of the signed-off block, from both levels' final databases into build/handoff
 
 HANDOFF = $(BUILD_ROOT)/handoff
-HANDOFF_STAGE = $(or $(FINAL_STAGE),6_eco)
-HANDOFF_TOP = $(BUILD_ROOT)/echo_tracker/$(HANDOFF_STAGE)
-HANDOFF_PARTITION = $(BUILD_ROOT)/echo_channel/$(HANDOFF_STAGE)
+HANDOFF_STAGE_echo_tracker = $(or $(TRACKER_STAGE),6_fix)
+HANDOFF_STAGE_echo_channel = $(or $(CHANNEL_STAGE),6_eco)
+HANDOFF_TOP = $(BUILD_ROOT)/echo_tracker/$(HANDOFF_STAGE_echo_tracker)
+HANDOFF_PARTITION = $(BUILD_ROOT)/echo_channel/$(HANDOFF_STAGE_echo_channel)
 HANDOFF_BLOCK_VIEWS = $(BUILD_ROOT)/echo_channel/views
 HANDOFF_CORNERS = slow typical fast
 HANDOFF_LOG = $(HANDOFF)/logs
@@ -103,12 +104,12 @@ $(HANDOFF)/echo_tracker_%.lib: $(HANDOFF_WORK)/echo_tracker_%.nominal.lib $(HAND
 # Each level's SDC of each mode as sign-off reads it, at each corner, since the register that the port
 # budgets count from differs between corners.
 define handoff_sdc
-$(HANDOFF)/$(1).$(2).%.sdc: $(BUILD_ROOT)/$(1)/$(HANDOFF_STAGE).odb flow/scripts/handoff_views.tcl constraints/$(1).$(2).sdc \
+$(HANDOFF)/$(1).$(2).%.sdc: $(BUILD_ROOT)/$(1)/$(HANDOFF_STAGE_$(1)).odb flow/scripts/handoff_views.tcl constraints/$(1).$(2).sdc \
         $(if $(filter echo_tracker,$(1)),$(HANDOFF_BLOCK_VIEWS)/echo_channel_%.lib)
 	@mkdir -p $(HANDOFF_LOG)
 	LEVEL=$(1) VIEW=sdc MODE=$(2) CORNER=$$* VIEW_DB=$$< VIEW_OUT=$$@ \
 	    BLOCK_LIBS="$(if $(filter echo_tracker,$(1)),$(HANDOFF_BLOCK_VIEWS)/echo_channel_$$*.lib)" \
-	    VIEW_SPEF=$(BUILD_ROOT)/$(1)/$(HANDOFF_STAGE)_$$(call handoff_spef,$$*).spef \
+	    VIEW_SPEF=$(BUILD_ROOT)/$(1)/$(HANDOFF_STAGE_$(1))_$$(call handoff_spef,$$*).spef \
 	    $(HANDOFF_OPENROAD) flow/scripts/handoff_views.tcl > $(HANDOFF_LOG)/sdc_$(1)_$(2)_$$*.log 2>&1 || \
 	    { tail -n 20 $(HANDOFF_LOG)/sdc_$(1)_$(2)_$$*.log; exit 1; }
 endef

@@ -151,12 +151,14 @@ eco: finish
 	    $(GDS_STREAM) $(BUILD)/6_eco.def $(BUILD)/6_eco.gds)
 
 # The top's last fixes on its ECO database, a stage of its own so that the ECO stands as built: partition
-# inputs over their transition limit buffered beside the pin with only those nets routed, then setup and
-# the drivers' edges by threshold swaps in place (flow/echo_tracker/fix.tcl, fix_swap.tcl).
-FIX_SCRIPTS := flow/echo_tracker/fix.tcl flow/echo_tracker/fix_swap.tcl
+# inputs over their transition limit buffered beside the pin with only those nets routed (6_fix_route),
+# then setup, the reset paths and the drivers' edges by threshold swaps in place (flow/echo_tracker/fix.tcl,
+# fix_swap.tcl).
 fix: eco
-	$(call stage,fix,$(BUILD)/6_fix.odb,$(BUILD)/6_eco.odb.sha256 $(call stage_inputs,$(FIX_SCRIPTS)),\
-	    { $(OPENROAD) flow/echo_tracker/fix.tcl && $(OPENROAD) flow/echo_tracker/fix_swap.tcl; },$(ROUTE_MEMORY_GB))
+	$(call stage,fix_route,$(BUILD)/6_fix_route.odb,$(BUILD)/6_eco.odb.sha256 $(call stage_inputs,flow/echo_tracker/fix.tcl),\
+	    $(OPENROAD) flow/echo_tracker/fix.tcl,$(ROUTE_MEMORY_GB))
+	$(call stage,fix,$(BUILD)/6_fix.odb,$(BUILD)/6_fix_route.odb.sha256 $(call stage_inputs,flow/echo_tracker/fix_swap.tcl),\
+	    $(OPENROAD) flow/echo_tracker/fix_swap.tcl)
 	$(call stage,fix_gds,$(BUILD)/6_fix.gds,$(BUILD)/6_fix.odb.sha256 flow/scripts/stream_gds.py $(PLATFORM)/platform.tcl.sha256 $(GDS_VIEWS),\
 	    $(GDS_STREAM) $(BUILD)/6_fix.def $(BUILD)/6_fix.gds)
 

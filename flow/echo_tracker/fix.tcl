@@ -1,12 +1,12 @@
-# Fix stage, first session: partition inputs over their transition limit, on the ECO's routed database
+# Fix stage, first part: partition inputs over their transition limit, on the ECO's routed database
 #
 # The ECO's second session routes every signal net again after its hold buffers, and the new wires move
 # timing: on top-eco-6 the flow read -11.3 ps of setup at SS before that route and -32.0 ps after it.
 # Sign-off then found 11 register inputs (-19.8 ps at the ref5_q[11] input register) and four scan
 # outputs (-37.4 ps at scan_out[7]) short of setup at SS, and three pins over their transition limit, one
 # of them a partition pin at FF. The fix stage ends on the routed wires and leaves every other wire as it
-# is: this session buffers the partition pins and routes only the nets that it changes, and the second
-# (fix_swap.tcl) takes setup and the drivers' edges by threshold swaps in place.
+# is: this part buffers the partition pins and routes only the nets that it changes, and the second
+# (fix_swap.tcl) takes setup, the reset paths and the drivers' edges by threshold swaps in place.
 
 set fix_source 6_eco
 source flow/echo_tracker/fix_procs.tcl
@@ -93,7 +93,7 @@ if {[llength $pin_buffers]} {
     if {![string match *DRT-1231* $message]} {
       error "detailed route stopped: $message"
     }
-    set pin_name [last_access_error $build/logs/fix.log]
+    set pin_name [last_access_error $build/logs/fix_route.log]
     set iterm [sta::sta_to_db_pin [find_pin_named $pin_name]]
     set net [$iterm getNet]
     if {[lsearch -exact $cleared [$net getName]] >= 0} {
@@ -128,9 +128,9 @@ if {[llength $pin_buffers]} {
 close $stream
 
 # written ahead of extraction, which drops the router's patches
-write_outputs $build 6_fix
+write_outputs $build 6_fix_route
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 foreach corner {slow fast} {
-  write_spef $build/6_fix_$corner.spef
+  write_spef $build/6_fix_route_$corner.spef
 }

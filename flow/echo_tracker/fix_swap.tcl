@@ -46,7 +46,8 @@ proc twin_of {master} {
   return $twin
 }
 
-# worst hold slack through an instance's outputs at either corner, ps; 1e9 where no hold path runs there
+# worst hold slack through an instance's outputs at either corner; 1e9 where no hold path runs there
+# Path properties come in the SDC's unit (ps), where the sta:: slack functions give seconds.
 proc hold_through {inst} {
   set worst 1e9
   set outputs [get_pins -of_objects $inst -filter "direction == output"]
@@ -57,7 +58,7 @@ proc hold_through {inst} {
     foreach path [find_timing_paths -path_delay min -scenes $corner -through $outputs] {
       set slack [get_property $path slack]
       if {$slack ne "INF" && $slack < 1e30} {
-        set worst [expr {min($worst, $slack * 1e12)}]
+        set worst [expr {min($worst, $slack)}]
       }
     }
   }
@@ -87,7 +88,7 @@ set refused 0
 for {set round 0} {$round < $fix_swap_rounds} {incr round} {
   set chosen [dict create]
   foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 1000 -endpoint_path_count 1 \
-                  -slack_max [expr {$fix_setup_margin * 1e-12}]] {
+                  -slack_max $fix_setup_margin] {
     set slowest ""
     set slowest_delay 0
     set previous 0
@@ -138,7 +139,7 @@ foreach pin_name [lsort [lmap pin [get_pins {u_channel*/core_rst_n u_channel*/ri
       error "no timed path to the reset pin $pin_name"
     }
     set points [get_property $path points]
-    set arrival [expr {[get_property [lindex $points end] arrival] * 1e12}]
+    set arrival [get_property [lindex $points end] arrival]
     if {$arrival <= $fix_reset_arrival} {
       break
     }

@@ -27,7 +27,7 @@ set fix_hold_guard 5
 # are held 15 ps inside that: 980.2 - 18.2 - 15.
 set fix_reset_arrival 947
 
-set stream [open $reports/6_fix_timing.rpt a]
+set stream [open $reports/6_fix_swap_timing.rpt w]
 report_slack $stream "pins buffered, extracted"
 
 set masters_before [dict create]

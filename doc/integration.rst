@@ -4,18 +4,15 @@ Integration notes
 The echo tracker reaches the SoC as one hard macro, ``echo_tracker``,
 679.914 x 423.360 um, that holds six placed copies of the hardened partition
 ``echo_channel`` and the top's own stream stages, statistics and ring
-controller. It is built on ASAP7 with RVT and LVT cells only. Both levels are
-signed off (SIGNOFF PASS in ``make signoff`` on a clean checkout of ed5ec69),
-and every figure below comes from that run's databases, top-eco-5 for the top
-and p6 for the partition, unless a row names another run. The partition has
-since been signed off again as p7 (``make signoff`` at 5014f38), whose views
-differ from p6's. The top has not yet been made on them, so these notes stay
-with top-eco-5 and p6 until it is.
+controller. It is built on ASAP7 with RVT and LVT cells only. The figures
+below come from the databases of ``make signoff`` on a clean checkout of
+1507c9f, top-fix-2 for the top and p7 for the partition, unless a row names
+another run (``runs/signoff.csv`` has that run's sign-off figures).
 
 .. image:: ../runs/echo_tracker_die.png
    :width: 100%
 
-The picture is the hand-off GDS of top-eco-5 (``make die-picture``): the six
+The picture is the hand-off GDS of top-fix-2 (``make die-picture``): the six
 partitions in three columns and two rows, the south row mirrored, with their
 SRAM rows at the outer edges and their logic facing the middle channel, and
 the keep-out at the north-east corner. The thin red lines are the top's own
@@ -25,11 +22,12 @@ Hand-off views
 --------------
 
 ``make handoff`` writes every view into ``build/handoff`` from the final
-databases that the flow leaves in ``build/echo_tracker`` and
-``build/echo_channel`` (stage ``6_eco``) and from the partition's views, and
+databases that the flow leaves in ``build/echo_tracker`` (stage ``6_fix``)
+and ``build/echo_channel`` (stage ``6_eco``) and from the partition's views, and
 then runs the views' check (``make handoff-check``). From an empty
 ``build/handoff``, ``make -j2 handoff`` at b95e8cb took 5 minutes 22 seconds,
-with two tool sessions side by side of 1.4 GB at most each.
+with two tool sessions side by side of 1.4 GB at most each, and at 1507c9f
+about 6 minutes beside the sign-off run.
 
 =================================================  ==========================================================
 file                                               content
@@ -140,17 +138,17 @@ on one side only.
   the output tables between their load indices. The early clock-to-output
   may lie later in the model by at most 60 ps.
 
-On top-eco-5 and p6 (``make handoff`` at b95e8cb), in ps:
+On top-fix-2 and p7 (``make handoff`` at 1507c9f), in ps:
 
 =================================  ====================================  ====================================
 figure                             SS                                    FF
 =================================  ====================================  ====================================
 input setup, 924 checks            0.00                                  0.00
 input hold, 920 checks             0.00                                  0.00
-late clock-to-output, 624 arcs     -0.69 (``out2_q[7]``)                 -0.71 (``out2_q[7]``)
+late clock-to-output, 624 arcs     -0.73 (``out2_i[6]``)                 -0.75 (``out2_i[6]``)
 insertion delay, 8 figures         0.00                                  0.00
-early clock-to-output, 624 arcs    model later by up to 46.7             model later by up to 26.7
-                                   (``scan_out[31]``)                    (``scan_out[31]``)
+early clock-to-output, 624 arcs    model later by up to 48.2             model later by up to 28.7
+                                   (``scan_out[30]``)                    (``scan_out[30]``)
 =================================  ====================================  ====================================
 
 The check was seen to fail on bad copies of a small synthetic block
@@ -173,8 +171,8 @@ budgets count from the balance point, the mean clock arrival at the top's own
 registers, which the SoC's tree should meet with its own launch and capture
 registers. The SDCs name the top register nearest that mean.
 
-Insertion delays of top-eco-5 with p6, from ``build/handoff/clocks.rpt`` of
-``make handoff`` at b95e8cb (the hand-off netlist, SPEF and SDC of each
+Insertion delays of top-fix-2 with p7, from ``build/handoff/clocks.rpt`` of
+``make handoff`` at 1507c9f (the hand-off netlist, SPEF and SDC of each
 corner, with the SDC's 5% derate; rising edges, ps from the edge at the
 block's clock pin):
 
@@ -183,27 +181,27 @@ clock     sinks                      SS                         FF
 --------  -------------------------  -------------------------  -------------------------
 \                                    early    mean     late     early    mean     late
 ========  =========================  =======  =======  =======  =======  =======  =======
-core_clk  4,439 top registers        721.3    901.0    1194.7   412.1    522.6    714.2
-core_clk  6 partition clock pins     557.9    624.0    701.8    317.6    342.9    371.2
-ring_clk  378 top registers          841.6    919.4    1150.4   490.2    535.1    663.4
-ring_clk  6 partition clock pins     519.8    652.5    774.7    344.7    394.3    439.1
+core_clk  4,439 top registers        719.4    886.0    1191.6   409.9    512.9    714.2
+core_clk  6 partition clock pins     569.3    639.5    701.8    317.4    352.0    381.8
+ring_clk  378 top registers          772.5    847.9    1096.6   446.8    490.2    634.4
+ring_clk  6 partition clock pins     521.4    616.4    720.0    330.2    368.4    408.4
 ========  =========================  =======  =======  =======  =======  =======  =======
 
-At TT the mean arrival at the top's registers is 662.2 ps for ``core_clk``
-and 678.5 ps for ``ring_clk``. These means are the figures that sign-off
-reports for the same databases (0.901, 0.662 and 0.523 ns for ``core_clk``).
-The reference registers are ``out2_i[13]$_DFF_P_`` at SS,
-``g_channel[0].u_stats.sum[59]$_DFF_P_`` at TT and
-``g_channel[2].north_bins[17]$_DFF_P_`` at FF for ``core_clk``, and
+At TT the mean arrival at the top's registers is 650.4 ps for ``core_clk``
+and 623.2 ps for ``ring_clk``. On top-eco-5 these means were the figures that
+sign-off reported for the same databases (0.901, 0.662 and 0.523 ns for
+``core_clk``). The reference registers are ``channel_stats[200]$_SDFF_PN0_``
+at SS, ``g_channel[4].u_input_edge.in_data[61]$_DFF_P_`` at TT and
+``g_channel[1].north_bins[39]$_DFF_P_`` at FF for ``core_clk``, and
 ``u_control.stats_ring[192]$_DFF_P_``, ``[1]`` and ``[1]`` for ``ring_clk``.
 
-Inside a partition the tree adds, from its pin (p6's views, nominal):
+Inside a partition the tree adds, from its pin (p7's views, nominal):
 
 ========  ===============  ===============  ===============
 clock     SS               TT               FF
 ========  ===============  ===============  ===============
-core_clk  265.9 to 396.1   194.0 to 296.6   153.4 to 251.8
-ring_clk  200.4 to 244.2   147.4 to 178.5   115.4 to 140.7
+core_clk  264.1 to 396.7   192.6 to 293.8   152.3 to 249.3
+ring_clk  201.3 to 245.0   148.0 to 178.9   116.0 to 140.9
 ========  ===============  ===============  ===============
 
 We balance the SoC to the top's registers and not to the mean over every
@@ -237,7 +235,9 @@ arrival at the partitions' 42,594 ``core_clk`` registers at 906.9 ps early
 and 1,051.3 ps late at SS, against 838.2 and 963.8 ps at the top's. The
 models give the insertion delay from the clock pin to the earliest and the
 latest register of the block, the partitions' registers included, without derate:
-``core_clk`` 735.4 to 1,110.4 ps at SS and 423.4 to 668.6 ps at FF.
+``core_clk`` 735.4 to 1,110.4 ps at SS and 423.4 to 668.6 ps at FF on
+top-eco-5, and 733.6 to 1,107.5 ps at SS and 421.1 to 668.5 ps at FF on
+top-fix-2.
 
 Port budgets
 ------------

@@ -393,6 +393,26 @@ standard-cell and macro area, with its share of the core.
      - 0 (global route)
      - 0
      - not recorded
+   * - top-eco-6
+     - 8f9c17b
+     - echo_tracker (p7 views)
+     - ECO stage by ``make``; sign-off's timing check failed (setup -19.8 ps, output setup -37.4 ps, three pins over their transition limit)
+     - -32.0 (flow's view, extracted)
+     - -0.216
+     - +10.4 at FF (flow's view)
+     - 0 (global route)
+     - 0
+     - not recorded
+   * - top-fix-1
+     - 25cf682
+     - echo_tracker (p7 views)
+     - fix stage by ``make``: one partition pin buffered, 22 LVT swaps; flat timing failed (ring reset -18.2 ps)
+     - met (flow's view)
+     - 0
+     - +10.1 at FF (flow's view)
+     - 0 (global route)
+     - 0
+     - not recorded
 
 Stage times
 -----------
@@ -401,23 +421,26 @@ Make writes every stage's wall time to ``build/stage_times.log`` since
 ecf0a17. A release run starts from an empty build folder, and on this
 machine at eight threads its stages take about the times below, from the
 runs named. Run one after the other where they depend on each other, that is
-about six and a half hours, more than one working session, so such a run
-continues across sessions from the stamps.
+about eight hours, more than one working session, so such a run continues
+across sessions from the stamps. Two detailed routers at once need more memory
+than the machine has (31 GB for the partition, 19 GB for the top, of 47 GB),
+so a release run cannot share the machine with another routing run.
 
 =========================================  ==============  =========================================
 stage                                      wall time       run
 =========================================  ==============  =========================================
-partition synthesis                        3 min           CI on a522aca (185 s)
-partition floorplan, grid, placement       21 min          CI on a522aca, four threads
-partition clock tree                       10 min          p5 (``channel_cts.rst``)
+partition synthesis                        3 min           release run at 8f9c17b (153 s)
+partition floorplan, grid, placement       18 min          release run at 8f9c17b (9, 40 and 1,042 s)
+partition clock tree                       11 min          release run at 8f9c17b (633 s)
 partition routing and final database       63 min          route-3 (``channel_route.rst``)
 partition ECO, both sessions, and GDS      75 min          p7 (``channel_eco.rst``)
 partition views, four                      2 min           p7, ``stage_times.log``
 top synthesis                              1 min           CI on a522aca (36 s)
 top floorplan, grid, placement             6 min           top-route-6, ``stage_times.log``
 top clock tree                             11 min          top-route-6 (672 s)
-top routing and final database             75 min          top-route-5 (``top_route.rst``)
-top ECO and GDS                            55 min          top-eco-5 (``top_eco.rst``)
+top routing and final database             72 min          top-route-6 (4,232 and 49 s)
+top ECO and GDS                            103 min         top-eco-6 (6,172 s, ``top_eco.rst``)
+top fix stage, both parts                  33 min          top-fix-1 (1,996 s, ``top_eco.rst``)
 partition sign-off                         19 to 21 min    p7, beside the top's build (1,122 and 1,275 s)
 top sign-off                               48 min          top-eco-5
 scan shift, flat timing                    69 and 35 min   beside the top's sign-off (``scan.rst``, ``flat_timing.rst``)

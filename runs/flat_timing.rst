@@ -306,3 +306,28 @@ after ``make signoff``), the reference register is
 ``ref1_i[8]`` into channel 1's input edge, -35.8 ps at ``scan_in[28]`` into
 ``u_channel5``; hold +22.7 ps. Under that reference every input budget is
 78 ps shorter than the one the top is signed off against.
+
+top-fix-1 with p7
+-----------------
+
+``make flat-timing FLAT_STAGE=6_fix FLAT_PARTITION_STAGE=6_eco`` inside
+``make signoff`` on a clean checkout of 25cf682 failed the functional run at
+SS (the other three runs pass; the shift run at SS was stopped with the rest
+of the target)::
+
+    paths                          setup ps    hold ps
+    all                               -18.2       30.4
+    top to partition pins             -18.2       39.4
+    partition pins to top               2.4       78.7
+    FAIL setup all -18.2 ps, setup top to partition pins -18.2 ps
+
+The path is the ring reset under its bound of 1,111 ps, from ``ring_rst_n``
+through 13 long-wire buffers (959.0 ps) to ``u_channel1/ring_rst_n`` and the
+partition's input buffer (101.7 ps) to its synchronizer (1,090.8 ps, setup
+38.3 ps). The top's timing on the views met it by 233.0 ps, because the bound
+counts without clock latency while the view's reset pin carries the
+partition's inside path as a setup arc against the partition's own clock
+tree. Sign-off's timing check of top-eco-6, on the same views, did not list it
+either. The fix stage now
+holds each partition reset pin to the arrival that flat timing allows
+(``fix_reset_arrival`` in ``flow/echo_tracker/fix_swap.tcl``).

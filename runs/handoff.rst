@@ -56,13 +56,33 @@ nominal figures. Its output error at 10 fF was measured only at SS, on
 ``out0_valid`` and without derate. The hand-off columns are the check of ``make handoff`` at
 b95e8cb.
 
+On top-fix-2 and p7
+-------------------
+
+``make -j2 handoff`` at 1507c9f, from an empty ``build/handoff`` beside that
+commit's ``make signoff``, built every view and the check passed (28 views).
+The figures, in ps::
+
+    PASS  timing:slow:setup            924 figures, worst +0.00 ps at scan_en fall on core_clk, tolerance 2
+    PASS  timing:slow:hold             920 figures, worst +0.00 ps at rx0_sym_start rise on core_clk, tolerance 2
+    PASS  timing:slow:late             624 figures, worst -0.73 ps at out2_i[6] rise on core_clk, tolerance 2
+    PASS  timing:slow:early            624 figures, model later by up to +48.17 ps at scan_out[30] fall, allowance 60
+    PASS  timing:fast:late             624 figures, worst -0.75 ps at out2_i[6] rise on core_clk, tolerance 2
+    PASS  timing:fast:early            624 figures, model later by up to +28.72 ps at scan_out[30] fall, allowance 60
+    handoff check: PASS
+
+``make handoff-tables RUN="top-fix-2 with p7"`` wrote the pin map and port
+tables of the integration notes, and ``make die-picture`` the README's
+picture.
+
 What the check does not cover
 -----------------------------
 
 The TT model is read but not compared. The models' early clock-to-output is
 not the block's: with one arc per edge the SoC's early derate of the late arc
 lies up to 46.7 ps (SS) and 26.7 ps (FF) after the routed top's early path, on
-``scan_out[31]``, and up to 19.7 ps at FF on the stream outputs. The check
+``scan_out[31]`` of top-eco-5 (48.2 and 28.7 ps on ``scan_out[30]`` of
+top-fix-2), and up to 19.7 ps at FF on the stream outputs. The check
 holds this to 60 ps, and the integration notes give it as a hold margin.
 The partition's views, shipped as the top read them, have the same two faults
 (``out_i[0]`` 508.8 ps in the slow view at 1.44 fF against 494.7 ps on p6,

@@ -5,8 +5,8 @@ Both levels meet hold only with many delay cells on their short paths. The
 partition's clock tree stage of p5 inserted 6,089 BUFx2 hold buffers, 8.1%
 of its 74,971 synthesized cells (7.0% of the 86,500 instances in its
 database), and the top's clock tree stage of top-route-5 inserted 1,542
-HB4xp67 delay cells. We counted them at that stage and in the signed-off
-databases, followed each one to the endpoints that it delays, and read why
+HB4xp67 delay cells. They were counted at that stage and in the signed-off
+databases, each followed to the endpoints that it delays, with the reason why
 those endpoints need the delay.
 
 The top's figure is 1,542 and not 1,685. The 1,685 HB4xp67 cells in the
@@ -198,6 +198,31 @@ after the tree stage, the routing stage added 238 (88 out of the
 partitions, 120 register paths, 30 scan) and the ECO 516 (297 input ports,
 164 into the partitions, 47 scan, 8 register paths).
 
+The top made again on p7's views has the same classes in about the same
+numbers. ``make hold-cells`` on top-route-6's final database and on the
+top's final database after the fix stage (top-fix-1), each with its SPEF,
+with the script of eab7502, unchanged since:
+
+====================  =====  =====  ======  =========  =====  =====  =====  ======  =========
+stage                 top-route-6 final                  top-fix-1
+--------------------  ---------------------------------  --------------------------------------
+class                 cells  FF ns  SS ns   endpoints    cells  share  FF ns  SS ns   endpoints
+====================  =====  =====  ======  =========  =====  =====  =====  ======  =========
+input ports           934    33.76  68.61   413          1,104  49.0%  38.05  77.22   413
+from partition pins   329    13.89  24.07   328          329    14.6%  13.89  24.01   328
+scan inputs           246    11.07  22.19   161          290    12.9%  13.06  26.17   190
+register to register  156    6.79   4.18    47           163    7.2%   7.11   4.63    51
+into partition pins   0                                  365    16.2%  14.80  30.91   358
+all                   1,665  65.51  119.05  949          2,251         86.91  162.94  1,340
+====================  =====  =====  ======  =========  =====  =====  =====  ======  =========
+
+top-fix-1 holds 2,169 HB4xp67 and 82 hold buffers (44 BUFx4 LVT, 30 BUFx2
+RVT, 8 BUFx2 LVT). The two classes named below as errors are still there:
+the ``ring_clk`` register paths keep 107 cells on 16 endpoints with at least
+210.3 ps of hold slack at FF (110.8 ps at SS), and the ``core_clk`` register
+paths 56 cells on 35 endpoints. The fix stage's second part swaps cells in
+place and adds no hold cell, so its later runs keep these counts.
+
 Per endpoint, in ps, laid out as for the partition. For a partition pin the
 launch is the data's arrival at the pin, whose view holds the partition's own
 clock latency, so ``clock`` is negative there:
@@ -321,6 +346,13 @@ Looks like an error
   launch at FF there, from the tree builder's rough ring tree. The routing
   stage repaired these paths on global-route parasitics, and what it saw
   there was not measured here.
+
+Neither has been reduced. The register tree's skew needs the top's clock tree
+stage changed and every later stage made again (tree, routing, ECO and fix
+stage, about four hours here), and the ring's padding needs the routing
+stage's hold repair changed, with the same stages after it. The top made on
+p7's views was taken to sign-off first, and both stand as open items in the
+README with the counts of top-fix-1 above.
 
 Neither margin reads as a plain error. The partition's 15 ps asked for a
 third of its cells, but routing and the ECO took 5 to 10 ps of it again (the

@@ -421,3 +421,113 @@ vt-census`` pass (top RVT 84.0% in ``6_eco``, partition 93.6%);
 ``make floorplan-check`` on both levels pass; scan shift 5 of 5 chains in
 the partition and 33 of 33 at the top; ``make flat-timing FLAT_STAGE=6_eco``
 passes all four runs (``runs/flat_timing.rst``).
+
+top-eco-6 (8f9c17b) and the fix stage, top-fix-1 (25cf682)
+-----------------------------------------------------------
+
+``make eco LEVEL=echo_tracker THREADS=8`` on top-route-6's final database
+(p7's views inside), in a clean checkout of 8f9c17b with the build folder
+kept, took 103 minutes (6,172 s; detailed routing of the first session 49
+minutes, peak 18.7 GB). From the stage's report
+(``build/echo_tracker/reports/6_eco_timing.rpt``; 152 lines on chains left as
+they are or rebuilt are left out)::
+
+    before, extracted      slow setup WNS    -65.6 TNS    -1406.6   hold WNS      7.3 ps
+    before, extracted      fast setup WNS    289.1 TNS        0.0   hold WNS    -29.7 ps
+    ECO: 95 nets over 250 ps of slew rerouted
+    ECO: 3 clock nets buffered
+    ECO: 37 nets in rebuilt chains
+    ECO: 25 new or changed nets given placement estimates over the SPEF
+    repaired, estimated    slow setup WNS      4.2 TNS        0.0   hold WNS     26.0 ps
+    ECO: 2674 nets touched, 27653 wires removed
+    detailed route: 0 DRC markers, 0 antenna violations
+    after, extracted       slow setup WNS    -11.3 TNS      -11.3   hold WNS     39.5 ps
+    after, extracted       fast setup WNS    269.5 TNS        0.0   hold WNS     -8.3 ps
+    ECO: 1 cells swapped to their threshold twin in 1 rounds
+    ECO: 38 hold buffers on the extracted wires
+    ECO: 76 nets to route after the threshold swaps and hold buffers
+    detailed route: 0 DRC markers, 0 antenna violations
+    final, extracted       slow setup WNS    -32.0 TNS     -215.8   hold WNS     30.7 ps
+    final, extracted       fast setup WNS    268.2 TNS        0.0   hold WNS     10.4 ps
+
+The second session's 38 hold buffers need every signal net routed again, and
+the new wires took setup at SS from -11.3 to -32.0 ps in the flow's view.
+``signoff run --only timing`` on ``6_eco`` (own ``--out``) then failed
+``slack`` and ``electrical``:
+
+    fail setup/func/SS: -0.019772 ns, ref5_q[11] to g_channel[5].u_input_edge.in_data[11]; 11 of 10200 endpoints miss
+    fail output_setup/func/SS: -0.037423 ns, u_channel1/scan_out[2] to scan_out[7]; 4 of 312 endpoints miss
+    fail slew/func/SS: 2 pins over; u_control.u_status_crossing.snapshot[173]/D 0.3274 ns (at most 0.32)
+    fail slew/func/FF: 1 pins over; u_channel5/ring_rst_n 0.119 ns (at most 0.09184)
+
+The reference input carries three HB4 and two BUFx2 hold cells, the scan
+outputs run 525 ps of long-wire buffers from the partitions to the north
+edge, ``_17394_`` is an INVx1 driving 19.5 fF over 80 um, and
+``u_channel5/ring_rst_n`` hangs on a 100 um branch of the reset's long-wire
+chain in the middle channel. The last is held to p7's fast view, whose
+input limit (91.8 ps) comes from the partition's own sign-off driver.
+
+Each of these is mended on the routed database in a stage of its own,
+``make fix LEVEL=echo_tracker`` (``flow/echo_tracker/fix.tcl``,
+``fix_swap.tcl``, ``fix_settings.tcl``), so the ECO stands as built. Its
+first session buffers each partition input over its view's limit just
+outside the pin (BUFx4) and routes only the two nets that this changes; the
+second swaps RVT cells to their LVT twins in place, on every path short of
+10 ps at SS and on the drivers of pins over their limit, and keeps a swap only
+while hold through the cell keeps 5 ps at SS and FF in the ECO's view. It
+ran in the same checkout at 25cf682 in 33 minutes (1,996 s; detailed route
+30 minutes, peak 18.3 GB), from ``build/echo_tracker/reports/6_fix_timing.rpt``::
+
+    ECO database               slow setup WNS    -34.9 TNS     -185.4   hold WNS     30.7 ps
+    ECO database               fast setup WNS    271.0 TNS        0.0   hold WNS     10.4 ps
+    fix: u_channel5/ring_rst_n at 119.0 ps (limit 91.8 ps) buffered at (435.4, 151.4)
+    fix: 2 nets routed, 0 DRC markers, 0 antenna violations
+    pins buffered, extracted   slow setup WNS    -35.8 TNS     -175.6   hold WNS     30.7 ps
+    fix: 21 cells swapped to their LVT twin for setup in 3 rounds, 0 kept for hold
+    fix: u_control.u_status_crossing.snapshot[173]$_DFF_P_/D at 327.4 ps (limit 320.0 ps), its driver _17394_ swapped to LVT
+    final, extracted           slow setup WNS      0.0 TNS        0.0   hold WNS     30.7 ps
+    final, extracted           fast setup WNS    272.2 TNS        0.0   hold WNS     10.1 ps
+
+The first line reads 2.9 ps worse than the ECO's own last line. The ECO's
+last figure keeps the SDC that its session read before the last route, and the
+port budgets' reference register follows the clock arrivals at the time the
+SDC is read; this session reads it on the final parasitics. The difference
+was not traced further. The router, given
+two nets, still went over the whole die in four iterations, and the total
+wire length moved by 248 um, so setup moved again (-35.8 ps); the swaps come
+after the route for that reason and need none. The flow prints a met WNS as
+0.0.
+
+top-fix-2 (910fa96 to 1507c9f)
+------------------------------
+
+Flat timing of top-fix-1 (``runs/flat_timing.rst``) found the ring reset
+18.2 ps short at u_channel1's synchronizer. The fix stage then came apart into
+two stamped parts, the routed part (``6_fix_route``, ``fix.tcl``) and the
+swaps (``6_fix``, ``fix_swap.tcl``), so that a change to the swaps leaves the
+30-minute route as made, and the swaps hold each partition reset pin to
+947 ps at SS. A first run of the new swap part, at cc92477, read a path's
+slack and arrival as seconds, where they come in the SDC's unit (ps), so the
+10 ps setup margin and the 5 ps hold guard acted as zero and the reset loop
+swapped all 35 cells that it could. The same slip was in top-fix-1's swap
+session. 910fa96 mends it, and 1507c9f writes the swap part's report to a
+file of its own (``6_fix_swap_timing.rpt``).
+
+``make fix LEVEL=echo_tracker THREADS=8`` at 1507c9f, in a second build
+folder that held hard links of the main one's stages up to the ECO (same
+inputs, so make found them up to date), made the routed part in 30 minutes
+(the same 199 markers after the first iteration and the same route as
+top-fix-1) and the swaps in 54 s. Its databases were then copied into the
+main build folder, where make finds both parts up to date. From the swap
+part's report::
+
+    pins buffered, extracted   slow setup WNS    -35.8 TNS     -175.6   hold WNS     30.7 ps
+    fix: 44 cells swapped to their LVT twin for setup in 3 rounds, 0 kept for hold
+    setup swaps                slow setup WNS      5.0 TNS        0.0   hold WNS     30.7 ps
+    fix: u_channel1/ring_rst_n at 941.7 ps at SS
+    fix: 2 cells swapped to their LVT twin on the reset paths
+    fix: u_control.u_status_crossing.snapshot[173]$_DFF_P_/D at 327.4 ps (limit 320.0 ps), its driver _17394_ swapped to LVT
+    final, extracted           slow setup WNS      5.0 TNS        0.0   hold WNS     30.7 ps
+    final, extracted           fast setup WNS    272.2 TNS        0.0   hold WNS     10.1 ps
+
+The other eleven reset pins were already under 947 ps (485.9 to 904.6 ps).

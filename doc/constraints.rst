@@ -134,6 +134,14 @@ Both resets are asynchronous and reach only the two-stage synchronizer of their
 own domain. Each counts from its clock's edge and is bounded by one period
 (1,111 ps, or 10,000 ps in shift) with no hold check.
 
+At the top the bound runs from the die's reset pin to the synchronizer inside
+each partition. A partition's view carries its inside path (input buffer and
+synchronizer setup, about 150 ps at SS) as a setup arc against its own clock
+tree, which a bound without clock latency leaves out, so the top's timing on
+the views reads these paths too early. Flat timing of the whole die times
+them as they are, and the top's fix stage holds each partition's reset pin
+to 947 ps at SS for that reason (``flow/echo_tracker/fix_swap.tcl``).
+
 The configuration, status and statistics transfers cross between ``core_clk``
 and ``ring_clk`` through synchronized four-phase handshakes. Every path between
 the two clocks has a bound of one period of the faster clock, taken without
@@ -180,10 +188,11 @@ Balance point at the die's ports
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The SoC balances each clock to the mean clock arrival at the top's own
-registers, and every port budget of the top counts from it. On top-eco-5 that
-mean is 901.0 ps at SS, 662.2 ps at TT and 522.6 ps at FF for ``core_clk``,
-and 919.4, 678.5 and 535.1 ps for ``ring_clk``, from the clock pin (sign-off's
-figures). The partitions' registers are clocked later, and their clock pins
+registers, and every port budget of the top counts from it. On top-fix-2 that
+mean is 886.0 ps at SS, 650.4 ps at TT and 512.9 ps at FF for ``core_clk``,
+and 847.9, 623.2 and 490.2 ps for ``ring_clk``, from the clock pin (the
+hand-off's clock report with the SDC's derate; on top-eco-5, 901.0, 662.2 and
+522.6 ps for ``core_clk``, sign-off's figures). The partitions' registers are clocked later, and their clock pins
 earlier, by their own trees' delay. The reasons and the figures of each
 corner are under Clocks and balance point in the integration notes.
 

@@ -217,7 +217,8 @@ counted from their mean the input budgets would shrink by the difference.
 With the die's mean as the reference (``FLAT_DIE_MEAN=1``), flat timing of
 top-eco-5 in the functional mode at SS fails setup by 41.5 ps at
 ``ref1_i[8]`` and 35.8 ps at ``scan_in[28]``. Counted from the top's
-registers it passes at SS and FF in both modes.
+registers it passes at SS and FF in both modes, on top-eco-5 and on
+top-fix-2.
 
 Hold on the receive and reference inputs needs delay cells (933 HB4 at the
 top's clock tree stage, ``runs/hold_buffers.rst``). Each ``-min`` is 0 at the
@@ -230,9 +231,10 @@ allows them, and we expect an earlier input register to move the same need
 to the partitions' input pins, which it drives (not tried). The cells stay, and an SoC that
 gives the inputs a hold margin of its own can have them taken out.
 
-Flat timing of the whole die in the same ``make signoff`` put the mean
-arrival at the partitions' 42,594 ``core_clk`` registers at 906.9 ps early
-and 1,051.3 ps late at SS, against 838.2 and 963.8 ps at the top's. The
+Flat timing of the whole die in ``make signoff`` at 1507c9f put the mean
+arrival at the partitions' 42,594 ``core_clk`` registers at 921.3 ps early
+and 1,067.8 ps late at SS, against 823.7 and 948.3 ps at the top's, and it
+passes at SS and FF in both modes (``runs/flat_timing.rst``). The
 models give the insertion delay from the clock pin to the earliest and the
 latest register of the block, the partitions' registers included, without derate:
 ``core_clk`` 735.4 to 1,110.4 ps at SS and 423.4 to 668.6 ps at FF on
@@ -300,9 +302,9 @@ cycles from 700 to 34,700 ns, at TT (0.7 V), with the extracted parasitics:
 ===============================  ===========  ==============================================
 item                             power (mW)   run
 ===============================  ===========  ==============================================
-block, on ``VDD`` and ``VSS``    367.1        top-eco-5 sign-off
-each partition                   60.25        p6 sign-off
-top's own cells                  5.66         top-eco-5 sign-off
+block, on ``VDD`` and ``VSS``    367.2        top-fix-2 sign-off
+each partition                   60.26        p7 sign-off
+top's own cells                  5.6          top-fix-2, the block less six partitions
 leakage, each partition          1.05         p6 sign-off
 leakage, top's own cells         0.011        top-eco-5 sign-off
 ===============================  ===========  ==============================================
@@ -311,7 +313,7 @@ The block thus draws about 524 mA on ``VDD`` at 0.7 V, returned on ``VSS``,
 and leaks about 6.3 mW. Each SRAM counts at 6.06 mW, the 3.5 mW of an
 accessed bank from the specification plus the 2.56 mW that its typical
 Liberty gives for the workload, and the eight banks are 48.5 mW of a
-partition's 60.25 mW (run record Static IR drop, section Power).
+partition's 60.26 mW (run record Static IR drop, section Power).
 
 IR drop and bumps
 -----------------
@@ -321,7 +323,7 @@ levels' drops add: 0.5% inside a partition, from its M6 power pins, and 2.0%
 in the top, from the SoC's supply bumps to the partitions' pins.
 
 =====  ==================================  ==================================
-rail   top, from the bumps (top-eco-5)     partition, from its pins (p6)
+rail   top, from the bumps (top-fix-2)     partition, from its pins (p7)
 =====  ==================================  ==================================
 VDD    1.24% (8.70 mV), in ``u_channel1``  0.316% (2.21 mV), SRAM bank 0
 VSS    1.11% (7.79 mV), in ``u_channel5``  0.281% (1.96 mV), SRAM bank 1
@@ -369,8 +371,8 @@ chains     part                       clock      flops      inverts
 32         top, ring controller       ring_clk   378        no
 =========  =========================  =========  =========  =======
 
-The lengths are those of the chain reports of p6 and top-eco-5. In the same
-``make signoff`` the shift simulation (``scripts/scan_shift.py``) shifted a
+The lengths are those of the chain reports of p6 and top-eco-5, and the same
+on p7 and top-fix-2. In ``make signoff`` at 1507c9f the shift simulation (``scripts/scan_shift.py``) shifted a
 pattern through all 33 chains of the top's netlist with the six partition
 netlists inside. A load of the longest chain takes 2,220 cycles, 22.2 us at
 100 MHz.

@@ -413,6 +413,16 @@ standard-cell and macro area, with its share of the core.
      - 0 (global route)
      - 0
      - not recorded
+   * - top-fix-2
+     - 1507c9f
+     - echo_tracker (p7 views)
+     - fix stage's swaps again (47 LVT swaps, 2 of them on the reset paths); SIGNOFF PASS echo_tracker (29 checks) in ``make signoff``, every own script passing
+     - +6.5 (sign-off)
+     - 0
+     - +10.1 at FF (sign-off)
+     - 0 (global route)
+     - 0
+     - 4,957.9 (cell area, sign-off)
 
 Stage times
 -----------
@@ -441,9 +451,9 @@ top clock tree                             11 min          top-route-6 (672 s)
 top routing and final database             72 min          top-route-6 (4,232 and 49 s)
 top ECO and GDS                            103 min         top-eco-6 (6,172 s, ``top_eco.rst``)
 top fix stage, both parts                  33 min          top-fix-1 (1,996 s, ``top_eco.rst``)
-partition sign-off                         19 to 21 min    p7, beside the top's build (1,122 and 1,275 s)
-top sign-off                               48 min          top-eco-5
-scan shift, flat timing                    69 and 35 min   beside the top's sign-off (``scan.rst``, ``flat_timing.rst``)
+partition sign-off                         19 to 21 min    p7, beside the top's build (1,122, 1,275 and 1,130 s)
+top sign-off                               51 min          top-fix-2 (3,034 s)
+scan shift, flat timing                    63 and 45 min   top-fix-2, beside the sign-off runs (``scan.rst``, ``flat_timing.rst``)
 =========================================  ==============  =========================================
 
 Sign-off history
@@ -482,6 +492,20 @@ ran again by ``make`` (top-eco-5, ``runs/top_eco.rst``), and ``make signoff`` on
 clean checkout of ed5ec69 signed both levels off again, with every own
 check passing, flat timing included.
 
+Closure run
+-----------
+
+The partition's ECO then gave its clock split's new nets placement estimates
+(p7), and p7's views carry input transition limits, so the top was made again
+on them. Its routing stage stopped on GRT-0183 until the placement's long-wire
+buffers beside the keep-out were taken out before global routing
+(top-route-6). Its ECO stage (top-eco-6) left setup, slew and, in flat timing,
+the ring reset short, and a fix stage on the ECO database mends them by one
+buffer and LVT swaps (top-fix-1, top-fix-2; ``runs/top_eco.rst``). ``make
+signoff`` on a clean checkout of 1507c9f, the last flow change, reads SIGNOFF
+PASS echo_channel (28 checks) and SIGNOFF PASS echo_tracker (29 checks), and
+every own script passes (exit 0, 69 minutes).
+
 Records
 -------
 
@@ -503,8 +527,9 @@ Records
   unfinished top on p7's views.
 * ``channel_eco.rst``: the partition's ECO stage and its sign-off runs (p5,
   p6 and p7 from ``make signoff``); ``echo_channel_route.png`` is p6.
-* ``top_eco.rst``: the top's ECO stage (top-eco-1 to top-eco-5) and their
-  sign-off runs; ``echo_tracker_eco.png`` is the top after top-eco-5.
+* ``top_eco.rst``: the top's ECO stage (top-eco-1 to top-eco-6), the fix
+  stage (top-fix-1, top-fix-2) and their sign-off runs;
+  ``echo_tracker_eco.png`` is the top after top-eco-5.
 * ``ir.rst``: static IR drop.
 * ``handoff.rst``: the hand-off views and why the top's timing models are
   corrected after ``write_timing_model``; ``echo_tracker_die.png`` is the

@@ -331,3 +331,25 @@ tree. Sign-off's timing check of top-eco-6, on the same views, did not list it
 either. The fix stage now
 holds each partition reset pin to the arrival that flat timing allows
 (``fix_reset_arrival`` in ``flow/echo_tracker/fix_swap.tcl``).
+
+top-fix-2 with p7
+-----------------
+
+In ``make signoff`` on a clean checkout of 1507c9f, in ps:
+
+======  ======  ==========  =========  ==================  ==================
+mode    corner  setup, all  hold, all  top to partition,   partition to top,
+                                       setup / hold        setup / hold
+======  ======  ==========  =========  ==================  ==================
+func    SS      +0.5        +30.4      +20.3 / +39.4       +13.5 / +78.7
+func    FF      +271.9      +10.1      +361.3 / +28.6      +340.3 / +28.2
+shift   SS      +4,669.8    +30.4      +4,989.6 / +39.4    +5,181.2 / +78.7
+shift   FF      +5,187.2    +10.1      +5,401.1 / +28.6    +5,490.2 / +28.2
+======  ======  ==========  =========  ==================  ==================
+
+All four runs pass. The worst setup at SS lies inside a partition (+0.5 ps,
+the partition's own +0.48 ps at sign-off), and the paths into the partitions,
+the ring reset among them, now meet by 20.3 ps. At SS the mean arrival of
+``core_clk`` at the partitions' 42,594 registers is 921.3 ps early and
+1,067.8 ps late, against 823.7 and 948.3 ps at the top's 4,439. The run with
+``FLAT_DIE_MEAN=1`` was not repeated on top-fix-2.

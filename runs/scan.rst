@@ -161,3 +161,13 @@ checkout of ed5ec69, on top-eco-5 and p6, passed both levels::
 
     scan shift: PASS, 5 of 5 chains shift their pattern after their length, inverted where the length is odd
     scan shift: PASS, 33 of 33 chains shift their pattern after their length, inverted where the length is odd
+
+top-fix-2
+---------
+
+``make scan-sim SCAN_STAGE=6_fix SCAN_PARTITION=build/echo_channel/6_eco.odb``
+inside ``make signoff`` on a clean checkout of 1507c9f, on top-fix-2 and p7,
+passed both levels in 63 minutes::
+
+    scan shift: PASS, 5 of 5 chains shift their pattern after their length, inverted where the length is odd
+    scan shift: PASS, 33 of 33 chains shift their pattern after their length, inverted where the length is odd

@@ -16,16 +16,16 @@ echo_channel,timed_endpoints,32182
 echo_channel,wire_length_um,506255
 echo_tracker,bench_cancel_latency_cycles,11
 echo_tracker,bench_cycles_per_bin,4
-echo_tracker,cell_area_um2,4961.4
+echo_tracker,cell_area_um2,4957.89
 echo_tracker,core_area_um2,286658
 echo_tracker,die_area_um2,287848
 echo_tracker,excepted_endpoints,1436
 echo_tracker,exceptions,16
-echo_tracker,hold_slack_ns,0.003969
+echo_tracker,hold_slack_ns,0.01007
 echo_tracker,max_delays_ns,11.111
 echo_tracker,period_ns,1.111
-echo_tracker,power_mw,367.14
-echo_tracker,setup_slack_ns,0.012989
+echo_tracker,power_mw,367.181
+echo_tracker,setup_slack_ns,0.006547
 echo_tracker,synth_cells,20563
 echo_tracker,timed_endpoints,21024
-echo_tracker,wire_length_um,678613
+echo_tracker,wire_length_um,680464

@@ -531,3 +531,31 @@ part's report::
     final, extracted           fast setup WNS    272.2 TNS        0.0   hold WNS     10.1 ps
 
 The other eleven reset pins were already under 947 ps (485.9 to 904.6 ps).
+
+Sign-off of top-fix-2 in ``make signoff`` (1507c9f)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff THREADS=8 SIGNOFF_RUN_JOBS=6 SIGNOFF_FLAGS=--record`` on a
+clean checkout of 1507c9f (the build folder kept) found every stage of both
+levels up to date, ran the partition's sign-off (SIGNOFF PASS echo_channel,
+28 checks, p7's figures again), then the top's, and the own checks beside
+them. The whole target passed (exit 0) in 69 minutes. The top's run (51
+minutes, most of it drc, on 585 of 2,924 windows)::
+
+    PASS  lock, design, size, structure, placement, equiv, crossings, grid,
+          parasitics, electrical, slack, corners, bench, macros, power,
+          coverage, clocks, constrained, exceptions, sdc, gatesim, rtl,
+          routing, lvs, ir (VDD 1.24%, 8.7 mV; VSS 1.11%), mutants, drc,
+          levels, goals
+    N/A   frozen, antenna, rebuilt, faults, record
+    figures: setup_slack_ns=0.006547 hold_slack_ns=0.01007 power_mw=367.18
+    SIGNOFF PASS echo_tracker: 29 passed
+
+Setup at SS is +6.5 ps and hold at FF +10.1 ps (top-eco-5: +13.0 and
++4.0 ps). ``--record`` wrote the figures to ``runs/signoff.csv``. Own checks
+in the same run: ``make xcheck`` 4 of 4; ``make check-slvt vt-census`` pass
+(top RVT 83.6% in ``6_fix``, partition 93.7% in ``6_eco``); ``make
+floorplan-check`` on both levels pass; scan shift 5 of 5 chains in the
+partition and 33 of 33 at the top (63 minutes); ``make flat-timing
+FLAT_STAGE=6_fix FLAT_PARTITION_STAGE=6_eco`` passes all four runs
+(45 minutes, ``runs/flat_timing.rst``).

@@ -12,26 +12,30 @@ registers are in `doc/interface.rst`, and the chip team's notes are in
 
 ![echo_tracker die](runs/echo_tracker_die.png)
 
-The die, 679.914 x 423.360 um, from the hand-off GDS of top-eco-5: six
+The die, 679.914 x 423.360 um, from the hand-off GDS of top-fix-2: six
 partitions in three columns and two rows, the south row mirrored, SRAM rows at
 the outer edges, the keep-out at the north-east corner (`make die-picture`).
 
 ## Targets
 
+Figures are from `make signoff` on a clean checkout of 1507c9f (build folder
+kept), on the partition p7 and the top top-fix-2, unless a row names another
+run. `runs/signoff.csv` has that run's sign-off figures.
+
 | target | limit | measured | run |
 |---|---|---|---|
-| setup, `core_clk`, partition | 1,111 ps at SS with OCV | +0.48 ps (sign-off's slack, SIGNOFF PASS) | p7, `make signoff` at 5014f38 (`runs/channel_eco.rst`) |
-| setup, `core_clk` and `ring_clk`, top | 1,111 ps and 20 ns at SS | +13.0 ps (sign-off's slack, SIGNOFF PASS) with p6 inside; not yet made on p7's views | top-eco-5, `make signoff` at ed5ec69 (`runs/top_eco.rst`) |
-| hold, SS and FF | met | partition +12.27 ps at FF (p7); top +4.0 ps at FF (top-eco-5) | p7; top-eco-5 |
-| DRC and LVS | no class of error beyond a stock block's | routing, drc and lvs pass on p7 and on top-eco-5 (drc on 585 of 2,924 windows at the top) | p7; top-eco-5 |
-| SLVT cells | 0 at every level | 0 in every netlist, DEF and GDS of p7 and of top-eco-5 | `scripts/check_slvt.py`, by hand at ca0a07c |
-| RVT share of cells | at least 30% per level | partition 93.7% (p7), top 84.0% (top-eco-5) | `scripts/vt_census.py`, by hand at ca0a07c |
-| static IR drop | 2.5% per rail (partition 0.5%, top 2.0%) | partition VDD 0.316%, VSS 0.281% (p7); top VDD 1.24%, VSS 1.11% (top-eco-5) | p7; top-eco-5 (`runs/ir.rst`) |
-| power | reported at the workload | partition 60.26 mW (p7); die 367.1 mW (top-eco-5 with p6) | p7; top-eco-5 |
+| setup, `core_clk`, partition | 1,111 ps at SS with OCV | +0.48 ps (sign-off's slack, SIGNOFF PASS) | p7 (`runs/channel_eco.rst`) |
+| setup, `core_clk` and `ring_clk`, top | 1,111 ps and 20 ns at SS | +6.5 ps (sign-off's slack, SIGNOFF PASS) | top-fix-2 (`runs/top_eco.rst`) |
+| hold, SS and FF | met | partition +12.27 ps at FF; top +10.1 ps at FF | p7; top-fix-2 |
+| DRC and LVS | no class of error beyond a stock block's | routing, drc and lvs pass on both levels (drc on 84 of 420 windows in the partition and 585 of 2,924 at the top) | p7; top-fix-2 |
+| SLVT cells | 0 at every level | 0 in every netlist, DEF and GDS of both levels | `scripts/check_slvt.py` in the same run |
+| RVT share of cells | at least 30% per level | partition 93.7%, top 83.6% | `scripts/vt_census.py` in the same run |
+| static IR drop | 2.5% per rail (partition 0.5%, top 2.0%) | partition VDD 0.316%, VSS 0.281%; top VDD 1.24%, VSS 1.11% | p7; top-fix-2 (`runs/ir.rst`) |
+| power | reported at the workload | partition 60.26 mW; die 367.2 mW | p7; top-fix-2 |
 | cancel latency | 12 cycles | 11 | bench on RTL, `bench_cancel_latency_cycles` |
 | noise loop | 16 cycles | 15 (visibility at D >= 15) | bench run `noise_loop` on RTL |
 | throughput | 1 bin per 4 cycles | 4 cycles | bench on RTL, `bench_cycles_per_bin` |
-| outline | about 1.6 : 1 | 679.914 x 423.360 um, 1.61 : 1; partition 201.960 x 196.560 um | top-place-7; die-area goals of the lock met on p7 |
+| outline | about 1.6 : 1 | 679.914 x 423.360 um, 1.61 : 1; partition 201.960 x 196.560 um | top-place-7; die-area goals of the lock met |
 | starting utilization | 53% | 53.3% (partition floorplan) | place-7 |
 | channels between partitions | at most 12 um | 12 um, held by `scripts/check_floorplan.py` | top-place-7 |
 | cells | about 26,000 per partition and 12,000 at the top (the specification's estimate) | 74,971 and 20,563, the corrected planned size: every product has a multiplier of its own (Planned size in `doc/plan.rst`) | synthesis at 146d660 (`runs/synthesis.rst`) |
@@ -40,20 +44,32 @@ the outer edges, the keep-out at the north-east corner (`make die-picture`).
 
 Closed:
 
+- **Both levels are signed off on p7's views.** One `make signoff` on a
+  clean checkout of 1507c9f reads **SIGNOFF PASS echo_channel** (28 checks)
+  and **SIGNOFF PASS echo_tracker** (29 checks), and every own
+  script passes: flat timing at the balance point in both modes at SS and
+  FF, scan shift through all 5 and 33 chains, the four-state reset check,
+  the SLVT check and Vt census, and the floorplan check
+  (`runs/top_eco.rst`, `runs/flat_timing.rst`, `runs/scan.rst`).
+- The top on p7's views: its routing stage takes the placement's long-wire
+  buffers out beside the keep-out before global routing (the cure for a
+  GRT-0183 stop), and a fix stage on the ECO database (`make fix`, stage
+  `6_fix`) buffers partition inputs over the views' transition limit and
+  takes the last setup, reset-bound and slew misses by LVT swaps in place.
 - The locked limits follow the corrected planned size (150,000 and 42,000
   cells, and the frozen outlines as die-area goals), and `signoff/pending` is
   empty. Planned size in `doc/plan.rst` splits both levels' cells by unit.
 - The partition's ECO gives the nets that its clock split makes placement
-  estimates over the SPEF, as the top's does. Made again as p7, the partition
-  reads **SIGNOFF PASS echo_channel** (28 checks) in `make signoff` at 5014f38.
+  estimates over the SPEF, as the top's does (p7).
 - The partition's views limit every input pin to the slowest edge that its
-  sign-off's driver gives (212.1 ps at SS on p7), so the top's sign-off sees
-  the partition's input edges (`doc/constraints.rst`).
+  sign-off's driver gives (212.1 ps at SS, 91.8 ps at FF on p7), and the top
+  is closed against it (`doc/constraints.rst`).
 - The balance point for the SoC is the mean clock arrival at the top's own
   registers, from which every port budget counts (`doc/integration.rst`).
 - Make refuses detailed routing without its router's measured peak memory
   free, and logs every stage's wall time to `build/stage_times.log`.
-- `make handoff` builds and checks the hand-off views (`runs/handoff.rst`).
+- `make handoff` builds the hand-off views from the final databases, and its
+  check passes on top-fix-2 and p7 (`runs/handoff.rst`).
 - Every mutant survivor has a test or a proof but `pinn` (below), the
   partition has its own bench, and `EARLY_STARTS` is tested at saturation
   (`runs/mutants.rst`). CI runs its steps side by side (`runs/ci.rst`).
@@ -62,21 +78,18 @@ Closed:
 
 Open:
 
-- **The top is not signed off on p7's views.** p7's views differ from p6's,
-  so the top is being made again from its floorplan. Its routing stage
-  stopped in design repair on global-route parasitics with GRT-0183 (heap
-  underflow in the 3D maze), on a long-wire net that can cross only upright
-  on M7 over the partition beside the keep-out. The stage now takes the
-  placement's long-wire buffers out of the nets there before global routing
-  (526f31e). Made so by `make`, the routed top (top-route-6) has 0 DRC
-  markers and reads -79.4 ps of setup at SS and -29.7 ps of hold at FF once
-  extracted, against -150.6 and -19.5 ps on top-route-5
-  (`runs/top_route.rst`). Its ECO stage had not finished by this commit. The
-  last top signed off is top-eco-5, with p6 inside.
-- Two kinds of hold cell at the top come from plain errors and were not
-  reduced: a register-tree skew of 274 ps at FF on the way to the east strip,
-  and 110 HB4 on 16 `ring_clk` endpoints that keep over 118 ps of slack
-  (`runs/hold_buffers.rst`).
+- **Release 1.0 has not been made.** A run from an empty build folder
+  (`/var/cache/echo_release`, a clean checkout of 8f9c17b) made the
+  partition's synthesis, floorplan, grid, placement and tree stages, and its
+  tree database is byte for byte p7's. Its routing stage was ended twice by
+  the kernel for want of memory while the top's fix stage and sign-off ran
+  beside it. The rest of that run (about seven hours of stages, more than the
+  remaining session) continues from its stamps.
+- Two kinds of hold cell at the top come from plain errors and have not been
+  reduced: a register-tree skew of 274 ps at FF on the way to the east strip
+  (56 cells on 35 `core_clk` register endpoints in top-fix-1), and 107 HB4 on
+  16 `ring_clk` endpoints that keep over 210 ps of slack at FF. Either needs
+  the top made again from its tree or routing stage (`runs/hold_buffers.rst`).
 - Counted from the mean over every register of the die, flat timing of
   top-eco-5 fails setup by up to 41.5 ps (`ref1_i[8]`). The balance point is
   the top's registers' mean, and the SoC must balance to it.
@@ -85,15 +98,15 @@ Open:
   mutants survive every bench (DR-19 in `doc/design_review.rst`).
 - The partition's timing views give single-valued checks without the 5%
   derate, which the top's ECO covers with more uncertainty at the partitions'
-  clock pins and flat timing checks. On top-eco-5, 453 of the 534 partition
-  input pins had slower edges than the BUFx2 gives into each pin's own load.
-- The hand-off models' early clock-to-output lies up to 46.7 ps later than
+  clock pins and flat timing checks. The views' reset pins carry the
+  partition's inside path as a setup arc against its own tree, which the
+  reset bound (no clock latency) leaves out, so only flat timing judges the
+  reset paths into the partitions (`runs/flat_timing.rst`).
+- The hand-off models' early clock-to-output lies up to 48.2 ps later than
   the routed top's at SS (`runs/handoff.rst`).
 - CI runs side by side in 25 min 50 s (a fresh clone of a522aca, with another
   job beside it), above the aim of 20 minutes. Its floor is the partition's
   placement, 1,226 s of that run (`runs/ci.rst`).
-- Release 1.0 has not been made: it needs the top on p7's views and one
-  `make signoff` and `make handoff` from an empty build folder.
 
 ## Tools
 
@@ -118,6 +131,7 @@ Everything is built from the repository root into `build/`.
 | `make views LEVEL=echo_channel` | the partition's LEF and one Liberty view a corner, for the top |
 | `make place LEVEL=echo_tracker` | the top through placement, with the partition's views |
 | `make cts route finish eco` | clock tree, routing, final database with SPEF, netlist and GDS, and the ECO stage |
+| `make fix LEVEL=echo_tracker` | the top's fix stage on its ECO database (`6_fix`), the top's final stage |
 | `make floorplan-check`, `make groute-check` | the project's floorplan and scan check, and the top's global-route check |
 | `make xcheck` | the four-state reset simulation of both levels in Icarus |
 | `make scan-sim` | the scan shift simulation of every chain of both levels |
@@ -125,7 +139,7 @@ Everything is built from the repository root into `build/`.
 | `make flat-timing FLAT_STAGE=...` | flat timing of the whole die in OpenSTA from both levels' databases of one stage |
 | `make hold-cells HOLD_DB=...` | the hold cells of one database by master and by the endpoints that they serve (`runs/hold_buffers.rst`) |
 | `make ir-sources` | the IR analysis's feed points of both levels, from the placed top |
-| `make signoff` | both levels from a clean checkout through the ECO stage, then `signoff run` on each level (`SIGNOFF_RUN_JOBS` jobs each, 6 by default) and the project's own scripts; independent steps run side by side (hours, outside CI) |
+| `make signoff` | both levels from a clean checkout through the ECO stage (the top through its fix stage), then `signoff run` on each level (`SIGNOFF_RUN_JOBS` jobs each, 6 by default) and the project's own scripts; independent steps run side by side (hours, outside CI) |
 | `make handoff` | the hand-off views of both levels from the final databases into `build/handoff/`, and their check (`make handoff-check`) |
 | `make die-picture` | `runs/echo_tracker_die.png` from the hand-off GDS |
 | `make formal` | the SymbiYosys proofs of the mutants that no bench can show (`tests/formal`) |

@@ -79,12 +79,15 @@ Closed:
 Open:
 
 - **Release 1.0 has not been made.** A run from an empty build folder
-  (`/var/cache/echo_release`, a clean checkout of 8f9c17b) made the
-  partition's synthesis, floorplan, grid, placement and tree stages, and its
-  tree database is byte for byte p7's. Its routing stage was ended twice by
-  the kernel for want of memory while the top's fix stage and sign-off ran
-  beside it. The rest of that run (about seven hours of stages, more than the
-  remaining session) continues from its stamps.
+  (`/var/cache/echo_release`), started on a clean checkout of 8f9c17b, made
+  the partition's synthesis, floorplan, grid, placement and tree stages, and
+  its tree database is byte for byte p7's. Its routing stage was stopped
+  twice for want of memory, once to free it for the top's ECO and once by the
+  kernel beside the top's fix stage and sign-off. `make signoff` took the
+  same folder up again at b11ab81, alone on the machine (the partition's
+  stages up to date from their stamps), and was in the partition's routing
+  stage when this landed. The rest of that run, about seven hours of stages
+  with `make handoff`, continues from its stamps.
 - Two kinds of hold cell at the top come from plain errors and have not been
   reduced: a register-tree skew of 274 ps at FF on the way to the east strip
   (56 cells on 35 `core_clk` register endpoints in top-fix-1), and 107 HB4 on

@@ -50,7 +50,9 @@ Closed:
   script passes: flat timing at the balance point in both modes at SS and
   FF, scan shift through all 5 and 33 chains, the four-state reset check,
   the SLVT check and Vt census, and the floorplan check
-  (`runs/top_eco.rst`, `runs/flat_timing.rst`, `runs/scan.rst`).
+  (`runs/top_eco.rst`, `runs/flat_timing.rst`, `runs/scan.rst`). The top's
+  fix stage in it had been made by `make` in a second build folder holding
+  the same stages, and was found up to date.
 - The top on p7's views: its routing stage takes the placement's long-wire
   buffers out beside the keep-out before global routing (the cure for a
   GRT-0183 stop), and a fix stage on the ECO database (`make fix`, stage
@@ -89,8 +91,9 @@ Open:
   stage when this landed. The rest of that run, about seven hours of stages
   with `make handoff`, continues from its stamps.
 - Two kinds of hold cell at the top come from plain errors and have not been
-  reduced: a register-tree skew of 274 ps at FF on the way to the east strip
-  (56 cells on 35 `core_clk` register endpoints in top-fix-1), and 107 HB4 on
+  reduced: a register-tree skew on the way to the east strip (274 ps at FF in
+  top-route-5's tree stage; 56 cells on 35 `core_clk` register endpoints in
+  top-fix-1), and 107 HB4 on
   16 `ring_clk` endpoints that keep over 210 ps of slack at FF. Either needs
   the top made again from its tree or routing stage (`runs/hold_buffers.rst`).
 - Counted from the mean over every register of the die, flat timing of

@@ -204,16 +204,16 @@ top's final database after the fix stage (top-fix-1), each with its SPEF,
 with the script of eab7502, unchanged since:
 
 ====================  =====  =====  ======  =========  =====  =====  =====  ======  =========
-stage                 top-route-6 final                  top-fix-1
---------------------  ---------------------------------  --------------------------------------
-class                 cells  FF ns  SS ns   endpoints    cells  share  FF ns  SS ns   endpoints
+stage                 top-route-6 final                top-fix-1
+--------------------  -------------------------------  --------------------------------------
+class                 cells  FF ns  SS ns   endpoints  cells  share  FF ns  SS ns   endpoints
 ====================  =====  =====  ======  =========  =====  =====  =====  ======  =========
-input ports           934    33.76  68.61   413          1,104  49.0%  38.05  77.22   413
-from partition pins   329    13.89  24.07   328          329    14.6%  13.89  24.01   328
-scan inputs           246    11.07  22.19   161          290    12.9%  13.06  26.17   190
-register to register  156    6.79   4.18    47           163    7.2%   7.11   4.63    51
-into partition pins   0                                  365    16.2%  14.80  30.91   358
-all                   1,665  65.51  119.05  949          2,251         86.91  162.94  1,340
+input ports           934    33.76  68.61   413        1,104  49.0%  38.05  77.22   413
+from partition pins   329    13.89  24.07   328        329    14.6%  13.89  24.01   328
+scan inputs           246    11.07  22.19   161        290    12.9%  13.06  26.17   190
+register to register  156    6.79   4.18    47         163    7.2%   7.11   4.63    51
+into partition pins   0                                365    16.2%  14.80  30.91   358
+all                   1,665  65.51  119.05  949        2,251         86.91  162.94  1,340
 ====================  =====  =====  ======  =========  =====  =====  =====  ======  =========
 
 top-fix-1 holds 2,169 HB4xp67 and 82 hold buffers (44 BUFx4 LVT, 30 BUFx2

@@ -453,7 +453,7 @@ they are or rebuilt are left out)::
 The second session's 38 hold buffers need every signal net routed again, and
 the new wires took setup at SS from -11.3 to -32.0 ps in the flow's view.
 ``signoff run --only timing`` on ``6_eco`` (own ``--out``) then failed
-``slack`` and ``electrical``:
+``slack`` and ``electrical``::
 
     fail setup/func/SS: -0.019772 ns, ref5_q[11] to g_channel[5].u_input_edge.in_data[11]; 11 of 10200 endpoints miss
     fail output_setup/func/SS: -0.037423 ns, u_channel1/scan_out[2] to scan_out[7]; 4 of 312 endpoints miss

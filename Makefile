@@ -63,7 +63,7 @@ VIEWS := $(BUILD_ROOT)/echo_channel/views/echo_channel.lef $(BUILD_ROOT)/echo_ch
 endif
 
 .PHONY: platform synth size-breakdown floorplan pdn place flow-place views picture
-.PHONY: check-slvt vt-census ir-sources early early-placed floorplan-check groute-check scan-sim flat-timing hold-cells function ci test xcheck clean
+.PHONY: check-slvt vt-census ir-sources early early-placed floorplan-check groute-check scan-sim flat-timing hold-cells stage-times function ci test xcheck clean
 
 # technology set-up
 platform:
@@ -316,6 +316,12 @@ hold-cells:
 	    > $(HOLD_OUT)/hold_cells.log 2>&1 && grep -q "^hold cells: " $(HOLD_OUT)/hold_cells.log || \
 	    { grep -v "STA-1212\|STA-1111" $(HOLD_OUT)/hold_cells.log | tail -n 5; echo "hold-cells failed, see $(HOLD_OUT)/hold_cells.log"; exit 1; }
 	@cat $(HOLD_OUT)/hold_cells.rpt
+
+# wall time of each stage and sign-off step of a build folder, as the table for runs/
+STAGE_TIMES_RUN ?= $(shell git rev-parse --short HEAD)
+STAGE_TIMES_OUT ?= $(BUILD_ROOT)/stage_times.rst
+stage-times:
+	$(PYTHON) scripts/stage_times.py $(BUILD_ROOT)/stage_times.log --run "$(STAGE_TIMES_RUN)" --out $(STAGE_TIMES_OUT)
 
 # design description, bench and mutants on the RTL; mutants repeat the bench
 # many times, so they get more cores than a flow stage

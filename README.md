@@ -148,6 +148,7 @@ Everything is built from the repository root into `build/`.
 | `make signoff` | both levels from a clean checkout through the ECO stage (the top through its fix stage), then `signoff run` on each level (`SIGNOFF_RUN_JOBS` jobs each, 6 by default) and the project's own scripts; independent steps run side by side (hours, outside CI) |
 | `make handoff` | the hand-off views of both levels from the final databases into `build/handoff/`, and their check (`make handoff-check`) |
 | `make die-picture` | `runs/echo_tracker_die.png` from the hand-off GDS |
+| `make stage-times` | the wall time of each stage and sign-off step in `build/stage_times.log`, as a table (`build/stage_times.rst`) |
 | `make formal` | the SymbiYosys proofs of the mutants that no bench can show (`tests/formal`) |
 | `make ci` | everything that runs on every landing |
 

@@ -81,3 +81,13 @@ A full run of ``bash .ci/run`` on a fresh clone of a522aca, with an empty
 routing job at lower priority and a four-thread timing session shared the
 machine for most of it. The partition's placement took 1,226 s of that, so
 the aim of 20 minutes is not met, and the floor is that placement.
+
+On the machine that replaced it on 2026-12-27, a full run of ``.ci/run`` on a
+fresh clone of 4cb6d9e, with an empty ``HOME`` and an empty build folder,
+passed in 4,344 s (72 min 24 s), at lower priority beside the release run's
+partition stages (``release.rst``). Each of its steps took two to three
+times as long as on the first machine: the partition's synthesis 433 s, grid
+118 s and placement 3,514 s, the top's synthesis 78 s, and the top's mutant
+check 1,062 s. The release run's own stages on this machine took three times
+as long as on the first (``release.rst``), so the difference is the
+machine's, and the floor is still the partition's placement.

@@ -80,16 +80,15 @@ Closed:
 
 Open:
 
-- **Release 1.0 has not been made.** A run from an empty build folder
-  (`/var/cache/echo_release`), started on a clean checkout of 8f9c17b, made
-  the partition's synthesis, floorplan, grid, placement and tree stages, and
-  its tree database is byte for byte p7's. Its routing stage was stopped
-  twice for want of memory, once to free it for the top's ECO and once by the
-  kernel beside the top's fix stage and sign-off. `make signoff` took the
-  same folder up again at b11ab81, alone on the machine (the partition's
-  stages up to date from their stamps), and was in the partition's routing
-  stage when this landed. The rest of that run, about seven hours of stages
-  with `make handoff`, continues from its stamps.
+- **Release 1.0 has not been made.** Four attempts from an empty build
+  folder made the partition through its sign-off (SIGNOFF PASS echo_channel,
+  with p7's figures) and the top through its clock tree, byte for byte the
+  closure run's databases; that folder was lost when the machine was
+  replaced on 2026-12-27. A fifth attempt started from an empty folder at
+  4cb6d9e. The replacement machine takes about three times as long a stage,
+  so the release run, about eight hours on the first machine, takes about a
+  day and continues across working sessions from its stamps
+  (`runs/release.rst`).
 - Two kinds of hold cell at the top come from plain errors and have not been
   reduced: a register-tree skew on the way to the east strip (274 ps at FF in
   top-route-5's tree stage; 56 cells on 35 `core_clk` register endpoints in
@@ -112,7 +111,9 @@ Open:
   the routed top's at SS (`runs/handoff.rst`).
 - CI runs side by side in 25 min 50 s (a fresh clone of a522aca, with another
   job beside it), above the aim of 20 minutes. Its floor is the partition's
-  placement, 1,226 s of that run (`runs/ci.rst`).
+  placement, 1,226 s of that run. On the machine that replaced that one on
+  2026-12-27, whose stages take about three times as long, it passed at
+  4cb6d9e in 72 min 24 s (`runs/ci.rst`).
 
 ## Tools
 

@@ -435,6 +435,9 @@ about eight hours, more than one working session, so such a run continues
 across sessions from the stamps. Two detailed routers at once need more memory
 than the machine has (31 GB for the partition, 19 GB for the top, of 47 GB),
 so a release run cannot share the machine with another routing run.
+The table's times are the first machine's. On the machine that replaced it
+on 2026-12-27, the same stages take two to three times as long
+(``release.rst``, ``release_stage_times.rst``).
 
 =========================================  ==============  =========================================
 stage                                      wall time       run

@@ -70,7 +70,8 @@
       "+test=stats",
       "+test=symbols",
       "+test=zero_ref",
-      "+test=limits"
+      "+test=limits",
+      "+test=reset_status"
     ],
     "instance": "dut.u_channel0"
   },

@@ -808,6 +808,141 @@ def early_starts(groups):
     return case
 
 
+def read_held_status(case, channels=range(CHANNELS), top=True):
+    """Every counter of the given channels and, at the top, every channel figure, in frames back to back."""
+    for channel in channels:
+        for address in COUNTERS[1:]:
+            case.read(case.hop_of(channel), address)
+    if top:
+        for address in range(0x10, 0x10 + 4 * CHANNELS):
+            case.read(0, address)
+    case.wait_ring(12)
+
+
+def counted_traffic(case, sources, first, length):
+    """Symbols of 24 bins at indices 70k + c that move every counter of every channel.
+
+    Channel 1 takes a bin every 3 cycles, so every second bin is dropped. The
+    others take one every 4 cycles, with the 13th bin of each symbol only 2
+    cycles after the 12th, so that it is dropped. Every fourth symbol has no
+    symbol start and closes by its falling index. No symbol reaches index
+    1919, so every other close is an early start. The echo path turns a little
+    after each symbol, which gives the drift that DRIFT shows.
+    """
+    ends = []
+    for channel, source in sources.items():
+        indices = [70 * k + channel for k in range(24)]
+        if channel == 1:
+            spacing = 3
+        else:
+            def spacing(position):
+                return 2 if position == 11 else 4
+        cycle = first + channel
+        number = 0
+        while cycle < first + length:
+            cycle = symbol(case, channel, source, cycle, indices, spacing, sym_start=number % 4 != 3)
+            source.path.step(0.0, 0.05)
+            number += 1
+        ends.append(cycle)
+    return max(ends)
+
+
+def init_drops(case, sources, release):
+    """Bins while every partition initializes its state after a core reset."""
+    for channel, source in sources.items():
+        for offset in range(10, 230, 13 + channel):
+            rx, ref = source.bin(offset)
+            case.send(channel, release + offset, offset % 2, offset, rx, ref)
+
+
+def ring_reset_read(case, hop, address):
+    """A ring reset alone at its minimum length, then the earliest read after it and a later one."""
+    case.drain()
+    case.ring_reset(0)
+    case.wait_ring(3)
+    case.ring_reset(1)
+
+    # The earliest frame that the interface allows starts in the third cycle
+    # after the release. The first node takes its byte 2 at the sixth ring_clk
+    # edge after ring_rst_n rises, the edge that also loads the first snapshot
+    # after the reset, so it reads the cleared copy. The next node takes byte 2
+    # one edge later and reads the counts.
+    case.wait_ring(2)
+    case.read(hop, address, expect=0 if hop == 0 else None)
+    case.wait_ring(2)
+    case.read(hop, address)
+    case.wait_ring(12)
+
+
+def status_in_reset(case, sources, top=True):
+    # Both resets are asserted from power-up, the ring's ends first, and the
+    # core's is held. The ring copies of the counters and, at the top, of the
+    # channel figures hold whatever their flip-flops powered up with unless
+    # the core reset clears them, so every read must return 0.
+    channels = list(sources)
+    case.wait_ring(6)
+    case.ring_reset(1)
+    case.wait_ring(24)
+    read_held_status(case, channels, top)
+
+    # process noise on the drift, so that it follows the turning echo path
+    drift = DEFAULT_CONFIG.changed(q_level=400, q_drift_shift=0)
+    for channel in channels:
+        case.configure(channel, drift, race=True)
+    case.drain()
+    release = int(case.now) + 20
+    case.wait_core_until(release)
+    case.core_reset(1)
+    init_drops(case, sources, release)
+    start = release + INIT_QUIET[1] + 10
+
+    # counts and figures to hold, then read before the reset
+    end = counted_traffic(case, sources, start, 8000)
+    settle(case, end)
+    read_counters(case, channels)
+    if top:
+        read_stats(case, channels)
+
+    # ring reset alone with the core running, ERL and CLOSE_DROPS of channel 0
+    targets = [(case.hop_of(channels[0]), CLOSE_DROPS)]
+    if top:
+        targets.insert(0, (0, 0x10))
+    for hop, address in targets:
+        ring_reset_read(case, hop, address)
+
+    # drift configuration again after the ring resets
+    for channel in channels:
+        case.configure(channel, drift)
+    case.wait_ring(30)
+
+    # a core reset alone after traffic clears every ring copy while it is held
+    hold = int(case.now) + 10
+    case.wait_core_until(hold)
+    case.core_reset(0)
+    case.wait_ring(24)
+    read_held_status(case, channels, top)
+    case.drain()
+    release = int(case.now) + 10
+    case.wait_core_until(release)
+    case.core_reset(1)
+
+    # the copies follow the core again once it is out of reset
+    init_drops(case, sources, release)
+    start = release + INIT_QUIET[1] + 10
+    end = counted_traffic(case, sources, start, 400)
+    settle(case, end)
+    read_counters(case, channels)
+    if top:
+        read_stats(case, channels)
+    case.end()
+    return case
+
+
+def reset_status(groups):
+    case = Scenario("reset_status", groups)
+    return status_in_reset(case, {channel: Source(1400 + channel) for channel in range(CHANNELS)})
+
+
 # partition runs
 
 def channel_records(groups):
@@ -906,9 +1041,15 @@ def channel_early_starts(groups):
     return case
 
 
+def channel_reset_status(groups):
+    case = PartitionScenario("channel_reset_status", groups)
+    return status_in_reset(case, {0: Source(1500)}, top=False)
+
+
 PARTITION_RUNS = {
     "channel_records": channel_records,
     "channel_early_starts": channel_early_starts,
+    "channel_reset_status": channel_reset_status,
 }
 
 RUNS = {
@@ -923,6 +1064,7 @@ RUNS = {
     "stats": stats,
     "limits": limits,
     "early_starts": early_starts,
+    "reset_status": reset_status,
     **PARTITION_RUNS,
 }
 

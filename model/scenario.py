@@ -154,8 +154,11 @@ class Scenario:
         self.now = max(self.now + RING, last + 12 * RING)
 
     # ring frames
-    def frame(self, hop, address, write=False, data=None, length=4, race=False, lost=False):
-        """A frame; a lost one is sent while the ring is still leaving reset and must have no effect."""
+    def frame(self, hop, address, write=False, data=None, length=4, race=False, lost=False, expect=None):
+        """A frame; a lost one is sent while the ring is still leaving reset and must have no effect.
+
+        A read given expect must return exactly that value instead of the model's snapshot.
+        """
         start = self.now
         if data is None:
             data = 0xA55A if not write else 0
@@ -192,6 +195,9 @@ class Scenario:
         if hop >= self.NODES:
             frame.expect_data = data
             return frame
+        if expect is not None:
+            frame.expect_data = expect
+            return frame
         times = (start - 24 * RING, lands, lands + 6 * RING)
         for time in times:
             self._event(time, lambda frame=frame: self._probe(frame))
@@ -212,8 +218,8 @@ class Scenario:
         frame.probes.append(value)
         frame.probe_tolerance.append(tolerance)
 
-    def read(self, hop, address, mask=0xFFFF):
-        frame = self.frame(hop, address)
+    def read(self, hop, address, mask=0xFFFF, expect=None):
+        frame = self.frame(hop, address, expect=expect)
         frame.mask = mask
         return frame
 
@@ -238,13 +244,16 @@ class Scenario:
         if level == 0:
             self.reset_asserts.append(cycle)
             # bins from cycle - 4 on would leave after the reset has acted
-            self._event(cycle - 4.5, lambda: self.model.core_reset_assert(cycle))
+            self._event(cycle - 4.5, lambda: self._core_reset_model(cycle))
         else:
             self._event(cycle, lambda: self.model.core_reset_release(cycle))
             self._event(cycle + INIT_CYCLES, lambda: self._init_done(cycle + INIT_CYCLES))
             for channel in range(CHANNELS):
                 self.uncertain[channel].append((cycle - 1, cycle + 6))
                 self.forbidden[channel].append((cycle + INIT_QUIET[0], cycle + INIT_QUIET[1]))
+
+    def _core_reset_model(self, cycle):
+        self.model.core_reset_assert(cycle)
 
     def _init_done(self, cycle):
         for channel in self.model.channels:
@@ -449,9 +458,18 @@ class PartitionScenario(Scenario):
             raise ScenarioError(f"{self.name}: a partition run drives channel 0 only")
         super().send(channel, cycle, sym_start, index, rx, ref)
 
+    def run(self, skew=0.0):
+        self.earlier_records = []
+        super().run(skew)
+
+    def _core_reset_model(self, cycle):
+        # the model drops its records at a core reset, but the bench has seen those already sent
+        self.earlier_records += self.model.channels[0].records
+        super()._core_reset_model(cycle)
+
     def record_entries(self):
         entries = []
-        for record in self.model.channels[0].records:
+        for record in self.earlier_records + self.model.channels[0].records:
             word = (record["cycle"] + self.PIN_DELAY) << 160
             word |= int(record["close"]) << 159 | record["group"] << 152 | record["bins"] << 140
             for position, total in enumerate(record["sums"]):

@@ -225,6 +225,7 @@ module channel_control (
     .core_reset(core_reset),
     .ring_clk(ring_clk),
     .ring_reset(ring_reset),
+    .core_reset_ring(core_reset_ring),
     .test_enable(test_enable),
     .core_data(counters_core),
     .ring_data(counters_ring)

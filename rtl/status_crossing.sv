@@ -3,7 +3,10 @@
 // the core side copies its live data into a held snapshot and acknowledges, and
 // the ring side copies the snapshot when it sees the acknowledge. The snapshot
 // only changes while the ring side waits for the next acknowledge, so the ring
-// copy never samples it in motion.
+// copy never samples it in motion. The ring copy is cleared by the ring reset
+// and held at zero while the core reset, synchronized into ring_clk by the
+// user, is high, so that no read returns counts from before a core reset or
+// from power-up while the core is in reset.
 module status_crossing #(
   parameter int DATA_BITS = 16
 ) (
@@ -11,6 +14,7 @@ module status_crossing #(
   input  logic core_reset,
   input  logic ring_clk,
   input  logic ring_reset,
+  input  logic core_reset_ring,
   input  logic test_enable,
   input  logic [DATA_BITS-1:0] core_data,
   output logic [DATA_BITS-1:0] ring_data
@@ -71,19 +75,25 @@ module status_crossing #(
 
   // ring copy
   logic copy;
+  logic clear;
   logic copy_clk;
 
   assign copy = request && acknowledge_ring;
+  assign clear = ring_reset || core_reset_ring;
 
   clock_gate u_copy_gate (
     .clk(ring_clk),
-    .enable(copy),
+    .enable(copy || clear),
     .test_enable(test_enable),
     .gated_clk(copy_clk)
   );
 
   always_ff @(posedge copy_clk) begin
-    ring_data <= snapshot;
+    if (clear) begin
+      ring_data <= '0;
+    end else begin
+      ring_data <= snapshot;
+    end
   end
 
 endmodule

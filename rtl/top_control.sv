@@ -61,6 +61,7 @@ module top_control (
     .core_reset(core_reset),
     .ring_clk(ring_clk),
     .ring_reset(ring_reset),
+    .core_reset_ring(core_reset_ring),
     .test_enable(test_enable),
     .core_data(channel_stats),
     .ring_data(stats_ring)

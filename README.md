@@ -20,7 +20,11 @@ the outer edges, the keep-out at the north-east corner (`make die-picture`).
 
 Figures are from `make signoff` on a clean checkout of 1507c9f (build folder
 kept), on the partition p7 and the top top-fix-2, unless a row names another
-run. `runs/signoff.csv` has that run's sign-off figures.
+run. `runs/signoff.csv` has that run's sign-off figures. That layout was made
+from the RTL before the status crossing's ring copy was given its reset
+(Status crossing in `doc/plan.rst`). The layout of the current RTL, the
+partition p8 and the top after it, has not been signed off yet
+(`runs/status_reset.rst`).
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -38,16 +42,16 @@ run. `runs/signoff.csv` has that run's sign-off figures.
 | outline | about 1.6 : 1 | 679.914 x 423.360 um, 1.61 : 1; partition 201.960 x 196.560 um | top-place-7; die-area goals of the lock met |
 | starting utilization | 53% | 53.3% (partition floorplan) | place-7 |
 | channels between partitions | at most 12 um | 12 um, held by `scripts/check_floorplan.py` | top-place-7 |
-| cells | about 26,000 per partition and 12,000 at the top (the specification's estimate) | 74,971 and 20,563, the corrected planned size: every product has a multiplier of its own (Planned size in `doc/plan.rst`) | synthesis at 146d660 (`runs/synthesis.rst`) |
+| cells | about 26,000 per partition and 12,000 at the top (the specification's estimate) | 75,038 and 20,513, the corrected planned size: every product has a multiplier of its own (Planned size in `doc/plan.rst`) | synthesis of the current RTL in p8 (`runs/status_reset.rst`) |
 
 ## Closed and open
 
 Closed:
 
-- **Both levels are signed off on p7's views.** One `make signoff` on a
-  clean checkout of 1507c9f reads **SIGNOFF PASS echo_channel** (28 checks)
-  and **SIGNOFF PASS echo_tracker** (29 checks), and every own
-  script passes: flat timing at the balance point in both modes at SS and
+- **Both levels were signed off on p7's views, from the RTL before the
+  status change.** One `make signoff` on a clean checkout of 1507c9f reads
+  **SIGNOFF PASS echo_channel** (28 checks) and **SIGNOFF PASS
+  echo_tracker** (29 checks), and every own script passes: flat timing at the balance point in both modes at SS and
   FF, scan shift through all 5 and 33 chains, the four-state reset check,
   the SLVT check and Vt census, and the floorplan check
   (`runs/top_eco.rst`, `runs/flat_timing.rst`, `runs/scan.rst`). The top's
@@ -80,15 +84,19 @@ Closed:
 
 Open:
 
+- **The current RTL's layout is not signed off.** While a core reset was
+  held, the status counters and channel figures read their values from
+  before the reset, or power-up values. The status crossing now clears its
+  ring copy in a reset, and the `reset_status` runs of both benches, which
+  failed before the change, pass. Both levels are being made again from
+  synthesis (p8 and the top after it) by the same flow, so the figures
+  above belong to the RTL before the change (`runs/status_reset.rst`).
 - **Release 1.0 has not been made.** Four attempts from an empty build
   folder made the partition through its sign-off (SIGNOFF PASS echo_channel,
   with p7's figures) and the top through its clock tree, byte for byte the
-  closure run's databases; that folder was lost when the machine was
-  replaced on 2026-12-27. A fifth attempt started from an empty folder at
-  4cb6d9e. The replacement machine takes about three times as long a stage,
-  so the release run, about eight hours on the first machine, takes about a
-  day and continues across working sessions from its stamps
-  (`runs/release.rst`).
+  closure run's databases. A fifth got the partition to its ECO stage. Both
+  folders were lost when the machine was replaced. The release now follows
+  the layout of the current RTL (`runs/release.rst`).
 - Two kinds of hold cell at the top come from plain errors and have not been
   reduced: a register-tree skew on the way to the east strip (274 ps at FF in
   top-route-5's tree stage; 56 cells on 35 `core_clk` register endpoints in
@@ -171,4 +179,6 @@ through placement, `signoff run --early` on the placed partition and on the
 top's netlist, the floorplan and scan check, and the Vt checks. The partition
 has its own bench (`tb/echo_channel_tb.sv`), which checks every group record
 against the model, and both levels have a run that takes `EARLY_STARTS` into
-saturation. Sign-off runs both as extra benches.
+saturation. Sign-off runs both as extra benches. Both benches have a
+`reset_status` run that reads every counter, and at the top every channel
+figure, while a core reset is held, from power-up and after traffic.

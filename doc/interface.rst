@@ -91,8 +91,9 @@ returns at ``ring_out`` 7 ``ring_clk`` cycles later, with bit 3 of byte 0 set
 and, for a read, the register's value in bytes 2 and 3.
 
 A write reaches the core as part of a whole copy of the configuration, and
-takes effect at the next symbol close. Status registers are snapshots no more
-than about 12 ``ring_clk`` cycles old.
+takes effect at the next symbol close. Status registers other than ``STATUS`` are
+snapshots less than 12 ``ring_clk`` cycles old, and read 0 while the core is in
+reset (specification, section Status crossing).
 
 Requests that meet
 ------------------
@@ -156,3 +157,12 @@ served as follows.
 * A bin that arrives in the first ``core_clk`` cycle after the core
   synchronizers release is dropped and counted in ``INIT_DROPS``, because
   state initialization takes at least 256 cycles.
+
+Seen at the pins, a bin in the third ``core_clk`` cycle after ``core_rst_n``
+rises, or later, is counted in ``INIT_DROPS``, and one in the first or second
+cycle may be ignored. A frame that starts in the third ``ring_clk`` cycle
+after ``ring_rst_n`` rises, or later, is handled normally. The host keeps
+``ring_in_valid`` low from the assertion of ``ring_rst_n`` until the third
+``ring_clk`` cycle after it rises, because a node that leaves its reset with
+valid high counts bytes from the middle of a frame and misframes every frame
+until valid falls.

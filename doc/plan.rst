@@ -164,7 +164,10 @@ Kalman update as implemented
 The state per subcarrier is a level ``h`` and a drift ``d`` of the complex echo
 coefficient, with the transition ``F = [[1, 1], [0, 1]]``. The covariance
 ``P = [[p11, p12], [p12, p22]]`` is real and shared by I and Q, so the
-measurement update uses ``a = |ref|^2``. The steps below are those of the model;
+measurement update uses ``a = |ref|^2``. ``R_NOISE``, ``Q_LEVEL`` and the
+covariance terms are powers of the complex value (the I and Q variances
+added), so ``S`` is the expected ``|e|^2`` and a consistent filter has a mean
+NIS of 1.0. The steps below are those of the model;
 ``cfg`` is the configuration in force for the bin (see Configuration).
 
 Group and process noise
@@ -237,7 +240,7 @@ Gains, NIS and update (c13 to c17)
     k1  = min((p11p * Y1) >> 15, 65535)                    # u16
     k2  = clamp((p12p * Y1) >>> 15, -32768, 32767)         # s16
     G_i = ref_i*e_i + ref_q*e_q;  G_q = ref_i*e_q - ref_q*e_i      # conj(ref) e
-    ee  = e_i^2 + e_q^2                                    # u31
+    ee  = e_i^2 + e_q^2                                    # u32
     nis = min((ee * Y1) >> (8 + n), 65535)                 # NIS, 2^-8
     low = a < cfg.ref_thresh
 
@@ -304,7 +307,7 @@ within one symbol. It ends, and the partition sends a group record, when
   the FFT stops).
 
 A symbol close with an empty run sends nothing. Bins at 1920 to 2047 belong to
-no run and do not end one.
+no run and end one only by closing the symbol.
 
 A record has 160 bits, sent in four beats of 40 bits on ``stat_data``, bit 159
 first, with ``stat_valid`` high on all four beats and ``stat_last`` on the
@@ -373,7 +376,8 @@ For each channel the statistics unit adds the five sums of every record. On a
 record with the close flag it computes three log-domain figures of the
 symbol, latches them into the channel's registers, increments the channel's
 symbol count and clears the sums. With ``L(x) = 256*floor(log2 x) + f``, where
-``f`` is the 8 bits below the leading one of x (``L(0) = 0``):
+``f`` is the 8 bits below the leading one of x (zeros below bit 0, so
+``L(5) = 576``, and ``L(0) = 0``):
 
 =============  =================================  ==================================
 register       value                              meaning
@@ -399,7 +403,8 @@ leaves 7 cycles after it entered.
 
 A frame is 4 bytes on consecutive cycles with valid high. A node counts bytes
 while valid is high and restarts at 0 when valid is low, so frames may follow
-each other directly and a frame cut short is ignored.
+each other directly. A frame cut short writes nothing. Its bytes pass on,
+changed as in a whole frame.
 
 =====  ===========================================================
 byte   content
@@ -422,12 +427,13 @@ ignores writes; bits above a register's width read 0.
 Configuration crossing
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The partition's configuration registers live on ``ring_clk``. A ring write sets
-the node's dirty flag. When the node is idle (request and synchronized
-acknowledge both low) and dirty is set, it copies every configuration register
-into a frozen copy, clears dirty and raises its request. The core synchronizes
-the request, takes the frozen copy on its rising edge, and raises its
-acknowledge, which it lowers again after the request falls. The node lowers
+The partition's configuration registers live on ``ring_clk``. Every ring
+write to the node sets dirty, whatever its address. When the node is idle
+(request and synchronized acknowledge both low) and dirty is set, it copies
+every configuration register into a frozen copy, clears dirty and raises its
+request. The core synchronizes the request, takes the frozen copy on its
+rising edge, and raises its acknowledge, which it lowers again after the
+request falls. The node lowers
 the request when it sees the acknowledge, and becomes idle when the
 acknowledge has fallen. Writes during a transfer set dirty again and start
 another transfer afterwards, so every write reaches the core whole. The frozen
@@ -436,7 +442,11 @@ motion.
 
 The core keeps the copy as a staged configuration and makes it the
 configuration in force at the next symbol close (see Symbols). During state
-initialization it loads the copy directly instead.
+initialization it loads the copy directly instead. A write reaches a running
+core within 6.3 ``ring_clk`` cycles after byte 3 passes the node, or within
+8.3 cycles if every synchronizer takes its third cycle. The longest wait comes
+from a write on the edge at which a transfer starts, which goes with the next
+transfer.
 
 Status crossing
 ~~~~~~~~~~~~~~~
@@ -444,9 +454,22 @@ Status crossing
 Each node keeps asking its core side for a snapshot of the status counters in a
 four-phase handshake of the same kind. The counters are copied in the core
 domain on the request, held until the next request, and copied into the ring
-registers on the acknowledge. A status read therefore returns counters from a
-snapshot taken no more than about 12 ``ring_clk`` cycles earlier. The top's
-node carries the channel statistics the same way.
+registers on the acknowledge. The top's node carries the channel statistics
+the same way. Status registers other than ``STATUS`` are read from this copy.
+
+A status read returns a snapshot taken less than 12 ``ring_clk`` cycles before
+the node replaces byte 2 of the frame, and less than 9 at the rated clocks,
+where the ring side's synchronizers never take a third cycle. A bin at the
+partition's pins in ``core_clk`` cycle t is counted in every snapshot taken
+from the start of cycle t+3 on (t+5 from the top's pins). The channel figures
+of a close record are in the top's snapshot from the 21st ``core_clk`` edge
+after its bin was at the top's pins, and from the 25th when the record waits
+behind another.
+
+While the core is in reset, the counters and channel figures read 0. A ring
+reset also clears the copy, so a read whose byte 2 reaches the node before
+the ninth ``ring_clk`` edge after ``ring_rst_n`` rises can return 0. Later
+reads return a snapshot.
 
 Resets
 ------
@@ -482,20 +505,25 @@ group scale to 4096, and raises its configuration want, which the ring node
 sees as a write and answers with a transfer. Initialization ends when the
 banks are written and a configuration has been loaded, or, if the ring domain
 is in reset, when the banks are written; the configuration in force is then
-the reset defaults. Bins during initialization are dropped and counted. The
-ring registers keep their values, and STATUS shows the core in reset while it
+the reset defaults. It ends 257 ``core_clk`` cycles after the partition's core
+reset synchronizer releases, and up to 278 cycles after it when a ring reset
+ends during initialization, because the core then waits for the default
+configuration. Bins during initialization are dropped and counted. The
+configuration registers on the ring keep their values, and STATUS shows the core in reset while it
 is.
 
 Ring reset alone
 ~~~~~~~~~~~~~~~~
 
 All ring registers return to their defaults, frames in the ring are lost, and
-dirty is set, so the defaults are transferred to the core when the reset ends
-and take effect at the next symbol close. While the ring is in reset, and
+dirty is set, so the defaults are transferred to the core when the reset
+ends. While the ring is in reset, and
 until it has seen the synchronized end of the ring reset, the core ignores the
 request line, so a reset during a transfer never delivers a mix of old and
-default bits nor a spurious request. The configuration in force in the core is
-unchanged until that next symbol close.
+default bits nor a spurious request. The configuration in force in the core
+changes only at symbol closes. A copy staged before the ring reset still
+applies at the next symbol close, and the defaults at the first close after
+they arrive.
 
 Registers
 ---------
@@ -506,8 +534,8 @@ Configuration registers are read and write; status registers are read only.
 =======  ==================  =======  ======================================
 address  name                default  meaning
 =======  ==================  =======  ======================================
-0x00     ``CTRL``            0x0001   bit 0 cancel enable (1: out = e, 0: out = rx)
-0x01     ``R_NOISE``         256      measurement noise R, LSB 2^-20
+0x00     ``CTRL``            0x0001   1 bit; cancel enable (1: out = e, 0: out = rx)
+0x01     ``R_NOISE``         256      measurement noise power of I and Q together, LSB 2^-20
 0x02     ``R_MIN``           16       floor of S, LSB 2^-20; 0 acts as 1
 0x03     ``REF_THRESH``      16       ``a`` below this leaves the state unobserved
 0x04     ``Q_LEVEL``         4        base process noise of the level, LSB 2^-18
@@ -516,8 +544,11 @@ address  name                default  meaning
 0x07     ``NIS_SHIFT``       6        4 bits; step of the scale update
 0x08     ``PINN_SHIFT``      4        4 bits; smoothing of the innovation power
 0x09     ``P_CAP``           32767    15 bits; cap of p11 and p22
-0x20     ``STATUS``                   bit 0 core in reset, bit 1 initializing,
-                                      bit 2 transfer pending (dirty or request)
+0x20     ``STATUS``                   bit 0 core in reset, bit 1 initializing (also
+                                      set while the core is in reset), bit 2
+                                      transfer pending (dirty or request). Read
+                                      live, not from the snapshot (bits 0 and 1
+                                      through their own synchronizers).
 0x21     ``CLOSE_DROPS``              bins dropped for spacing, saturating
 0x22     ``INIT_DROPS``               bins dropped during initialization, saturating
 0x23     ``MISSING_STARTS``           saturating
@@ -530,7 +561,8 @@ Top node (hop count 0):
 ================  ==============  ==================================
 address           name            meaning
 ================  ==============  ==================================
-0x00              ``STATUS``      bit 0 core in reset
+0x00              ``STATUS``      bit 0 core in reset, read live through its
+                                  own synchronizer
 0x10 + 4c         ``ERL``         channel c, signed
 0x11 + 4c         ``CANCEL``      channel c, signed
 0x12 + 4c         ``DRIFT``       channel c
@@ -573,6 +605,12 @@ its run by the one-hot group select. On a synthesis trial of the changed RTL (ru
 the check proved 7,432 of 7,432 registers and 96 of 96 outputs equal, and the
 bench, coverage and mutants passed. The synthesized cells and SRAMs take
 20,658 um\ :sup:`2`, so the outlines below stand.
+
+A second change followed a failing bench run. The ring-side status copy is
+now cleared by the ring reset and held at zero while the synchronized core
+reset is high (Status crossing). In run p8 the changed RTL synthesized to
+75,038 partition cells, 20,659 um\ :sup:`2` with the SRAMs at a starting
+utilization of 53.2%, so the outlines stand.
 
 The outlines are fixed with the freeze. The partition's synthesized cells and
 SRAMs take 20,698 um\ :sup:`2`, which at the starting utilization of 53% and

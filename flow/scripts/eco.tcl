@@ -72,11 +72,25 @@ lassign [snapshot $block] cells_before nets_before
 # Loads that slow a leaf's clock edges move to a leaf of their own: a buffer fed from the net above the old
 # leaf, so that they keep about the old arrival. These are the SRAM clock buffers, whose long branches to the
 # pin channels load the leaves they hang on, and registers whose edge is slower than the limit. Both are
-# decided on the extracted slews before anything changes. A leaf whose every register is slow stays.
+# decided on the extracted slews before anything changes. A leaf whose every register is slow is split by
+# location instead: its registers lie too far apart for one buffer, so each group of them that fits in
+# clock_cluster_span gets a buffer of its own from the net above, and the group nearest the old buffer stays.
+# A leaf whose slow registers all fit in one group stays as it is, unless they are a few registers on a net
+# of the tree's upper levels, whose wire runs to buffers far apart. Those move to a buffer of their own.
 proc register_loads {net} {
   set loads 0
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} {
+      incr loads
+    }
+  }
+  return $loads
+}
+
+proc clock_loads {net} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
       incr loads
     }
   }
@@ -97,6 +111,47 @@ proc split_leaf {block leaf loads master x y index} {
     $iterm connect $split
   }
   return "clock_split_buffer_$index takes [llength $loads] loads of [$leaf getName] from [$parent getName]"
+}
+
+proc location_groups {sinks span} {
+  set groups {}
+  foreach axis {0 1} {
+    set split {}
+    foreach group [expr {$groups eq {} ? [list $sinks] : $groups}] {
+      set ordered {}
+      foreach iterm $group {
+        set box [[$iterm getInst] getBBox]
+        lappend ordered [list [expr {$axis ? [$box yMin] : [$box xMin]}] $iterm]
+      }
+      set current {}
+      set first 0
+      foreach entry [lsort -integer -index 0 $ordered] {
+        lassign $entry position iterm
+        if {$current ne {} && $position - $first > $span} {
+          lappend split $current
+          set current {}
+        }
+        if {$current eq {}} {
+          set first $position
+        }
+        lappend current $iterm
+      }
+      lappend split $current
+    }
+    set groups $split
+  }
+  return $groups
+}
+
+proc centre {sinks} {
+  set x 0
+  set y 0
+  foreach iterm $sinks {
+    set box [[$iterm getInst] getBBox]
+    incr x [expr {([$box xMin] + [$box xMax]) / 2 / [llength $sinks]}]
+    incr y [expr {([$box yMin] + [$box yMax]) / 2 / [llength $sinks]}]
+  }
+  return [list $x $y]
 }
 
 set sram_loads [dict create]
@@ -133,21 +188,45 @@ dict for {name loads} $sram_loads {
   incr index
 }
 set leaf_master [[ord::get_db] findMaster [lindex $cts_buffers end]]
+set cluster_span [ord::microns_to_dbu $clock_cluster_span]
 dict for {name sinks} $slow_sinks {
   set leaf [$block findNet $name]
-  if {[llength $sinks] >= [register_loads $leaf]} {
-    puts $stream "$name left as it is: every register on it is slow"
+  if {[llength $sinks] < [register_loads $leaf]} {
+    lassign [centre $sinks] x y
+    puts $stream [split_leaf $block $leaf $sinks $leaf_master $x $y $index]
+    incr index
     continue
   }
-  set x 0
-  set y 0
-  foreach iterm $sinks {
-    set box [[$iterm getInst] getBBox]
-    incr x [expr {([$box xMin] + [$box xMax]) / 2 / [llength $sinks]}]
-    incr y [expr {([$box yMin] + [$box yMax]) / 2 / [llength $sinks]}]
+  set groups [location_groups $sinks $cluster_span]
+  if {[llength $groups] < 2 && 2 * [register_loads $leaf] < [clock_loads $leaf]} {
+    lassign [centre $sinks] x y
+    puts $stream "[split_leaf $block $leaf $sinks $leaf_master $x $y $index] (registers among buffers)"
+    incr index
+    continue
   }
-  puts $stream [split_leaf $block $leaf $sinks $leaf_master $x $y $index]
-  incr index
+  if {[llength $groups] < 2} {
+    puts $stream "$name left as it is: every register on it is slow, within $clock_cluster_span um"
+    continue
+  }
+  lassign [[[$leaf getFirstOutput] getInst] getLocation] driver_x driver_y
+  set kept 0
+  set nearest {}
+  foreach group $groups {
+    lassign [centre $group] x y
+    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    if {$nearest eq {} || $distance < $nearest} {
+      set nearest $distance
+      set kept $group
+    }
+  }
+  foreach group $groups {
+    if {$group eq $kept} {
+      continue
+    }
+    lassign [centre $group] x y
+    puts $stream "[split_leaf $block $leaf $group $leaf_master $x $y $index] (spread leaf)"
+    incr index
+  }
 }
 
 # The SPEF replaces every estimate, and would leave the split buffers' new nets with no wire at all and the

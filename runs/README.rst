@@ -423,6 +423,26 @@ standard-cell and macro area, with its share of the core.
      - 0 (global route)
      - 0
      - 4,957.9 (cell area, sign-off)
+   * - p8 (first ECO)
+     - d42f38f
+     - echo_channel
+     - synthesis to ECO by ``make signoff`` on the RTL with the status crossing's reset; sign-off failed its clocks check alone (one leaf at 153.8 ps at TT)
+     - +0.7 (sign-off +0.73)
+     - 0
+     - +10.7 (sign-off +10.68)
+     - 0
+     - 0 (sign-off routing and drc)
+     - 11,125 (cell area, sign-off)
+   * - p8 (second ECO)
+     - 8784b00 with the spread-leaf split of 88716a4 alone
+     - echo_channel
+     - ECO again; sign-off failed its clocks check on one register (109.2 ps at TT)
+     - +0.5 (sign-off +0.52)
+     - 0
+     - +12.5 (sign-off +12.45)
+     - 0
+     - 0 (sign-off routing and drc)
+     - 11,127 (cell area, sign-off)
 
 Stage times
 -----------
@@ -539,6 +559,8 @@ Records
   hand-off GDS of top-eco-5 (``make die-picture``).
 * ``hold_buffers.rst``: the hold cells of both levels, at the clock tree
   stage and in the signed-off databases, by the endpoints that they serve.
+* ``status_reset.rst``: the status crossing's reset, its bench runs, and the
+  layout of the changed RTL (p8 and the top after it).
 * ``signoff.csv``: the figures that ``signoff run --record`` wrote from
   the partition's sign-off run on p7 (``channel_eco.rst``, ``make signoff``
   at 5014f38) and the top's on top-eco-5 (``top_eco.rst``, ``make signoff``

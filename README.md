@@ -89,8 +89,12 @@ Open:
   before the reset, or power-up values. The status crossing now clears its
   ring copy in a reset, and the `reset_status` runs of both benches, which
   failed before the change, pass. Both levels are being made again from
-  synthesis (p8 and the top after it) by the same flow, so the figures
-  above belong to the RTL before the change (`runs/status_reset.rst`).
+  synthesis (p8 and the top after it), so the figures above belong to the
+  RTL before the change. Two sign-off runs of p8 failed only their clocks
+  check, on a clock leaf spread over 165 um and on one register among
+  buffers, and the partition's ECO now splits both kinds by location
+  (`runs/status_reset.rst`).
+  The third ECO run and both levels' sign-off have not finished.
 - **Release 1.0 has not been made.** Four attempts from an empty build
   folder made the partition through its sign-off (SIGNOFF PASS echo_channel,
   with p7's figures) and the top through its clock tree, byte for byte the

@@ -92,9 +92,9 @@ Open:
   synthesis (p8 and the top after it), so the figures above belong to the
   RTL before the change. Two sign-off runs of p8 failed only their clocks
   check, on a clock leaf spread over 165 um and on one register among
-  buffers, and the partition's ECO now splits both kinds by location
-  (`runs/status_reset.rst`).
-  The third ECO run and both levels' sign-off have not finished.
+  buffers, and the partition's ECO now gives both kinds buffers of their
+  own (`runs/status_reset.rst`). The third ECO run and both levels'
+  sign-off have not finished.
 - **Release 1.0 has not been made.** Four attempts from an empty build
   folder made the partition through its sign-off (SIGNOFF PASS echo_channel,
   with p7's figures) and the top through its clock tree, byte for byte the

@@ -443,6 +443,16 @@ standard-cell and macro area, with its share of the core.
      - 0
      - 0 (sign-off routing and drc)
      - 11,127 (cell area, sign-off)
+   * - p8 (third ECO)
+     - 88716a4
+     - echo_channel
+     - ECO again with both clock splits; views; sign-off not ended at this record
+     - +0.2
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - not recorded
 
 Stage times
 -----------

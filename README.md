@@ -93,7 +93,8 @@ Open:
   RTL before the change. Two sign-off runs of p8 failed only their clocks
   check, on a clock leaf spread over 165 um and on one register among
   buffers, and the partition's ECO now gives both kinds buffers of their
-  own (`runs/status_reset.rst`). The third ECO run and both levels'
+  own (`runs/status_reset.rst`). The third ECO run ended at setup +0.2 ps
+  at SS and hold +9.7 ps at FF, and its sign-off, the top and the top's
   sign-off have not finished.
 - **Release 1.0 has not been made.** Four attempts from an empty build
   folder made the partition through its sign-off (SIGNOFF PASS echo_channel,

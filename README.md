@@ -94,9 +94,9 @@ Open:
   check, on a clock leaf spread over 165 um and on one register among
   buffers, and the partition's ECO now gives both kinds buffers of their
   own (`runs/status_reset.rst`). The third ECO run ended at setup +0.2 ps
-  at SS and hold +9.7 ps at FF. Its sign-off run passed the clocks check
-  and every other check that had ended, but had not ended itself, and the
-  top and its sign-off have not been made.
+  at SS and hold +9.7 ps at FF, and its sign-off reads **SIGNOFF PASS
+  echo_channel** (28 checks, in `make signoff` on e7dc78b). The top on p8's
+  views and its sign-off have not been made.
 - **Release 1.0 has not been made.** Four attempts from an empty build
   folder made the partition through its sign-off (SIGNOFF PASS echo_channel,
   with p7's figures) and the top through its clock tree, byte for byte the

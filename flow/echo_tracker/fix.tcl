@@ -46,6 +46,98 @@ foreach violation [slew_violations] {
 }
 puts $stream "fix: [llength $pin_buffers] partition pins buffered"
 
+# Sign-off holds each port register's clock within 5% of the period of the port registers' mean arrival.
+# The clock tree stage lines them up on estimates, and on top-route-7 it ran out of rounds with two input
+# edge valid registers (channels 4 and 5) at +90.4 ps, each behind a port leaf buffer of its own fed from
+# a leaf net 57 um away. After routing and the ECO they stood at +86.2 ps at SS, and sign-off's clocks
+# check failed on them. A port register later than the clock tree stage's tolerance behind such a port
+# leaf moves onto the leaf's input net, and the leaf goes, as long as the leaf's input is not then early
+# by more than the tolerance. A late register without a port leaf is reported and left as it is.
+proc port_registers {} {
+  set ports {}
+  foreach port [all_inputs] {
+    if {[get_full_name $port] ni {core_clk ring_clk scan_en test_mode}} {
+      lappend ports $port
+    }
+  }
+  set found [dict create]
+  foreach pin [concat [get_fanout -from $ports -endpoints_only -flat] \
+                 [get_fanin -to [all_outputs] -startpoints_only -flat]] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL"} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {![$inst isBlock] && [$inst findITerm CLK] ne "NULL"} {
+      dict set found $inst 1
+    }
+  }
+  return [dict keys $found]
+}
+proc slow_arrival {iterm clock} {
+  set pin [find_pin_named "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {![dict exists $arrival $clock]} {
+    return ""
+  }
+  return [expr {[dict get $arrival $clock slow] * 1e12}]
+}
+sta::worst_slack_cmd max
+set tolerance [expr {[get_property [get_clocks core_clk] period] * $port_tolerance_pct / 100.0}]
+set registers {}
+set total 0.0
+foreach inst [port_registers] {
+  set clock_pin [$inst findITerm CLK]
+  set arrival [slow_arrival $clock_pin core_clk]
+  if {$arrival ne ""} {
+    lappend registers [list $inst $arrival]
+    set total [expr {$total + $arrival}]
+  }
+}
+if {![llength $registers]} {
+  error "no core_clk port register found"
+}
+set mean [expr {$total / [llength $registers]}]
+puts $stream [format "fix: %d core_clk port registers, mean clock arrival %.1f ps at SS, tolerance %.1f ps" \
+  [llength $registers] $mean $tolerance]
+set moved_leaves {}
+foreach entry $registers {
+  lassign $entry inst arrival
+  set offset [expr {$arrival - $mean}]
+  if {$offset <= $tolerance} {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  set leaf_net [$clock_pin getNet]
+  set leaf [[$leaf_net getFirstOutput] getInst]
+  if {![string match core_clk_port_leaf_* [$leaf getName]] || [llength [$leaf_net getITerms]] != 2} {
+    puts $stream [format "fix: %s at %+.1f ps, behind no port leaf of its own, left" [$inst getName] $offset]
+    continue
+  }
+  set input_net [[$leaf findITerm A] getNet]
+  set predicted [expr {[slow_arrival [$leaf findITerm A] core_clk] - $mean}]
+  if {$predicted < -$tolerance} {
+    puts $stream [format "fix: %s at %+.1f ps, its leaf's input at %+.1f ps, left" [$inst getName] $offset $predicted]
+    continue
+  }
+  lappend moved_leaves [list $inst $leaf $input_net $offset $predicted]
+}
+foreach move $moved_leaves {
+  lassign $move inst leaf input_net offset predicted
+  set leaf_name [$leaf getName]
+  set leaf_net [[$leaf findITerm Y] getNet]
+  set clock_pin [$inst findITerm CLK]
+  $clock_pin disconnect
+  odb::dbInst_destroy $leaf
+  odb::dbNet_destroy $leaf_net
+  $clock_pin connect $input_net
+  lappend new_nets [$input_net getName]
+  puts $stream [format "fix: %s at %+.1f ps moved from %s onto %s (its input at %+.1f ps)" [$inst getName] \
+    $offset $leaf_name [$input_net getName] $predicted]
+}
+puts $stream "fix: [llength $moved_leaves] port registers moved off their port leaves"
+set new_nets [lsort -unique $new_nets]
+
 # The new buffers are legalized with every other cell locked, the fill taken out and put back, and only
 # their nets routed again. Where the router stops at a pin without an access point (DRT-1231) on a net
 # that this stage did not touch, as the ECO's routes did on top-route-4 and p5, that net's wires go too
@@ -60,7 +152,7 @@ proc last_access_error {log} {
   }
   return [string map {\\ {}} [lindex $pins end]]
 }
-if {[llength $pin_buffers]} {
+if {[llength $new_nets]} {
   remove_fillers
   set locked {}
   foreach inst [$block getInsts] {

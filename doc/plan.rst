@@ -609,7 +609,7 @@ bench, coverage and mutants passed. The synthesized cells and SRAMs take
 A second change followed a failing bench run. The ring-side status copy is
 now cleared by the ring reset and held at zero while the synchronized core
 reset is high (Status crossing). In run p8 the changed RTL synthesized to
-75,038 partition cells, 20,659 um\ :sup:`2` with the SRAMs at a starting
+75,030 partition cells and 8 SRAMs, 20,659 um\ :sup:`2` with the SRAMs at a starting
 utilization of 53.2%, so the outlines stand.
 
 The outlines are fixed with the freeze. The partition's synthesized cells and

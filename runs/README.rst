@@ -446,11 +446,51 @@ standard-cell and macro area, with its share of the core.
    * - p8 (third ECO)
      - 88716a4
      - echo_channel
-     - ECO again with both clock splits; views; sign-off not ended at this record
-     - +0.2
+     - ECO again with both clock splits; views; SIGNOFF PASS echo_channel (28 checks) in ``make signoff`` on e7dc78b
+     - +0.2 (sign-off +0.203)
      - 0
-     - +9.7
+     - +9.7 (sign-off +9.731)
      - 0
+     - 0 (sign-off routing and drc)
+     - 11,139 (cell area, sign-off)
+   * - top-route-7
+     - e7dc78b
+     - echo_tracker (p8 views)
+     - floorplan to routing and final database by ``make signoff`` (``top_route.rst``)
+     - -92.6 (extracted); -83.2 at global route
+     - -2.72
+     - +6.8 at FF (extracted)
+     - 0 (global route)
+     - 1 (a short on M6)
+     - not recorded
+   * - top-eco-7
+     - e7dc78b
+     - echo_tracker (p8 views)
+     - ECO stage by ``make signoff`` (7,476 s)
+     - +2.5 (flow's view, extracted)
+     - 0
+     - +8.5 at FF (flow's view)
+     - 0 (global route)
+     - 0
+     - not recorded
+   * - top-fix-3
+     - e7dc78b
+     - echo_tracker (p8 views)
+     - fix stage by ``make signoff`` (3 setup swaps, 4 on the reset paths); sign-off's clocks check failed on port skew (86.2 ps at SS, 2 of 687 port registers); stopped before mutants and drc
+     - +10.5 (flow's view)
+     - 0
+     - +10.6 at FF (flow's view)
+     - 0 (global route)
+     - 0
+     - not recorded
+   * - top-fix-4
+     - 429bbdc
+     - echo_tracker (p8 views)
+     - fix stage with the port leaf move (two valid registers moved, 4 setup swaps)
+     - +10.3 (flow's view)
+     - 0
+     - +10.1 at FF (flow's view)
+     - 0 (global route)
      - 0
      - not recorded
 
@@ -556,22 +596,23 @@ Records
 * ``flat_timing.rst``: flat timing of the die.
 * ``channel_cts.rst``: the partition's clock trees.
 * ``channel_route.rst``: the routed partition, with sign-off's trial runs.
-* ``top_route.rst``: the top's clock trees and routing, to top-route-6, the
-  unfinished top on p7's views.
+* ``top_route.rst``: the top's clock trees and routing, to top-route-6 on
+  p7's views and top-route-7 on p8's.
 * ``channel_eco.rst``: the partition's ECO stage and its sign-off runs (p5,
   p6 and p7 from ``make signoff``); ``echo_channel_route.png`` is p6.
-* ``top_eco.rst``: the top's ECO stage (top-eco-1 to top-eco-6), the fix
-  stage (top-fix-1, top-fix-2) and their sign-off runs;
+* ``top_eco.rst``: the top's ECO stage (top-eco-1 to top-eco-7), the fix
+  stage (top-fix-1 to top-fix-4) and their sign-off runs;
   ``echo_tracker_eco.png`` is the top after top-eco-5.
 * ``ir.rst``: static IR drop.
 * ``handoff.rst``: the hand-off views and why the top's timing models are
   corrected after ``write_timing_model``; ``echo_tracker_die.png`` is the
-  hand-off GDS of top-eco-5 (``make die-picture``).
+  hand-off GDS of top-fix-2 (``make die-picture``), and
+  ``echo_tracker_fix4.png`` that of top-fix-4, which is not signed off.
 * ``hold_buffers.rst``: the hold cells of both levels, at the clock tree
   stage and in the signed-off databases, by the endpoints that they serve.
 * ``status_reset.rst``: the status crossing's reset, its bench runs, and the
-  layout of the changed RTL (p8 and the top after it).
+  layout of the changed RTL (p8 and the top after it);
+  ``echo_channel_p8.png`` is p8.
 * ``signoff.csv``: the figures that ``signoff run --record`` wrote from
-  the partition's sign-off run on p7 (``channel_eco.rst``, ``make signoff``
-  at 5014f38) and the top's on top-eco-5 (``top_eco.rst``, ``make signoff``
-  at ed5ec69).
+  the partition's sign-off run on p7 and the top's on top-fix-2
+  (``top_eco.rst``, ``make signoff`` at 1507c9f).

@@ -75,6 +75,25 @@ The figures, in ps::
 tables of the integration notes, and ``make die-picture`` the README's
 picture.
 
+On top-fix-4 and p8
+-------------------
+
+``make -j2 handoff`` at 429bbdc, from an empty ``build/handoff`` beside that
+commit's ``make signoff``, built every view of top-fix-4 (not signed off,
+``runs/top_eco.rst``) and p8, and the check passed. The figures, in ps::
+
+    PASS  timing:slow:setup            924 figures, worst +0.00 ps at rx2_sym_start fall on core_clk, tolerance 2
+    PASS  timing:slow:hold             920 figures, worst +0.00 ps at rx0_sym_start rise on core_clk, tolerance 2
+    PASS  timing:slow:late             624 figures, worst -0.70 ps at out0_q[3] rise on core_clk, tolerance 2
+    PASS  timing:slow:early            624 figures, model later by up to +47.20 ps at scan_out[31] fall, allowance 60
+    PASS  timing:fast:late             624 figures, worst -0.72 ps at out0_q[3] rise on core_clk, tolerance 2
+    PASS  timing:fast:early            624 figures, model later by up to +28.87 ps at scan_out[32] fall, allowance 60
+    handoff check: PASS
+
+``flow/scripts/die_picture.py`` drew ``echo_tracker_fix4.png`` from that
+hand-off GDS. The integration notes' tables were not written again, since
+that top is not signed off.
+
 What the check does not cover
 -----------------------------
 

@@ -559,3 +559,97 @@ floorplan-check`` on both levels pass; scan shift 5 of 5 chains in the
 partition and 33 of 33 at the top (63 minutes); ``make flat-timing
 FLAT_STAGE=6_fix FLAT_PARTITION_STAGE=6_eco`` passes all four runs
 (45 minutes, ``runs/flat_timing.rst``).
+
+top-eco-7: the top on p8's views (e7dc78b)
+------------------------------------------
+
+The ECO stage ran by ``make signoff THREADS=8`` on e7dc78b on
+top-route-7's final database (``runs/top_route.rst``), with the ECO script of
+top-eco-6 unchanged, in 7,476 s, two detailed routes among them. From its
+report::
+
+    before, extracted      slow setup WNS    -64.7 TNS    -1357.8   hold WNS     20.9 ps
+    ECO: hold from here on with 30 ps more uncertainty at the partitions' core clock pins
+    before, extracted      fast setup WNS    297.7 TNS        0.0   hold WNS     -3.7 ps
+    ECO: 102 nets over 250 ps of slew rerouted
+    ECO: clock net net4376 at 348 ps of slew, buffered with 3 from (434, 313) to (642, 313)
+    ECO: 55 nets in rebuilt chains
+    repaired, estimated    slow setup WNS      4.6 TNS        0.0   hold WNS     20.9 ps
+    ECO: 2282 nets touched, 27796 wires removed
+    detailed route: 0 DRC markers, 0 antenna violations
+    after, extracted       slow setup WNS    -12.4 TNS      -29.5   hold WNS     13.9 ps
+    after, extracted       fast setup WNS    272.0 TNS        0.0   hold WNS     -4.9 ps
+    ECO: 4 cells swapped to their threshold twin in 1 rounds
+    ECO: 18 hold buffers on the extracted wires
+    detailed route: 0 DRC markers, 0 antenna violations
+    final, extracted       slow setup WNS      2.5 TNS        0.0   hold WNS     16.5 ps
+    final, extracted       fast setup WNS    275.4 TNS        0.0   hold WNS      8.5 ps
+
+The short on M6 that top-route-7's detailed route had left at u_channel3 is
+not among the markers of the ECO's detailed routes, which both ended with 0.
+
+The fix stage (top-fix-3) followed in the same ``make``, its routed part in
+103 s (no partition pin to buffer) and its swaps in 74 s::
+
+    pins buffered, extracted   slow setup WNS      0.7 TNS        0.0   hold WNS     16.5 ps
+    fix: 3 cells swapped to their LVT twin for setup in 1 rounds, 0 kept for hold
+    setup swaps                slow setup WNS     10.5 TNS        0.0   hold WNS     16.5 ps
+    fix: u_channel1/ring_rst_n at 946.3 ps at SS
+    fix: 4 cells swapped to their LVT twin on the reset paths
+    final, extracted           slow setup WNS     10.5 TNS        0.0   hold WNS     16.5 ps
+    final, extracted           fast setup WNS    273.7 TNS        0.0   hold WNS     10.6 ps
+
+The other eleven reset pins lie between 423.1 and 902.9 ps at SS.
+
+Sign-off of top-fix-3 in ``make signoff`` (e7dc78b)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The same ``make`` ran the top's sign-off on top-fix-3. Its clocks check
+failed on port skew::
+
+    FAIL  clocks       14 of 16 items passed, 778 s
+            fail port_skew/func/SS/core_clk: 0.086191 ns (at most 0.05555), g_channel[5].u_input_edge.in_valid$_SDFF_PN0_/CLK at 0.9743, mean 0.8881; 2 of 687 port registers over
+            fail port_skew/func/TT/core_clk: 0.058769 ns (at most 0.05555), g_channel[5].u_input_edge.in_valid$_SDFF_PN0_/CLK at 0.7114, mean 0.6526; 2 of 687 port registers over
+
+The two registers are the input edge valid registers of channels 4 and 5
+(0.9742 and 0.9743 ns at SS). The other 24 checks that had ended by then
+passed (lock, design, size, structure, placement, crossings, bench, equiv,
+grid, parasitics, electrical, slack, corners, macros, power, coverage, lvs,
+constrained, exceptions, sdc, routing, gatesim, rtl, ir). The
+run was stopped before mutants and drc had ended, since the layout had to
+change.
+
+Both registers sit side by side at (345, 208) um, each behind a port leaf
+buffer (``core_clk_port_leaf_52`` and ``_53``) that the tree stage's line-up
+had given them, fed from ``clock_leaf_10_net``, whose driver stands 57 um
+away at the end of a tree branch that runs east to x = 501 um and back. The
+line-up had ended after its 12 rounds with port registers up to +90.4 ps of
+the mean (``logs/cts.log``). At SS the branch reads::
+
+    clkbuf_3_6_1_core_clk_regs/Y   820.8 ps  (54.1 fF, 85 ps edge)
+    clock_leaf_10/Y                918.6 ps
+    core_clk_port_leaf_53/Y        974.2 ps
+    in_valid/CLK                   974.3 ps
+
+The input path into channel 5's register met setup by 32.9 ps at SS in the
+flow's view, so a move to an early net would cost setup there. The fix
+stage's routed part now moves a port register that is later than the tree
+stage's tolerance (2.5% of the period) onto its port leaf's input net and
+takes the leaf out, where that net is not early by more than the tolerance
+(429bbdc). ``make fix LEVEL=echo_tracker THREADS=8`` on top-eco-7 (top-fix-4)::
+
+    fix: 694 core_clk port registers, mean clock arrival 896.0 ps at SS, tolerance 27.8 ps
+    fix: g_channel\[4\].u_input_edge.in_valid$_SDFF_PN0_ at +78.1 ps moved from core_clk_port_leaf_52 onto clock_leaf_10_net (its input at +33.0 ps)
+    fix: g_channel\[5\].u_input_edge.in_valid$_SDFF_PN0_ at +78.2 ps moved from core_clk_port_leaf_53 onto clock_leaf_10_net (its input at +33.0 ps)
+    fix: 1 nets routed, 0 DRC markers, 0 antenna violations
+    pins buffered, extracted   slow setup WNS     -2.2 TNS       -2.2   hold WNS     16.8 ps
+    fix: 4 cells swapped to their LVT twin for setup in 1 rounds, 0 kept for hold
+    final, extracted           slow setup WNS     10.3 TNS        0.0   hold WNS     16.8 ps
+    final, extracted           fast setup WNS    266.5 TNS        0.0   hold WNS     10.1 ps
+
+The flow's own count of port registers (694) takes in the core reset's
+first synchronizer stage, which sign-off does not count (687). That stage
+(+60.4 ps) and the 48 output registers of channel 5 (+40.4 to +41.6 ps) are
+later than the tolerance but behind no port leaf of their own, and are left;
+all lie within sign-off's limit in its run on top-fix-3, which named only
+the two valid registers.

@@ -535,3 +535,34 @@ ECO stage was started on this database by the same ``make`` and had not
 finished when this record was written, so the top on p7's views has no
 sign-off run yet. The top on p7's views has no routed database yet, and
 the die with p7 inside is not signed off.
+
+top-route-7: the top on p8's views
+----------------------------------
+
+The top was made again on p8's views (the partition of the RTL with the
+status crossing's reset, ``runs/status_reset.rst``) by ``make signoff
+THREADS=8`` on e7dc78b, with the routing stage of 526f31e unchanged. Floorplan,
+grid and placement took 52, 101 and 147 s, the clock tree 687 s. The tree
+stage read::
+
+    clock tree, no repair  slow setup WNS   -168.9 TNS     -851.8   hold WNS   -183.2 ps
+    setup repaired         slow setup WNS      1.3 TNS        0.0   hold WNS   -183.2 ps
+    hold repaired          fast setup WNS    242.1 TNS        0.0   hold WNS    -30.9 ps
+    legalized              slow setup WNS    -17.0 TNS      -51.5   hold WNS     27.2 ps
+    legalized              fast setup WNS    242.8 TNS        0.0   hold WNS    -27.5 ps
+
+Routing took 5,949 s (0 overflow at global route) and the final database 62 s::
+
+    long-wire buffers beside the keep-out taken out: 38
+    global route                 slow setup WNS   -332.5 TNS -2956.9   hold WNS  -56.0 ps
+    global route, repaired       slow setup WNS    -85.3 TNS -2127.8   hold WNS   35.2 ps
+    global route, repaired       fast setup WNS   +296.4 TNS     0.0   hold WNS   11.7 ps
+    global route, slew repaired  slow setup WNS    -83.2 TNS -2093.3   hold WNS   32.3 ps
+    detailed route: 1 DRC marker (a short on M6 at u_channel3), 0 antenna violations
+    detailed route, extracted    slow setup WNS    -92.6 TNS -2720.3   hold WNS   20.9 ps
+    detailed route, extracted    fast setup WNS   +266.5 TNS     0.0   hold WNS    6.8 ps
+
+Against top-route-6 on p7's views (-79.4 ps at SS, -29.7 ps of hold at FF),
+setup is 13 ps worse and hold at FF 37 ps better. Both detailed routes of
+the ECO stage that followed ended with no DRC marker (top-eco-7,
+``runs/top_eco.rst``).

@@ -22,8 +22,8 @@ Figures are from `make signoff` on a clean checkout of 1507c9f (build folder
 kept), on the partition p7 and the top top-fix-2, unless a row names another
 run. `runs/signoff.csv` has that run's sign-off figures. That layout was made
 from the RTL before the status crossing's ring copy was given its reset
-(Status crossing in `doc/plan.rst`). The layout of the current RTL, the
-partition p8 and the top after it, has not been signed off yet
+(Status crossing in `doc/plan.rst`). Of the current RTL's layout, the
+partition p8 is signed off and the top on its views is not
 (`runs/status_reset.rst`).
 
 | target | limit | measured | run |
@@ -42,7 +42,7 @@ partition p8 and the top after it, has not been signed off yet
 | outline | about 1.6 : 1 | 679.914 x 423.360 um, 1.61 : 1; partition 201.960 x 196.560 um | top-place-7; die-area goals of the lock met |
 | starting utilization | 53% | 53.3% (partition floorplan) | place-7 |
 | channels between partitions | at most 12 um | 12 um, held by `scripts/check_floorplan.py` | top-place-7 |
-| cells | about 26,000 per partition and 12,000 at the top (the specification's estimate) | 75,038 and 20,513, the corrected planned size: every product has a multiplier of its own (Planned size in `doc/plan.rst`) | synthesis of the current RTL in p8 (`runs/status_reset.rst`) |
+| cells | about 26,000 per partition and 12,000 at the top (the specification's estimate) | 75,030 and 20,513 (with 8 and 6 SRAMs beside them), the corrected planned size: every product has a multiplier of its own (Planned size in `doc/plan.rst`) | synthesis of the current RTL in p8 (`runs/status_reset.rst`) |
 
 ## Closed and open
 
@@ -84,19 +84,32 @@ Closed:
 
 Open:
 
-- **The current RTL's layout is not signed off.** While a core reset was
+- **The current RTL's top is not signed off.** While a core reset was
   held, the status counters and channel figures read their values from
   before the reset, or power-up values. The status crossing now clears its
   ring copy in a reset, and the `reset_status` runs of both benches, which
-  failed before the change, pass. Both levels are being made again from
-  synthesis (p8 and the top after it), so the figures above belong to the
-  RTL before the change. Two sign-off runs of p8 failed only their clocks
-  check, on a clock leaf spread over 165 um and on one register among
-  buffers, and the partition's ECO now gives both kinds buffers of their
-  own (`runs/status_reset.rst`). The third ECO run ended at setup +0.2 ps
-  at SS and hold +9.7 ps at FF, and its sign-off reads **SIGNOFF PASS
-  echo_channel** (28 checks, in `make signoff` on e7dc78b). The top on p8's
-  views and its sign-off have not been made.
+  failed before the change, pass. Both levels were made again from
+  synthesis, so the figures above belong to the RTL before the change.
+  - The partition p8 reads **SIGNOFF PASS echo_channel** (28 checks) in two
+    `make signoff` runs on its final layout (e7dc78b and 429bbdc), at setup
+    +0.203 ps at SS and hold +9.731 ps at FF. Its ECO now gives a clock leaf
+    spread over 165 um, and a register alone among buffers, buffers of their
+    own, which its first two sign-off runs had failed on.
+  - The top on p8's views (top-fix-3) failed sign-off's clocks check alone
+    among the 25 checks that ended: the input edge valid registers of
+    channels 4 and 5 were clocked 86.2 ps after the port registers' mean at
+    SS (limit 55.6 ps). The fix stage now moves such a register off the port
+    leaf buffer that the tree stage gave it (429bbdc), and the result
+    (top-fix-4) ends at setup +10.3 ps at SS and hold +10.1 ps at FF in the
+    flow's view.
+  - A `signoff run` of the top on top-fix-4, beside `make signoff`, passed
+    clocks and 20 other checks. Its power and ir checks stopped with an error,
+    because the partition's sign-off report that they read was being written
+    again by `make signoff` at the time. Its routing, rtl, mutants and drc
+    checks, the top's sign-off in `make signoff`, the scan shift run and the
+    hand-off views had not ended when the runs were stopped, so the top's
+    signed-off figures are still those of top-fix-2, on the RTL before the
+    change (`runs/top_eco.rst`).
 - **Release 1.0 has not been made.** Four attempts from an empty build
   folder made the partition through its sign-off (SIGNOFF PASS echo_channel,
   with p7's figures) and the top through its clock tree, byte for byte the

@@ -653,3 +653,30 @@ first synchronizer stage, which sign-off does not count (687). That stage
 later than the tolerance but behind no port leaf of their own, and are left;
 all lie within sign-off's limit in its run on top-fix-3, which named only
 the two valid registers.
+
+Sign-off runs on top-fix-4 (429bbdc)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff THREADS=8 SIGNOFF_RUN_JOBS=6 SIGNOFF_FLAGS=--record`` found
+every stage up to date and ran the partition's sign-off again (SIGNOFF PASS
+echo_channel, p8's figures), then the top's. Beside it, ``signoff run
+signoff/echo_tracker.toml -D build=build -D stage=6_fix --out
+build/signoff/echo_tracker_fix4 -j 6`` started while the partition's run was
+still writing its report. Results when both were stopped:
+
+* The separate run passed lock, design, size, structure, equiv, grid, macros,
+  placement, bench, crossings, parasitics, electrical, slack, corners,
+  coverage, clocks (16 of 16 items, port skew met), exceptions, constrained,
+  sdc, lvs, gatesim, routing and rtl. Its power and ir checks stopped with
+  ``error run: macro.report: there is no file
+  build/signoff/echo_channel/report.json``, which the partition's run in
+  ``make signoff`` had emptied.
+* The top's run in ``make signoff`` had passed 25 checks when stopped: lock,
+  design, size, structure, placement, equiv, grid, crossings, macros, bench,
+  parasitics, electrical, corners, slack, coverage, power, lvs, constrained,
+  clocks, exceptions, sdc, routing, gatesim, ir and rtl.
+* Flat timing (``make signoff``'s own step) passed in the functional mode:
+  setup +0.2 ps and hold +16.8 ps at SS, setup +264.3 ps and hold +9.7 ps at
+  FF. The shift mode and the top's scan shift run had not ended.
+
+Mutants and drc did not end in either run, so top-fix-4 is not signed off.

@@ -103,13 +103,16 @@ Open:
     (top-fix-4) ends at setup +10.3 ps at SS and hold +10.1 ps at FF in the
     flow's view.
   - A `signoff run` of the top on top-fix-4, beside `make signoff`, passed
-    clocks and 20 other checks. Its power and ir checks stopped with an error,
+    clocks and 22 other checks. Its power and ir checks stopped with an error,
     because the partition's sign-off report that they read was being written
-    again by `make signoff` at the time. Its routing, rtl, mutants and drc
-    checks, the top's sign-off in `make signoff`, the scan shift run and the
-    hand-off views had not ended when the runs were stopped, so the top's
-    signed-off figures are still those of top-fix-2, on the RTL before the
-    change (`runs/top_eco.rst`).
+    again by `make signoff` at the time. The top's run in `make signoff`
+    passed 25 checks, power, ir and clocks among them. Flat timing of top-fix-4 in the functional mode passes
+    at SS (setup +0.2 ps, hold +16.8 ps) and FF (+264.3 and +9.7 ps), and the
+    hand-off check passes (`runs/handoff.rst`). The top's mutants and drc
+    checks, its scan shift run and flat timing in the shift mode had not
+    ended when the runs were stopped, so the top's signed-off
+    figures are still those of top-fix-2, on the RTL before the change
+    (`runs/top_eco.rst`).
 - **Release 1.0 has not been made.** Four attempts from an empty build
   folder made the partition through its sign-off (SIGNOFF PASS echo_channel,
   with p7's figures) and the top through its clock tree, byte for byte the

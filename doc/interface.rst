@@ -138,10 +138,10 @@ follows.
      - The core asks for a new copy when its initialization starts, so it
        ends with the current values.
    * - A ring reset against a transfer
-     - The core ignores the request line from the start of the ring reset
-       until it has seen its end. The configuration in force stays until the
-       defaults, transferred after the ring reset, apply at the next symbol
-       close.
+     - The core ignores the request line from the time it sees the ring
+       reset until it has seen its end. A copy that it took before then
+       applies at the next symbol close, and the defaults, transferred after
+       the ring reset, apply at the first close after they arrive.
 
 Resets
 ------

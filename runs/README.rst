@@ -446,7 +446,7 @@ standard-cell and macro area, with its share of the core.
    * - p8 (third ECO)
      - 88716a4
      - echo_channel
-     - ECO again with both clock splits; views; SIGNOFF PASS echo_channel (28 checks) in ``make signoff`` on e7dc78b
+     - ECO again with both clock splits; views; SIGNOFF PASS echo_channel (28 checks) in ``make signoff`` on e7dc78b and on 60ae785
      - +0.2 (sign-off +0.203)
      - 0
      - +9.7 (sign-off +9.731)
@@ -486,13 +486,13 @@ standard-cell and macro area, with its share of the core.
    * - top-fix-4
      - 429bbdc
      - echo_tracker (p8 views)
-     - fix stage with the port leaf move (two valid registers moved, 4 setup swaps)
-     - +10.3 (flow's view)
+     - fix stage with the port leaf move (two valid registers moved, 4 setup swaps); SIGNOFF PASS echo_tracker (29 checks) in ``make signoff`` at 60ae785, every own script passing
+     - +10.3 (sign-off)
      - 0
-     - +10.1 at FF (flow's view)
+     - +10.6 at FF (sign-off)
      - 0 (global route)
      - 0
-     - not recorded
+     - 4,973.0 (cell area, sign-off)
 
 Stage times
 -----------
@@ -606,13 +606,13 @@ Records
 * ``ir.rst``: static IR drop.
 * ``handoff.rst``: the hand-off views and why the top's timing models are
   corrected after ``write_timing_model``; ``echo_tracker_die.png`` is the
-  hand-off GDS of top-fix-2 (``make die-picture``), and
-  ``echo_tracker_fix4.png`` that of top-fix-4, which is not signed off.
+  hand-off GDS of top-fix-4 (``make die-picture``), and
+  ``echo_tracker_fix4.png`` the layout picture of top-fix-4's database.
 * ``hold_buffers.rst``: the hold cells of both levels, at the clock tree
   stage and in the signed-off databases, by the endpoints that they serve.
 * ``status_reset.rst``: the status crossing's reset, its bench runs, and the
   layout of the changed RTL (p8 and the top after it);
   ``echo_channel_p8.png`` is p8.
 * ``signoff.csv``: the figures that ``signoff run --record`` wrote from
-  the partition's sign-off run on p7 and the top's on top-fix-2
-  (``top_eco.rst``, ``make signoff`` at 1507c9f).
+  the partition's sign-off run on p8 and the top's on top-fix-4
+  (``top_eco.rst``, ``make signoff`` at 60ae785).

@@ -679,4 +679,50 @@ still writing its report. Results when both were stopped:
   setup +0.2 ps and hold +16.8 ps at SS, setup +264.3 ps and hold +9.7 ps at
   FF. The shift mode and the top's scan shift run had not ended.
 
-Mutants and drc did not end in either run, so top-fix-4 is not signed off.
+Mutants and drc did not end in either run.
+
+Sign-off of top-fix-4 (60ae785)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff THREADS=8 SIGNOFF_RUN_JOBS=6 SIGNOFF_FLAGS=--record`` on a
+clean checkout of 60ae785, build folder kept, found every stage of both levels
+up to date and ran every sign-off step from the start, with nothing beside it.
+It ended without an error after 93 minutes (05:29 to 07:02 UTC, 2026-12-28):
+
+====================  ==========  =====================================================
+step                  s           result
+====================  ==========  =====================================================
+partition sign-off    1,455       SIGNOFF PASS echo_channel, 28 checks (p8)
+top sign-off          4,106       SIGNOFF PASS echo_tracker, 29 checks (top-fix-4)
+flat timing           3,371       pass in both modes at SS and FF
+scan shift            4,572       5 of 5 partition chains, 33 of 33 top chains
+four-state reset      29          4 of 4
+SLVT, Vt census       \-          pass; partition 93.1% RVT, top 86.6% (final netlists)
+floorplan check       \-          pass at both levels
+====================  ==========  =====================================================
+
+The top's sign-off lines::
+
+    PASS  clocks       16 of 16 items passed, 721 s
+    PASS  power        4 of 4 items passed, 532 s
+    PASS  ir           2 of 2 items passed, 1064 s
+    PASS  mutants      2 of 2 items passed, 2143 s
+    PASS  drc          3 of 3 items passed, 4093 s
+    SIGNOFF PASS echo_tracker: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+with setup +10.3 ps at SS, hold +10.6 ps at FF, 366.9 mW at the workload, IR
+drop VDD 1.24% (8.69 mV, in ``u_channel1``) and VSS 1.11% (7.78 mV, in
+``u_channel5``), and 0 drc markers beyond the 17 rules that stock blocks
+break too (585 of 2,924 windows). Flat timing at the balance point, in ps:
+
+=============  ==============  ==============
+mode, corner   setup           hold
+=============  ==============  ==============
+func, SS       +0.2            +16.8
+func, FF       +264.3          +9.7
+shift, SS      +4,678.3        +16.8
+shift, FF      +5,233.8        +9.7
+=============  ==============  ==============
+
+``--record`` wrote both levels' figures to ``signoff.csv``. Top-fix-4 with p8
+is signed off.

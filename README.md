@@ -12,51 +12,58 @@ registers are in `doc/interface.rst`, and the chip team's notes are in
 
 ![echo_tracker die](runs/echo_tracker_die.png)
 
-The die, 679.914 x 423.360 um, from the hand-off GDS of top-fix-2: six
+The die, 679.914 x 423.360 um, from the hand-off GDS of top-fix-4: six
 partitions in three columns and two rows, the south row mirrored, SRAM rows at
 the outer edges, the keep-out at the north-east corner (`make die-picture`).
 
 ## Targets
 
-Figures are from `make signoff` on a clean checkout of 1507c9f (build folder
-kept), on the partition p7 and the top top-fix-2, unless a row names another
-run. `runs/signoff.csv` has that run's sign-off figures. That layout was made
-from the RTL before the status crossing's ring copy was given its reset
-(Status crossing in `doc/plan.rst`). Of the current RTL's layout, the
-partition p8 is signed off and the top on its views is not
-(`runs/status_reset.rst`).
+Figures are from `make signoff` on a clean checkout of 60ae785 (build folder
+kept, every stage found up to date), on the partition p8 and the top
+top-fix-4, unless a row names another run. `runs/signoff.csv` has that run's
+sign-off figures, and `runs/status_reset.rst` its record.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup, `core_clk`, partition | 1,111 ps at SS with OCV | +0.48 ps (sign-off's slack, SIGNOFF PASS) | p7 (`runs/channel_eco.rst`) |
-| setup, `core_clk` and `ring_clk`, top | 1,111 ps and 20 ns at SS | +6.5 ps (sign-off's slack, SIGNOFF PASS) | top-fix-2 (`runs/top_eco.rst`) |
-| hold, SS and FF | met | partition +12.27 ps at FF; top +10.1 ps at FF | p7; top-fix-2 |
-| DRC and LVS | no class of error beyond a stock block's | routing, drc and lvs pass on both levels (drc on 84 of 420 windows in the partition and 585 of 2,924 at the top) | p7; top-fix-2 |
+| setup, `core_clk`, partition | 1,111 ps at SS with OCV | +0.203 ps (sign-off's slack, SIGNOFF PASS) | p8 |
+| setup, `core_clk` and `ring_clk`, top | 1,111 ps and 20 ns at SS | +10.3 ps (sign-off's slack, SIGNOFF PASS) | top-fix-4 (`runs/top_eco.rst`) |
+| hold, SS and FF | met | partition +9.73 ps at FF; top +10.6 ps at FF | p8; top-fix-4 |
+| DRC and LVS | no class of error beyond a stock block's | routing, drc and lvs pass on both levels (drc on 84 of 420 windows in the partition and 585 of 2,924 at the top) | p8; top-fix-4 |
 | SLVT cells | 0 at every level | 0 in every netlist, DEF and GDS of both levels | `scripts/check_slvt.py` in the same run |
-| RVT share of cells | at least 30% per level | partition 93.7%, top 83.6% | `scripts/vt_census.py` in the same run |
-| static IR drop | 2.5% per rail (partition 0.5%, top 2.0%) | partition VDD 0.316%, VSS 0.281%; top VDD 1.24%, VSS 1.11% | p7; top-fix-2 (`runs/ir.rst`) |
-| power | reported at the workload | partition 60.26 mW; die 367.2 mW | p7; top-fix-2 |
+| RVT share of cells | at least 30% per level | partition 93.1%, top 86.6% (final netlists) | `scripts/vt_census.py` in the same run |
+| static IR drop | 2.5% per rail (partition 0.5%, top 2.0%) | partition VDD 0.316%, VSS 0.281%; top VDD 1.24%, VSS 1.11% | p8; top-fix-4 (`runs/ir.rst` for the method) |
+| power | reported at the workload | partition 60.22 mW; die 366.9 mW | p8; top-fix-4 |
 | cancel latency | 12 cycles | 11 | bench on RTL, `bench_cancel_latency_cycles` |
 | noise loop | 16 cycles | 15 (visibility at D >= 15) | bench run `noise_loop` on RTL |
 | throughput | 1 bin per 4 cycles | 4 cycles | bench on RTL, `bench_cycles_per_bin` |
-| outline | about 1.6 : 1 | 679.914 x 423.360 um, 1.61 : 1; partition 201.960 x 196.560 um | top-place-7; die-area goals of the lock met |
-| starting utilization | 53% | 53.3% (partition floorplan) | place-7 |
-| channels between partitions | at most 12 um | 12 um, held by `scripts/check_floorplan.py` | top-place-7 |
+| outline | about 1.6 : 1 | 679.914 x 423.360 um, 1.61 : 1; partition 201.960 x 196.560 um | `scripts/check_floorplan.py` in the same run; die-area goals of the lock met |
+| starting utilization | 53% | 53.2% (partition floorplan) | `scripts/check_floorplan.py` in the same run |
+| channels between partitions | at most 12 um | 12 um, held by `scripts/check_floorplan.py` | the same run |
 | cells | about 26,000 per partition and 12,000 at the top (the specification's estimate) | 75,030 and 20,513 (with 8 and 6 SRAMs beside them), the corrected planned size: every product has a multiplier of its own (Planned size in `doc/plan.rst`) | synthesis of the current RTL in p8 (`runs/status_reset.rst`) |
 
 ## Closed and open
 
 Closed:
 
-- **Both levels were signed off on p7's views, from the RTL before the
-  status change.** One `make signoff` on a clean checkout of 1507c9f reads
-  **SIGNOFF PASS echo_channel** (28 checks) and **SIGNOFF PASS
-  echo_tracker** (29 checks), and every own script passes: flat timing at the balance point in both modes at SS and
-  FF, scan shift through all 5 and 33 chains, the four-state reset check,
-  the SLVT check and Vt census, and the floorplan check
-  (`runs/top_eco.rst`, `runs/flat_timing.rst`, `runs/scan.rst`). The top's
-  fix stage in it had been made by `make` in a second build folder holding
-  the same stages, and was found up to date.
+- **Both levels of the current RTL are signed off.** One `make signoff` on
+  a clean checkout of 60ae785 reads **SIGNOFF PASS echo_channel** (28
+  checks) on p8 and **SIGNOFF PASS echo_tracker** (29 checks) on top-fix-4,
+  and every own script passes: flat timing at the balance point in both
+  modes at SS and FF, scan shift through all 5 and 33 chains, the
+  four-state reset check, the SLVT check and Vt census, and the floorplan
+  check (`runs/status_reset.rst`, `runs/top_eco.rst`,
+  `runs/flat_timing.rst`, `runs/scan.rst`). The build folder was kept, and
+  every stage was found up to date: the partition's ECO from 88716a4 and the
+  top's fix stage from 429bbdc.
+- **Status reads during a core reset read 0.** The status crossing clears
+  its ring copy while either reset is in force (Status crossing in
+  `doc/plan.rst`), so the counters and the top's channel figures read 0
+  while a core reset is held. The `reset_status` runs of both benches check
+  it, and failed on the RTL before the change (`runs/status_reset.rst`).
+  Both levels were made again from synthesis for it: p8 and, on its views,
+  top-route-7, top-eco-7 and the fix stage (top-fix-4).
+- Both levels were signed off before that change on p7 and top-fix-2
+  (`make signoff` at 1507c9f, `runs/top_eco.rst`).
 - The top on p7's views: its routing stage takes the placement's long-wire
   buffers out beside the keep-out before global routing (the cure for a
   GRT-0183 stop), and a fix stage on the ECO database (`make fix`, stage
@@ -84,35 +91,6 @@ Closed:
 
 Open:
 
-- **The current RTL's top is not signed off.** While a core reset was
-  held, the status counters and channel figures read their values from
-  before the reset, or power-up values. The status crossing now clears its
-  ring copy in a reset, and the `reset_status` runs of both benches, which
-  failed before the change, pass. Both levels were made again from
-  synthesis, so the figures above belong to the RTL before the change.
-  - The partition p8 reads **SIGNOFF PASS echo_channel** (28 checks) in two
-    `make signoff` runs on its final layout (e7dc78b and 429bbdc), at setup
-    +0.203 ps at SS and hold +9.731 ps at FF. Its ECO now gives a clock leaf
-    spread over 165 um, and a register alone among buffers, buffers of their
-    own, which its first two sign-off runs had failed on.
-  - The top on p8's views (top-fix-3) failed sign-off's clocks check alone
-    among the 25 checks that ended: the input edge valid registers of
-    channels 4 and 5 were clocked 86.2 ps after the port registers' mean at
-    SS (limit 55.6 ps). The fix stage now moves such a register off the port
-    leaf buffer that the tree stage gave it (429bbdc), and the result
-    (top-fix-4) ends at setup +10.3 ps at SS and hold +10.1 ps at FF in the
-    flow's view.
-  - A `signoff run` of the top on top-fix-4, beside `make signoff`, passed
-    clocks and 22 other checks. Its power and ir checks stopped with an error,
-    because the partition's sign-off report that they read was being written
-    again by `make signoff` at the time. The top's run in `make signoff`
-    passed 25 checks, power, ir and clocks among them. Flat timing of top-fix-4 in the functional mode passes
-    at SS (setup +0.2 ps, hold +16.8 ps) and FF (+264.3 and +9.7 ps), and the
-    hand-off check passes (`runs/handoff.rst`). The top's mutants and drc
-    checks, its scan shift run and flat timing in the shift mode had not
-    ended when the runs were stopped, so the top's signed-off
-    figures are still those of top-fix-2, on the RTL before the change
-    (`runs/top_eco.rst`).
 - **Release 1.0 has not been made.** Four attempts from an empty build
   folder made the partition through its sign-off (SIGNOFF PASS echo_channel,
   with p7's figures) and the top through its clock tree, byte for byte the
@@ -137,8 +115,8 @@ Open:
   partition's inside path as a setup arc against its own tree, which the
   reset bound (no clock latency) leaves out, so only flat timing judges the
   reset paths into the partitions (`runs/flat_timing.rst`).
-- The hand-off models' early clock-to-output lies up to 48.2 ps later than
-  the routed top's at SS (`runs/handoff.rst`).
+- The hand-off models' early clock-to-output lies up to 47.2 ps later than
+  the routed top's at SS on top-fix-4 (`runs/handoff.rst`).
 - CI runs side by side in 25 min 50 s (a fresh clone of a522aca, with another
   job beside it), above the aim of 20 minutes. Its floor is the partition's
   placement, 1,226 s of that run. On the machine that replaced that one on

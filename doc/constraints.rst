@@ -118,7 +118,7 @@ edge at the pin, so they do not grow with a slower edge from the top. The
 partition is signed off with a BUFx2 at every input, and the slowest edge that
 this driver gives is at ``scan_en``, which loads it most (about 26 fF). Each
 view therefore gives every input pin that edge as its ``max_transition``:
-212.1 ps at SS, 133.8 ps at TT and 91.8 ps at FF on p7. The top's sign-off
+181.3 ps at SS, 114.7 ps at TT and 78.9 ps at FF on p8. The top's sign-off
 then holds its drivers to it, as it does for a cell's input. Taken pin by pin,
 the BUFx2's edge into each pin's own load would be 5 to 18 ps on most data
 pins, and 453 of the top's 534 partition input pins were slower than that on
@@ -188,11 +188,11 @@ Balance point at the die's ports
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The SoC balances each clock to the mean clock arrival at the top's own
-registers, and every port budget of the top counts from it. On top-fix-2 that
-mean is 886.0 ps at SS, 650.4 ps at TT and 512.9 ps at FF for ``core_clk``,
-and 847.9, 623.2 and 490.2 ps for ``ring_clk``, from the clock pin (the
-hand-off's clock report with the SDC's derate; on top-eco-5, 901.0, 662.2 and
-522.6 ps for ``core_clk``, sign-off's figures). The partitions' registers are clocked later, and their clock pins
+registers, and every port budget of the top counts from it. On top-fix-4 that
+mean is 888.0 ps at SS, 652.6 ps at TT and 515.0 ps at FF for ``core_clk``,
+and 860.8, 630.2 and 494.0 ps for ``ring_clk``, from the clock pin (the
+hand-off's clock report with the SDC's derate, the same as sign-off's figures
+for ``core_clk``). The partitions' registers are clocked later, and their clock pins
 earlier, by their own trees' delay. The reasons and the figures of each
 corner are under Clocks and balance point in the integration notes.
 

@@ -6,13 +6,13 @@ The echo tracker reaches the SoC as one hard macro, ``echo_tracker``,
 ``echo_channel`` and the top's own stream stages, statistics and ring
 controller. It is built on ASAP7 with RVT and LVT cells only. The figures
 below come from the databases of ``make signoff`` on a clean checkout of
-1507c9f, top-fix-2 for the top and p7 for the partition, unless a row names
+60ae785, top-fix-4 for the top and p8 for the partition, unless a row names
 another run (``runs/signoff.csv`` has that run's sign-off figures).
 
 .. image:: ../runs/echo_tracker_die.png
    :width: 100%
 
-The picture is the hand-off GDS of top-fix-2 (``make die-picture``): the six
+The picture is the hand-off GDS of top-fix-4 (``make die-picture``): the six
 partitions in three columns and two rows, the south row mirrored, with their
 SRAM rows at the outer edges and their logic facing the middle channel, and
 the keep-out at the north-east corner. The thin red lines are the top's own
@@ -26,8 +26,9 @@ databases that the flow leaves in ``build/echo_tracker`` (stage ``6_fix``)
 and ``build/echo_channel`` (stage ``6_eco``) and from the partition's views, and
 then runs the views' check (``make handoff-check``). From an empty
 ``build/handoff``, ``make -j2 handoff`` at b95e8cb took 5 minutes 22 seconds,
-with two tool sessions side by side of 1.4 GB at most each, and at 1507c9f
-about 6 minutes beside the sign-off run.
+with two tool sessions side by side of 1.4 GB at most each, at 1507c9f
+about 6 minutes beside the sign-off run, and ``make handoff`` (one session at
+a time) at 23a989e about 16 minutes.
 
 =================================================  ==========================================================
 file                                               content
@@ -97,8 +98,8 @@ trees. In the models:
   as to any cell;
 * insertion delays are nominal;
 * each output has one arc per edge, that of its late path. The SoC's early
-  derate of it lies later than the block's early path, by up to 19.7 ps at
-  FF on the stream outputs and 27.0 ps on the scan outputs (see Port
+  derate of it lies later than the block's early path, by up to 19.5 ps at
+  FF on the stream outputs and 28.9 ps on the scan outputs (see Port
   budgets). Hold at the SoC registers that take our outputs needs that much
   margin on top of the model.
 
@@ -138,17 +139,17 @@ on one side only.
   the output tables between their load indices. The early clock-to-output
   may lie later in the model by at most 60 ps.
 
-On top-fix-2 and p7 (``make handoff`` at 1507c9f), in ps:
+On top-fix-4 and p8 (``make handoff`` at 23a989e), in ps:
 
 =================================  ====================================  ====================================
 figure                             SS                                    FF
 =================================  ====================================  ====================================
 input setup, 924 checks            0.00                                  0.00
 input hold, 920 checks             0.00                                  0.00
-late clock-to-output, 624 arcs     -0.73 (``out2_i[6]``)                 -0.75 (``out2_i[6]``)
+late clock-to-output, 624 arcs     -0.70 (``out0_q[3]``)                 -0.72 (``out0_q[3]``)
 insertion delay, 8 figures         0.00                                  0.00
-early clock-to-output, 624 arcs    model later by up to 48.2             model later by up to 28.7
-                                   (``scan_out[30]``)                    (``scan_out[30]``)
+early clock-to-output, 624 arcs    model later by up to 47.2             model later by up to 28.9
+                                   (``scan_out[31]``)                    (``scan_out[32]``)
 =================================  ====================================  ====================================
 
 The check was seen to fail on bad copies of a small synthetic block
@@ -171,8 +172,8 @@ budgets count from the balance point, the mean clock arrival at the top's own
 registers, which the SoC's tree should meet with its own launch and capture
 registers. The SDCs name the top register nearest that mean.
 
-Insertion delays of top-fix-2 with p7, from ``build/handoff/clocks.rpt`` of
-``make handoff`` at 1507c9f (the hand-off netlist, SPEF and SDC of each
+Insertion delays of top-fix-4 with p8, from ``build/handoff/clocks.rpt`` of
+``make handoff`` at 23a989e (the hand-off netlist, SPEF and SDC of each
 corner, with the SDC's 5% derate; rising edges, ps from the edge at the
 block's clock pin):
 
@@ -181,27 +182,29 @@ clock     sinks                      SS                         FF
 --------  -------------------------  -------------------------  -------------------------
 \                                    early    mean     late     early    mean     late
 ========  =========================  =======  =======  =======  =======  =======  =======
-core_clk  4,439 top registers        719.4    886.0    1191.6   409.9    512.9    714.2
-core_clk  6 partition clock pins     569.3    639.5    701.8    317.4    352.0    381.8
-ring_clk  378 top registers          772.5    847.9    1096.6   446.8    490.2    634.4
-ring_clk  6 partition clock pins     521.4    616.4    720.0    330.2    368.4    408.4
+core_clk  4,439 top registers        738.7    888.0    1080.6   421.1    515.0    636.5
+core_clk  6 partition clock pins     529.7    587.7    651.5    283.3    326.9    361.4
+ring_clk  378 top registers          777.4    860.8    1175.8   446.0    494.0    676.9
+ring_clk  6 partition clock pins     540.6    631.9    742.0    335.4    374.3    422.1
 ========  =========================  =======  =======  =======  =======  =======  =======
 
-At TT the mean arrival at the top's registers is 650.4 ps for ``core_clk``
-and 623.2 ps for ``ring_clk``. On top-eco-5 these means were the figures that
-sign-off reported for the same databases (0.901, 0.662 and 0.523 ns for
-``core_clk``). The reference registers are ``channel_stats[200]$_SDFF_PN0_``
-at SS, ``g_channel[4].u_input_edge.in_data[61]$_DFF_P_`` at TT and
-``g_channel[1].north_bins[39]$_DFF_P_`` at FF for ``core_clk``, and
-``u_control.stats_ring[192]$_DFF_P_``, ``[1]`` and ``[1]`` for ``ring_clk``.
+At TT the mean arrival at the top's registers is 652.6 ps for ``core_clk``
+and 630.2 ps for ``ring_clk``. The ``core_clk`` means are the figures that
+sign-off's clocks check reported for the same database (0.888, 0.6526 and
+0.515 ns at SS, TT and FF). The reference registers are
+``out0_i[3]$_DFF_P_`` at SS, ``g_channel[1].north_bins[24]$_DFF_P_`` at TT
+and ``g_channel[1].u_input_edge.in_data[63]$_DFF_P_`` at FF for
+``core_clk``, and ``u_control.stats_ring[65]$_SDFF_PP0_`` at every corner
+for ``ring_clk``.
 
-Inside a partition the tree adds, from its pin (p7's views, nominal):
+Inside a partition the tree adds, from its pin (p8's views, nominal, rising
+edge):
 
 ========  ===============  ===============  ===============
 clock     SS               TT               FF
 ========  ===============  ===============  ===============
-core_clk  264.1 to 396.7   192.6 to 293.8   152.3 to 249.3
-ring_clk  201.3 to 245.0   148.0 to 178.9   116.0 to 140.9
+core_clk  271.4 to 419.7   195.1 to 315.0   151.0 to 266.1
+ring_clk  193.6 to 264.4   143.1 to 192.9   113.7 to 150.9
 ========  ===============  ===============  ===============
 
 We balance the SoC to the top's registers and not to the mean over every
@@ -211,14 +214,14 @@ and output edge registers and the ring controller). The scan ports of the
 partitions' chains reach the partitions' pins directly, and sign-off times
 them through the views against the same reference, while the resets are
 bounded from the pin alone. Sign-off counts the budgets from that mean and holds each of the
-687 ``core_clk`` port registers within 55.6 ps of it (37.2 ps at most on
-top-eco-5 at SS, 44.0 ps at FF). The partitions' registers lie later, and
+687 ``core_clk`` port registers within 55.6 ps of it (49.5 ps at most on
+top-fix-4 at SS, 39.3 ps at FF, at ``out5_i[3]``). The partitions' registers lie later, and
 counted from their mean the input budgets would shrink by the difference.
 With the die's mean as the reference (``FLAT_DIE_MEAN=1``), flat timing of
 top-eco-5 in the functional mode at SS fails setup by 41.5 ps at
 ``ref1_i[8]`` and 35.8 ps at ``scan_in[28]``. Counted from the top's
-registers it passes at SS and FF in both modes, on top-eco-5 and on
-top-fix-2.
+registers it passes at SS and FF in both modes, on top-eco-5, top-fix-2
+and top-fix-4.
 
 Hold on the receive and reference inputs needs delay cells (933 HB4 at the
 top's clock tree stage, ``runs/hold_buffers.rst``). Each ``-min`` is 0 at the
@@ -231,15 +234,16 @@ allows them, and we expect an earlier input register to move the same need
 to the partitions' input pins, which it drives (not tried). The cells stay, and an SoC that
 gives the inputs a hold margin of its own can have them taken out.
 
-Flat timing of the whole die in ``make signoff`` at 1507c9f put the mean
-arrival at the partitions' 42,594 ``core_clk`` registers at 921.3 ps early
-and 1,067.8 ps late at SS, against 823.7 and 948.3 ps at the top's, and it
+Flat timing of the whole die in ``make signoff`` at 60ae785 put the mean
+arrival at the partitions' 42,594 ``core_clk`` registers at 891.8 ps early
+and 1,034.2 ps late at SS, against 825.6 and 950.4 ps at the top's, and it
 passes at SS and FF in both modes (``runs/flat_timing.rst``). The
 models give the insertion delay from the clock pin to the earliest and the
 latest register of the block, the partitions' registers included, without derate:
 ``core_clk`` 735.4 to 1,110.4 ps at SS and 423.4 to 668.6 ps at FF on
-top-eco-5, and 733.6 to 1,107.5 ps at SS and 421.1 to 668.5 ps at FF on
-top-fix-2.
+top-eco-5, 733.6 to 1,107.5 ps at SS and 421.1 to 668.5 ps at FF on
+top-fix-2, and 754.0 to 1,013.1 ps at SS and 432.9 to 598.8 ps at FF on
+top-fix-4.
 
 Port budgets
 ------------
@@ -302,18 +306,18 @@ cycles from 700 to 34,700 ns, at TT (0.7 V), with the extracted parasitics:
 ===============================  ===========  ==============================================
 item                             power (mW)   run
 ===============================  ===========  ==============================================
-block, on ``VDD`` and ``VSS``    367.2        top-fix-2 sign-off
-each partition                   60.26        p7 sign-off
-top's own cells                  5.6          top-fix-2, the block less six partitions
-leakage, each partition          1.05         p6 sign-off
-leakage, top's own cells         0.011        top-eco-5 sign-off
+block, on ``VDD`` and ``VSS``    366.9        top-fix-4 sign-off
+each partition                   60.22        p8 sign-off
+top's own cells                  5.5          top-fix-4, the block less six partitions
+leakage, each partition          1.05         p8 sign-off
+leakage, top's own cells         0.010        top-fix-4 sign-off
 ===============================  ===========  ==============================================
 
 The block thus draws about 524 mA on ``VDD`` at 0.7 V, returned on ``VSS``,
 and leaks about 6.3 mW. Each SRAM counts at 6.06 mW, the 3.5 mW of an
 accessed bank from the specification plus the 2.56 mW that its typical
 Liberty gives for the workload, and the eight banks are 48.5 mW of a
-partition's 60.26 mW (run record Static IR drop, section Power).
+partition's 60.22 mW (p8 sign-off; run record Static IR drop, section Power).
 
 IR drop and bumps
 -----------------
@@ -323,10 +327,10 @@ levels' drops add: 0.5% inside a partition, from its M6 power pins, and 2.0%
 in the top, from the SoC's supply bumps to the partitions' pins.
 
 =====  ==================================  ==================================
-rail   top, from the bumps (top-fix-2)     partition, from its pins (p7)
+rail   top, from the bumps (top-fix-4)     partition, from its pins (p8)
 =====  ==================================  ==================================
-VDD    1.24% (8.70 mV), in ``u_channel1``  0.316% (2.21 mV), SRAM bank 0
-VSS    1.11% (7.79 mV), in ``u_channel5``  0.281% (1.96 mV), SRAM bank 1
+VDD    1.24% (8.69 mV), in ``u_channel1``  0.316% (2.21 mV), SRAM bank 0
+VSS    1.11% (7.78 mV), in ``u_channel5``  0.281% (1.96 mV), SRAM bank 1
 =====  ==================================  ==================================
 
 The top's figure assumes each rail's bumps on a 50 um square grid with 16 um
@@ -372,7 +376,8 @@ chains     part                       clock      flops      inverts
 =========  =========================  =========  =========  =======
 
 The lengths are those of the chain reports of p6 and top-eco-5, and the same
-on p7 and top-fix-2. In ``make signoff`` at 1507c9f the shift simulation (``scripts/scan_shift.py``) shifted a
+on p7, top-fix-2, p8 and top-fix-4. In ``make signoff`` at 60ae785 the shift
+simulation (``scripts/scan_shift.py``) shifted a
 pattern through all 33 chains of the top's netlist with the six partition
 netlists inside. A load of the longest chain takes 2,220 cycles, 22.2 us at
 100 MHz.

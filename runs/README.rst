@@ -606,8 +606,7 @@ Records
 * ``ir.rst``: static IR drop.
 * ``handoff.rst``: the hand-off views and why the top's timing models are
   corrected after ``write_timing_model``; ``echo_tracker_die.png`` is the
-  hand-off GDS of top-fix-4 (``make die-picture``), and
-  ``echo_tracker_fix4.png`` the layout picture of top-fix-4's database.
+  hand-off GDS of top-fix-4 (``make die-picture``).
 * ``hold_buffers.rst``: the hold cells of both levels, at the clock tree
   stage and in the signed-off databases, by the endpoints that they serve.
 * ``status_reset.rst``: the status crossing's reset, its bench runs, and the

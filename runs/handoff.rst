@@ -79,8 +79,11 @@ On top-fix-4 and p8
 -------------------
 
 ``make -j2 handoff`` at 429bbdc, from an empty ``build/handoff`` beside that
-commit's ``make signoff``, built every view of top-fix-4 (not signed off,
-``runs/top_eco.rst``) and p8, and the check passed. The figures, in ps::
+commit's ``make signoff``, built every view of top-fix-4 and p8, and the
+check passed. After top-fix-4 was signed off (``make signoff`` at 60ae785,
+``runs/top_eco.rst``), ``make handoff`` at 23a989e built every view again in about
+16 minutes, one session at a time, and the check passed with the same
+figures, in ps::
 
     PASS  timing:slow:setup            924 figures, worst +0.00 ps at rx2_sym_start fall on core_clk, tolerance 2
     PASS  timing:slow:hold             920 figures, worst +0.00 ps at rx0_sym_start rise on core_clk, tolerance 2
@@ -90,9 +93,9 @@ commit's ``make signoff``, built every view of top-fix-4 (not signed off,
     PASS  timing:fast:early            624 figures, model later by up to +28.87 ps at scan_out[32] fall, allowance 60
     handoff check: PASS
 
-``flow/scripts/die_picture.py`` drew ``echo_tracker_fix4.png`` from that
-hand-off GDS. The integration notes' tables were not written again, since
-that top is not signed off.
+``make handoff-tables RUN="top-fix-4 with p8"`` wrote the pin map and port
+tables of the integration notes, and ``make die-picture`` the README's
+picture, ``echo_tracker_die.png``.
 
 What the check does not cover
 -----------------------------
@@ -101,7 +104,9 @@ The TT model is read but not compared. The models' early clock-to-output is
 not the block's: with one arc per edge the SoC's early derate of the late arc
 lies up to 46.7 ps (SS) and 26.7 ps (FF) after the routed top's early path, on
 ``scan_out[31]`` of top-eco-5 (48.2 and 28.7 ps on ``scan_out[30]`` of
-top-fix-2), and up to 19.7 ps at FF on the stream outputs. The check
+top-fix-2, 47.2 ps on ``scan_out[31]`` and 28.9 ps on ``scan_out[32]`` of
+top-fix-4), and up to 19.7 ps at FF on the stream outputs (19.5 ps on
+top-fix-4). The check
 holds this to 60 ps, and the integration notes give it as a hold margin.
 The partition's views, shipped as the top read them, have the same two faults
 (``out_i[0]`` 508.8 ps in the slow view at 1.44 fF against 494.7 ps on p6,

@@ -75,14 +75,14 @@ Closed:
 - The partition's ECO gives the nets that its clock split makes placement
   estimates over the SPEF, as the top's does (p7).
 - The partition's views limit every input pin to the slowest edge that its
-  sign-off's driver gives (212.1 ps at SS, 91.8 ps at FF on p7), and the top
+  sign-off's driver gives (181.3 ps at SS, 78.9 ps at FF on p8), and the top
   is closed against it (`doc/constraints.rst`).
 - The balance point for the SoC is the mean clock arrival at the top's own
   registers, from which every port budget counts (`doc/integration.rst`).
 - Make refuses detailed routing without its router's measured peak memory
   free, and logs every stage's wall time to `build/stage_times.log`.
 - `make handoff` builds the hand-off views from the final databases, and its
-  check passes on top-fix-2 and p7 (`runs/handoff.rst`).
+  check passes on top-fix-4 and p8 (`runs/handoff.rst`).
 - Every mutant survivor has a test or a proof but `pinn` (below), the
   partition has its own bench, and `EARLY_STARTS` is tested at saturation
   (`runs/mutants.rst`). CI runs its steps side by side (`runs/ci.rst`).

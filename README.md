@@ -120,8 +120,9 @@ Open:
 - CI runs side by side in 25 min 50 s (a fresh clone of a522aca, with another
   job beside it), above the aim of 20 minutes. Its floor is the partition's
   placement, 1,226 s of that run. On the machine that replaced that one on
-  2026-12-27, whose stages take about three times as long, it passed at
-  4cb6d9e in 72 min 24 s (`runs/ci.rst`).
+  2026-12-27 it passed at 4cb6d9e in 72 min 24 s, and on a fresh clone of
+  15702d8 with an empty HOME, alone on the machine, in 40 min 51 s
+  (`runs/ci.rst`).
 
 ## Tools
 
